@@ -1,0 +1,599 @@
+scdma_fec specification
+=======================
+
+``scdma_fec`` is the forward-error-correction back end of an eight-channel
+DOCSIS 2.0 S-CDMA upstream burst receiver. It takes despread, equalized soft
+symbols from the despreader, stores each channel's frame, reads completed
+frames back in mini-slot order and decodes each burst through a trellis-coded
+modulation (TCM) Viterbi decoder, a descrambler and a shortened Reed-Solomon
+decoder. Corrected bytes leave on a valid/ready stream to the MAC's burst
+assembler, with a corrected-symbol count and an uncorrectable flag for each
+codeword. An APB4 slave loads the profile table and the channel settings and
+reads status.
+
+The ports, registers and transfer rules are given in the interface
+description (``interface.rst``). This document gives the function, the
+algorithms to bit level, the rates and latencies, the clocking and the
+floorplan.
+
+Data path
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Rate
+     - Storage
+   * - 1
+     - ``sym_ingress`` registers the west stream at the pins, checks the
+       channel's framing, translates the tags through the channel's page
+       table and writes the symbol with a 16-bit lane mask
+     - 1 symbol per cycle
+     - skid buffer
+   * - 2
+     - ``frame_pool`` hands out pages, keeps each filling frame's page table
+       and queues completed frames in completion order
+     - 1 write and 1 read per cycle
+     - 10 frame buffers of 1024x64, as 80 pages
+   * - 3
+     - ``frame_reader`` reads the oldest completed frame in mini-slot order
+     - 1 symbol per cycle
+     - read data registered at each SRAM, read-ahead queue
+   * - 4
+     - ``burst_sequencer`` requests the frame's descriptors, walks its
+       mini-slots, loads each burst's profile and saves or restores the
+       channel's context
+     - at most 4 idle cycles at a burst boundary with the next descriptor
+       queued, 8 otherwise
+     - 512x64 profile table, 64x64 context store
+   * - 5
+     - ``tcm_viterbi`` slices into the 8 subsets, runs the 8-state
+       add-compare-select (ACS) in one cycle and releases 1 to 6 information
+       bits per symbol
+     - 1 symbol per cycle
+     - survivor registers
+   * - 6
+     - ``descrambler`` removes the scrambler sequence, packs bytes and splits
+       the burst into codewords
+     - up to 6 bits per cycle
+     -
+   * - 7
+     - ``rs_decoder`` queues bytes in the codeword buffer, computes 2T
+       syndromes, solves the key equation, and corrects each codeword by
+       Chien search and Forney as it is read out
+     - 1 byte per cycle
+     - two-port 512x32 codeword buffer
+   * - 8
+     - ``out_stage`` presents bytes and per-codeword status on the east port
+     - 1 byte per cycle
+     - skid buffer
+
+Frames and mini-slots
+---------------------
+
+A channel's frame is K spreading intervals of 128 codes, K from 2 to 32, so a
+frame holds K x 128 symbols and at most 4,096. K = 1 is not supported,
+because such a frame gives the spreading-interval tag no wrap to align on.
+Each channel has its own K and its own number of codes per mini-slot
+Cm = 2^m, m from 1 to 5 (2 to 32 codes), set in its ``CHAN_CFG`` register.
+A mini-slot is Cm consecutive codes over all K spreading intervals, so a frame
+has 128 / Cm mini-slots and each mini-slot holds Cm x K symbols.
+
+Symbols of a mini-slot are numbered code first, then spreading interval, as
+in the S-CDMA framer of the DOCSIS 2.0 Radio Frequency Interface
+Specification (section 6.2.11, S-CDMA framing). The drain order of a frame is
+therefore::
+
+    for minislot in 0 .. 128/Cm - 1:
+        for si in 0 .. K - 1:
+            for code in minislot*Cm .. minislot*Cm + Cm - 1:
+                symbol (si, code)
+
+The despreader delivers the symbols of a channel in spreading-interval order.
+Within one spreading interval the 128 codes may arrive in any order, and the
+channels are interleaved freely.
+
+Framing at ingress
+~~~~~~~~~~~~~~~~~~
+
+Each channel keeps a frame state: ``hunt`` or ``fill``, the count ``n`` of
+symbols written into the filling frame and the tag ``last_si`` of its last
+accepted symbol (0 after reset). A symbol whose ``sym_code`` is in range and
+whose ``sym_si`` is below K is handled as follows.
+
+* In ``hunt``, a symbol with ``sym_si`` = 0 that follows a symbol with
+  ``last_si`` /= 0 is a tag wrap. It opens a new frame (state ``fill``,
+  ``n`` = 0) and is written as its first symbol. Every other symbol is
+  dropped and counted in ``CNT_SYM_DROP``.
+* In ``fill``, the symbol is written if ``sym_si`` equals ``n / 128``.
+  Otherwise the frame is rejected: its pages return to the pool at once,
+  ``CNT_FRAME_DROP`` and ``IRQ_STATUS.frame_drop`` record it, the symbol is
+  dropped and counted, and the channel returns to ``hunt``. A rejected frame
+  is never drained.
+* After the write, if ``n`` + 1 = K x 128 the frame is complete. It enters the
+  completion queue with its channel, frame number and page table, and the
+  channel returns to ``hunt``.
+
+``last_si`` follows every symbol of the channel, dropped ones included, so a
+frame that follows a completed or rejected one opens on the next tag wrap. A
+repeated symbol makes its spreading interval 129 symbols long and a lost one
+makes it 127, and both reject the frame. A symbol with ``sym_si`` >= K, or of
+a disabled channel, is dropped and counted and also sends a filling frame's
+channel back to ``hunt`` with the frame rejected.
+
+Each channel counts frame periods in a 4-bit frame number. The count
+increases at every tag wrap of an enabled channel, in ``hunt`` and in ``fill``
+alike, so a dropped frame still advances it. A frame takes the number that
+the count had at its opening wrap. Writing ``CHAN_CFG`` loads the count, so
+that after a core reset the MAP processor can give each channel its current
+frame number before the channel's first descriptor request. Clearing the
+enable bit rejects a filling frame. K and Cm are taken at each frame opening.
+
+Frame pool
+----------
+
+The ten frame buffers form 80 pages of 128 words. Page p lies in buffer
+p / 8 at words (p mod 8) x 128 to (p mod 8) x 128 + 127. Pages 0 to 76 hold
+frames. Page 77 holds saved survivor registers, 16 words a channel, and pages
+78 and 79 hold parked codeword bytes, 32 words a channel.
+
+A 64-bit word holds four 16-bit symbols of one spreading interval. Within a
+frame, symbol (si, code) lies at frame word si x 32 + code / 4, in lane
+code mod 4 (lane L is bits 16L+15 to 16L), with ``sym_i`` in the upper and
+``sym_q`` in the lower byte of the lane. Frame word w lies in the frame's
+page w / 128 at offset w mod 128, so a frame of K spreading intervals uses
+ceil(K / 4) pages. A page is taken from the free set when the first symbol of
+each group of four spreading intervals is written, and the lowest-numbered
+free page is taken. A frame's pages return to the free set when its drain
+ends or when it is rejected.
+
+When no page is free, or the completion queue of 16 frames is full, the
+symbol that needs one waits and ``sym_ready`` falls until it can go on. No
+symbol is lost.
+
+Each buffer is single-ported. An ingress write and a drain-side access to the
+same buffer in one cycle are resolved in favour of the write, and the
+drain-side access is repeated in the next cycle. Drain-side accesses are the
+reader's reads, and the sequencer's survivor and codeword moves to and from
+pages 77 to 79.
+
+Burst descriptors
+-----------------
+
+The block decides the drain order, and the MAP processor follows it. When a
+frame enters the completion queue, the sequencer names its channel and frame
+number on ``desc_req_chan`` and ``desc_req_frame``. Requests go out in
+completion order, and at most two are outstanding. The MAP processor answers
+each request, in order, with the frame's burst descriptors in ascending start
+mini-slot, closed by an end-of-frame descriptor, which is sent for a frame
+with no burst too.
+
+A burst descriptor names a burst that starts in this frame: its start
+mini-slot, its length in mini-slots and its profile index. A burst may be
+longer than the rest of the frame, and then continues at mini-slot 0 of the
+channel's next frames until its length is used up. The MAP processor sends no
+descriptor for such a continuation.
+
+The sequencer takes descriptors only for the frame it drains. One whose kind
+is reserved, whose channel or frame number differs from the frame's, or whose
+start mini-slot lies below the sequencer's position in the frame or at or
+beyond its last mini-slot is discarded and counted in ``CNT_DESC_DISCARD``.
+Mini-slots that belong to no burst are skipped without being read.
+
+Burst profiles
+--------------
+
+A burst's profile is entry ``profile`` of the 512-entry profile table, read
+once at the burst's start. The entry's fields are listed under the
+``PROFILE`` registers in the interface description. The constellation gives
+the information bits per symbol b: QPSK 1, 8-QAM 2, 16-QAM 3, 32-QAM 4,
+64-QAM 5 and 128-QAM 6. Codes 6 and 7 are treated as 128-QAM. T above 16 is
+treated as 16, and k = 0 as k = 1. A codeword has n = k + 2T bytes, and
+n above 255 is treated as 255 by reducing k.
+
+A burst of L mini-slots on a channel with K and Cm carries
+S = L x Cm x K symbols and S x b bits, so B = floor(S x b / 8) bytes. The
+bytes form codewords from the start: while at least n bytes remain, a
+codeword of n bytes. Then, if the remainder R exceeds 2T and ``shorten`` is
+set, a last codeword of R bytes, with R - 2T information bytes. Any other
+remainder is padding and is discarded.
+
+Trellis-coded modulation
+------------------------
+
+Encoder (for reference)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The code is Ungerboeck's 8-state two-dimensional code with parity-check
+polynomials h0 = 11, h1 = 02 and h2 = 04 (octal), in systematic feedback
+form. The encoder state is three bits (a, b, c), zero at the start of a
+burst. With input bits x1 and x2 the coded bits are z0 = c, z1 = x1, z2 = x2,
+and the next state is (c, a xor x2, b xor x1). The subset index is
+j = 4 z2 + 2 z1 + z0. For QPSK, x2 is always 0.
+
+A symbol carries b bits. The first b - 1 bits of the symbol's bit group (for
+QPSK, none) and then x1 are taken as follows: for b = 1 the single bit is x1;
+for b >= 2 the first b - 2 bits are the uncoded bits (most significant
+first), then x2, then x1.
+
+Constellations
+~~~~~~~~~~~~~~
+
+Every constellation is a rectangular grid of Mi x Mq points with
+Mq >= Mi, spaced 2D apart on odd multiples of D, with D = 128 / Mq.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Constellation
+     - Mi x Mq
+     - D
+     - b
+     - Uncoded bits
+   * - 0
+     - QPSK
+     - 2 x 2
+     - 64
+     - 1
+     - 0
+   * - 1
+     - 8-QAM
+     - 2 x 4
+     - 32
+     - 2
+     - 0
+   * - 2
+     - 16-QAM
+     - 4 x 4
+     - 32
+     - 3
+     - 1
+   * - 3
+     - 32-QAM
+     - 4 x 8
+     - 16
+     - 4
+     - 2
+   * - 4
+     - 64-QAM
+     - 8 x 8
+     - 16
+     - 5
+     - 3
+   * - 5
+     - 128-QAM
+     - 8 x 16
+     - 8
+     - 6
+     - 4
+
+Point (u, v), u in 0 .. Mi - 1 and v in 0 .. Mq - 1, lies at
+I = (2u - Mi + 1) D and Q = (2v - Mq + 1) D. Write u = 2p + u0 and
+v = 2r + v0. The point belongs to subset j with
+
+* z0 = (u0 + v0) mod 2,
+* z1 = u0,
+* z2 = (p + r) mod 2,
+
+and its uncoded bits are p (log2(Mi/2) bits) followed by r / 2
+(log2(Mq/2) - 1 bits, none when Mq = 2), most significant first. Within a
+subset, p and the upper bits of r name the point, since r mod 2 follows from
+z2 and p.
+
+Slicer and branch metrics
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The soft symbol (x, y) is ``sym_i`` and ``sym_q`` as signed 8-bit integers.
+For each subset j = 4 z2 + 2 z1 + z0 the slicer picks one point of the
+subset, the nearest to (x, y), by this procedure, which also fixes its ties.
+
+#. The subset's points have u0 = z1 and v0 = z0 xor z1. On the I axis the
+   candidates are u = u0, u0 + 2, ... up to Mi - 1. Let ua be the candidate
+   nearest to x, the smaller u on a tie, and ub the neighbour of ua (ua - 2 or
+   ua + 2) nearer to x, the smaller on a tie, or none if ua has no neighbour.
+   Take va and vb on the Q axis in the same way.
+#. If (ua / 2 + va / 2) mod 2 = z2 (integer division), the point is
+   (ua, va).
+#. Otherwise let dI = (x - I(ub))^2 - (x - I(ua))^2 and
+   dQ = (y - Q(vb))^2 - (y - Q(va))^2, an axis without a neighbour counting as
+   infinite. The point is (ub, va) if dI <= dQ, else (ua, vb).
+#. If neither axis has a neighbour, the subset is empty (QPSK, z2 = 1).
+
+The branch metric of the chosen point (I, Q) is::
+
+    ex = min(15, floor(4 |x - I| / D))
+    ey = min(15, floor(4 |y - Q| / D))
+    bm[j] = min(31, floor((ex*ex + ey*ey) / 4))
+
+and 31 for an empty subset. The subset's uncoded bits u_bits[j] are those of
+the chosen point.
+
+Add-compare-select
+~~~~~~~~~~~~~~~~~~
+
+Path metrics pm[s] are 8-bit unsigned and wrap modulo 256. Metric a is
+smaller than metric b when (a - b) mod 256 >= 128. Branch metrics are at most
+31 and every state is reached from every other in three steps, so live
+metrics never spread by more than 93 and the wrapped comparison is exact.
+
+At a burst start pm[0] = 0 and pm[s] = 64 for s = 1 .. 7. For each next state
+s' = (a', b', c') the candidates are the four inputs (x1, x2), taken in the
+order i = 2 x2 + x1, with predecessor s = (b' xor x2, c' xor x1, a') and
+subset j = 4 x2 + 2 x1 + a'. For QPSK only i = 0 and 1 are candidates. The
+candidate metric is (pm[s] + bm[j]) mod 256. The winner is the smallest
+candidate metric, and among equals the lowest i. The whole recursion
+completes in one cycle.
+
+Survivors and release
+~~~~~~~~~~~~~~~~~~~~~
+
+Each state keeps a register-exchange survivor of D_S = 16 entries. An entry
+holds x1, x2 and the four uncoded-bit positions of the winning branch's
+subset (unused positions are 0), six bits in all. When symbol t is decided,
+state s' takes the survivor of its winning predecessor, shifted by one entry,
+with the new entry for symbol t at the front. Let v be the number of
+symbols of the burst decided so far, at most 16.
+
+After symbol t of a burst has been decided, if v = 16 the oldest entry
+(symbol t - 15) of the state with the smallest metric is released, lowest
+state index first among equals. At the burst's end, after its last symbol,
+the entries not yet released (15 if v = 16, else v) of the state with the
+smallest metric are released, oldest first, so every symbol of the burst is released exactly
+once and in order. A released entry gives its symbol's b bits in the order of
+the encoder section.
+
+Descrambler
+-----------
+
+The scrambler of the DOCSIS 2.0 upstream (polynomial x^15 + x^14 + 1) is a
+15-bit register r, loaded with the profile's seed at the burst start. For
+each bit in order::
+
+    p = r[14] xor r[13]
+    out = in xor p           (when the profile's scrambler bit is set; else out = in)
+    r = {r[13:0], p}
+
+The register advances for every bit when the scrambler is enabled. Bits are
+packed most significant first into bytes, and the last S x b mod 8 bits of a
+burst are discarded.
+
+Reed-Solomon code
+-----------------
+
+The code is over GF(256) with the field polynomial x^8 + x^4 + x^3 + x^2 + 1
+and primitive element alpha = 0x02. The generator is
+g(x) = (x + alpha^0)(x + alpha^1) ... (x + alpha^(2T-1)). A codeword of n
+bytes is sent highest-degree coefficient first: the first byte is the
+coefficient of x^(n-1), and the last 2T bytes are the parity. A shortened
+codeword is the full-length codeword with its leading 255 - n coefficients
+zero.
+
+The decoder is a bounded-distance decoder. It computes the syndromes
+S_i = r(alpha^i), i = 0 .. 2T - 1, and then works as follows.
+
+#. If every syndrome is zero, the k information bytes leave unchanged with
+   ``out_corrected`` = 0.
+#. An inversionless Berlekamp-Massey solver gives the error locator and L, the
+   length of the shortest linear feedback shift register that generates the
+   syndromes. If L > T the codeword is uncorrectable, and its k information
+   bytes leave unchanged.
+#. Otherwise the Chien search visits the n positions in the order in which
+   the bytes were received, and every information byte at a root of the
+   locator is XORed, as it leaves, with the error value of Forney's formula,
+   e = X Omega(X^-1) / Lambda'(X^-1) for X = alpha^position and
+   Omega = S Lambda mod x^2T. The search goes on through the parity
+   positions. If it finds exactly L roots the codeword is corrected, with
+   ``out_corrected`` = L. Otherwise it is uncorrectable, with
+   ``out_corrected`` = 0, and the bytes that already left keep the values
+   that they left with.
+
+The status fields are valid on the codeword's last byte, which leaves once
+the search has passed the last parity position. A codeword within distance T
+of a codeword of the shortened code is always corrected, and any other is
+flagged, so the flag equals the bounded-distance rule. At T = 0 the bytes
+pass unchanged with both fields zero.
+
+Solver fold
+~~~~~~~~~~~
+
+The solver works on 2T + 1 = 33 coefficient positions held in E elements,
+each a GF(256) multiply-add unit. The fold is F = ceil(33 / E) and one
+iteration of the key equation takes F cycles, so the solver takes 2T x F
+cycles. The discrepancy is one GF(256) sum over all elements in a cycle. E is
+11 (F = 3, 96 cycles at T = 16). At F = 4 the solver alone takes 128 of the
+150 cycles, so E stays between 11 and 17.
+
+Latency rule
+~~~~~~~~~~~~
+
+Bytes from the descrambler are written into the codeword buffer at once and
+queue there ahead of the syndrome unit, which is the decoder's entry. The
+syndrome unit accepts a codeword's last byte only when that codeword's first
+corrected byte can leave within 150 cycles, which it cannot do while a
+longer codeword ahead of it is still being read out. A codeword's first
+corrected byte therefore leaves at most 150 cycles after its last byte enters
+the decoder, with ``out_ready`` held high.
+
+Burst and frame context
+-----------------------
+
+A burst may run from the end of a channel's frame into its next frame, which
+drains about one frame period later. At the end of a frame inside a burst the
+sequencer waits until the decoder has passed the frame's released bits into
+the codeword buffer and saves the channel's state. It restores that state
+when the channel's next frame starts, so a burst decodes exactly as if its
+frames had been drained back to back.
+
+.. list-table:: Context store words, 8 per channel at word 8c + w
+   :header-rows: 1
+
+   * - w
+     - Bits
+     - Contents
+   * - 0
+     - 8s+7 .. 8s
+     - path metric of state s
+   * - 1
+     - 14..0
+     - scrambler register
+   * -
+     - 32..15
+     - burst bytes still to be framed
+   * -
+     - 40..33
+     - bytes still to come in the current codeword
+   * -
+     - 48..41
+     - burst mini-slots still to drain
+   * -
+     - 53..49
+     - survivor entries in use (v)
+   * - 2
+     - 7..0
+     - bytes of the unfinished codeword parked in pages 78 and 79
+   * - 3 to 5
+     -
+     - reserved, written as 0
+   * - 6
+     - 41..0
+     - the burst's profile fields and table index, as in ``PROFILE``
+   * -
+     - 45..42
+     - frame number of the frame that saved the context
+   * - 7
+     - 6..0, 9..7
+     - the byte packer's residue bits and their count
+
+The survivor registers of all eight states, 8 x 16 x 6 = 768 bits, are saved
+as 12 words at page 77, words 16c to 16c + 11 of that page. The unfinished
+codeword's bytes are parked in pages 78 and 79, 32 words a channel, eight
+bytes a word with the first byte in bits 63..56. The partial syndromes are
+not saved. The parked bytes re-enter the codeword buffer ahead of the
+channel's next bytes and pass through the syndrome unit again.
+
+Because the burst's profile travels in word 6, a rewrite of the profile table
+never reaches a burst under way.
+
+A per-channel valid flag, cleared by a core reset, says whether the context
+holds a burst. It is set by a save and cleared by a restore. A frame that
+starts while its channel's flag is set restores the context only if its frame
+number is the saved one plus 1 (mod 16). Otherwise the old burst has lost a
+frame: its parked bytes are discarded, one byte of value 0 is sent for it
+with ``out_last``, ``out_burst_end`` and ``out_uncorrectable`` set and
+``out_corrected`` = 0, ``IRQ_STATUS.ctx_drop`` is set, and the frame is
+drained from its own descriptors. When two frames of one channel drain back
+to back, the restore waits until the save is written.
+
+Rates and latencies
+-------------------
+
+Eight channels at 5.12 Msym/s deliver 41 Msym/s against a core clock of
+106 MHz, so ingress runs at 39% of its peak. The drain reads one symbol a
+cycle, so a full frame of 4,096 symbols takes 4,096 cycles plus its overheads,
+which must stay under 304 cycles to keep the drain under 4,400 cycles. A
+frame of 64 one-mini-slot bursts spends at most 4 cycles at each boundary
+when the next descriptor is already queued (256 cycles), because the
+sequencer reads the next profile during the current burst. The context
+restore and save add at most 16 cycles of the 64x64 store.
+
+The solver at F = 3 takes 96 cycles at T = 16 and leaves about 50 cycles of
+the 150 for the syndrome tail, the shortening preload of the Chien
+registers, Forney and the buffer read. At 128-QAM the descrambler delivers
+0.75 bytes a cycle, so codewords of 96 bytes or more arrive no faster than
+the solver finishes them. Shorter codewords at T = 16 hold back the drain.
+
+Resets
+------
+
+Each domain has its own active-low reset port, ``rst_n`` for ``clk`` and
+``presetn`` for ``pclk``. Each is synchronized in its own domain by two
+flip-flops and then used as a synchronous reset.
+
+A core reset clears every register of the ``clk`` domain: channel settings,
+frame states, page tables, the free set (all pages free), the completion
+queue, the descriptor queue, the context valid flags, counters, interrupt
+status and enables, and every pipeline. The SRAM contents are kept but never
+read as valid. While the core is in reset, ``sym_ready``, ``desc_ready``,
+``desc_req_valid`` and ``out_valid`` are low. An APB access to a core register
+or table completes with PSLVERR and has no effect.
+
+An APB reset alone leaves decoding running with the configuration it has. It
+clears the pclk half of the register bridge and ``irq``.
+
+APB crossing
+~~~~~~~~~~~~
+
+Requests cross into the core by a four-phase handshake with held data. The
+core half holds a reset flag that its reset sets and that is cleared only
+when the pclk half acknowledges it through a synchronizer. The pclk half
+watches the synchronized flag in every cycle of an access, ends the access
+with PSLVERR when the flag is set, and then acknowledges the flag. The core
+half accepts no request until its flag is clear and it has seen the request
+low, so a request present at the reset is never performed, however short the
+reset, and never performed twice. A 64-bit profile entry is staged on the
+core side and written in one SRAM access, so no reader sees half of it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 9.43 ns (106 MHz)
+     - the data path and every SRAM
+   * - ``pclk``
+     - 20 ns (50 MHz), asynchronous to ``clk``
+     - the APB4 slave and the pclk half of the bridge
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+   * - ``func``
+     - ``scan_en`` = 0
+     - ``clk`` 9.43 ns, ``pclk`` 20 ns
+   * - ``shift``
+     - ``scan_en`` = 1
+     - ``clk`` and ``pclk`` 40 ns (25 MHz)
+
+Every crossing has a set_max_delay of at most 9.43 ns. Clock gates are
+``sg13g2_slgcp_1`` behind a wrapper, with the test enable on ``scan_en``.
+Every flip-flop is a scan flip-flop, in eight chains balanced within 10%, and
+no chain mixes the two clocks except through a lockup latch.
+
+SRAMs
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Use
+   * - ``u_fb0`` to ``u_fb9``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - frame buffers
+   * - ``u_profile``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - burst profiles
+   * - ``u_context``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - channel context
+   * - ``u_cwbuf``
+     - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - codewords during correction
+
+Each macro sits in a wrapper at the top level, with the BIST inputs tied off
+and A_DLY tied to 1. The macro inside each wrapper is named ``u_sram``. At the
+slow corner the 1024x64 gives read data 7.3 ns after its clock, so read data
+is registered in flip-flops at each macro's pin edge and every multiplexer
+follows that register.
