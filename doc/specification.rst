@@ -11,8 +11,8 @@ assembler, with a corrected-symbol count and an uncorrectable flag for each
 codeword. An APB4 slave loads the profile table and the channel settings and
 reads status.
 
-The ports, registers and transfer rules are given in the interface
-description (``interface.rst``). This document gives the function, the
+The ports, registers and transfer rules are given in the scdma_fec
+interface description. This document gives the function, the
 algorithms to bit level, the rates and latencies, the clocking and the
 floorplan.
 

@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. A second review of the plan
+followed, from the same material. Each finding below was worked through a
+concrete case and fixed in the plan before the RTL was written. The last
+column names the testbench run (``+test=NAME``) or the layout run that covers
+the finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight channels complete their frames within one spreading interval.
+       With whole buffers allocated per frame only two are free, and the
+       despreader would have to hold about 10,200 symbols.
+     - serious
+     - The pool is 80 pages of 128 words, taken four spreading intervals at
+       a time and returned at the end of the drain. An ingress write goes
+       first on a shared buffer and the read-ahead queue covers the lost
+       read.
+     - ``aligned``
+   * - R2
+     - Seven channels park unfinished 255-byte codewords in the codeword
+       buffer. With the codeword in correction and the bytes that arrive
+       meanwhile, about 2,150 bytes are needed against 2,048.
+     - serious
+     - Unfinished codewords are parked in two reserved pages of the pool,
+       32 words a channel. The codeword buffer keeps only the queue and the
+       codewords in flight.
+     - ``park``
+   * - R3
+     - At 128-QAM and T = 16 a 48-byte codeword behind a 255-byte one waits
+       for the long one's read-out and reaches about 291 cycles of latency.
+     - serious
+     - Bytes queue in the codeword buffer ahead of the syndrome unit, which
+       takes a codeword's last byte only when its first byte can leave
+       within 150 cycles.
+     - ``latency``
+   * - R4
+     - Two channels complete in the opposite order to the MAP processor's
+       schedule. A single descriptor queue then pairs bursts with the wrong
+       frame, or waits forever.
+     - serious
+     - The block requests each completed frame's descriptors by channel and
+       frame number, the answer ends with an end-of-frame descriptor, and
+       descriptors that do not match are discarded and counted.
+     - ``order``
+   * - R5
+     - A burst resumed in its channel's next frame has lost its profile and
+       up to seven bits of an unfinished byte.
+     - serious
+     - Context word 6 carries the burst's profile fields and index, word 7
+       the packer residue. The table is read once per burst.
+     - ``profile``
+   * - R6
+     - A core reset during or after an odd number of APB accesses leaves the
+       toggle handshake unequal, so the core replays the last request into
+       freshly reset logic.
+     - serious
+     - A four-phase handshake whose halves return to idle together. The pclk
+       half ends an access with PSLVERR while the synchronized core-reset
+       flag is set and never replays.
+     - ``reset_core``, ``reset_apb``
+   * - R7
+     - After a core reset in mid-frame, or one repeated or lost symbol,
+       counting K x 128 symbols closes every later frame on the wrong
+       boundary.
+     - serious
+     - A frame closes on its K x 128th symbol, each spreading interval must
+       hold exactly 128 symbols in order, and a channel that loses alignment
+       drops symbols until its spreading-interval tag wraps to 0.
+     - ``misframe``
+   * - R8
+     - Registering four buffers' 64-bit words and multiplexing at the
+       channel mouth puts about 270 wires into a 100 um channel against
+       238 Metal3 tracks.
+     - serious
+     - Buffer and 16-bit lane are selected inside each channel right after
+       the capture flip-flops, so each channel carries 16 read bits east.
+     - global route of the first placement, congestion picture
+   * - m1
+     - The context store is not reset, so a channel's first frame could
+       restore stale words.
+     - minor
+     - A per-channel valid flag, cleared by reset, decides whether a frame
+       restores a context.
+     - ``misframe``
+   * - m2
+     - Two frames of one channel drained back to back could restore before
+       the save is written.
+     - minor
+     - The restore waits for the save.
+     - ``park``
+   * - m3
+     - A 64-bit profile entry written as two APB words could be read between
+       them.
+     - minor
+     - The low half is staged and the entry written in one SRAM access.
+     - ``registers``, ``profile``
+   * - m4
+     - After uncertainty, setup and OCV only about 2.5 ns of the west
+       port's 3.3 ns remain from pin to flip-flop.
+     - minor
+     - The input registers stay within about 100 um of the west edge.
+     - placed timing of the ``sym_*`` inputs
+   * - m5
+     - Address hold at the SRAMs reaches 1.4 ns at slow and 0.64 ns at fast,
+       and an offset made of buffers about halves at fast.
+     - minor
+     - The SRAM clock offset is sized from both corners, with the slew at
+       the SRAM clock pins held to about 0.2 ns.
+     - hold at slow and fast on every SRAM input after the clock tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Survivors decided at every frame end inside a burst lose coding gain,
+       and a model that follows the same rule hides it.
+     - serious
+     - The survivor registers are saved in a reserved pool page with the
+       path metrics and restored with them, so a burst decodes exactly as
+       if its frames had been drained back to back. The reference model
+       decodes each burst as one sequence.
+     - ``park``, ``profile``
+   * - S2
+     - After a core reset alone, the block's frame numbers restart while the
+       MAP processor's do not, so descriptors either describe another frame
+       or are all discarded and the drain stops.
+     - serious
+     - The frame count advances at every tag wrap, dropped frames included,
+       and a ``CHAN_CFG`` write loads it, so the MAP processor can set each
+       channel's frame number after a core reset.
+     - ``misframe``
+   * - S3
+     - Pages of a rejected frame are never returned. Two rejected frames
+       leave too few pages for eight aligned channels, and the block hangs.
+     - serious
+     - A rejected frame returns its pages at once.
+     - ``aligned``
+   * - S4
+     - A channel's frame is dropped between the two frames of a spanning
+       burst, and the next frame restores the old burst's context into a new
+       burst.
+     - serious
+     - The context carries the frame number of its save and is restored only
+       into the next frame. Otherwise the old burst is ended with one
+       uncorrectable byte and the frame decodes from its own descriptors.
+     - ``misframe``
+   * - S5
+     - A core reset of one to three cycles during an APB write lets the write
+       happen after the APB side answered PSLVERR, or a completed request run
+       twice.
+     - serious
+     - The core holds its reset flag until the pclk half acknowledges it, and
+       takes no request until the flag is clear and it has seen the request
+       low.
+     - ``reset_core``
