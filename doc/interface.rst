@@ -219,7 +219,7 @@ request, in order, with the frame's descriptors on ``desc_*``.
 
 Kinds 2 and 3 are reserved. A descriptor with a reserved kind, another
 channel or frame number than the frame being drained, a start mini-slot
-below the current position or beyond the frame's last mini-slot, or L = 0 is
+below the current position or of 128 / Cm or more, or L = 0 is
 discarded and counted in ``CNT_DESC_DISCARD``, and sets
 ``IRQ_STATUS.desc_discard``. The descriptor queue holds 16 entries, and
 ``desc_ready`` is high while it has room.
@@ -232,8 +232,8 @@ burst's codewords leave in order, and a channel's bursts leave in the order of
 their start. ``out_corrected``, ``out_uncorrectable`` and ``out_burst_end``
 are valid only with ``out_last``, and are 0 on other bytes. A codeword that
 is uncorrectable sets ``IRQ_STATUS.uncorrectable``. A burst that loses its
-channel's next frame ends with one byte of value 0 with ``out_last``,
-``out_burst_end`` and ``out_uncorrectable`` set.
+channel's next frame ends with one byte of value 0 with ``out_last``, ``out_burst_end`` and ``out_uncorrectable`` set. That byte is
+not a codeword, and sets only ``IRQ_STATUS.ctx_drop``.
 
 APB4 slave
 ----------
@@ -305,7 +305,7 @@ Registers
      - ``CNT_CORRECTED``
      - RO, write clears
      - 0
-     - 15:0 codewords with at least one correction, saturating
+     - 15:0 codewords corrected with ``out_corrected`` above 0, saturating
    * - 0x024
      - ``CNT_UNCORRECTABLE``
      - RO, write clears

@@ -119,17 +119,25 @@ whose ``sym_si`` is below K is handled as follows.
 ``last_si`` follows every symbol of the channel, dropped ones included, so a
 frame that follows a completed or rejected one opens on the next tag wrap. A
 repeated symbol makes its spreading interval 129 symbols long and a lost one
-makes it 127, and both reject the frame. A symbol with ``sym_si`` >= K, or of
+makes it 127, and both reject the frame, with two exceptions in the last
+spreading interval. A repeated symbol there completes the frame one code
+short, and that code's lane keeps whatever the buffer held. A lost symbol
+there is seen only when the next frame's first symbol arrives, which rejects
+the frame and is itself dropped, so the next frame is lost too. A symbol with ``sym_si`` >= K, or of
 a disabled channel, is dropped and counted and also sends a filling frame's
 channel back to ``hunt`` with the frame rejected.
 
 Each channel counts frame periods in a 4-bit frame number. The count
 increases at every tag wrap of an enabled channel, in ``hunt`` and in ``fill``
-alike, so a dropped frame still advances it. A frame takes the number that
-the count had at its opening wrap. Writing ``CHAN_CFG`` loads the count, so
-that after a core reset the MAP processor can give each channel its current
-frame number before the channel's first descriptor request. Clearing the
-enable bit rejects a filling frame. K and Cm are taken at each frame opening.
+alike, so a dropped frame still advances it. A frame opened by a wrap takes
+the count after that increase. Writing ``CHAN_CFG`` loads the count with the
+number of the frame period under way, so that after a core reset the MAP
+processor can give each channel its current frame number before the
+channel's first descriptor request, and the next frame opened takes that
+number plus 1. A read of ``CHAN_CFG`` returns the count. Clearing the
+enable bit rejects a filling frame. K and Cm are taken at each frame opening, and must not change
+while a burst of the channel spans frames, because the burst's byte count is
+fixed at its start.
 
 Frame pool
 ----------
@@ -178,8 +186,8 @@ descriptor for such a continuation.
 
 The sequencer takes descriptors only for the frame it drains. One whose kind
 is reserved, whose channel or frame number differs from the frame's, or whose
-start mini-slot lies below the sequencer's position in the frame or at or
-beyond its last mini-slot is discarded and counted in ``CNT_DESC_DISCARD``.
+start mini-slot lies below the sequencer's position in the frame or is 128 / Cm
+or more, or whose length is 0, is discarded and counted in ``CNT_DESC_DISCARD``.
 Mini-slots that belong to no burst are skipped without being read.
 
 Burst profiles
@@ -210,7 +218,9 @@ The code is Ungerboeck's 8-state two-dimensional code with parity-check
 polynomials h0 = 11, h1 = 02 and h2 = 04 (octal), in systematic feedback
 form. The encoder state is three bits (a, b, c), zero at the start of a
 burst. With input bits x1 and x2 the coded bits are z0 = c, z1 = x1, z2 = x2,
-and the next state is (c, a xor x2, b xor x1). The subset index is
+and the next state is (c, a xor x2, b xor x1). State (a, b, c) has the index
+s = 4a + 2b + c, which orders states wherever a rule names the lowest state
+and in context word 0. The subset index is
 j = 4 z2 + 2 z1 + z0. For QPSK, x2 is always 0.
 
 A symbol carries b bits. The first b - 1 bits of the symbol's bit group (for
@@ -384,7 +394,8 @@ S_i = r(alpha^i), i = 0 .. 2T - 1, and then works as follows.
    the bytes were received, and every information byte at a root of the
    locator is XORed, as it leaves, with the error value of Forney's formula,
    e = X Omega(X^-1) / Lambda'(X^-1) for X = alpha^position and
-   Omega = S Lambda mod x^2T. The search goes on through the parity
+   Omega = S Lambda mod x^2T. Where Lambda'(X^-1) = 0 the error value is 0,
+   which happens only in a codeword that ends uncorrectable. The search goes on through the parity
    positions. If it finds exactly L roots the codeword is corrected, with
    ``out_corrected`` = L. Otherwise it is uncorrectable, with
    ``out_corrected`` = 0, and the bytes that already left keep the values
@@ -484,7 +495,11 @@ number is the saved one plus 1 (mod 16). Otherwise the old burst has lost a
 frame: its parked bytes are discarded, one byte of value 0 is sent for it
 with ``out_last``, ``out_burst_end`` and ``out_uncorrectable`` set and
 ``out_corrected`` = 0, ``IRQ_STATUS.ctx_drop`` is set, and the frame is
-drained from its own descriptors. When two frames of one channel drain back
+drained from its own descriptors. The lost-burst byte is not a codeword: it
+leaves after every byte of earlier frames and before any byte of its own
+frame, and it counts in neither ``CNT_CODEWORDS`` nor ``CNT_UNCORRECTABLE``.
+A core reset clears the flags, so a context saved before it is dropped
+without a lost-burst byte. When two frames of one channel drain back
 to back, the restore waits until the save is written.
 
 Rates and latencies
