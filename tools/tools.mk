@@ -1,0 +1,72 @@
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# synthesis
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_DEPS := $(SYNTH_SCRIPT)
+
+# $(call synthesize,OUT_DIR,SOURCES)
+define synthesize
+mkdir -p $(1)
+$(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+grep -h "FLOW-040" $(1)/synth.log
+endef
+
+# place and route
+PNR_FLAGS := -exit
+PNR_STOP := ERROR|Error:
+
+# $(call layout_step,STEP,NETLIST,SDC,OUT_DIR)
+define layout_step
+mkdir -p $(4)
+FLOW_NETLIST=$(2) FLOW_SDC=$(3) FLOW_OUT=$(4) $(PNR) $(PNR_FLAGS) flow/$(1).tcl > $(4)/$(1).log 2>&1 || (tail -20 $(4)/$(1).log; exit 1)
+! grep -E "$(PNR_STOP)" $(4)/$(1).log
+endef
+
+# simulation
+SIM_FLAGS := sim --seed 1 --timescale 1ns/1ps --error-exit 1
+SIM_MODELS := \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_1024x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v
+
+# $(call simulate,TOP,SOURCES,PLUSARGS,LOG)
+define simulate
+$(SIM) $(SIM_FLAGS) --top $(1) $(addprefix -v ,$(SIM_MODELS)) $(2) $(3) > $(4) 2>&1; status=$$?; tail -5 $(4); exit $$status
+endef
+
+# equivalence
+# the checker refuses paths through links and inputs in its own folder,
+# so it runs in the real parent of the synthesis folder
+EQUIV_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(foreach macro,1P_1024x64 1P_512x64 1P_64x64 2P_512x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
+EQUIV_BUDGET := 600
+
+# $(call prove,SYNTH_DIR,TOP)
+define prove
+cd $(realpath $(1))/.. && printf '%s\n' \
+	"input_paths:" \
+	"  - ['$(notdir $(1))/reference.v', '$(notdir $(1))/reference.v.boxes']" \
+	"  - ['$(notdir $(1))/$(2).v', '$(notdir $(1))/reference.v.boxes']" \
+	"verilog_design1_top: '$(2)'" \
+	"verilog_design2_top: '$(2)'" \
+	"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+	"mode: replace" \
+	"golden_x: free" \
+	"coarse_cells: true" \
+	"clock: ['clk', 'pclk']" \
+	"control_rule: off" \
+	"hints: ['$(notdir $(1))/stages']" \
+	"budget_wall_s: $(EQUIV_BUDGET)" > equiv.yaml && \
+	$(EQUIV) --config equiv.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
+endef
+comma := ,
