@@ -1,0 +1,61 @@
+include tools/tools.mk
+
+DESIGN := scdma_fec
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+SDC := constraints/$(DESIGN).sdc
+
+SYNTH_DIR := build/synth
+LAYOUT_DIR := build/layout
+NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
+
+.PHONY: synth equiv floorplan scan pdn place ci-flow early-def early sim clean-layout
+
+# synthesis
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL) $(SDC) $(SYNTH_DEPS)
+	$(call synthesize,$(SYNTH_DIR),$(RTL))
+
+# synthesized netlist against the rtl
+equiv: $(NETLIST)
+	$(call prove,$(SYNTH_DIR),$(DESIGN))
+
+# layout through placement
+floorplan: $(LAYOUT_DIR)/1_floorplan.odb
+scan: $(LAYOUT_DIR)/2_scan.odb
+pdn: $(LAYOUT_DIR)/3_pdn.odb
+place: $(LAYOUT_DIR)/4_place.odb
+
+$(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+	$(call layout_step,floorplan,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+
+$(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+	$(call layout_step,scan,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+
+$(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
+	$(call layout_step,pdn,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+
+$(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def &: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON)
+	$(call layout_step,place,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+
+ci-flow: $(LAYOUT_DIR)/4_place.def
+	python3 flow/check_floorplan.py $(LAYOUT_DIR)/4_place.def
+
+# constraints and placement for the early sign-off run
+early-def: $(LAYOUT_DIR)/4_place.def
+
+early: $(LAYOUT_DIR)/4_place.def
+	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/4_place.def
+
+# top-level bench, one run: make sim TEST=workload
+TEST ?= workload
+sim:
+	mkdir -p build/sim
+	$(call simulate,$(DESIGN)_tb,$(RTL) $(BENCH),+test=$(TEST) +period_ns=9.43,build/sim/$(TEST).log)
+
+clean-layout:
+	rm -rf $(LAYOUT_DIR)
+
+# later stages: clock tree, routing and sign-off follow the placed database

@@ -1,0 +1,71 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set_thread_count $::threads
+
+proc read_libraries {} {
+    read_liberty $::slow_lib
+    foreach macro $::macros {
+        read_liberty $::kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    }
+}
+
+# an sdc query that matches nothing stops the flow
+proc read_timing {} {
+    set queries {get_ports get_pins get_cells get_nets}
+    foreach query $queries {
+        rename ::$query ::flow_$query
+        proc ::$query {args} [string map [list QUERY $query] {
+            set found [::flow_QUERY {*}$args]
+            if {"-quiet" ni $args && "-of_objects" ni $args} {
+                foreach pattern [lindex $args end] {
+                    if {![llength [::flow_QUERY {*}[lrange $args 0 end-1] $pattern]]} {
+                        error "sdc: QUERY $pattern matches nothing"
+                    }
+                }
+            }
+            return $found
+        }]
+    }
+    try {
+        read_sdc $::sdc
+    } finally {
+        foreach query $queries {
+            rename ::$query {}
+            rename ::flow_$query ::$query
+        }
+    }
+    source $::platform/setRC.tcl
+    set_dont_use $::dont_use
+}
+
+proc load_checkpoint {name} {
+    read_libraries
+    read_db $::out/$name.odb
+    read_timing
+}
+
+proc save_checkpoint {name} {
+    write_db $::out/$name.odb
+}
+
+# unclocked registers and unconstrained endpoints stop the flow
+proc check_constraints {name} {
+    set report $::out/reports/$name.constraints.rpt
+    check_setup -verbose -no_clock -unconstrained_endpoints -loops > $report
+    set file [open $report]
+    set text [read $file]
+    close $file
+    if {[string trim $text] ne ""} {
+        error "constraints: see $report"
+    }
+}
+
+proc report_stage {name} {
+    set report $::out/reports/$name.rpt
+    report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 > $report
+    report_checks -path_delay min -group_path_count 3 -digits 3 >> $report
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+    report_wns -digits 3
+    report_tns -digits 3
+    report_design_area
+}

@@ -1,0 +1,167 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_lef $::tech_lef
+read_lef $::cell_lef
+foreach macro $::macros {
+    read_lef $::kit/sg13g2_sram/lef/$macro.lef
+}
+read_libraries
+read_verilog $::netlist
+link_design $::design
+read_timing
+
+# core size from the target utilization
+# flops count at their scan twin's area, since the swap follows the floorplan
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set twin_of [dict create {*}$::scan_twins]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $twin_of [$master getName]]} {
+        set master [$db findMaster [dict get $twin_of [$master getName]]]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core_target [expr {($cell_area * $::growth + $macro_area) / $::utilization}]
+foreach lib [$db getLibs] {
+    if {[$lib findSite $::site] ne "NULL"} {
+        set core_site [$lib findSite $::site]
+    }
+}
+set site_width [expr {double([$core_site getWidth]) / $dbu}]
+set row_height [expr {double([$core_site getHeight]) / $dbu}]
+set sites [expr {int(ceil(sqrt($core_target * $::aspect) / $site_width))}]
+set rows [expr {int(ceil($core_target / ($sites * $site_width) / $row_height))}]
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+
+initialize_floorplan -site $::site -rows $rows -sites $sites -core_space $::core_margin
+
+# tracks
+# the platform's pitches miss the cell grid, so metal1 to metal5 share one
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_pitch $::track_pitch_x -y_pitch $::track_pitch_y -x_offset 0 -y_offset 0
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+align_tracks
+
+# macros by instance
+set sram {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        dict set sram [$inst getName] $inst
+    }
+}
+foreach name {u_fb0 u_fb1 u_fb2 u_fb3 u_fb4 u_fb5 u_fb6 u_fb7 u_fb8 u_fb9 u_profile u_context u_cwbuf} {
+    if {![dict exists $sram $name.u_sram]} {
+        error "floorplan: no macro $name.u_sram in the netlist"
+    }
+}
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+lassign [macro_size [dict get $sram u_fb0.u_sram]] fb_width fb_height
+lassign [macro_size [dict get $sram u_profile.u_sram]] profile_width profile_height
+lassign [macro_size [dict get $sram u_context.u_sram]] context_width context_height
+lassign [macro_size [dict get $sram u_cwbuf.u_sram]] cwbuf_width cwbuf_height
+
+# frame buffer bank
+# two columns of five in the west half; pins face across three channels:
+# fb0-fb3 on the south channel, fb4-fb7 on the middle one, fb8-fb9 on the north one
+set core [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set column_west [expr {$core_x + $::macro_halo}]
+set column_east [expr {$column_west + $fb_width + $::column_gap}]
+set bank_east [expr {$column_east + $fb_width}]
+set row_y {}
+set y [expr {$core_y + $::macro_halo}]
+lappend row_y $y
+set y [expr {$y + $fb_height + $::channel}]
+lappend row_y $y
+set y [expr {$y + $fb_height + $::back_gap}]
+lappend row_y $y
+set y [expr {$y + $fb_height + $::channel}]
+lappend row_y $y
+set y [expr {$y + $fb_height + $::back_gap}]
+lappend row_y $y
+set bank_north [expr {$y + $fb_height + $::channel}]
+if {$bank_north > $core_y + $core_height - $::macro_halo} {
+    error "floorplan: the frame buffer bank needs [format %.1f [expr {$bank_north - $core_y}]] um of core height"
+}
+set row_orient {MX R0 MX R0 MX}
+foreach row {0 1 2 3 4} {
+    set y [lindex $row_y $row]
+    set orient [lindex $row_orient $row]
+    place_macro -macro_name u_fb[expr {2 * $row}].u_sram -location [list $column_west $y] -orientation $orient
+    place_macro -macro_name u_fb[expr {2 * $row + 1}].u_sram -location [list $column_east $y] -orientation $orient
+}
+
+# profile table and context store on the north edge, pins facing south
+set north_y [expr {$core_y + $core_height - $::macro_halo}]
+set profile_x [expr {$bank_east + $::logic_gap + 2 * $::macro_halo}]
+set context_x [expr {$profile_x + $profile_width + $::column_gap}]
+place_macro -macro_name u_profile.u_sram -location [list $profile_x [expr {$north_y - $profile_height}]] -orientation R0
+place_macro -macro_name u_context.u_sram -location [list $context_x [expr {$north_y - $context_height}]] -orientation R0
+
+# codeword buffer in the south-east corner, pins facing north
+set cwbuf_x [expr {$core_x + $core_width - $::macro_halo - $cwbuf_width - 1.0}]
+place_macro -macro_name u_cwbuf.u_sram -location [list $cwbuf_x [expr {$core_y + $::macro_halo}]] -orientation MX
+
+foreach inst [dict values $sram] {
+    $inst setPlacementStatus FIRM
+    lassign [list [[$inst getBBox] xMax] [[$inst getBBox] yMax]] x_max y_max
+    if {$x_max > round(($core_x + $core_width - $::macro_halo) * $dbu) || $y_max > round(($core_y + $core_height - $::macro_halo) * $dbu)} {
+        error "floorplan: [$inst getName] leaves the core"
+    }
+}
+cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo
+
+# pins
+# north and south pins stay west of the strip kept free on the east side
+set strip_x [expr {$core_width - $::east_strip}]
+set sym_from [expr {[lindex $row_y 2] + $fb_height + 5.0}]
+set sym_to [expr {[lindex $row_y 3] - 5.0}]
+set north_from [expr {$bank_east - 400.0}]
+set north_to [expr {$profile_x - $::macro_halo}]
+set south_from [expr {$bank_east + $::macro_halo + 20.0}]
+set south_to [expr {min($cwbuf_x - $::macro_halo, $core_x + $strip_x) - 5.0}]
+set east_from [expr {$core_y + $::macro_halo + $cwbuf_height + 40.0}]
+set east_to [expr {$north_y - $profile_height - 40.0}]
+
+set west_pins [concat sym_valid sym_ready sym_i* sym_q* sym_chan* sym_code* sym_si*]
+set north_pins [concat pclk presetn apb_* irq desc_*]
+set south_pins [concat clk rst_n scan_*]
+set east_pins [concat out_*]
+proc port_names {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            if {[string match $pattern [$bterm getName]]} {
+                lappend names [$bterm getName]
+            }
+        }
+    }
+    return [lsort -unique $names]
+}
+set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[format %.2f $sym_from]-[format %.2f $sym_to]
+set_io_pin_constraint -pin_names [port_names $north_pins] -region top:[format %.2f $north_from]-[format %.2f $north_to]
+set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:[format %.2f $south_from]-[format %.2f $south_to]
+set_io_pin_constraint -pin_names [port_names $east_pins] -region right:[format %.2f $east_from]-[format %.2f $east_to]
+place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+report_design_area
+save_checkpoint 1_floorplan
+write_def $::out/1_floorplan.def

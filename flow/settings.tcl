@@ -1,0 +1,76 @@
+proc flow_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# inputs and checkpoints
+set ::design scdma_fec
+set ::netlist [flow_env FLOW_NETLIST build/synth/scdma_fec.v]
+set ::sdc [flow_env FLOW_SDC constraints/scdma_fec.sdc]
+set ::out [flow_env FLOW_OUT build/layout]
+file mkdir $::out $::out/reports
+
+# kit
+set ::kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set ::platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set ::tech_lef $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set ::cell_lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set ::slow_lib $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set ::macros {
+    RM_IHPSG13_1P_1024x64_c2_bm_bist
+    RM_IHPSG13_1P_512x64_c2_bm_bist
+    RM_IHPSG13_1P_64x64_c2_bm_bist
+    RM_IHPSG13_2P_512x32_c2_bm_bist
+}
+set ::threads 4
+set ::dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
+
+# floorplan
+set ::site CoreSite
+set ::utilization 0.49
+set ::aspect 1.6
+set ::core_margin 20.16
+set ::growth 1.06
+set ::macro_halo 10.0
+set ::channel 100.0
+set ::column_gap 20.16
+set ::back_gap 10.08
+set ::logic_gap 60.0
+set ::east_strip 370.0
+set ::pin_layer_horizontal Metal3
+set ::pin_layer_vertical Metal2
+
+# routing
+set ::signal_layers Metal1-Metal5
+set ::clock_layers Metal3-Metal5
+set ::track_pitch_x 0.48
+set ::track_pitch_y 0.42
+set ::layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# power grid
+set ::rail_width 0.44
+set ::top_strap_width 2.2
+set ::top_strap_pitch 75.6
+set ::top_strap_offset 13.6
+set ::macro_strap_width 2.0
+set ::macro_strap_pitch 30.0
+set ::macro_strap_offset 10.0
+
+# scan
+set ::scan_chains 8
+set ::scan_balance 0.10
+set ::lockup_cell sg13g2_dllrq_1
+set ::sync_first_stages {*u_sync_*.meta* u_rst_core.meta* u_rst_apb.meta*}
+set ::scan_twins {
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# placement
+set ::place_density 0.55
+set ::place_seed 42
+set ::max_displacement 300

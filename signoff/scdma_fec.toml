@@ -1,0 +1,72 @@
+include = "signoff/scdma_fec.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/scdma_fec.v"
+def = "build/layout/6_final.def"
+gds = "build/layout/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/scdma_fec.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/scdma_fec.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after a first placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clk and pclk"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, each synchronized by two flops in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in shift every flop takes its scan input, so the reset synchronizers only pass the chain"
+
+# apb bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.br_req", "u_apb.br_flag_ack"]
+reason = "request and reset flag acknowledge of the four-phase bridge, into clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.br_ack", "u_bridge.br_flag", "u_rst_core.rst", "u_csr.irq_level"]
+reason = "acknowledge, reset flag, core reset level and interrupt level, into pclk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.br_write", "u_apb.br_addr", "u_apb.br_wdata"]
+reason = "request fields held from before the request rises until the acknowledge; taken after u_bridge.u_sync_req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.br_rdata", "u_bridge.br_err"]
+reason = "read data and error held from before the acknowledge rises until the request falls; taken after u_apb.u_sync_ack"
