@@ -1,0 +1,275 @@
+module frame_pool (
+    input              clk,
+    input              rst,
+
+    input              wr_valid,
+    input      [6:0]   wr_page,
+    input      [6:0]   wr_word,
+    input      [1:0]   wr_lane,
+    input      [15:0]  wr_data,
+
+    output             alloc_avail,
+    output     [6:0]   alloc_page,
+    input              alloc_take,
+
+    input              done_valid,
+    input      [2:0]   done_chan,
+    input      [3:0]   done_frame,
+    input      [4:0]   done_k1,
+    input      [2:0]   done_cm,
+    input      [55:0]  done_pages,
+    output             done_ready,
+
+    input              rej_valid,
+    input      [55:0]  rej_pages,
+    input      [3:0]   rej_count,
+    input              ret_valid,
+    input      [55:0]  ret_pages,
+    input      [3:0]   ret_count,
+
+    output             cq_valid,
+    output     [2:0]   cq_chan,
+    output     [3:0]   cq_frame,
+    output     [4:0]   cq_k1,
+    output     [2:0]   cq_cm,
+    output     [55:0]  cq_pages,
+    output             cq1_valid,
+    output     [2:0]   cq1_chan,
+    output     [3:0]   cq1_frame,
+    input              cq_pop,
+
+    input              dr_valid,
+    output             dr_ready,
+    input              dr_we,
+    input      [6:0]   dr_page,
+    input      [6:0]   dr_word,
+    input      [1:0]   dr_lane,
+    input      [63:0]  dr_wdata,
+    output reg         dr_rvalid,
+    output reg [63:0]  dr_rdata,
+    output reg [15:0]  dr_rsym,
+
+    output     [9:0]   fb_men,
+    output     [9:0]   fb_wen,
+    output     [9:0]   fb_ren,
+    output     [99:0]  fb_addr,
+    output     [639:0] fb_din,
+    output     [639:0] fb_bm,
+    input      [639:0] fb_dout,
+
+    output reg [6:0]   free_pages,
+    output reg [4:0]   queued
+);
+
+    // free set, one bit per frame page
+    reg [76:0] free;
+
+    wire [79:0] free_all = {3'b000, free};
+
+    // lowest free page
+    reg [9:0] group_any;
+    reg [3:0] group_low;
+    reg [2:0] bit_low;
+    integer g;
+    integer p;
+
+    always @* begin
+        for (g = 0; g < 10; g = g + 1)
+            group_any[g] = free_all[g*8 +: 8] != 8'd0;
+    end
+
+    always @* begin
+        group_low = 4'd0;
+        for (g = 9; g >= 0; g = g - 1)
+            if (group_any[g])
+                group_low = g[3:0];
+    end
+
+    wire [7:0] group_bits = free_all[group_low*8 +: 8];
+
+    always @* begin
+        bit_low = 3'd0;
+        for (p = 7; p >= 0; p = p - 1)
+            if (group_bits[p])
+                bit_low = p[2:0];
+    end
+
+    assign alloc_avail = group_any != 10'd0;
+    assign alloc_page = {group_low, bit_low};
+
+    // returns and takes
+    function [76:0] page_mask;
+        input [55:0] pages;
+        input [3:0]  count;
+        integer e;
+        begin
+            page_mask = 77'd0;
+            for (e = 0; e < 8; e = e + 1)
+                if (e < count)
+                    page_mask = page_mask | (77'd1 << pages[e*7 +: 7]);
+        end
+    endfunction
+
+    wire [76:0] rej_mask = rej_valid ? page_mask(rej_pages, rej_count) : 77'd0;
+    wire [76:0] ret_mask = ret_valid ? page_mask(ret_pages, ret_count) : 77'd0;
+    wire [76:0] take_mask = {76'd0, alloc_take} << alloc_page;
+    wire [6:0]  rej_added = rej_valid ? {3'd0, rej_count} : 7'd0;
+    wire [6:0]  ret_added = ret_valid ? {3'd0, ret_count} : 7'd0;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            free <= {77{1'b1}};
+            free_pages <= 7'd77;
+        end else begin
+            free <= (free & ~take_mask) | rej_mask | ret_mask;
+            free_pages <= free_pages + rej_added + ret_added - {6'd0, alloc_take};
+        end
+    end
+
+    // completion queue
+    reg [70:0] cq_mem [0:15];
+    reg [3:0]  cq_wp;
+    reg [3:0]  cq_rp;
+
+    wire cq_push = done_valid & done_ready;
+    wire cq_take = cq_pop & cq_valid;
+
+    always @(posedge clk) begin
+        if (cq_push)
+            cq_mem[cq_wp] <= {done_chan, done_frame, done_k1, done_cm, done_pages};
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            cq_wp <= 4'd0;
+            cq_rp <= 4'd0;
+            queued <= 5'd0;
+        end else begin
+            if (cq_push)
+                cq_wp <= cq_wp + 4'd1;
+            if (cq_take)
+                cq_rp <= cq_rp + 4'd1;
+            queued <= queued + {4'd0, cq_push} - {4'd0, cq_take};
+        end
+    end
+
+    wire [70:0] cq_head = cq_mem[cq_rp];
+    wire [3:0]  cq_rp_next = cq_rp + 4'd1;
+    wire [6:0]  cq_next = cq_mem[cq_rp_next][70:64];
+
+    assign done_ready = ~queued[4];
+    assign cq_valid = queued != 5'd0;
+    assign cq_chan = cq_head[70:68];
+    assign cq_frame = cq_head[67:64];
+    assign cq_k1 = cq_head[63:59];
+    assign cq_cm = cq_head[58:56];
+    assign cq_pages = cq_head[55:0];
+    assign cq1_valid = queued > 5'd1;
+    assign cq1_chan = cq_next[6:4];
+    assign cq1_frame = cq_next[3:0];
+
+    // buffer ports, the ingress write first
+    wire [3:0]  wr_buf = wr_page[6:3];
+    wire [3:0]  dr_buf = dr_page[6:3];
+    wire [9:0]  wr_addr = {wr_page[2:0], wr_word};
+    wire [9:0]  dr_addr = {dr_page[2:0], dr_word};
+    wire [63:0] wr_din = {4{wr_data}};
+    wire [63:0] wr_mask;
+
+    assign wr_mask[15:0] = {16{wr_lane == 2'd0}};
+    assign wr_mask[31:16] = {16{wr_lane == 2'd1}};
+    assign wr_mask[47:32] = {16{wr_lane == 2'd2}};
+    assign wr_mask[63:48] = {16{wr_lane == 2'd3}};
+
+    assign dr_ready = ~(wr_valid & (wr_buf == dr_buf));
+
+    wire dr_go = dr_valid & dr_ready;
+
+    wire [639:0] capture_all;
+
+    genvar b;
+    generate
+        for (b = 0; b < 10; b = b + 1) begin : buffer
+            wire wsel = wr_valid & (wr_buf == b);
+            wire dsel = dr_go & (dr_buf == b);
+
+            assign fb_men[b] = wsel | dsel;
+            assign fb_ren[b] = dsel & ~dr_we;
+            assign fb_addr[b*10 +: 10] = wsel ? wr_addr : dr_addr;
+
+            // drain-side writes reach only the last buffer, which holds pages
+            // 77 to 79; the other buffers take their data from ingress alone
+            if (b == 9) begin : shared
+                assign fb_wen[b] = wsel | (dsel & dr_we);
+                assign fb_din[b*64 +: 64] = wsel ? wr_din : dr_wdata;
+                assign fb_bm[b*64 +: 64] = wsel ? wr_mask : {64{1'b1}};
+            end else begin : ingress_only
+                assign fb_wen[b] = wsel;
+                assign fb_din[b*64 +: 64] = wr_din;
+                assign fb_bm[b*64 +: 64] = wr_mask;
+            end
+
+            // read capture at the macro
+            reg [63:0] capture;
+
+            always @(posedge clk) begin
+                capture <= fb_dout[b*64 +: 64];
+            end
+
+            assign capture_all[b*64 +: 64] = capture;
+        end
+    endgenerate
+
+    // read return
+    reg        s1_valid;
+    reg [3:0]  s1_buf;
+    reg [1:0]  s1_lane;
+    reg        s2_valid;
+    reg [3:0]  s2_buf;
+    reg [1:0]  s2_lane;
+    reg        s3_valid;
+    reg [1:0]  s3_group;
+    reg [1:0]  s3_lane;
+    reg [15:0] group0_sym;
+    reg [15:0] group1_sym;
+    reg [63:0] group2_word;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            s1_valid <= 1'b0;
+            s2_valid <= 1'b0;
+            s3_valid <= 1'b0;
+            dr_rvalid <= 1'b0;
+        end else begin
+            s1_valid <= dr_go & ~dr_we;
+            s2_valid <= s1_valid;
+            s3_valid <= s2_valid;
+            dr_rvalid <= s3_valid;
+        end
+    end
+
+    always @(posedge clk) begin
+        s1_buf <= dr_buf;
+        s1_lane <= dr_lane;
+        s2_buf <= s1_buf;
+        s2_lane <= s1_lane;
+        s3_group <= s2_buf[3:2];
+        s3_lane <= s2_lane;
+        group0_sym <= capture_all[{s2_buf[1:0], s2_lane}*16 +: 16];
+        group1_sym <= capture_all[256 + {s2_buf[1:0], s2_lane}*16 +: 16];
+        group2_word <= capture_all[512 + s2_buf[0]*64 +: 64];
+    end
+
+    // only the last group keeps the whole word, so dr_rdata holds pages 64
+    // to 79 alone; the sequencer's moves use pages 77 to 79
+    always @(posedge clk) begin
+        dr_rdata <= group2_word;
+        if (s3_group[1])
+            dr_rsym <= group2_word[s3_lane*16 +: 16];
+        else if (s3_group[0])
+            dr_rsym <= group1_sym;
+        else
+            dr_rsym <= group0_sym;
+    end
+
+endmodule

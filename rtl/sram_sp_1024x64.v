@@ -1,0 +1,32 @@
+module sram_sp_1024x64 (
+    input         clk,
+    input         men,
+    input         wen,
+    input         ren,
+    input  [9:0]  addr,
+    input  [63:0] din,
+    input  [63:0] bm,
+    output [63:0] dout
+);
+
+    RM_IHPSG13_1P_1024x64_c2_bm_bist u_sram (
+        .A_CLK       (clk),
+        .A_MEN       (men),
+        .A_WEN       (wen),
+        .A_REN       (ren),
+        .A_ADDR      (addr),
+        .A_DIN       (din),
+        .A_DLY       (1'b1),
+        .A_DOUT      (dout),
+        .A_BM        (bm),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (10'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+endmodule

@@ -1,0 +1,1391 @@
+`timescale 1ns/1ps
+
+module scdma_fec_tb;
+
+  localparam int SYM_MAX = 1 << 18;
+  localparam int EXP_MAX = 1 << 17;
+  localparam int DESC_MAX = 1 << 14;
+  localparam int CFG_MAX = 1 << 12;
+  localparam int MID_MAX = 1 << 12;
+  localparam int MARK_MAX = 1 << 10;
+  localparam int GRP_MAX = 1 << 12;
+
+  localparam logic [12:0] A_ID = 13'h000;
+  localparam logic [12:0] A_STATUS = 13'h004;
+  localparam logic [12:0] A_IRQ_STATUS = 13'h008;
+  localparam logic [12:0] A_IRQ_ENABLE = 13'h00C;
+  localparam logic [12:0] A_CNT_SYM_DROP = 13'h010;
+  localparam logic [12:0] A_CNT_FRAME_DROP = 13'h014;
+  localparam logic [12:0] A_CNT_DESC_DISCARD = 13'h018;
+  localparam logic [12:0] A_PERF_DRAIN_MAX = 13'h030;
+  localparam logic [12:0] A_PERF_RS_LATENCY_MAX = 13'h034;
+  localparam logic [12:0] A_PERF_BOUNDARY_MAX = 13'h038;
+  localparam logic [12:0] A_CHAN_CFG = 13'h100;
+  localparam logic [12:0] A_PROFILE = 13'h1000;
+
+  localparam logic [31:0] ID_VALUE = 32'h5CDF_0100;
+  localparam logic [31:0] STATUS_IDLE = 32'h0000_004D;
+
+  localparam int DRAIN_LIMIT = 4399;
+  localparam int RS_LATENCY_LIMIT = 150;
+  localparam int BOUNDARY_LIMIT = 8;
+  localparam int PROGRESS_LIMIT = 20000;
+  localparam int OPS = 1024;
+
+  // clocks
+  real period_ns = 9.43;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 9.43;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // 20 ns, offset so that its edges never line up with clk's
+  initial begin
+    #3.7;
+    forever #10.0 pclk = ~pclk;
+  end
+
+  // dut
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+  logic sym_valid = 1'b0;
+  wire sym_ready;
+  logic [7:0] sym_i = '0;
+  logic [7:0] sym_q = '0;
+  logic [2:0] sym_chan = '0;
+  logic [6:0] sym_code = '0;
+  logic [4:0] sym_si = '0;
+  wire desc_req_valid;
+  logic desc_req_ready = 1'b0;
+  wire [2:0] desc_req_chan;
+  wire [3:0] desc_req_frame;
+  logic desc_valid = 1'b0;
+  wire desc_ready;
+  logic [31:0] desc_data = '0;
+  wire out_valid;
+  logic out_ready = 1'b0;
+  wire [7:0] out_data;
+  wire [2:0] out_chan;
+  wire out_last;
+  wire out_burst_end;
+  wire [4:0] out_corrected;
+  wire out_uncorrectable;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [12:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+  wire irq;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  scdma_fec dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .sym_valid(sym_valid),
+    .sym_ready(sym_ready),
+    .sym_i(sym_i),
+    .sym_q(sym_q),
+    .sym_chan(sym_chan),
+    .sym_code(sym_code),
+    .sym_si(sym_si),
+    .desc_req_valid(desc_req_valid),
+    .desc_req_ready(desc_req_ready),
+    .desc_req_chan(desc_req_chan),
+    .desc_req_frame(desc_req_frame),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .out_valid(out_valid),
+    .out_ready(out_ready),
+    .out_data(out_data),
+    .out_chan(out_chan),
+    .out_last(out_last),
+    .out_burst_end(out_burst_end),
+    .out_corrected(out_corrected),
+    .out_uncorrectable(out_uncorrectable),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .irq(irq),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run state
+  string test = "registers";
+  string case_name = "";
+  string case_root = "tests/cases";
+  int errors = 0;
+  longint cycle = 0;
+  longint pcycle = 0;
+  longint last_progress = 0;
+  bit traffic_armed = 1'b0;
+  bit backpressure = 1'b0;
+  bit [31:0] rnd_state = 32'h1234_5679;
+
+  function automatic void finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL (%0d errors)", errors);
+      $fatal(1, "bench failed");
+    end
+  endfunction
+
+  function automatic void fail(input string msg);
+    errors++;
+    $display("error: %0.2f ns test=%s: %s", $realtime, test, msg);
+    if (errors >= 20)
+      finish_run();
+  endfunction
+
+  function automatic bit [31:0] rnd();
+    rnd_state ^= rnd_state << 13;
+    rnd_state ^= rnd_state >> 17;
+    rnd_state ^= rnd_state << 5;
+    return rnd_state;
+  endfunction
+
+  // case files, entry 0 holds the count
+  logic [63:0] sym_mem [SYM_MAX];
+  logic [31:0] exp_mem [EXP_MAX];
+  logic [63:0] desc_mem [DESC_MAX];
+  logic [47:0] cfg_mem [CFG_MAX];
+  logic [47:0] cfg_rst_mem [CFG_MAX];
+  logic [79:0] mid_mem [MID_MAX];
+  logic [31:0] mark_mem [MARK_MAX];
+  logic [31:0] cnt_mem [8];
+  int n_sym = 0;
+  int n_exp = 0;
+  int n_desc = 0;
+  int n_cfg = 0;
+  int n_cfg_rst = 0;
+  int n_mid = 0;
+  int n_mark = 0;
+
+  // descriptor groups
+  int grp_first [GRP_MAX];
+  int grp_len [GRP_MAX];
+  logic [6:0] grp_key [GRP_MAX];
+  bit grp_used [GRP_MAX];
+  int n_grp = 0;
+  bit auto_answer = 1'b0;
+
+  // expected bytes, chained per channel
+  int exp_next [EXP_MAX];
+  int exp_head [8];
+  int got [8];
+  int got_total = 0;
+  bit expect_none = 1'b0;
+  bit cw_open = 1'b0;
+  logic [2:0] cw_chan = '0;
+
+  // feeder
+  int feed_pos = 0;
+  int mark_pos = 0;
+  int reset_mark = 0;
+  int mid_pos = 0;
+  bit feed_abort = 1'b0;
+  bit feed_busy = 1'b0;
+  int sym_sent = 0;
+  bit core_ack_pending = 1'b1;
+
+  function automatic int count_of(input logic [79:0] first, input int limit, input string file);
+    if ($isunknown(first) || first > 80'(limit)) begin
+      fail($sformatf("cannot read %s (first entry %h)", file, first));
+      return 0;
+    end
+    return int'(first);
+  endfunction
+
+  function automatic void load_case(input string dir);
+    string base = {case_root, "/", dir, "/"};
+    sym_mem[0] = '1;
+    exp_mem[0] = '1;
+    desc_mem[0] = '1;
+    cfg_mem[0] = '1;
+    cfg_rst_mem[0] = '1;
+    mid_mem[0] = '1;
+    mark_mem[0] = '1;
+    cnt_mem[0] = '1;
+    $readmemh({base, "symbols.hex"}, sym_mem);
+    $readmemh({base, "expected.hex"}, exp_mem);
+    $readmemh({base, "descriptors.hex"}, desc_mem);
+    $readmemh({base, "config.hex"}, cfg_mem);
+    $readmemh({base, "config_after_reset.hex"}, cfg_rst_mem);
+    $readmemh({base, "midwrites.hex"}, mid_mem);
+    $readmemh({base, "marks.hex"}, mark_mem);
+    $readmemh({base, "counters.hex"}, cnt_mem);
+    n_sym = count_of(sym_mem[0], SYM_MAX - 1, "symbols.hex");
+    n_exp = count_of(exp_mem[0], EXP_MAX - 1, "expected.hex");
+    n_desc = count_of(desc_mem[0], DESC_MAX - 1, "descriptors.hex");
+    n_cfg = count_of(cfg_mem[0], CFG_MAX - 1, "config.hex");
+    n_cfg_rst = count_of(cfg_rst_mem[0], CFG_MAX - 1, "config_after_reset.hex");
+    n_mid = count_of(mid_mem[0], MID_MAX - 1, "midwrites.hex");
+    n_mark = count_of(mark_mem[0], MARK_MAX - 1, "marks.hex");
+    if (count_of(cnt_mem[0], 7, "counters.hex") != 6)
+      fail("counters.hex does not hold 6 entries");
+    if (n_sym == 0)
+      fail("symbols.hex holds no symbol");
+    $display("case %s: %0d symbols, %0d bytes, %0d descriptors, %0d config writes, %0d mid-test writes",
+             dir, n_sym, n_exp, n_desc, n_cfg, n_mid);
+  endfunction
+
+  // a group closes at its own end-of-frame descriptor
+  function automatic void build_groups();
+    n_grp = 0;
+    for (int e = 1; e <= n_desc; e++) begin
+      logic [6:0] key = {desc_mem[e][42:40], desc_mem[e][35:32]};
+      bit open = n_grp > 0 && grp_key[n_grp - 1] == key &&
+                 !(desc_mem[grp_first[n_grp - 1] + grp_len[n_grp - 1] - 1][31:30] == 2'd1 &&
+                   desc_mem[grp_first[n_grp - 1] + grp_len[n_grp - 1] - 1][29:23] == grp_key[n_grp - 1]);
+      if (open) begin
+        grp_len[n_grp - 1]++;
+      end else begin
+        if (n_grp == GRP_MAX) begin
+          fail("too many descriptor groups");
+          return;
+        end
+        grp_first[n_grp] = e;
+        grp_len[n_grp] = 1;
+        grp_key[n_grp] = key;
+        n_grp++;
+      end
+    end
+    for (int g = 0; g < n_grp; g++)
+      grp_used[g] = 1'b0;
+  endfunction
+
+  function automatic void build_expected();
+    int tail [8];
+    for (int c = 0; c < 8; c++) begin
+      exp_head[c] = 0;
+      tail[c] = 0;
+      got[c] = 0;
+    end
+    for (int e = 1; e <= n_exp; e++) begin
+      int c = int'(exp_mem[e][26:24]);
+      exp_next[e] = 0;
+      if (tail[c] == 0)
+        exp_head[c] = e;
+      else
+        exp_next[tail[c]] = e;
+      tail[c] = e;
+    end
+    got_total = 0;
+    cw_open = 1'b0;
+    expect_none = 1'b0;
+  endfunction
+
+  function automatic bit bytes_left();
+    for (int c = 0; c < 8; c++)
+      if (exp_head[c] != 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int groups_left();
+    int n = 0;
+    for (int g = 0; g < n_grp; g++)
+      if (!grp_used[g])
+        n++;
+    return n;
+  endfunction
+
+  // outputs sampled low from the third edge that sees rst_n low to the
+  // third edge that sees it high again, the first after the synchronizer
+  longint quiet_from = 64'h7fff_ffff_ffff;
+  longint quiet_until = -1;
+  bit rst_low_prev = 1'b0;
+  real irq_off_time = 0.0;
+  bit irq_forced_off = 1'b1;
+
+  function automatic bit in_core_reset();
+    return !rst_n || cycle <= quiet_until;
+  endfunction
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (!rst_n) begin
+      if (!rst_low_prev)
+        quiet_from <= cycle + 3;
+      quiet_until <= cycle + 3;
+      core_ack_pending = 1'b1;
+      irq_forced_off = 1'b1;
+      irq_off_time = $realtime + 3.0 * period_ns + 80.0;
+    end
+    rst_low_prev <= !rst_n;
+    if (cycle >= quiet_from && cycle <= quiet_until) begin
+      if (sym_ready !== 1'b0 || desc_ready !== 1'b0 || desc_req_valid !== 1'b0 || out_valid !== 1'b0)
+        fail($sformatf("core reset: sym_ready %b desc_ready %b desc_req_valid %b out_valid %b, expected all low",
+                       sym_ready, desc_ready, desc_req_valid, out_valid));
+    end else if (cycle > quiet_until && cycle > 4) begin
+      if ($isunknown({sym_ready, desc_ready, desc_req_valid, out_valid}))
+        fail("unknown value on a stream handshake output");
+    end
+  end
+
+  // east port
+  logic [19:0] out_prev = '0;
+  bit out_stalled = 1'b0;
+
+  always @(posedge clk) begin
+    logic [19:0] now;
+    now = now_payload();
+    if (out_stalled && rst_n && !in_core_reset()) begin
+      if (out_valid !== 1'b1)
+        fail("out_valid fell before the byte was taken");
+      else if (now !== out_prev)
+        fail($sformatf("east payload changed while stalled: %h -> %h", out_prev, now));
+    end
+    out_stalled = out_valid === 1'b1 && out_ready === 1'b0 && rst_n;
+    out_prev = now;
+
+    if (out_valid === 1'b1 && out_ready === 1'b1 && rst_n) begin
+      last_progress = cycle;
+      check_byte();
+    end
+  end
+
+  always @(negedge clk)
+    out_ready = backpressure ? (rnd() % 100) >= 40 : 1'b1;
+
+  function automatic void check_byte();
+    int c = int'(out_chan);
+    int e;
+    if ($isunknown(now_payload())) begin
+      fail("unknown value on the east payload");
+      return;
+    end
+    if (!out_last && (out_burst_end || out_uncorrectable || out_corrected != 0))
+      fail($sformatf("channel %0d: status fields set on a byte without out_last", c));
+    if (cw_open && out_chan != cw_chan)
+      fail($sformatf("codeword of channel %0d interrupted by a byte of channel %0d", cw_chan, c));
+    cw_open = !out_last;
+    cw_chan = out_chan;
+    if (expect_none) begin
+      fail($sformatf("byte %h on channel %0d where none may leave", out_data, c));
+      return;
+    end
+    e = exp_head[c];
+    if (e == 0) begin
+      fail($sformatf("channel %0d: unexpected byte %h (last %b) after its %0d expected bytes",
+                     c, out_data, out_last, got[c]));
+      return;
+    end
+    if (out_data !== exp_mem[e][7:0] || out_last !== exp_mem[e][20] || out_burst_end !== exp_mem[e][19] ||
+        out_uncorrectable !== exp_mem[e][18] || out_corrected !== exp_mem[e][12:8])
+      fail({$sformatf("channel %0d byte %0d (expected.hex entry %0d): expected data %h last %b end %b uncorr %b corr %0d",
+                      c, got[c], e, exp_mem[e][7:0], exp_mem[e][20], exp_mem[e][19], exp_mem[e][18], exp_mem[e][12:8]),
+            $sformatf(", seen data %h last %b end %b uncorr %b corr %0d",
+                      out_data, out_last, out_burst_end, out_uncorrectable, out_corrected)});
+    exp_head[c] = exp_next[e];
+    got[c]++;
+    got_total++;
+  endfunction
+
+  function automatic logic [19:0] now_payload();
+    return {out_chan, out_data, out_last, out_burst_end, out_uncorrectable, out_corrected};
+  endfunction
+
+  // north port: requests and answers
+  logic [6:0] req_fifo [16];
+  int req_rd = 0;
+  int req_wr = 0;
+  int outstanding = 0;
+  logic [31:0] ans_buf [512];
+  int ans_len = 0;
+  int ans_pos = 0;
+  bit answering = 1'b0;
+  int ans_delay = 0;
+  bit req_stalled = 1'b0;
+  logic [6:0] req_prev = '0;
+  int requests = 0;
+
+  function automatic void start_answer(input logic [6:0] key);
+    for (int g = 0; g < n_grp; g++) begin
+      if (!grp_used[g] && grp_key[g] == key) begin
+        grp_used[g] = 1'b1;
+        ans_len = grp_len[g];
+        for (int k = 0; k < ans_len; k++)
+          ans_buf[k] = desc_mem[grp_first[g] + k][31:0];
+        ans_pos = 0;
+        answering = 1'b1;
+        return;
+      end
+    end
+    if (auto_answer) begin
+      ans_buf[0] = {2'd2, key, 23'h0};
+      ans_buf[1] = {2'd1, key, 23'h0};
+      ans_len = 2;
+      ans_pos = 0;
+      answering = 1'b1;
+      return;
+    end
+    fail($sformatf("request for channel %0d frame %0d has no descriptors left in the case", key[6:4], key[3:0]));
+  endfunction
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      req_rd = 0;
+      req_wr = 0;
+      outstanding = 0;
+      answering = 1'b0;
+      req_stalled = 1'b0;
+    end else begin
+      if (req_stalled && !in_core_reset() &&
+          (desc_req_valid !== 1'b1 || {desc_req_chan, desc_req_frame} !== req_prev))
+        fail("descriptor request changed or fell before it was taken");
+      req_stalled = desc_req_valid === 1'b1 && desc_req_ready === 1'b0;
+      req_prev = {desc_req_chan, desc_req_frame};
+
+      if (desc_req_valid === 1'b1 && desc_req_ready === 1'b1) begin
+        last_progress = cycle;
+        requests++;
+        if ($isunknown({desc_req_chan, desc_req_frame}))
+          fail("unknown descriptor request");
+        if (outstanding >= 2)
+          fail($sformatf("third outstanding descriptor request (channel %0d frame %0d)", desc_req_chan, desc_req_frame));
+        if (req_wr - req_rd < 16)
+          req_fifo[req_wr % 16] = {desc_req_chan, desc_req_frame};
+        req_wr++;
+        outstanding++;
+      end
+
+      if (desc_valid && desc_ready === 1'b1) begin
+        last_progress = cycle;
+        ans_pos++;
+        if (ans_pos == ans_len) begin
+          answering = 1'b0;
+          outstanding--;
+        end
+        ans_delay = backpressure && (rnd() % 4) == 0 ? int'(rnd() % 6) : 0;
+      end
+
+      if (!answering && req_rd != req_wr) begin
+        start_answer(req_fifo[req_rd % 16]);
+        req_rd++;
+        ans_delay = backpressure ? int'(rnd() % 64) : 0;
+      end
+    end
+  end
+
+  always @(negedge clk) begin
+    desc_req_ready = backpressure ? rnd() % 2 == 0 : 1'b1;
+    if (rst_n && answering && ans_delay == 0) begin
+      desc_valid = 1'b1;
+      desc_data = ans_buf[ans_pos];
+    end else begin
+      desc_valid = 1'b0;
+      if (ans_delay > 0)
+        ans_delay--;
+    end
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (!traffic_armed)
+      last_progress = cycle;
+    else if (cycle - last_progress > PROGRESS_LIMIT) begin
+      fail({$sformatf("watchdog: nothing moved for %0d cycles; ", PROGRESS_LIMIT),
+            $sformatf("symbol %0d of %0d sent, %0d of %0d bytes, %0d requests outstanding",
+                      sym_sent, n_sym, got_total, n_exp, outstanding)});
+      for (int c = 0; c < 8; c++)
+        if (exp_head[c] != 0)
+          $display("  channel %0d: %0d bytes taken, next expected entry %0d", c, got[c], exp_head[c]);
+      finish_run();
+    end
+  end
+
+  real max_us = 4000.0;
+  initial begin
+    void'($value$plusargs("max_us=%f", max_us));
+    #(max_us * 1000.0);
+    fail($sformatf("watchdog: run longer than %0.0f us", max_us));
+    finish_run();
+  end
+
+  // APB: one server performs every access in posting order
+  localparam int OP_READ = 0;
+  localparam int OP_WRITE = 1;
+  localparam int OP_RESET = 2;
+  localparam int CHK_NONE = 0;
+  localparam int CHK_OK = 1;
+  localparam int CHK_ERR = 2;
+  typedef struct packed {
+    logic [1:0] kind;
+    logic [1:0] check;
+    logic compare;
+    logic [3:0] strb;
+    logic [12:0] addr;
+    logic [31:0] data;
+    logic [31:0] value;
+  } apb_op_t;
+  apb_op_t op_mem [OPS];
+  string op_what [OPS];
+  logic [31:0] res_data [OPS];
+  bit res_err [OPS];
+  int op_posted = 0;
+  int op_done = 0;
+  bit apb_hold = 1'b0;
+  bit apb_busy = 1'b0;
+
+  always @(posedge pclk)
+    pcycle <= pcycle + 1;
+
+  task automatic apb_access(input bit write, input logic [12:0] addr, input logic [31:0] wdata, input logic [3:0] strb,
+                            output logic [31:0] rdata, output bit err, output bit abandoned);
+    int waits;
+    waits = 0;
+    rdata = '0;
+    err = 1'b0;
+    abandoned = 1'b0;
+    if (write && addr == A_IRQ_ENABLE && strb == 4'hF && wdata[4:0] != 0)
+      irq_forced_off = 1'b0;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = addr;
+    apb_pwdata = write ? wdata : rnd();
+    apb_pstrb = write ? strb : 4'h0;
+    apb_pprot = 3'(rnd());
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    forever begin
+      if (!presetn) begin
+        abandoned = 1'b1;
+        break;
+      end
+      if (apb_pready === 1'b1) begin
+        if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata)))
+          fail($sformatf("unknown read data or PSLVERR from %h", addr));
+        rdata = apb_prdata;
+        err = apb_pslverr;
+        break;
+      end
+      if (apb_pready !== 1'b0)
+        fail($sformatf("apb_pready unknown during an access to %h", addr));
+      waits++;
+      if (waits > 400) begin
+        fail($sformatf("APB %s of %h never completed", write ? "write" : "read", addr));
+        abandoned = 1'b1;
+        break;
+      end
+      @(negedge pclk);
+    end
+    if (!abandoned)
+      @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    if (!abandoned) begin
+      if (waits < 2)
+        fail($sformatf("APB access to %h completed after %0d wait states, at least 2 expected", addr, waits));
+      if (!write && err && rdata != 0)
+        fail($sformatf("read of %h ended with PSLVERR but returned %h", addr, rdata));
+      if (write && addr == A_IRQ_ENABLE && !err && wdata[4:0] == 0) begin
+        irq_forced_off = 1'b1;
+        irq_off_time = $realtime + 120.0;
+      end
+    end
+  endtask
+
+  task automatic apb_reset_pulse(input int cycles);
+    presetn = 1'b0;
+    repeat (cycles) @(negedge pclk);
+    presetn = 1'b1;
+  endtask
+
+  function automatic int apb_post(input int kind, input logic [12:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                  input int check, input bit compare, input logic [31:0] value, input string what);
+    int slot = op_posted % OPS;
+    op_mem[slot] = {2'(kind), 2'(check), compare, strb, addr, data, value};
+    op_what[slot] = what;
+    op_posted++;
+    return op_posted - 1;
+  endfunction
+
+  task automatic apb_wait(input int id);
+    while (op_done <= id)
+      @(negedge pclk);
+    @(negedge clk);
+  endtask
+
+  // the first core access after a core reset may end with PSLVERR while
+  // the bridge clears its reset flag, so that one access is repeated
+  initial begin : apb_server
+    logic [31:0] rdata;
+    bit err;
+    bit abandoned;
+    bit allowed;
+    bit write;
+    int slot;
+    apb_op_t op;
+    forever begin
+      @(negedge pclk);
+      if (apb_hold || op_done == op_posted)
+        continue;
+      apb_busy = 1'b1;
+      if (op_posted - op_done > OPS)
+        fail("APB request queue overflow");
+      slot = op_done % OPS;
+      op = op_mem[slot];
+      rdata = '0;
+      err = 1'b0;
+      abandoned = 1'b0;
+      write = op.kind == OP_WRITE;
+      if (op.kind == OP_RESET) begin
+        apb_reset_pulse(int'(op.data));
+      end else begin
+        for (int tries = 0; tries < 2; tries++) begin
+          allowed = op.check == CHK_OK && core_ack_pending && op.addr != A_ID;
+          if (tries > 0)
+            @(negedge pclk);
+          apb_access(write, op.addr, op.data, op.strb, rdata, err, abandoned);
+          if (!abandoned && op.addr != A_ID)
+            core_ack_pending = 1'b0;
+          if (!err || !allowed)
+            break;
+        end
+        if (op.check == CHK_OK && (err || abandoned))
+          fail($sformatf("%s: %s of %h ended with PSLVERR", op_what[slot], write ? "write" : "read", op.addr));
+        else if (op.check == CHK_OK && op.compare && rdata !== op.value)
+          fail($sformatf("%s: %h reads %h, expected %h", op_what[slot], op.addr, rdata, op.value));
+        else if (op.check == CHK_ERR && !err)
+          fail($sformatf("%s: %s of %h with strobes %b completed without PSLVERR", op_what[slot],
+                         write ? "write" : "read", op.addr, op.strb));
+      end
+      res_data[slot] = rdata;
+      res_err[slot] = err || abandoned;
+      op_done++;
+      apb_busy = 1'b0;
+    end
+  end
+
+  task automatic reg_rd(input logic [12:0] addr, output logic [31:0] data);
+    int id = apb_post(OP_READ, addr, 0, 4'h0, CHK_OK, 1'b0, 0, "register read");
+    apb_wait(id);
+    data = res_data[id % OPS];
+  endtask
+
+  // writes and checked reads are queued; apb_sync waits for them
+  function automatic void reg_wr(input logic [12:0] addr, input logic [31:0] data);
+    void'(apb_post(OP_WRITE, addr, data, 4'hF, CHK_OK, 1'b0, 0, "register write"));
+  endfunction
+
+  function automatic void reg_expect(input logic [12:0] addr, input logic [31:0] value, input string what);
+    void'(apb_post(OP_READ, addr, 0, 4'h0, CHK_OK, 1'b1, value, what));
+  endfunction
+
+  function automatic void expect_error(input bit write, input logic [12:0] addr, input logic [31:0] data,
+                                       input logic [3:0] strb, input string what);
+    void'(apb_post(write ? OP_WRITE : OP_READ, addr, data, strb, CHK_ERR, 1'b0, 0, what));
+  endfunction
+
+  task automatic apb_sync();
+    while (op_done != op_posted)
+      @(negedge pclk);
+    @(negedge clk);
+  endtask
+
+  // irq must stay low after a reset until IRQ_ENABLE is written
+  longint pquiet_from = 64'h7fff_ffff_ffff;
+  longint pquiet_until = -1;
+  bit prst_low_prev = 1'b0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      if (!prst_low_prev)
+        pquiet_from <= pcycle + 3;
+      pquiet_until <= pcycle + 3;
+    end
+    prst_low_prev <= !presetn;
+    if (pcycle >= pquiet_from && pcycle <= pquiet_until && irq !== 1'b0)
+      fail("irq not low during the APB reset");
+    if (irq_forced_off && $realtime >= irq_off_time && irq !== 1'b0 && pcycle > 4)
+      fail("irq high while IRQ_ENABLE is 0");
+  end
+
+  // resets
+  task automatic core_reset_pulse(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    cw_open = 1'b0;
+  endtask
+
+  task automatic hold_apb();
+    apb_hold = 1'b1;
+    while (apb_busy || op_done != op_posted) begin
+      apb_hold = 1'b0;
+      @(negedge pclk);
+      apb_hold = 1'b1;
+    end
+  endtask
+
+  task automatic release_apb();
+    apb_hold = 1'b0;
+  endtask
+
+  // symbols
+  task automatic send_symbol(input logic [2:0] chan, input logic [4:0] si, input logic [6:0] code,
+                             input logic [7:0] i, input logic [7:0] q);
+    sym_valid = 1'b1;
+    sym_chan = chan;
+    sym_si = si;
+    sym_code = code;
+    sym_i = i;
+    sym_q = q;
+    while (sym_ready !== 1'b1)
+      @(negedge clk);
+    @(negedge clk);
+    sym_valid = 1'b0;
+    sym_sent++;
+    last_progress = cycle;
+  endtask
+
+  task automatic wait_mark();
+    int m;
+    int need [8];
+    bit reached;
+    if (mark_pos >= n_mark) begin
+      fail($sformatf("symbol %0d waits for a mark that marks.hex does not hold", feed_pos));
+      return;
+    end
+    m = int'(mark_mem[mark_pos + 1]);
+    mark_pos++;
+    if (sym_mem[feed_pos + 1][54])
+      reset_mark = m;
+    for (int c = 0; c < 8; c++)
+      need[c] = 0;
+    for (int e = 1; e <= m && e <= n_exp; e++)
+      need[exp_mem[e][26:24]]++;
+    do begin
+      reached = 1'b1;
+      for (int c = 0; c < 8; c++)
+        if (got[c] < need[c])
+          reached = 1'b0;
+      if (!reached)
+        @(negedge clk);
+    end while (!reached);
+  endtask
+
+  task automatic write_config(input bit after_reset);
+    if (after_reset)
+      for (int e = 1; e <= n_cfg_rst; e++)
+        reg_wr(cfg_rst_mem[e][44:32], cfg_rst_mem[e][31:0]);
+    else
+      for (int e = 1; e <= n_cfg; e++)
+        reg_wr(cfg_mem[e][44:32], cfg_mem[e][31:0]);
+    apb_sync();
+  endtask
+
+  task automatic case_core_reset();
+    hold_apb();
+    core_reset_pulse(3);
+    release_apb();
+    repeat (8) @(negedge clk);
+    write_config(1'b1);
+  endtask
+
+  task automatic feed_symbols();
+    feed_busy = 1'b1;
+    while (feed_pos < n_sym && !feed_abort) begin
+      logic [63:0] e = sym_mem[feed_pos + 1];
+      int gap = int'(e[63:56]);
+      if (e[53] || e[54])
+        wait_mark();
+      if (e[54])
+        case_core_reset();
+      if (e[55])
+        apb_wait(apb_post(OP_RESET, 0, 4, 0, CHK_NONE, 1'b0, 0, "APB reset"));
+      while (mid_pos < n_mid && int'(mid_mem[mid_pos + 1][79:48]) <= feed_pos) begin
+        void'(apb_post(OP_WRITE, mid_mem[mid_pos + 1][44:32], mid_mem[mid_pos + 1][31:0], 4'hF, CHK_OK, 1'b0, 0,
+                       "mid-test write"));
+        mid_pos++;
+      end
+      if (backpressure && rnd() % 8 == 0)
+        gap += int'(rnd() % 4);
+      repeat (gap) begin
+        @(negedge clk);
+        if (feed_abort)
+          break;
+      end
+      if (feed_abort)
+        break;
+      send_symbol(e[42:40], e[28:24], e[38:32], e[15:8], e[7:0]);
+      feed_pos++;
+    end
+    feed_busy = 1'b0;
+  endtask
+
+  task automatic start_case();
+    build_groups();
+    build_expected();
+    feed_pos = 0;
+    mark_pos = 0;
+    reset_mark = 0;
+    mid_pos = 0;
+    feed_abort = 1'b0;
+    sym_sent = 0;
+    requests = 0;
+    write_config(1'b0);
+    traffic_armed = 1'b1;
+  endtask
+
+  task automatic wait_traffic_done();
+    while (feed_busy || bytes_left() || answering || req_rd != req_wr || mid_pos < n_mid || op_done != op_posted)
+      @(negedge clk);
+    traffic_armed = 1'b0;
+    repeat (600) @(negedge clk);
+    $display("%0d frames requested, %0d descriptor groups never asked for", requests, groups_left());
+  endtask
+
+  function automatic bit lost_burst_expected();
+    for (int e = reset_mark + 1; e <= n_exp; e++)
+      if (exp_mem[e][20:18] == 3'b111 && exp_mem[e][12:8] == 0 && exp_mem[e][7:0] == 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit uncorrectable_expected();
+    for (int e = reset_mark + 1; e <= n_exp; e++)
+      if (exp_mem[e][20] && exp_mem[e][18])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // bits may be set while this runs, so either reading of IRQ_STATUS will do
+  task automatic check_irq_level(input string what);
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] enable;
+    logic level;
+    repeat (10) @(negedge pclk);
+    reg_rd(A_IRQ_ENABLE, enable);
+    reg_rd(A_IRQ_STATUS, first);
+    repeat (10) @(negedge pclk);
+    level = irq;
+    reg_rd(A_IRQ_STATUS, second);
+    if (level !== |(first[4:0] & enable[4:0]) && level !== |(second[4:0] & enable[4:0]))
+      fail($sformatf("%s: irq is %b with IRQ_STATUS %h then %h and IRQ_ENABLE %h", what, level, first, second, enable));
+  endtask
+
+  task automatic final_checks(input bit perf_limits, input bit drain_limit, input bit figures);
+    logic [31:0] status;
+    logic [31:0] counts [6];
+    logic [31:0] drain;
+    logic [31:0] latency;
+    logic [31:0] boundary;
+    bit idle = 1'b0;
+
+    for (int k = 0; k < 400 && !idle; k++) begin
+      reg_rd(A_STATUS, status);
+      idle = status[12:8] == 0 && !status[16];
+    end
+    if (!idle)
+      fail($sformatf("STATUS %h: frames still queued or draining after the last byte", status));
+
+    for (int k = 0; k < 6; k++) begin
+      reg_rd(A_CNT_SYM_DROP + 13'(4 * k), counts[k]);
+      if (counts[k] !== cnt_mem[k + 1])
+        fail($sformatf("counter at %h is %0d, expected %0d", A_CNT_SYM_DROP + 13'(4 * k), counts[k], cnt_mem[k + 1]));
+    end
+
+    reg_rd(A_IRQ_STATUS, status);
+    if (status[0] != (cnt_mem[2] != 0) || status[1] != (cnt_mem[1] != 0) || status[2] != (cnt_mem[3] != 0))
+      fail($sformatf("IRQ_STATUS %h does not match the drop and discard counts", status));
+    if ((cnt_mem[6] != 0 && !status[3]) || (!uncorrectable_expected() && status[3]))
+      fail($sformatf("IRQ_STATUS %h: uncorrectable bit wrong", status));
+    if (status[4] != lost_burst_expected())
+      fail($sformatf("IRQ_STATUS %h: ctx_drop bit wrong", status));
+    if (status[31:5] != 0)
+      fail($sformatf("IRQ_STATUS %h: bits above 4 set", status));
+
+    reg_rd(A_PERF_DRAIN_MAX, drain);
+    reg_rd(A_PERF_RS_LATENCY_MAX, latency);
+    reg_rd(A_PERF_BOUNDARY_MAX, boundary);
+    $display("perf: drain %0d, rs latency %0d, boundary %0d cycles", drain, latency, boundary);
+    if (figures) begin
+      $display("FIGURE frame_drain_cycles %0d", drain);
+      $display("FIGURE rs_latency_cycles %0d", latency);
+    end
+    if (drain_limit && drain > DRAIN_LIMIT)
+      fail($sformatf("PERF_DRAIN_MAX %0d, limit %0d", drain, DRAIN_LIMIT));
+    if (perf_limits && latency > RS_LATENCY_LIMIT)
+      fail($sformatf("PERF_RS_LATENCY_MAX %0d, limit %0d", latency, RS_LATENCY_LIMIT));
+    if (perf_limits && boundary > BOUNDARY_LIMIT)
+      fail($sformatf("PERF_BOUNDARY_MAX %0d, limit %0d", boundary, BOUNDARY_LIMIT));
+    if (cnt_mem[4] != 0 && latency == 0)
+      fail("PERF_RS_LATENCY_MAX is 0 after decoding");
+    if (figures && drain == 0)
+      fail("PERF_DRAIN_MAX is 0 after frames of 32 spreading intervals");
+
+    reg_wr(A_IRQ_ENABLE, 32'h1F);
+    check_irq_level("after traffic");
+    reg_wr(A_IRQ_STATUS, 32'h1F);
+    reg_expect(A_IRQ_STATUS, 0, "IRQ_STATUS after clearing every bit");
+    check_irq_level("after clearing IRQ_STATUS");
+
+    for (int k = 0; k < 6; k++) begin
+      reg_wr(A_CNT_SYM_DROP + 13'(4 * k), 32'hFFFF_FFFF);
+      reg_expect(A_CNT_SYM_DROP + 13'(4 * k), 0, "counter after a write");
+    end
+    for (int k = 0; k < 3; k++) begin
+      reg_wr(A_PERF_DRAIN_MAX + 13'(4 * k), 32'h0);
+      reg_expect(A_PERF_DRAIN_MAX + 13'(4 * k), 0, "perf register after a write");
+    end
+  endtask
+
+  task automatic run_data(input bit perf_limits, input bit drain_limit, input bit figures);
+    load_case(case_name);
+    start_case();
+    feed_symbols();
+    wait_traffic_done();
+    final_checks(perf_limits, drain_limit, figures);
+  endtask
+
+  // bench-driven runs
+  task automatic wait_bytes(input int n);
+    while (got_total < n && bytes_left())
+      @(negedge clk);
+  endtask
+
+  function automatic int unused_profile();
+    for (int i = 511; i >= 0; i--) begin
+      bit used = 1'b0;
+      for (int e = 1; e <= n_cfg; e++)
+        if (cfg_mem[e][44:32] >> 3 == 13'(A_PROFILE >> 3) + 13'(i))
+          used = 1'b1;
+      for (int e = 1; e <= n_cfg_rst; e++)
+        if (cfg_rst_mem[e][44:32] >> 3 == 13'(A_PROFILE >> 3) + 13'(i))
+          used = 1'b1;
+      for (int e = 1; e <= n_mid; e++)
+        if (mid_mem[e][44:32] >> 3 == 13'(A_PROFILE >> 3) + 13'(i))
+          used = 1'b1;
+      if (!used)
+        return i;
+    end
+    return 511;
+  endfunction
+
+  // core registers and their reset values, ID aside
+  logic [12:0] reset_addr [$] = '{13'h004, 13'h008, 13'h00C, 13'h010, 13'h014, 13'h018, 13'h01C, 13'h020, 13'h024,
+                                  13'h030, 13'h034, 13'h038, 13'h100, 13'h104, 13'h108, 13'h10C, 13'h110, 13'h114,
+                                  13'h118, 13'h11C};
+
+  function automatic void check_core_reset_values(input string what);
+    for (int k = 0; k < reset_addr.size(); k++)
+      reg_expect(reset_addr[k], reset_addr[k] == A_STATUS ? STATUS_IDLE : 32'h0, what);
+  endfunction
+
+  // a write pending in the bridge when a core reset of the given length
+  // hits must not be performed after the reset
+  task automatic pending_write_reset(input int reset_cycles, input int offset, input bit profile, input int entry);
+    logic [12:0] lo = A_PROFILE + 13'(8 * entry);
+    logic [12:0] hi = lo + 13'd4;
+    logic [31:0] old_lo = 32'hA5A5_0000 | 32'(reset_cycles);
+    logic [31:0] old_hi = 32'h0000_5A5A ^ 32'(offset);
+    logic [31:0] new_lo = 32'h1357_9BDF;
+    logic [31:0] new_hi = 32'hFDB9_7531 ^ 32'(reset_cycles);
+    logic [31:0] rdata;
+    logic [31:0] got_lo;
+    logic [31:0] got_hi;
+    bit err;
+    bit abandoned;
+    string what = $sformatf("write pending at a core reset of %0d cycles", reset_cycles);
+
+    if (profile) begin
+      reg_wr(lo, old_lo);
+      reg_wr(hi, old_hi);
+      reg_wr(lo, new_lo);
+    end
+    hold_apb();
+    @(negedge pclk);
+    fork
+      apb_access(1'b1, profile ? hi : A_CHAN_CFG + 13'd8, profile ? new_hi : 32'h0000_20C3, 4'hF, rdata, err, abandoned);
+      begin
+        @(negedge pclk);
+        while (!apb_penable)
+          @(negedge pclk);
+        repeat (offset) @(negedge pclk);
+        core_reset_pulse(reset_cycles);
+      end
+    join
+    release_apb();
+    if (abandoned)
+      fail({what, ": the access did not complete"});
+    repeat (40) @(negedge pclk);
+    if (profile) begin
+      reg_rd(lo, got_lo);
+      reg_rd(hi, got_hi);
+      if (!err && {got_hi, got_lo} !== {new_hi, new_lo})
+        fail($sformatf("%s: completed without PSLVERR, but the entry holds %h_%h", what, got_hi, got_lo));
+      if (err && {got_hi, got_lo} !== {new_hi, new_lo} && {got_hi, got_lo} !== {old_hi, old_lo})
+        fail($sformatf("%s: entry holds %h_%h, neither old nor new", what, got_hi, got_lo));
+      $display("%s: PSLVERR %b, entry %s", what, err, got_hi == new_hi ? "written" : "kept");
+      reg_wr(lo, 32'h0BAD_F00D);
+      reg_wr(hi, 32'hC0DE_0000 | 32'(entry));
+      apb_sync();
+      repeat (60) @(negedge pclk);
+      reg_expect(lo, 32'h0BAD_F00D, {what, ": later write"});
+      reg_expect(hi, 32'hC0DE_0000 | 32'(entry), {what, ": later write"});
+    end else begin
+      $display("%s: PSLVERR %b", what, err);
+      repeat (60) @(negedge pclk);
+    end
+    check_core_reset_values({what, ": after the reset"});
+  endtask
+
+  // reset length and its offset into the access, in pclk cycles
+  logic [7:0] pending_cases [$] = '{8'h12, 8'h35, 8'h16, 8'h31};
+
+  task automatic run_reset_core();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit err;
+    bit abandoned;
+    int entry;
+
+    load_case(case_name);
+    entry = unused_profile();
+    start_case();
+    reg_wr(A_IRQ_ENABLE, 32'h1F);
+    fork
+      feed_symbols();
+    join_none
+    wait_bytes(n_exp / 3);
+    traffic_armed = 1'b0;
+    check_irq_level("before the core reset");
+    hold_apb();
+    core_reset_pulse(3);
+    expect_none = 1'b1;
+    @(negedge pclk);
+    apb_access(1'b1, A_IRQ_ENABLE, 32'h0000_0003, 4'hF, rdata, err, abandoned);
+    release_apb();
+    if (abandoned)
+      fail("access in the first cycle after a core reset did not complete");
+    reg_rd(A_IRQ_ENABLE, value);
+    if (value !== (err ? 32'h0 : 32'h3))
+      fail($sformatf("access in the first cycle after a core reset: PSLVERR %b, IRQ_ENABLE reads %h", err, value));
+    feed_abort = 1'b1;
+    while (feed_busy)
+      @(negedge clk);
+    reg_wr(A_IRQ_ENABLE, 32'h0);
+    repeat (200) @(negedge clk);
+
+    for (int k = 0; k < pending_cases.size(); k++)
+      pending_write_reset(pending_cases[k][7:4], pending_cases[k][3:0], k < 2, entry);
+
+    start_case();
+    feed_symbols();
+    wait_traffic_done();
+    final_checks(1'b1, 1'b0, 1'b0);
+  endtask
+
+  task automatic apb_reset_during(input bit write, input logic [12:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit err;
+    bit abandoned;
+    hold_apb();
+    @(negedge pclk);
+    fork
+      apb_access(write, addr, data, 4'hF, rdata, err, abandoned);
+      begin
+        @(negedge pclk);
+        while (!apb_penable)
+          @(negedge pclk);
+        repeat (3) @(negedge pclk);
+        apb_reset_pulse(4);
+      end
+    join
+    if (!abandoned && err)
+      fail($sformatf("access to %h ended with PSLVERR before an APB reset", addr));
+    while (!presetn)
+      @(negedge pclk);
+    release_apb();
+  endtask
+
+  task automatic run_reset_apb();
+    logic [31:0] rdata;
+    logic [31:0] status;
+    bit err;
+    bit abandoned;
+
+    load_case(case_name);
+    start_case();
+    reg_wr(A_IRQ_ENABLE, 32'h1F);
+    fork
+      feed_symbols();
+    join_none
+
+    wait_bytes(n_exp / 4);
+    hold_apb();
+    apb_reset_pulse(4);
+    apb_access(1'b0, A_ID, 0, 4'h0, rdata, err, abandoned);
+    release_apb();
+    if (abandoned || err || rdata !== ID_VALUE)
+      fail($sformatf("ID read in the first cycle after an APB reset: PSLVERR %b, data %h", err, rdata));
+    reg_expect(A_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE after an APB reset");
+    check_irq_level("after an APB reset");
+
+    wait_bytes(n_exp / 2);
+    apb_reset_during(1'b1, A_IRQ_ENABLE, 32'h1F);
+    reg_expect(A_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE after an APB reset inside its write");
+    reg_rd(A_STATUS, status);
+    if (status[6:0] > 77 || status[12:8] > 16)
+      fail($sformatf("STATUS %h out of range", status));
+
+    wait_bytes((3 * n_exp) / 4);
+    apb_reset_during(1'b0, A_STATUS, 0);
+    reg_expect(A_ID, ID_VALUE, "ID after an APB reset inside a read");
+    reg_expect(A_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE after an APB reset inside a read");
+
+    wait_traffic_done();
+    final_checks(1'b1, 1'b0, 1'b0);
+  endtask
+
+  // registers
+  task automatic check_profile_staging(input int entry);
+    logic [12:0] lo = A_PROFILE + 13'(8 * entry);
+    logic [12:0] hi = lo + 13'd4;
+    logic [31:0] a = 32'h0123_4567 ^ 32'(entry);
+    logic [31:0] b = 32'hFEDC_BA98 ^ 32'(entry << 8);
+    logic [31:0] c = 32'h5555_AAAA + 32'(entry);
+    logic [31:0] d = 32'hFFFF_FFFF ^ 32'(entry);
+    string what = $sformatf("profile entry %0d", entry);
+    reg_wr(lo, a);
+    reg_wr(hi, b);
+    reg_expect(lo, a, what);
+    reg_expect(hi, b, what);
+    reg_wr(lo, c);
+    reg_expect(lo, a, {what, " after PROFILE_LO alone"});
+    reg_expect(hi, b, {what, " after PROFILE_LO alone"});
+    reg_wr(hi, d);
+    reg_expect(lo, c, {what, " after PROFILE_HI"});
+    reg_expect(hi, d, {what, " after PROFILE_HI"});
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] v;
+    logic [31:0] rdata;
+    bit err;
+    bit abandoned;
+    logic [12:0] unlisted [10] = '{13'h028, 13'h02C, 13'h03C, 13'h040, 13'h0FC, 13'h120, 13'h200, 13'h0FFC, 13'h0002, 13'h0105};
+    logic [3:0] bad_strobes [4] = '{4'b0111, 4'b1110, 4'b0000, 4'b1000};
+    logic [31:0] cfg0 = 32'h0000_3143;
+
+    if (sym_ready !== 1'b1 || desc_ready !== 1'b1 || desc_req_valid !== 1'b0 || out_valid !== 1'b0)
+      fail($sformatf("idle after reset: sym_ready %b desc_ready %b desc_req_valid %b out_valid %b",
+                     sym_ready, desc_ready, desc_req_valid, out_valid));
+
+    // reset values
+    reg_expect(A_ID, ID_VALUE, "ID");
+    check_core_reset_values("reset value");
+
+    // access types
+    reg_wr(A_ID, 32'h0);
+    reg_expect(A_ID, ID_VALUE, "ID after a write");
+    reg_wr(A_STATUS, 32'hFFFF_FFFF);
+    reg_expect(A_STATUS, STATUS_IDLE, "STATUS after a write");
+    reg_wr(A_IRQ_ENABLE, 32'h1F);
+    reg_expect(A_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE");
+    reg_wr(A_IRQ_ENABLE, 32'hFFFF_FFEA);
+    reg_expect(A_IRQ_ENABLE, 32'h0A, "IRQ_ENABLE unused bits");
+    reg_wr(A_IRQ_ENABLE, 32'h0);
+    reg_expect(A_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    for (int c = 0; c < 8; c++) begin
+      logic [31:0] value = 32'((c & 1) | (((3 * c + 1) & 31) << 1) | (((c % 5) + 1) << 6) | (((5 * c + 2) & 15) << 12));
+      reg_wr(A_CHAN_CFG + 13'(4 * c), value | 32'hFFFF_0E00);
+      reg_expect(A_CHAN_CFG + 13'(4 * c), value, $sformatf("CHAN_CFG %0d", c));
+    end
+    for (int c = 0; c < 8; c++)
+      reg_wr(A_CHAN_CFG + 13'(4 * c), 0);
+
+    // errors
+    foreach (unlisted[k]) begin
+      expect_error(1'b0, unlisted[k], 0, 4'h0, "unlisted address");
+      expect_error(1'b1, unlisted[k], 32'hFFFF_FFFF, 4'hF, "unlisted address");
+    end
+    foreach (bad_strobes[k]) begin
+      expect_error(1'b1, A_IRQ_ENABLE, 32'h1F, bad_strobes[k], "partial strobes");
+      expect_error(1'b1, A_CHAN_CFG + 13'd4, 32'h0000_1003, bad_strobes[k], "partial strobes");
+      expect_error(1'b1, A_PROFILE + 13'd4, 32'hFFFF_FFFF, bad_strobes[k], "partial strobes");
+    end
+    reg_expect(A_IRQ_ENABLE, 0, "IRQ_ENABLE after writes with partial strobes");
+    reg_expect(A_CHAN_CFG + 13'd4, 0, "CHAN_CFG 1 after writes with partial strobes");
+
+    // profile staging
+    check_profile_staging(0);
+    check_profile_staging(1);
+    check_profile_staging(511);
+    expect_error(1'b1, A_PROFILE + 13'd4, 32'h1111_1111, 4'b0011, "partial strobes");
+    reg_expect(A_PROFILE + 13'd4, 32'hFFFF_FFFF, "profile entry 0 after a refused write");
+
+    // drops, a frame and a discarded descriptor on channel 0, K = 2
+    auto_answer = 1'b1;
+    traffic_armed = 1'b1;
+    reg_wr(A_CHAN_CFG, cfg0);
+    apb_sync();
+    send_symbol(3'd0, 5'd1, 7'd0, 8'h40, 8'h40);
+    for (int code = 0; code < 64; code++)
+      send_symbol(3'd0, 5'd0, 7'(code), 8'(code), 8'hC0);
+    reg_expect(A_STATUS, 32'h0000_004C, "STATUS while a frame fills");
+    apb_sync();
+    for (int code = 64; code < 128; code++)
+      send_symbol(3'd0, 5'd0, 7'(code), 8'(code), 8'hC0);
+    for (int code = 127; code >= 0; code--)
+      send_symbol(3'd0, 5'd1, 7'(code), 8'h40, 8'(code));
+    while (requests == 0 || answering || req_rd != req_wr)
+      @(negedge clk);
+    traffic_armed = 1'b0;
+    begin
+      bit idle = 1'b0;
+      for (int k = 0; k < 50 && !idle; k++) begin
+        reg_rd(A_STATUS, v);
+        idle = v == STATUS_IDLE;
+      end
+      if (!idle)
+        fail($sformatf("STATUS %h after an empty frame drained, expected %h", v, STATUS_IDLE));
+    end
+    send_symbol(3'd0, 5'd0, 7'd5, 8'h00, 8'h00);
+    send_symbol(3'd0, 5'd1, 7'd6, 8'h00, 8'h00);
+    send_symbol(3'd5, 5'd0, 7'd0, 8'h00, 8'h00);
+    send_symbol(3'd0, 5'd3, 7'd0, 8'h00, 8'h00);
+    repeat (40) @(negedge clk);
+    reg_expect(A_CNT_SYM_DROP, 4, "CNT_SYM_DROP");
+    reg_expect(A_CNT_FRAME_DROP, 1, "CNT_FRAME_DROP");
+    reg_expect(A_CNT_DESC_DISCARD, 1, "CNT_DESC_DISCARD");
+    reg_expect(A_CNT_DESC_DISCARD + 13'd4, 0, "CNT_CODEWORDS");
+    reg_expect(A_CNT_DESC_DISCARD + 13'd8, 0, "CNT_CORRECTED");
+    reg_expect(A_CNT_DESC_DISCARD + 13'd12, 0, "CNT_UNCORRECTABLE");
+    reg_expect(A_PERF_DRAIN_MAX, 0, "PERF_DRAIN_MAX after a frame of 2 spreading intervals");
+    reg_expect(A_PERF_BOUNDARY_MAX, 0, "PERF_BOUNDARY_MAX without bursts");
+    reg_expect(A_STATUS, STATUS_IDLE, "STATUS after a rejected frame");
+    reg_expect(A_CHAN_CFG, cfg0 + 32'h2000, "CHAN_CFG 0 after two tag wraps");
+    reg_expect(A_IRQ_STATUS, 32'h7, "IRQ_STATUS after drops and a discard");
+
+    // irq
+    check_irq_level("IRQ_ENABLE 0");
+    reg_wr(A_IRQ_ENABLE, 32'h2);
+    check_irq_level("IRQ_ENABLE sym_drop");
+    reg_wr(A_IRQ_ENABLE, 32'h18);
+    check_irq_level("IRQ_ENABLE unset bits");
+    reg_wr(A_IRQ_ENABLE, 32'h1F);
+    check_irq_level("IRQ_ENABLE all");
+    reg_wr(A_IRQ_STATUS, 32'h0);
+    reg_expect(A_IRQ_STATUS, 32'h7, "IRQ_STATUS after writing 0");
+    reg_wr(A_IRQ_STATUS, 32'h2);
+    reg_expect(A_IRQ_STATUS, 32'h5, "IRQ_STATUS after clearing sym_drop");
+    check_irq_level("one bit cleared");
+    reg_wr(A_IRQ_STATUS, 32'h5);
+    reg_expect(A_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing the rest");
+    check_irq_level("every bit cleared");
+
+    // counters clear on write
+    reg_wr(A_CNT_SYM_DROP, 32'h0);
+    reg_expect(A_CNT_SYM_DROP, 0, "CNT_SYM_DROP after a write");
+    reg_expect(A_CNT_FRAME_DROP, 1, "CNT_FRAME_DROP after another counter's write");
+    reg_wr(A_CNT_FRAME_DROP, 32'h1);
+    reg_expect(A_CNT_FRAME_DROP, 0, "CNT_FRAME_DROP after a write");
+    reg_wr(A_CNT_DESC_DISCARD, 32'hFFFF_FFFF);
+    reg_expect(A_CNT_DESC_DISCARD, 0, "CNT_DESC_DISCARD after a write");
+    reg_expect(A_CHAN_CFG, cfg0 + 32'h2000, "CHAN_CFG 0 after counter writes");
+
+    // core registers refuse access during a core reset
+    hold_apb();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (20) @(negedge clk);
+    @(negedge pclk);
+    apb_access(1'b1, A_IRQ_ENABLE, 32'h1F, 4'hF, rdata, err, abandoned);
+    if (!err)
+      fail("write of IRQ_ENABLE during a core reset completed without PSLVERR");
+    @(negedge pclk);
+    apb_access(1'b0, A_IRQ_STATUS, 0, 4'h0, rdata, err, abandoned);
+    if (!err)
+      fail("read of IRQ_STATUS during a core reset completed without PSLVERR");
+    @(negedge pclk);
+    apb_access(1'b1, A_PROFILE + 13'd4, 32'h2222_2222, 4'hF, rdata, err, abandoned);
+    if (!err)
+      fail("write of PROFILE_HI during a core reset completed without PSLVERR");
+    @(negedge pclk);
+    apb_access(1'b0, A_ID, 0, 4'h0, rdata, err, abandoned);
+    if (err || rdata !== ID_VALUE)
+      fail($sformatf("ID read during a core reset: PSLVERR %b, data %h", err, rdata));
+    if (irq !== 1'b0)
+      fail("irq high during a core reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    release_apb();
+    repeat (10) @(negedge clk);
+    check_core_reset_values("after a long core reset");
+    reg_expect(A_PROFILE, 32'h5555_AAAA, "profile entry 0 across a core reset");
+    reg_expect(A_PROFILE + 13'd4, 32'hFFFF_FFFF, "profile entry 0 across a core reset");
+    if (sym_ready !== 1'b1 || desc_ready !== 1'b1)
+      fail("sym_ready or desc_ready low while idle after a core reset");
+  endtask
+
+  // main
+  initial begin
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("cases=%s", case_root));
+    begin
+      int seed;
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      rnd_state ^= 32'(seed) * 32'h9E37_79B9;
+      if (rnd_state == 0)
+        rnd_state = 1;
+    end
+    if (!$value$plusargs("case=%s", case_name))
+      case_name = test == "reset_core" || test == "reset_apb" || test == "backpressure" ? "order" : test;
+    backpressure = test == "backpressure";
+    $display("test %s, case %s, clk %0.3f ns", test, case_name, period_ns);
+
+    // reset
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    repeat (12) @(negedge pclk);
+    presetn = 1'b1;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (10) @(negedge clk);
+
+    if (test == "reset_core")
+      run_reset_core();
+    else if (test == "reset_apb")
+      run_reset_apb();
+    else if (test == "registers")
+      run_registers();
+    else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "backpressure"})
+      run_data(!backpressure, test == "workload" || test == "park", test == "workload");
+    else
+      fail($sformatf("unknown test %s", test));
+    apb_sync();
+    finish_run();
+  end
+
+endmodule
