@@ -10,7 +10,7 @@ LAYOUT_DIR := build/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 
-.PHONY: synth equiv floorplan scan pdn place ci-flow early-def early sim clean-layout
+.PHONY: synth equiv floorplan scan pdn place cts route gds picture power-sources signoff ci-flow early-def early sim clean-layout
 
 # synthesis
 synth: $(NETLIST)
@@ -39,6 +39,43 @@ $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
 
 $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def &: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON)
 	$(call layout_step,place,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+
+# clock tree and routing
+cts: $(LAYOUT_DIR)/5_cts.odb
+route: $(LAYOUT_DIR)/6_final.def
+
+$(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON)
+	$(call layout_step,cts,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON)
+	$(call layout_step,route,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+
+# layout stream with the kit's cells and srams
+gds: $(LAYOUT_DIR)/6_final.gds
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.tcl $(FLOW_COMMON)
+	$(call layout_step,gds,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+
+# picture of the routed layout
+PICTURE := runs/layout.png
+
+picture: $(PICTURE)
+
+$(PICTURE): $(LAYOUT_DIR)/6_final.def flow/picture.tcl flow/settings.tcl
+	mkdir -p $(dir $@)
+	FLOW_OUT=$(LAYOUT_DIR) FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
+
+# supply feed points for the drop analysis, written into the sign-off configuration
+power-sources: $(LAYOUT_DIR)/6_final.def
+	python3 flow/power_sources.py $< signoff/$(DESIGN).toml
+
+# sign-off of the routed layout
+SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
+
+signoff: $(SIGNOFF_REPORT)
+
+$(SIGNOFF_REPORT): $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.def $(NETLIST) $(RTL) $(BENCH) $(SDC) $(wildcard signoff/*)
+	signoff run signoff/$(DESIGN).toml || (rm -f $@; exit 1)
 
 ci-flow: $(LAYOUT_DIR)/4_place.def
 	python3 flow/check_floorplan.py $(LAYOUT_DIR)/4_place.def

@@ -15,9 +15,11 @@ file mkdir $::out $::out/reports
 # kit
 set ::kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set ::platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set ::tech_lef $::kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+# sign-off reads the open flow platform's technology LEF, whose via rules differ in name
+set ::tech_lef $::platform/lef/sg13g2_tech.lef
 set ::cell_lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 set ::slow_lib $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set ::fast_lib $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set ::macros {
     RM_IHPSG13_1P_1024x64_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -74,3 +76,34 @@ set ::scan_twins {
 set ::place_density 0.55
 set ::place_seed 42
 set ::max_displacement 300
+
+# clock tree
+# the liberty fanout limit of 8 holds on clock nets too
+set ::clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set ::clock_root_cell sg13g2_buf_16
+set ::clock_cluster 8
+set ::clock_max_skew 0.2
+
+# sram clocks lead the registers' mean arrival by at least this much, in ns by corner;
+# the macros ask about 0.9 to 1.4 ns of address and control hold at slow and 0.4 to 0.64 at fast
+set ::sram_clock_pins {A_CLK B_CLK}
+set ::sram_clock_cell sg13g2_buf_8
+set ::sram_clock_lead {slow 0.8 fast 0.4}
+set ::clock_trunk_cell sg13g2_dlygate4sd1_1
+set ::clock_trunk_limit 6
+
+# timing repair after the tree
+# hold into the srams needs the wider margin
+set ::setup_margin 0.05
+set ::hold_margin 0.1
+
+# routing and finishing
+set ::antenna_cell sg13g2_antennanp
+set ::antenna_margin 10
+set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ::route_iterations 64
+
+# layout stream and picture
+# the srams' bit-cell kit has empty leaf cells
+set ::gds_empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+set ::picture_width 800

@@ -1,0 +1,187 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# both corners: setup binds at the slow one, hold at the fast one
+define_corners slow fast
+read_liberty -corner slow $::slow_lib
+read_liberty -corner fast $::fast_lib
+foreach macro $::macros {
+    read_liberty -corner slow $::kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $::kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+read_db $::out/4_place.odb
+read_timing
+
+set block [ord::get_db_block]
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# sram clock pins leave the clock net, so that the registers alone set the tree's balance
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $::sram_clock_pins && [$iterm getNet] ne "NULL"} {
+            dict lappend sram_clocks [$inst getName] $iterm [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+}
+
+# register trees
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $::clock_cells -root_buf $::clock_root_cell -sink_clustering_size $::clock_cluster -max_skew $::clock_max_skew
+
+# a clock of a few registers can be left without a tree
+foreach clock {clk pclk} {
+    set net [$block findNet $clock]
+    set direct 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::clock_cells} {
+            incr direct
+        }
+    }
+    if {$direct} {
+        puts "cts: $clock drives $direct pins without a tree"
+        insert_buffer -buffer_cell $::clock_root_cell -net $clock -buffer_name ${clock}_root_buffer -net_name ${clock}_root
+    }
+}
+
+# port budgets follow the tree
+set ::clock_tree_built 1
+read_timing
+estimate_parasitics -placement
+
+# clock arrival at a pin, late edge, by corner
+proc arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 [get_pins $pin]]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no rising clock at $pin"
+    }
+    return $late
+}
+
+# registers' mean clock arrival, by corner
+proc register_arrival {} {
+    set mean {}
+    foreach corner {slow fast} {
+        dict set mean $corner [mean_clock_arrival clk $corner]
+    }
+    return $mean
+}
+
+proc new_buffer {master name location} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# sram clock branch
+# each macro gets a buffer beside its clock pin, and groups of up to eight such buffers share one
+# driver on the clock root; the macros so take the clock well ahead of the register leaves
+set sram_pins {}
+set branch {}
+dict for {name pins} $sram_clocks {
+    set root [lindex $pins 1]
+    set buffer [new_buffer $::sram_clock_cell ${name}_clock [pin_center [lindex $pins 0]]]
+    foreach {iterm old} $pins {
+        $iterm connect [[$buffer findITerm X] getNet]
+        lappend sram_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict lappend branch [$root getName] $buffer
+}
+set roots {}
+dict for {root buffers} $branch {
+    set ordered [lsort -integer -index 1 [lsort -integer -index 0 [lmap buffer $buffers { list {*}[$buffer getLocation] $buffer }]]]
+    set groups [expr {([llength $ordered] + $::clock_cluster - 1) / $::clock_cluster}]
+    set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        lassign {0 0} sum_x sum_y
+        foreach member $members {
+            set sum_x [expr {$sum_x + [lindex $member 0]}]
+            set sum_y [expr {$sum_y + [lindex $member 1]}]
+        }
+        set driver [new_buffer $::clock_root_cell ${root}_sram_$group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]]
+        foreach member $members {
+            [[lindex $member 2] findITerm A] connect [[$driver findITerm X] getNet]
+        }
+        [$driver findITerm A] connect [[ord::get_db_block] findNet $root]
+        lappend buffers $driver
+    }
+    foreach buffer $buffers {
+        $buffer setDoNotTouch 1
+        [[$buffer findITerm X] getNet] setDoNotTouch 1
+    }
+    dict set roots $root [[ord::get_db_block] findNet $root]
+}
+
+# the register trees start behind delay cells on their trunk until every macro has its lead at both corners
+set trunk_cells 0
+while 1 {
+    estimate_parasitics -placement
+    set mean [register_arrival]
+    set leads {}
+    set short 0
+    foreach pin $sram_pins {
+        foreach corner {slow fast} {
+            set lead [expr {[dict get $mean $corner] - [arrival $pin $corner]}]
+            dict set leads $pin $corner $lead
+            if {$lead < [dict get $::sram_clock_lead $corner]} {
+                incr short
+            }
+        }
+    }
+    if {!$short || $trunk_cells == $::clock_trunk_limit} {
+        break
+    }
+    dict for {name trunk} $roots {
+        set loads [lmap iterm [$trunk getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getInst] isDoNotTouch]} {
+                continue
+            }
+            set iterm
+        }]
+        set cell [new_buffer $::clock_trunk_cell ${name}_trunk_$trunk_cells [[[lindex $loads 0] getInst] getLocation]]
+        set net [[$cell findITerm X] getNet]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        [$cell findITerm A] connect $trunk
+        $cell setDoNotTouch 1
+        dict set roots $name $net
+    }
+    incr trunk_cells
+}
+puts "cts: $trunk_cells delay cells on each register trunk"
+foreach pin $sram_pins {
+    set lead [dict get $leads $pin]
+    puts [format "cts: %s %.3f ns ahead at slow, %.3f ns at fast" $pin [dict get $lead slow] [dict get $lead fast]]
+}
+
+# timing repair on the tree
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::setup_margin
+repair_timing -hold -hold_margin $::hold_margin
+
+detailed_placement -max_displacement $::max_displacement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_stage 5_cts
+save_checkpoint 5_cts

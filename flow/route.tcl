@@ -1,0 +1,53 @@
+source [file join [file dirname [info script]] common.tcl]
+
+define_corners slow fast
+read_liberty -corner slow $::slow_lib
+read_liberty -corner fast $::fast_lib
+foreach macro $::macros {
+    read_liberty -corner slow $::kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty -corner fast $::kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
+}
+read_db $::out/5_cts.odb
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+
+# global route
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
+foreach {layer adjustment} $::layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $::out/reports/congestion.rpt
+
+# repair on global routes
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::setup_margin
+repair_timing -hold -hold_margin $::hold_margin
+detailed_placement -max_displacement $::max_displacement
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental
+
+# antennas
+repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
+check_placement -verbose
+
+# fill ahead of detailed routing
+# decap cells are left out, since they break the kit's rule M1.b
+filler_placement $::fill_cells
+global_connect
+check_placement -verbose
+
+# detailed route
+detailed_route -output_drc $::out/reports/route_drc.rpt -droute_end_iter $::route_iterations -verbose 0
+check_antennas -report_file $::out/reports/antenna.rpt
+check_wiring
+
+# final database, before extraction drops the router's patches
+save_checkpoint 6_final
+write_def $::out/6_final.def
+write_verilog -remove_cells $::fill_cells $::out/6_final.v
+
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+report_stage 6_final
