@@ -206,7 +206,8 @@ S = L x Cm x K symbols and S x b bits, so B = floor(S x b / 8) bytes. The
 bytes form codewords from the start: while at least n bytes remain, a
 codeword of n bytes. Then, if the remainder R exceeds 2T and ``shorten`` is
 set, a last codeword of R bytes, with R - 2T information bytes. Any other
-remainder is padding and is discarded.
+remainder is padding and is discarded. A burst too short for any codeword
+sends no byte, and so no ``out_burst_end``.
 
 Trellis-coded modulation
 ------------------------
@@ -326,8 +327,10 @@ Add-compare-select
 
 Path metrics pm[s] are 8-bit unsigned and wrap modulo 256. Metric a is
 smaller than metric b when (a - b) mod 256 >= 128. Branch metrics are at most
-31 and every state is reached from every other in three steps, so live
-metrics never spread by more than 93 and the wrapped comparison is exact.
+31 and every state is reached from every other in three steps, so from the
+third symbol of a burst live metrics never spread by more than 93. In the
+first three symbols the start metrics widen the spread to at most 126. Both
+stay below 128, so the wrapped comparison is exact.
 
 At a burst start pm[0] = 0 and pm[s] = 64 for s = 1 .. 7. For each next state
 s' = (a', b', c') the candidates are the four inputs (x1, x2), taken in the
@@ -402,7 +405,10 @@ S_i = r(alpha^i), i = 0 .. 2T - 1, and then works as follows.
    that they left with.
 
 The status fields are valid on the codeword's last byte, which leaves once
-the search has passed the last parity position. A codeword within distance T
+the search has passed the last parity position. The search takes information
+positions one per cycle and parity positions two per cycle, since at parity
+positions it only counts roots, which keeps a one-byte codeword at T = 16
+within the latency rule. A codeword within distance T
 of a codeword of the shortened code is always corrected, and any other is
 flagged, so the flag equals the bounded-distance rule. At T = 0 the bytes
 pass unchanged with both fields zero.
