@@ -120,7 +120,8 @@ sym_ingress
 * Completion: ``done_valid``, ``done_chan[2:0]``, ``done_frame[3:0]``,
   ``done_k1[4:0]``, ``done_cm[2:0]``, ``done_pages[55:0]`` out,
   ``done_ready`` in.
-* Rejection: ``rej_valid``, ``rej_pages[55:0]``, ``rej_count[3:0]`` out.
+* Rejection: ``rej_valid``, ``rej_pages[55:0]``, ``rej_count[3:0]`` out,
+  one cycle after the rejection. The filling frames' page tables live here.
 * Settings and events as under ``csr_block``.
 
 frame_pool
@@ -202,6 +203,9 @@ tcm_viterbi
   register that drains one entry a cycle, while the next burst's symbols
   enter the ACS. The input stalls only when a burst ends before the release
   register of the previous one is empty.
+* A burst that has released nothing when its frame ends sends its header
+  alone, on a transfer with ``vo_first`` and ``vo_nbits`` = 0, so that
+  ``vit_idle`` can rise and the header is not lost at the save.
 
 descrambler
 ~~~~~~~~~~~
