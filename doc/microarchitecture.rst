@@ -133,17 +133,19 @@ frame_pool
   ``cq_frame``, ``cq_k1``, ``cq_cm``, ``cq_pages`` and second entry
   ``cq1_valid``, ``cq1_chan``, ``cq1_frame``; ``cq_pop`` in.
 * Drain-side port: ``dr_valid``, ``dr_ready``, ``dr_we``, ``dr_page[6:0]``,
-  ``dr_word[6:0]``, ``dr_lane[1:0]``, ``dr_wdata[63:0]`` in; read data returns
-  in request order, exactly ``DR_LATENCY`` = 4 cycles after the accepted
-  request, as ``dr_rvalid``, ``dr_rdata[63:0]`` (whole word) and
-  ``dr_rsym[15:0]`` (the lane). ``dr_ready`` is low in a cycle in which the
-  ingress write goes to the same buffer.
+  ``dr_word[6:0]``, ``dr_wdata[63:0]`` in; read data returns in request
+  order, exactly 4 cycles after the accepted request, as ``dr_rvalid`` and
+  ``dr_rdata[63:0]``, the whole word. ``dr_ready`` is low in a cycle in which
+  the ingress write goes to the same buffer.
 * Buffer pins: ``fb_men[9:0]``, ``fb_wen[9:0]``, ``fb_ren[9:0]``,
   ``fb_addr[99:0]``, ``fb_din[639:0]``, ``fb_bm[639:0]``, ``fb_dout[639:0]``.
 * Read capture: each buffer's ``dout`` is registered at the buffer. The
   buffers form three groups that share a channel of the floorplan (fb0 to
-  fb3, fb4 to fb7, fb8 and fb9). The buffer and lane are selected and
-  registered inside each group, and a three-way multiplexer follows.
+  fb3, fb4 to fb7, fb8 and fb9). The buffer's word is selected and
+  registered inside each group, and a three-way multiplexer follows. The
+  reader takes one word for every four codes of a mini-slot (two for a
+  2-code mini-slot) and hands out one lane a cycle, so it needs the port at
+  most half the time and makes up a read lost to an ingress write.
 * Status: ``free_pages``, ``queued``.
 
 frame_reader
@@ -185,8 +187,12 @@ burst_sequencer
   ``park_valid``, ``park_ready``, ``park_data[63:0]`` words, and
   ``park_done`` (pulse) with ``park_count[7:0]``; ``unpark_req`` (pulse) with
   ``unpark_count[7:0]``, then ``unpark_valid``, ``unpark_ready``,
-  ``unpark_data[63:0]``. ``rs_in_idle``: every byte given to the decoder is
-  in the codeword buffer.
+    ``unpark_data[63:0]``, with the codeword's ``unpark_n``, ``unpark_t`` and
+  ``unpark_chan``. ``rs_in_idle``: every byte given to the decoder is in the
+  codeword buffer. ``rs_idle``: nothing waits to be written and no codeword
+  is queued, in correction or being read out. The lost-burst byte is
+  requested only once the Viterbi decoder, the descrambler and the decoder
+  are idle, so it never overtakes the old burst's codewords.
 * To ``out_stage``: ``lost_valid``, ``lost_chan[2:0]``, ``lost_ready``.
 * Events and perf samples to ``csr_block``.
 

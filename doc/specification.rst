@@ -518,7 +518,12 @@ which must stay under 304 cycles to keep the drain under 4,400 cycles. A
 frame of 64 one-mini-slot bursts spends at most 4 cycles at each boundary
 when the next descriptor is already queued (256 cycles), because the
 sequencer reads the next profile during the current burst. The context
-restore and save add at most 16 cycles of the 64x64 store.
+restore and save take 8 cycles each of the 64x64 store. A frame that parks
+or unparks an unfinished codeword also moves 12 survivor words and up to 32
+codeword words, and the codeword buffer takes 4 bytes a cycle, which costs
+about 70 cycles each way. Ingress writes that meet the reader on a buffer
+cost nothing, because each read serves two to four symbols of a mini-slot.
+A frame that must first end a lost burst waits until the decoder is empty.
 
 The solver at F = 3 takes 96 cycles at T = 16 and leaves about 50 cycles of
 the 150 for the syndrome tail, the shortening preload of the Chien

@@ -3,6 +3,7 @@ module apb_slave (
     input             prst,
 
     input             apb_psel,
+    input             apb_penable,
     input             apb_pwrite,
     input      [12:0] apb_paddr,
     input      [31:0] apb_pwdata,
@@ -72,29 +73,33 @@ module apb_slave (
     wire issue_ok = ~flag_sync & ~br_flag_ack & ~ack_sync;
 
     // access sequence
-    reg [2:0] state;
+        reg [2:0] state;
     reg [2:0] count;
     reg       local_err;
+    reg       flag_at_take;
 
-    wire strobe_bad = apb_pwrite & (apb_pstrb != 4'hf);
+        wire strobe_bad = apb_pwrite & (apb_pstrb != 4'hf);
+    wire access = apb_psel & apb_penable;
 
     always @(posedge pclk) begin
         if (prst) begin
             state <= IDLE;
             count <= 3'd0;
-            local_err <= 1'b0;
+                        local_err <= 1'b0;
+            flag_at_take <= 1'b0;
             br_req <= 1'b0;
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
             apb_prdata <= 32'd0;
         end else begin
             case (state)
-                IDLE: begin
+                                IDLE: begin
                     count <= 3'd0;
                     local_err <= strobe_bad;
-                    // a transfer is taken on psel alone, so that one whose
-                    // setup cycle fell in an APB reset is still answered
-                    if (apb_psel) begin
+                    flag_at_take <= flag_sync;
+                                        // a transfer is taken in its access phase, so that one
+                    // whose setup cycle fell in an APB reset is still answered
+                    if (access) begin
                         if (strobe_bad | (apb_paddr == 13'd0))
                             state <= LOCAL;
                         else
@@ -114,9 +119,11 @@ module apb_slave (
                 end
 
                 ISSUE: begin
+                                        // a reset flag that rose after the take means a core reset
+                    // met this access, which then ends unperformed
                     if (count != ISSUE_WAIT) begin
                         count <= count + 3'd1;
-                    end else if (core_rst_sync) begin
+                    end else if (core_rst_sync | (flag_sync & ~flag_at_take)) begin
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;
                         state <= DONE;
@@ -164,7 +171,7 @@ module apb_slave (
 
     // held request fields
     always @(posedge pclk) begin
-        if ((state == IDLE) & apb_psel) begin
+                if ((state == IDLE) & access) begin
             br_write <= apb_pwrite;
             br_addr <= apb_paddr;
             br_wdata <= apb_pwdata;

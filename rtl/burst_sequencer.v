@@ -49,13 +49,11 @@ module burst_sequencer (
     output wire         reader_dr_ready,
     input  wire [6:0]   reader_dr_page,
     input  wire [6:0]   reader_dr_word,
-    input  wire [1:0]   reader_dr_lane,
     output wire         dr_valid,
     input  wire         dr_ready,
     output wire         dr_we,
     output wire [6:0]   dr_page,
     output wire [6:0]   dr_word,
-    output wire [1:0]   dr_lane,
     output wire [63:0]  dr_wdata,
     input  wire         dr_rvalid,
     input  wire [63:0]  dr_rdata,
@@ -119,6 +117,7 @@ module burst_sequencer (
 
     // park and unpark
     input  wire         rs_in_idle,
+    input  wire         rs_idle,
     output reg          park_req,
     input  wire         park_valid,
     output wire         park_ready,
@@ -575,7 +574,6 @@ module burst_sequencer (
     assign dr_we = port_owned && port_write;
     assign dr_page = port_owned ? seq_dr_page : reader_dr_page;
     assign dr_word = port_owned ? seq_dr_word : reader_dr_word;
-    assign dr_lane = port_owned ? 2'd0 : reader_dr_lane;
     assign dr_wdata = mv_head[63:0];
     assign reader_dr_ready = dr_ready && !port_owned;
 
@@ -804,13 +802,18 @@ module burst_sequencer (
                     end
                 end
 
+                // the lost-burst byte waits until every byte of earlier frames has left the
+                // decoder, and the frame waits for the byte, so that it leaves between them
                 DROP: begin
-                    if (!lost_valid) begin
+                    if (lost_valid) begin
+                        if (lost_ready) begin
+                            phase <= WALK;
+                        end
+                    end else if (vit_idle && dsc_idle && rs_idle) begin
                         lost_valid <= 1'b1;
                         lost_chan <= cur_chan;
                         ev_ctx_drop <= 1'b1;
                         ctx_valid[cur_chan] <= 1'b0;
-                        phase <= WALK;
                     end
                 end
 

@@ -43,11 +43,9 @@ module frame_pool (
     input              dr_we,
     input      [6:0]   dr_page,
     input      [6:0]   dr_word,
-    input      [1:0]   dr_lane,
     input      [63:0]  dr_wdata,
     output reg         dr_rvalid,
     output reg [63:0]  dr_rdata,
-    output reg [15:0]  dr_rsym,
 
     output     [9:0]   fb_men,
     output     [9:0]   fb_wen,
@@ -223,15 +221,12 @@ module frame_pool (
     // read return
     reg        s1_valid;
     reg [3:0]  s1_buf;
-    reg [1:0]  s1_lane;
     reg        s2_valid;
     reg [3:0]  s2_buf;
-    reg [1:0]  s2_lane;
     reg        s3_valid;
     reg [1:0]  s3_group;
-    reg [1:0]  s3_lane;
-    reg [15:0] group0_sym;
-    reg [15:0] group1_sym;
+    reg [63:0] group0_word;
+    reg [63:0] group1_word;
     reg [63:0] group2_word;
 
     always @(posedge clk) begin
@@ -250,26 +245,20 @@ module frame_pool (
 
     always @(posedge clk) begin
         s1_buf <= dr_buf;
-        s1_lane <= dr_lane;
         s2_buf <= s1_buf;
-        s2_lane <= s1_lane;
         s3_group <= s2_buf[3:2];
-        s3_lane <= s2_lane;
-        group0_sym <= capture_all[{s2_buf[1:0], s2_lane}*16 +: 16];
-        group1_sym <= capture_all[256 + {s2_buf[1:0], s2_lane}*16 +: 16];
+        group0_word <= capture_all[s2_buf[1:0]*64 +: 64];
+        group1_word <= capture_all[256 + s2_buf[1:0]*64 +: 64];
         group2_word <= capture_all[512 + s2_buf[0]*64 +: 64];
     end
 
-    // only the last group keeps the whole word, so dr_rdata holds pages 64
-    // to 79 alone; the sequencer's moves use pages 77 to 79
     always @(posedge clk) begin
-        dr_rdata <= group2_word;
         if (s3_group[1])
-            dr_rsym <= group2_word[s3_lane*16 +: 16];
+            dr_rdata <= group2_word;
         else if (s3_group[0])
-            dr_rsym <= group1_sym;
+            dr_rdata <= group1_word;
         else
-            dr_rsym <= group0_sym;
+            dr_rdata <= group0_word;
     end
 
 endmodule

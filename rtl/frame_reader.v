@@ -17,8 +17,7 @@ module frame_reader (
     input             dr_ready,
     output reg [6:0]  dr_page,
     output reg [6:0]  dr_word,
-    output reg [1:0]  dr_lane,
-    input      [15:0] dr_rsym,
+    input      [63:0] dr_rdata,
 
     output reg        rd_valid,
     input             rd_ready,
@@ -30,10 +29,12 @@ module frame_reader (
     output            idle
 );
 
-    // every symbol holds a credit from its request until it leaves on rd_*;
-    // eight credits cover the seven cycles of that loop, so the reader keeps
-    // one read a cycle without looking at the release in the same cycle
-    localparam CREDITS = 4'd8;
+    // one read fetches a whole word, four codes of one spreading interval, so
+    // the reader needs the port for at most half of its cycles and makes up
+    // the cycles that ingress writes take from it; a word holds a credit from
+    // its request until it leaves the queue, and six credits over the
+    // seven-cycle loop give 1.7 symbols a cycle even at two symbols a word
+    localparam CREDITS = 3'd6;
 
     // frame
     reg [55:0] pages;
@@ -48,7 +49,9 @@ module frame_reader (
         end
     end
 
-    wire [4:0] code_last = ~(5'h1f << cm);
+    // words per spreading interval less one, and the lanes of a 2-code mini-slot
+    wire       pair = cm == 3'd1;
+    wire [2:0] word_last = pair ? 3'd0 : ~(3'b111 << (cm - 3'd2));
 
     // waiting command
     reg       pend_valid;
@@ -62,15 +65,20 @@ module frame_reader (
     reg       cur_first;
     reg       cur_last;
     reg [4:0] cur_si;
-    reg [4:0] cur_off;
+    reg [2:0] cur_off;
 
-    reg [3:0] credits;
+    reg [2:0] credits;
     reg       req_first;
     reg       req_last;
+    reg       req_pair;
+    reg       req_high;
+
+    reg [2:0] queue_count;
+    wire      queue_pop;
 
     wire req_free = ~dr_valid | dr_ready;
     wire advance = cur_valid & req_free & (credits != CREDITS);
-    wire cur_end = (cur_si == k1) & (cur_off == code_last);
+    wire cur_end = (cur_si == k1) & (cur_off == word_last);
     wire cur_free = ~cur_valid | (advance & cur_end);
     wire pend_move = pend_valid & cur_free;
     wire ms_take = ms_valid & ~pend_valid;
@@ -103,27 +111,27 @@ module frame_reader (
             cur_valid <= 1'b0;
     end
 
-    // code first, then spreading interval
+    // word first, then spreading interval
     always @(posedge clk) begin
         if (pend_move) begin
             cur_index <= pend_index;
             cur_first <= pend_first;
             cur_last <= pend_last;
             cur_si <= 5'd0;
-            cur_off <= 5'd0;
+            cur_off <= 3'd0;
         end else if (advance) begin
-            if (cur_off == code_last) begin
-                cur_off <= 5'd0;
+            if (cur_off == word_last) begin
+                cur_off <= 3'd0;
                 cur_si <= cur_si + 5'd1;
             end else begin
-                cur_off <= cur_off + 5'd1;
+                cur_off <= cur_off + 3'd1;
             end
         end
     end
 
     // read request
     wire [6:0] code_base = {1'b0, cur_index} << cm;
-    wire [6:0] code = code_base | {2'd0, cur_off};
+    wire [4:0] word = code_base[6:2] | {2'd0, cur_off};
 
     always @(posedge clk) begin
         if (rst)
@@ -135,10 +143,11 @@ module frame_reader (
     always @(posedge clk) begin
         if (advance) begin
             dr_page <= pages[cur_si[4:2]*7 +: 7];
-            dr_word <= {cur_si[1:0], code[6:2]};
-            dr_lane <= code[1:0];
-            req_first <= cur_first & (cur_si == 5'd0) & (cur_off == 5'd0);
+            dr_word <= {cur_si[1:0], word};
+            req_first <= cur_first & (cur_si == 5'd0) & (cur_off == 3'd0);
             req_last <= cur_last & cur_end;
+            req_pair <= pair;
+            req_high <= code_base[1];
         end
     end
 
@@ -147,6 +156,8 @@ module frame_reader (
     reg  [3:0] flight_valid;
     reg  [3:0] flight_first;
     reg  [3:0] flight_last;
+    reg  [3:0] flight_pair;
+    reg  [3:0] flight_high;
 
     always @(posedge clk) begin
         if (rst)
@@ -158,60 +169,96 @@ module frame_reader (
     always @(posedge clk) begin
         flight_first <= {flight_first[2:0], req_first};
         flight_last <= {flight_last[2:0], req_last};
+        flight_pair <= {flight_pair[2:0], req_pair};
+        flight_high <= {flight_high[2:0], req_high};
     end
 
-    // read-ahead queue
-    reg [17:0] queue [0:7];
+    // word queue: first and last flags, first lane, last lane, word
+    reg [69:0] queue [0:5];
     reg [2:0]  queue_wp;
     reg [2:0]  queue_rp;
-    reg [3:0]  queue_count;
 
-    wire queue_push = flight_valid[3];
-    wire out_load = (queue_count != 4'd0) & (~rd_valid | rd_ready);
-    wire out_take = rd_valid & rd_ready;
+    wire       queue_push = flight_valid[3];
+    wire [1:0] push_lane = {flight_high[3], 1'b0};
+    wire [1:0] push_end = flight_pair[3] ? {flight_high[3], 1'b1} : 2'd3;
 
     always @(posedge clk) begin
         if (queue_push)
-            queue[queue_wp] <= {flight_first[3], flight_last[3], dr_rsym};
+            queue[queue_wp] <= {flight_first[3], flight_last[3], push_lane, push_end, dr_rdata};
     end
 
     always @(posedge clk) begin
         if (rst) begin
             queue_wp <= 3'd0;
             queue_rp <= 3'd0;
-            queue_count <= 4'd0;
-            credits <= 4'd0;
+            queue_count <= 3'd0;
+            credits <= 3'd0;
         end else begin
             if (queue_push)
-                queue_wp <= queue_wp + 3'd1;
-            if (out_load)
-                queue_rp <= queue_rp + 3'd1;
-            queue_count <= queue_count + {3'd0, queue_push} - {3'd0, out_load};
-            credits <= credits + {3'd0, advance} - {3'd0, out_take};
+                queue_wp <= (queue_wp == 3'd5) ? 3'd0 : queue_wp + 3'd1;
+            if (queue_pop)
+                queue_rp <= (queue_rp == 3'd5) ? 3'd0 : queue_rp + 3'd1;
+            queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+            credits <= credits + {2'd0, advance} - {2'd0, queue_pop};
+        end
+    end
+
+    // word being emitted, one lane a cycle
+    reg        w_valid;
+    reg [63:0] w_data;
+    reg [1:0]  w_lane;
+    reg [1:0]  w_end;
+    reg        w_first;
+    reg        w_last;
+
+    wire [69:0] queue_head = queue[queue_rp];
+    wire        emit = w_valid & (~rd_valid | rd_ready);
+    wire        w_done = emit & (w_lane == w_end);
+
+    assign queue_pop = (queue_count != 3'd0) & (~w_valid | w_done);
+
+    always @(posedge clk) begin
+        if (rst)
+            w_valid <= 1'b0;
+        else if (queue_pop)
+            w_valid <= 1'b1;
+        else if (w_done)
+            w_valid <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (queue_pop) begin
+            w_first <= queue_head[69];
+            w_last <= queue_head[68];
+            w_lane <= queue_head[67:66];
+            w_end <= queue_head[65:64];
+            w_data <= queue_head[63:0];
+        end else if (emit) begin
+            w_first <= 1'b0;
+            w_lane <= w_lane + 2'd1;
         end
     end
 
     // symbol out
     reg [15:0] out_sym;
-    wire [17:0] queue_head = queue[queue_rp];
 
     always @(posedge clk) begin
         if (rst)
             rd_valid <= 1'b0;
         else if (~rd_valid | rd_ready)
-            rd_valid <= queue_count != 4'd0;
+            rd_valid <= w_valid;
     end
 
     always @(posedge clk) begin
-        if (out_load) begin
-            rd_first <= queue_head[17];
-            rd_last <= queue_head[16];
-            out_sym <= queue_head[15:0];
+        if (emit) begin
+            rd_first <= w_first;
+            rd_last <= w_last & (w_lane == w_end);
+            out_sym <= w_data[w_lane*16 +: 16];
         end
     end
 
     assign rd_i = out_sym[15:8];
     assign rd_q = out_sym[7:0];
-    assign idle = ~pend_valid & ~cur_valid & (credits == 4'd0);
+    assign idle = ~pend_valid & ~cur_valid & (credits == 3'd0) & ~w_valid;
 
 endmodule

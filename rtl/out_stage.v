@@ -36,6 +36,8 @@ module out_stage (
     reg       skid_burst_end;
     reg [4:0] skid_corrected;
     reg       skid_uncorrectable;
+    reg       skid_lost;
+    reg       out_lost;
     reg       in_codeword;
 
     // input choice
@@ -54,7 +56,8 @@ module out_stage (
     wire       in_last = ro_valid ? ro_last : 1'b1;
     wire       in_burst_end = ro_valid ? (ro_last & ro_burst_end) : 1'b1;
     wire [4:0] in_corrected = (ro_valid & ro_last) ? ro_corrected : 5'd0;
-    wire       in_uncorrectable = ro_valid ? (ro_last & ro_uncorrectable) : 1'b1;
+        wire       in_uncorrectable = ro_valid ? (ro_last & ro_uncorrectable) : 1'b1;
+    wire       in_lost = ~ro_valid;
 
     // skid buffer
     wire out_free = ~out_valid | out_ready;
@@ -83,14 +86,16 @@ module out_stage (
             out_last <= skid_last;
             out_burst_end <= skid_burst_end;
             out_corrected <= skid_corrected;
-            out_uncorrectable <= skid_uncorrectable;
+                        out_uncorrectable <= skid_uncorrectable;
+            out_lost <= skid_lost;
         end else if (out_free & take) begin
             out_data <= in_data;
             out_chan <= in_chan;
             out_last <= in_last;
             out_burst_end <= in_burst_end;
             out_corrected <= in_corrected;
-            out_uncorrectable <= in_uncorrectable;
+                        out_uncorrectable <= in_uncorrectable;
+            out_lost <= in_lost;
         end
     end
 
@@ -101,12 +106,14 @@ module out_stage (
             skid_last <= in_last;
             skid_burst_end <= in_burst_end;
             skid_corrected <= in_corrected;
-            skid_uncorrectable <= in_uncorrectable;
+                        skid_uncorrectable <= in_uncorrectable;
+            skid_lost <= in_lost;
         end
     end
 
-    // codeword events
-    wire out_end = out_valid & out_ready & out_last;
+        // codeword events
+    // the lost-burst byte closes a burst but is not a codeword
+    wire out_end = out_valid & out_ready & out_last & ~out_lost;
 
     always @(posedge clk) begin
         if (rst) begin

@@ -30,6 +30,7 @@ module rs_decoder #(
     output            unpark_ready,
     input      [63:0] unpark_data,
     output            rs_in_idle,
+    output            rs_idle,
 
     output reg        cw_wr_en,
     output reg [8:0]  cw_wr_addr,
@@ -102,8 +103,9 @@ module rs_decoder #(
     reg  [7:0]  unpark_n_q;
     reg  [4:0]  unpark_t_q;
     reg  [2:0]  unpark_chan_q;
-    reg  [63:0] unpark_word;
-    reg  [3:0]  unpark_word_left;
+    reg  [7:0]  unpark_untaken;
+    reg  [95:0] unpark_stage;
+    reg  [3:0]  unpark_held;
 
     // input
     reg         room;
@@ -119,14 +121,18 @@ module rs_decoder #(
             room <= used <= 12'd2045 && hq_count <= 4'd6;
     end
 
-    // unpark chunk: bytes of the held word up to the end of the buffer word
+    // unpark chunk: staged bytes up to the end of the buffer word; the next
+    // word is taken while at most four bytes stay, so a chunk is written
+    // in every cycle
     wire [1:0]  wr_lane     = wr_ptr[1:0];
     wire [2:0]  lane_room   = 3'd4 - {1'b0, wr_lane};
-    wire [2:0]  chunk       = unpark_word_left < {1'b0, lane_room} ? unpark_word_left[2:0] : lane_room;
-    wire        chunk_write = mode == UNPARK && unpark_word_left != 4'd0 && used <= 12'd2044;
+    wire [2:0]  chunk       = unpark_held < {1'b0, lane_room} ? unpark_held[2:0] : lane_room;
+    wire        chunk_write = mode == UNPARK && unpark_held != 4'd0 && used <= 12'd2044;
+    wire [3:0]  held_after  = chunk_write ? unpark_held - {1'b0, chunk} : unpark_held;
+    wire [3:0]  take_bytes  = unpark_untaken < 8'd8 ? unpark_untaken[3:0] : 4'd8;
     wire        unpark_start = unpark_pend && mode == NORMAL && !park_pend && hq_count != 4'd8;
 
-    assign unpark_ready = mode == UNPARK && unpark_word_left == 4'd0 && unpark_left != 8'd0;
+    assign unpark_ready = mode == UNPARK && unpark_untaken != 8'd0 && held_after <= 4'd4;
 
     wire unpark_take = unpark_valid && unpark_ready;
 
@@ -137,7 +143,7 @@ module rs_decoder #(
     reg  [8:0]  park_fetched;
     reg  [8:0]  park_popped;
     reg  [8:0]  park_addr;
-    reg  [127:0] park_queue;
+    reg  [191:0] park_queue;
     reg  [2:0]  park_queue_cnt;
     reg  [2:0]  park_occ;
 
@@ -188,7 +194,9 @@ module rs_decoder #(
                        && !(cw_wr_en && cw_wr_addr == rf_ptr[10:2]);
     wire        rf_open = !rf_busy && hq_head != hq_syn;
 
-    wire        pk_req  = mode == PARK && park_fetched != park_words && park_occ != 3'd4;
+    // six words cover the three-cycle read loop and a window over three
+    // words, so a skewed park still reads in every cycle
+    wire        pk_req  = mode == PARK && park_fetched != park_words && park_occ != 3'd6;
 
     // read port, readout first
     wire grant_rf = rf_req;
@@ -307,7 +315,7 @@ module rs_decoder #(
             open_start <= wr_ptr;
         cw_wr_addr <= wr_ptr[10:2];
         if (mode == UNPARK) begin
-            cw_wr_data <= unpark_word[63:32] >> {wr_lane, 3'd0};
+            cw_wr_data <= unpark_stage[95:64] >> {wr_lane, 3'd0};
             cw_wr_mask <= ~(32'hffffffff >> {chunk, 3'd0}) >> {wr_lane, 3'd0};
         end else begin
             cw_wr_data <= {4{do_data}};
@@ -392,7 +400,7 @@ module rs_decoder #(
                     end
                 end
                 UNPARK: begin
-                    if (unpark_left == 8'd0 && unpark_word_left == 4'd0)
+                    if (unpark_left == 8'd0)
                         mode <= NORMAL;
                 end
                 default: mode <= NORMAL;
@@ -414,22 +422,35 @@ module rs_decoder #(
         end else if (chunk_write) begin
             unpark_left <= unpark_left - {5'd0, chunk};
         end
-        if (rst || mode != UNPARK) begin
-            unpark_word_left <= 4'd0;
-        end else if (unpark_take) begin
-            unpark_word <= unpark_data;
-            unpark_word_left <= unpark_left < 8'd8 ? unpark_left[3:0] : 4'd8;
-        end else if (chunk_write) begin
-            unpark_word <= unpark_word << {chunk, 3'd0};
-            unpark_word_left <= unpark_word_left - {1'b0, chunk};
-        end
+        if (unpark_req)
+            unpark_untaken <= unpark_count;
+        else if (unpark_take)
+            unpark_untaken <= unpark_untaken - {4'd0, take_bytes};
+        if (rst || mode != UNPARK)
+            unpark_held <= 4'd0;
+        else
+            unpark_held <= held_after + (unpark_take ? take_bytes : 4'd0);
+    end
+
+    reg  [95:0] stage_next;
+
+    always @* begin
+        stage_next = unpark_stage;
+        if (chunk_write)
+            stage_next = unpark_stage << {chunk, 3'd0};
+        if (unpark_take)
+            stage_next[95 - 8*held_after -: 64] = unpark_data;
+    end
+
+    always @(posedge clk) begin
+        unpark_stage <= stage_next;
     end
 
     // park reads and the 64-bit words
-    wire [63:0]  park_window  = park_queue[127 - 8*park_skew -: 64];
+    wire [63:0]  park_window  = park_queue[191 - 8*park_skew -: 64];
     wire [3:0]   park_valid_bytes = park_rest < 8'd8 ? park_rest[3:0] : 4'd8;
     wire [63:0]  park_mask    = ~(64'hffffffffffffffff >> {park_valid_bytes, 3'd0});
-    reg  [127:0] park_shifted;
+    reg  [191:0] park_shifted;
     reg  [2:0]   park_kept;
 
     always @* begin
@@ -440,7 +461,7 @@ module rs_decoder #(
             park_kept = park_queue_cnt - park_pops;
         end
         if (push_pk)
-            park_shifted[127 - 32*park_kept -: 32] = rd_q;
+            park_shifted[191 - 32*park_kept -: 32] = rd_q;
     end
 
     always @(posedge clk) begin
@@ -717,5 +738,19 @@ module rs_decoder #(
     end
 
     assign rs_in_idle = !cw_wr_en && mode == NORMAL && !unpark_pend;
+
+    // codewords past the syndrome unit whose last byte has not left
+    reg  [3:0]  cw_busy;
+
+    wire        cw_leave = ro_valid && ro_ready && ro_last;
+
+    always @(posedge clk) begin
+        if (rst)
+            cw_busy <= 4'd0;
+        else
+            cw_busy <= cw_busy + {3'd0, admit} - {3'd0, cw_leave};
+    end
+
+    assign rs_idle = rs_in_idle && !park_pend && hq_syn == hq_tail && cw_busy == 4'd0;
 
 endmodule

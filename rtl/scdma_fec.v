@@ -83,6 +83,7 @@ module scdma_fec (
         .pclk        (pclk),
         .prst        (prst),
         .apb_psel    (apb_psel),
+        .apb_penable (apb_penable),
         .apb_pwrite  (apb_pwrite),
         .apb_paddr   (apb_paddr),
         .apb_pwdata  (apb_pwdata),
@@ -280,11 +281,9 @@ module scdma_fec (
     wire         dr_we;
     wire [6:0]   dr_page;
     wire [6:0]   dr_word;
-    wire [1:0]   dr_lane;
     wire [63:0]  dr_wdata;
     wire         dr_rvalid;
     wire [63:0]  dr_rdata;
-    wire [15:0]  dr_rsym;
     wire [9:0]   fb_men;
     wire [9:0]   fb_wen;
     wire [9:0]   fb_ren;
@@ -332,11 +331,9 @@ module scdma_fec (
         .dr_we       (dr_we),
         .dr_page     (dr_page),
         .dr_word     (dr_word),
-        .dr_lane     (dr_lane),
         .dr_wdata    (dr_wdata),
         .dr_rvalid   (dr_rvalid),
         .dr_rdata    (dr_rdata),
-        .dr_rsym     (dr_rsym),
         .fb_men      (fb_men),
         .fb_wen      (fb_wen),
         .fb_ren      (fb_ren),
@@ -475,7 +472,6 @@ module scdma_fec (
     wire         reader_dr_ready;
     wire [6:0]   reader_dr_page;
     wire [6:0]   reader_dr_word;
-    wire [1:0]   reader_dr_lane;
     wire         rd_valid;
     wire         rd_ready;
     wire [7:0]   rd_i;
@@ -500,8 +496,7 @@ module scdma_fec (
         .dr_ready  (reader_dr_ready),
         .dr_page   (reader_dr_page),
         .dr_word   (reader_dr_word),
-        .dr_lane   (reader_dr_lane),
-        .dr_rsym   (dr_rsym),
+        .dr_rdata  (dr_rdata),
         .rd_valid  (rd_valid),
         .rd_ready  (rd_ready),
         .rd_i      (rd_i),
@@ -551,6 +546,7 @@ module scdma_fec (
     wire         dsc_load;
     wire [127:0] dsc_state_in;
     wire         rs_in_idle;
+    wire         rs_idle;
     wire         park_req;
     wire         park_valid;
     wire         park_ready;
@@ -610,13 +606,11 @@ module scdma_fec (
         .reader_dr_ready     (reader_dr_ready),
         .reader_dr_page      (reader_dr_page),
         .reader_dr_word      (reader_dr_word),
-        .reader_dr_lane      (reader_dr_lane),
         .dr_valid            (dr_valid),
         .dr_ready            (dr_ready),
         .dr_we               (dr_we),
         .dr_page             (dr_page),
         .dr_word             (dr_word),
-        .dr_lane             (dr_lane),
         .dr_wdata            (dr_wdata),
         .dr_rvalid           (dr_rvalid),
         .dr_rdata            (dr_rdata),
@@ -666,6 +660,7 @@ module scdma_fec (
         .dsc_load            (dsc_load),
         .dsc_state_in        (dsc_state_in),
         .rs_in_idle          (rs_in_idle),
+        .rs_idle             (rs_idle),
         .park_req            (park_req),
         .park_valid          (park_valid),
         .park_ready          (park_ready),
@@ -862,6 +857,7 @@ module scdma_fec (
         .unpark_ready          (unpark_ready),
         .unpark_data           (unpark_data),
         .rs_in_idle            (rs_in_idle),
+        .rs_idle               (rs_idle),
         .cw_wr_en              (cw_wr_en),
         .cw_wr_addr            (cw_wr_addr),
         .cw_wr_data            (cw_wr_data),

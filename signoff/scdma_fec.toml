@@ -37,6 +37,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clk and pclk"
 
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot"]
+reason = "the slave grants every protection type alike"
+
 # resets
 [[crossing]]
 scheme = "reset"
@@ -68,5 +73,5 @@ reason = "request fields held from before the request rises until the acknowledg
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_bridge.br_rdata", "u_bridge.br_err"]
+from = ["u_csr.rdata", "u_csr.err"]
 reason = "read data and error held from before the acknowledge rises until the request falls; taken after u_apb.u_sync_ack"
