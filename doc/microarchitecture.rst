@@ -134,7 +134,7 @@ frame_pool
   ``cq1_valid``, ``cq1_chan``, ``cq1_frame``; ``cq_pop`` in.
 * Drain-side port: ``dr_valid``, ``dr_ready``, ``dr_we``, ``dr_page[6:0]``,
   ``dr_word[6:0]``, ``dr_wdata[63:0]`` in; read data returns in request
-  order, exactly 4 cycles after the accepted request, as ``dr_rvalid`` and
+  order, exactly 5 cycles after the accepted request, as ``dr_rvalid`` and
   ``dr_rdata[63:0]``, the whole word. ``dr_ready`` is low in a cycle in which
   the ingress write goes to the same buffer.
 * Buffer pins: ``fb_men[9:0]``, ``fb_wen[9:0]``, ``fb_ren[9:0]``,

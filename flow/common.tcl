@@ -69,3 +69,29 @@ proc report_stage {name} {
     report_tns -digits 3
     report_design_area
 }
+
+# members of the floorplan's placement regions, by instance name
+proc assign_regions {} {
+    set block [ord::get_db_block]
+    foreach {name patterns} $::region_members {
+        set region [$block findRegion $name]
+        if {$region eq "NULL"} {
+            error "regions: no region $name in the floorplan"
+        }
+        set group [odb::dbGroup_create $region $name]
+        set count 0
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                                if {[regexp -- $pattern [$inst getName]]} {
+                    $group addInst $inst
+                    incr count
+                    break
+                }
+            }
+        }
+        if {$count == 0} {
+            error "regions: nothing matches the members of $name"
+        }
+        puts "regions: $count instances in $name"
+    }
+}

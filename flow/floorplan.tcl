@@ -83,7 +83,7 @@ lassign [macro_size [dict get $sram u_cwbuf.u_sram]] cwbuf_width cwbuf_height
 set core [$block getCoreArea]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
-set column_west [expr {$core_x + $::macro_halo}]
+set column_west [expr {$core_x + $::west_band + $::macro_halo}]
 set column_east [expr {$column_west + $fb_width + $::column_gap}]
 set bank_east [expr {$column_east + $fb_width}]
 set row_y {}
@@ -129,11 +129,39 @@ foreach inst [dict values $sram] {
 }
 cut_rows -halo_width_x $::macro_halo -halo_width_y $::macro_halo
 
+# placement regions
+# members are named after the scan swap, which rebuilds the flops
+proc add_region {name x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    $region setRegionType INCLUSIVE
+}
+
+foreach row {0 1 2 3 4} {
+    set y [lindex $row_y $row]
+    if {[lindex $row_orient $row] eq "MX"} {
+        set y0 [expr {$y + $fb_height + $::macro_halo}]
+    } else {
+        set y0 [expr {$y - $::macro_halo - $::pin_strip}]
+    }
+    set y1 [expr {$y0 + $::pin_strip}]
+    add_region buffer[expr {2 * $row}] $column_west $y0 [expr {$column_west + $fb_width}] $y1
+    add_region buffer[expr {2 * $row + 1}] $column_east $y0 [expr {$column_east + $fb_width}] $y1
+}
+foreach group {0 1 2} row {0 2 4} {
+    set y0 [expr {[lindex $row_y $row] + $fb_height + $::macro_halo}]
+    set y1 [expr {$y0 + $::channel - 2 * $::macro_halo}]
+    add_region group$group [expr {$bank_east + $::macro_halo}] $y0 [expr {$bank_east + $::macro_halo + $::mouth_width}] $y1
+}
+
 # pins
 # north and south pins stay west of the strip kept free on the east side
 set strip_x [expr {$core_width - $::east_strip}]
-set sym_from [expr {[lindex $row_y 2] + $fb_height + 5.0}]
-set sym_to [expr {[lindex $row_y 3] - 5.0}]
+set sym_middle [expr {[lindex $row_y 2] + $fb_height + $::channel / 2.0}]
+set sym_from [expr {$sym_middle - $::west_pin_span / 2.0}]
+set sym_to [expr {$sym_middle + $::west_pin_span / 2.0}]
 set north_from [expr {$bank_east - 400.0}]
 set north_to [expr {$profile_x - $::macro_halo}]
 set south_from [expr {$bank_east + $::macro_halo + 20.0}]

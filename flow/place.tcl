@@ -15,6 +15,11 @@ estimate_parasitics -placement
 # electrical repair
 repair_design
 
+# setup repair on placement wires
+# wires that cross the bank are long, and repair_design alone leaves them on weak drivers
+repair_timing -setup -setup_margin $::place_setup_margin
+
+
 # legal placement
 detailed_placement -max_displacement $::max_displacement
 check_placement -verbose

@@ -54,6 +54,8 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $flops] flops swapped"
 
+assign_regions
+
 # clock domain of each flop, traced back through gates and buffers to a port
 proc clock_port {net} {
     for {set depth 0} {$depth < 32} {incr depth} {

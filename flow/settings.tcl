@@ -37,6 +37,8 @@ set ::core_margin 20.16
 set ::growth 1.06
 set ::macro_halo 10.0
 set ::channel 100.0
+set ::west_band 120.0
+set ::west_pin_span 600.0
 set ::column_gap 20.16
 set ::back_gap 10.08
 set ::logic_gap 60.0
@@ -72,8 +74,33 @@ set ::scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# placement regions, members by regular expression on instance names
+# each buffer's input and capture registers sit in a strip against its
+# pins, and each group's word register at its channel's east mouth; the
+# legalizer keeps other cells out of the regions, so the channels stay free
+# for the wires that cross them
+set ::pin_strip 40.0
+set ::mouth_width 120.0
+set ::region_members {
+    
+    buffer0 {{^u_pool\.buffer\\?\[0\\?\]\.}}
+    buffer1 {{^u_pool\.buffer\\?\[1\\?\]\.}}
+    buffer2 {{^u_pool\.buffer\\?\[2\\?\]\.}}
+    buffer3 {{^u_pool\.buffer\\?\[3\\?\]\.}}
+    buffer4 {{^u_pool\.buffer\\?\[4\\?\]\.}}
+    buffer5 {{^u_pool\.buffer\\?\[5\\?\]\.}}
+    buffer6 {{^u_pool\.buffer\\?\[6\\?\]\.}}
+    buffer7 {{^u_pool\.buffer\\?\[7\\?\]\.}}
+    buffer8 {{^u_pool\.buffer\\?\[8\\?\]\.}}
+    buffer9 {{^u_pool\.buffer\\?\[9\\?\]\.}}
+    group0 {{^u_pool\.group0_word}}
+    group1 {{^u_pool\.group1_word}}
+    group2 {{^u_pool\.group2_word}}
+}
+
 # placement
 set ::place_density 0.55
+set ::place_setup_margin 0.0
 set ::place_seed 42
 set ::max_displacement 300
 

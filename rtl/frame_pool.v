@@ -171,13 +171,12 @@ module frame_pool (
     wire [3:0]  dr_buf = dr_page[6:3];
     wire [9:0]  wr_addr = {wr_page[2:0], wr_word};
     wire [9:0]  dr_addr = {dr_page[2:0], dr_word};
-    wire [63:0] wr_din = {4{wr_data}};
-    wire [63:0] wr_mask;
+        wire [3:0]  wr_lanes;
 
-    assign wr_mask[15:0] = {16{wr_lane == 2'd0}};
-    assign wr_mask[31:16] = {16{wr_lane == 2'd1}};
-    assign wr_mask[47:32] = {16{wr_lane == 2'd2}};
-    assign wr_mask[63:48] = {16{wr_lane == 2'd3}};
+    assign wr_lanes[0] = wr_lane == 2'd0;
+    assign wr_lanes[1] = wr_lane == 2'd1;
+    assign wr_lanes[2] = wr_lane == 2'd2;
+    assign wr_lanes[3] = wr_lane == 2'd3;
 
     assign dr_ready = ~(wr_valid & (wr_buf == dr_buf));
 
@@ -191,20 +190,60 @@ module frame_pool (
             wire wsel = wr_valid & (wr_buf == b);
             wire dsel = dr_go & (dr_buf == b);
 
-            assign fb_men[b] = wsel | dsel;
-            assign fb_ren[b] = dsel & ~dr_we;
-            assign fb_addr[b*10 +: 10] = wsel ? wr_addr : dr_addr;
+            // macro inputs, registered at the macro
+            // the ingress and the reader sit on opposite sides of the bank, so
+            // their wires end in these flops rather than at the macro pins
+            reg        men;
+            reg        wen;
+            reg        ren;
+            reg [9:0]  addr;
+            reg [3:0]  lanes;
+
+            always @(posedge clk) begin
+                if (rst) begin
+                    men <= 1'b0;
+                    wen <= 1'b0;
+                    ren <= 1'b0;
+                end else begin
+                    men <= wsel | dsel;
+                    ren <= dsel & ~dr_we;
+                    if (b == 9)
+                        wen <= wsel | (dsel & dr_we);
+                    else
+                        wen <= wsel;
+                end
+            end
+
+            always @(posedge clk) begin
+                addr <= wsel ? wr_addr : dr_addr;
+            end
+
+            assign fb_men[b] = men;
+            assign fb_wen[b] = wen;
+            assign fb_ren[b] = ren;
+            assign fb_addr[b*10 +: 10] = addr;
+            assign fb_bm[b*64 +: 64] = {{16{lanes[3]}}, {16{lanes[2]}}, {16{lanes[1]}}, {16{lanes[0]}}};
 
             // drain-side writes reach only the last buffer, which holds pages
-            // 77 to 79; the other buffers take their data from ingress alone
+            // 77 to 79; the other buffers take one symbol from ingress alone
             if (b == 9) begin : shared
-                assign fb_wen[b] = wsel | (dsel & dr_we);
-                assign fb_din[b*64 +: 64] = wsel ? wr_din : dr_wdata;
-                assign fb_bm[b*64 +: 64] = wsel ? wr_mask : {64{1'b1}};
+                reg [63:0] word;
+
+                always @(posedge clk) begin
+                    word <= wsel ? {4{wr_data}} : dr_wdata;
+                    lanes <= wsel ? wr_lanes : 4'hf;
+                end
+
+                assign fb_din[b*64 +: 64] = word;
             end else begin : ingress_only
-                assign fb_wen[b] = wsel;
-                assign fb_din[b*64 +: 64] = wr_din;
-                assign fb_bm[b*64 +: 64] = wr_mask;
+                reg [15:0] symbol;
+
+                always @(posedge clk) begin
+                    symbol <= wr_data;
+                    lanes <= wr_lanes;
+                end
+
+                assign fb_din[b*64 +: 64] = {4{symbol}};
             end
 
             // read capture at the macro
@@ -218,7 +257,9 @@ module frame_pool (
         end
     endgenerate
 
-    // read return
+        // read return
+    reg        s0_valid;
+    reg [3:0]  s0_buf;
     reg        s1_valid;
     reg [3:0]  s1_buf;
     reg        s2_valid;
@@ -231,12 +272,14 @@ module frame_pool (
 
     always @(posedge clk) begin
         if (rst) begin
+                        s0_valid <= 1'b0;
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
             s3_valid <= 1'b0;
             dr_rvalid <= 1'b0;
         end else begin
-            s1_valid <= dr_go & ~dr_we;
+                        s0_valid <= dr_go & ~dr_we;
+            s1_valid <= s0_valid;
             s2_valid <= s1_valid;
             s3_valid <= s2_valid;
             dr_rvalid <= s3_valid;
@@ -244,7 +287,8 @@ module frame_pool (
     end
 
     always @(posedge clk) begin
-        s1_buf <= dr_buf;
+                s0_buf <= dr_buf;
+        s1_buf <= s0_buf;
         s2_buf <= s1_buf;
         s3_group <= s2_buf[3:2];
         group0_word <= capture_all[s2_buf[1:0]*64 +: 64];

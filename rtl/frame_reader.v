@@ -33,7 +33,7 @@ module frame_reader (
     // the reader needs the port for at most half of its cycles and makes up
     // the cycles that ingress writes take from it; a word holds a credit from
     // its request until it leaves the queue, and six credits over the
-    // seven-cycle loop give 1.7 symbols a cycle even at two symbols a word
+    // eight-cycle loop give 1.5 symbols a cycle even at two symbols a word
     localparam CREDITS = 3'd6;
 
     // frame
@@ -151,26 +151,26 @@ module frame_reader (
         end
     end
 
-    // reads in flight, four cycles
+        // reads in flight, five cycles
     wire       accepted = dr_valid & dr_ready;
-    reg  [3:0] flight_valid;
-    reg  [3:0] flight_first;
-    reg  [3:0] flight_last;
-    reg  [3:0] flight_pair;
-    reg  [3:0] flight_high;
+    reg  [4:0] flight_valid;
+    reg  [4:0] flight_first;
+    reg  [4:0] flight_last;
+    reg  [4:0] flight_pair;
+    reg  [4:0] flight_high;
 
     always @(posedge clk) begin
         if (rst)
-            flight_valid <= 4'd0;
+            flight_valid <= 5'd0;
         else
-            flight_valid <= {flight_valid[2:0], accepted};
+            flight_valid <= {flight_valid[3:0], accepted};
     end
 
     always @(posedge clk) begin
-        flight_first <= {flight_first[2:0], req_first};
-        flight_last <= {flight_last[2:0], req_last};
-        flight_pair <= {flight_pair[2:0], req_pair};
-        flight_high <= {flight_high[2:0], req_high};
+        flight_first <= {flight_first[3:0], req_first};
+        flight_last <= {flight_last[3:0], req_last};
+        flight_pair <= {flight_pair[3:0], req_pair};
+        flight_high <= {flight_high[3:0], req_high};
     end
 
     // word queue: first and last flags, first lane, last lane, word
@@ -178,13 +178,13 @@ module frame_reader (
     reg [2:0]  queue_wp;
     reg [2:0]  queue_rp;
 
-    wire       queue_push = flight_valid[3];
-    wire [1:0] push_lane = {flight_high[3], 1'b0};
-    wire [1:0] push_end = flight_pair[3] ? {flight_high[3], 1'b1} : 2'd3;
+    wire       queue_push = flight_valid[4];
+    wire [1:0] push_lane = {flight_high[4], 1'b0};
+    wire [1:0] push_end = flight_pair[4] ? {flight_high[4], 1'b1} : 2'd3;
 
     always @(posedge clk) begin
         if (queue_push)
-            queue[queue_wp] <= {flight_first[3], flight_last[3], push_lane, push_end, dr_rdata};
+            queue[queue_wp] <= {flight_first[4], flight_last[4], push_lane, push_end, dr_rdata};
     end
 
     always @(posedge clk) begin
