@@ -84,7 +84,7 @@ ci-flow: $(LAYOUT_DIR)/4_place.def
 early-def: $(LAYOUT_DIR)/4_place.def
 
 early: $(LAYOUT_DIR)/4_place.def
-	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/4_place.def
+	signoff run signoff/$(DESIGN).toml --early $(LAYOUT_DIR)/4_place.def --out build/signoff/early
 
 # top-level bench, one run: make sim TEST=workload
 TEST ?= workload
@@ -96,3 +96,24 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 # later stages: clock tree, routing and sign-off follow the placed database
+
+# continuous integration: the steps run in order and each one counts
+CI_STEPS := ci-model ci-function ci-flow equiv early
+
+.PHONY: ci ci-model ci-function
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-model:
+	python3 model/selftest.py
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function

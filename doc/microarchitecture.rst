@@ -134,15 +134,17 @@ frame_pool
   ``cq1_valid``, ``cq1_chan``, ``cq1_frame``; ``cq_pop`` in.
 * Drain-side port: ``dr_valid``, ``dr_ready``, ``dr_we``, ``dr_page[6:0]``,
   ``dr_word[6:0]``, ``dr_wdata[63:0]`` in; read data returns in request
-  order, exactly 5 cycles after the accepted request, as ``dr_rvalid`` and
+  order, exactly 6 cycles after the accepted request, as ``dr_rvalid`` and
   ``dr_rdata[63:0]``, the whole word. ``dr_ready`` is low in a cycle in which
   the ingress write goes to the same buffer.
 * Buffer pins: ``fb_men[9:0]``, ``fb_wen[9:0]``, ``fb_ren[9:0]``,
   ``fb_addr[99:0]``, ``fb_din[639:0]``, ``fb_bm[639:0]``, ``fb_dout[639:0]``.
 * Read capture: each buffer's ``dout`` is registered at the buffer. The
   buffers form three groups that share a channel of the floorplan (fb0 to
-  fb3, fb4 to fb7, fb8 and fb9). The buffer's word is selected and
-  registered inside each group, and a three-way multiplexer follows. The
+  fb3, fb4 to fb7, fb8 and fb9). In each column of a channel the two
+  facing buffers are merged into a registered 64-bit word, the two columns'
+  words are merged at the channel's east mouth, and a three-way multiplexer
+  follows, so a channel carries at most two 64-bit words east. The
   reader takes one word for every four codes of a mini-slot (two for a
   2-code mini-slot) and hands out one lane a cycle, so it needs the port at
   most half the time and makes up a read lost to an ingress write.

@@ -151,6 +151,12 @@ foreach row {0 1 2 3 4} {
     add_region buffer[expr {2 * $row + 1}] $column_east $y0 [expr {$column_east + $fb_width}] $y1
 }
 foreach group {0 1 2} row {0 2 4} {
+    set y0 [expr {[lindex $row_y $row] + $fb_height + $::macro_halo + $::pin_strip}]
+    set y1 [expr {$y0 + $::pair_strip}]
+    add_region pair${group}_west $column_west $y0 [expr {$column_west + $fb_width}] $y1
+    add_region pair${group}_east $column_east $y0 [expr {$column_east + $fb_width}] $y1
+}
+foreach group {0 1 2} row {0 2 4} {
     set y0 [expr {[lindex $row_y $row] + $fb_height + $::macro_halo}]
     set y1 [expr {$y0 + $::channel - 2 * $::macro_halo}]
     add_region group$group [expr {$bank_east + $::macro_halo}] $y0 [expr {$bank_east + $::macro_halo + $::mouth_width}] $y1

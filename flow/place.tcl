@@ -10,6 +10,46 @@ check_constraints 4_place
 
 # global placement
 global_placement -timing_driven -density $::place_density -random_seed $::place_seed
+# read capture under the pins
+# a frame buffer's read data arrives late in the cycle, so each capture flop
+# goes right below its data pin, even bits in the row against the halo and odd
+# bits in the next, where the legalizer only has to settle them
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core [$block getCoreArea]
+set row_x0 [$core xMin]
+set row_y0 [$core yMin]
+foreach inst [$block getInsts] {
+    if {![regexp {^u_pool\.buffer\\?\[(\d)\\?\]\.capture\\?\[(\d+)\\?\]} [$inst getName] -> buffer bit]} {
+        continue
+    }
+    set macro [$block findInst u_fb$buffer.u_sram]
+    set pin [[$macro findITerm "A_DOUT\[$bit\]"] getBBox]
+    set macro_box [$macro getBBox]
+    set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+    set width [[$inst getMaster] getWidth]
+        set x [expr {$row_x0 + (($pin_x - $width / 2 - $row_x0) / $site_width) * $site_width}]
+    set halo [expr {round($::macro_halo * $dbu)}]
+    set tier [expr {$bit % 2}]
+    if {[$macro getOrient] eq "MX"} {
+        set base [expr {([$macro_box yMax] + $halo - $row_y0 + $row_height - 1) / $row_height}]
+        set y [expr {$row_y0 + ($base + $tier) * $row_height}]
+    } else {
+        set base [expr {([$macro_box yMin] - $halo - $row_y0) / $row_height - 1}]
+        set y [expr {$row_y0 + ($base - $tier) * $row_height}]
+    }
+    foreach row [$block getRows] {
+        if {[lindex [$row getOrigin] 1] == $y} {
+            set x [expr {max($x, [[$row getBBox] xMin])}]
+            $inst setOrient [$row getOrient]
+            break
+        }
+    }
+    $inst setLocation $x $y
+}
+
 estimate_parasitics -placement
 
 # electrical repair

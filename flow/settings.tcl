@@ -76,10 +76,12 @@ set ::scan_twins {
 
 # placement regions, members by regular expression on instance names
 # each buffer's input and capture registers sit in a strip against its
-# pins, and each group's word register at its channel's east mouth; the
-# legalizer keeps other cells out of the regions, so the channels stay free
-# for the wires that cross them
-set ::pin_strip 40.0
+# pins, each column's merge register in a strip along the channel's middle,
+# and each group's word register at its channel's east mouth; the legalizer
+# keeps other cells out of the regions, so the channels stay free for the
+# wires that cross them
+set ::pin_strip 30.0
+set ::pair_strip 20.0
 set ::mouth_width 120.0
 set ::region_members {
     
@@ -93,6 +95,12 @@ set ::region_members {
     buffer7 {{^u_pool\.buffer\\?\[7\\?\]\.}}
     buffer8 {{^u_pool\.buffer\\?\[8\\?\]\.}}
     buffer9 {{^u_pool\.buffer\\?\[9\\?\]\.}}
+        pair0_west {{^u_pool\.pair0_west}}
+    pair0_east {{^u_pool\.pair0_east}}
+    pair1_west {{^u_pool\.pair1_west}}
+    pair1_east {{^u_pool\.pair1_east}}
+    pair2_west {{^u_pool\.pair2_west}}
+    pair2_east {{^u_pool\.pair2_east}}
     group0 {{^u_pool\.group0_word}}
     group1 {{^u_pool\.group1_word}}
     group2 {{^u_pool\.group2_word}}

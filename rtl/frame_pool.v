@@ -258,6 +258,9 @@ module frame_pool (
     endgenerate
 
         // read return
+    // each column of a channel merges its two facing buffers, and only the
+    // merged 64-bit words travel east along the channel, so no wide bus
+    // crosses a buffer
     reg        s0_valid;
     reg [3:0]  s0_buf;
     reg        s1_valid;
@@ -265,41 +268,66 @@ module frame_pool (
     reg        s2_valid;
     reg [3:0]  s2_buf;
     reg        s3_valid;
-    reg [1:0]  s3_group;
+    reg [3:0]  s3_buf;
+    reg        s4_valid;
+    reg [1:0]  s4_group;
+    reg [63:0] pair0_west;
+    reg [63:0] pair0_east;
+    reg [63:0] pair1_west;
+    reg [63:0] pair1_east;
+    reg [63:0] pair2_west;
+    reg [63:0] pair2_east;
     reg [63:0] group0_word;
     reg [63:0] group1_word;
     reg [63:0] group2_word;
 
     always @(posedge clk) begin
         if (rst) begin
-                        s0_valid <= 1'b0;
+            s0_valid <= 1'b0;
             s1_valid <= 1'b0;
             s2_valid <= 1'b0;
             s3_valid <= 1'b0;
+            s4_valid <= 1'b0;
             dr_rvalid <= 1'b0;
         end else begin
-                        s0_valid <= dr_go & ~dr_we;
+            s0_valid <= dr_go & ~dr_we;
             s1_valid <= s0_valid;
             s2_valid <= s1_valid;
             s3_valid <= s2_valid;
-            dr_rvalid <= s3_valid;
+            s4_valid <= s3_valid;
+            dr_rvalid <= s4_valid;
         end
     end
 
     always @(posedge clk) begin
-                s0_buf <= dr_buf;
+        s0_buf <= dr_buf;
         s1_buf <= s0_buf;
         s2_buf <= s1_buf;
-        s3_group <= s2_buf[3:2];
-        group0_word <= capture_all[s2_buf[1:0]*64 +: 64];
-        group1_word <= capture_all[256 + s2_buf[1:0]*64 +: 64];
-        group2_word <= capture_all[512 + s2_buf[0]*64 +: 64];
+        s3_buf <= s2_buf;
+        s4_group <= s3_buf[3:2];
+    end
+
+    // column merge, buffers b and b + 2 face each other in one column
+    always @(posedge clk) begin
+        pair0_west <= s2_buf[1] ? capture_all[2*64 +: 64] : capture_all[0*64 +: 64];
+        pair0_east <= s2_buf[1] ? capture_all[3*64 +: 64] : capture_all[1*64 +: 64];
+        pair1_west <= s2_buf[1] ? capture_all[6*64 +: 64] : capture_all[4*64 +: 64];
+        pair1_east <= s2_buf[1] ? capture_all[7*64 +: 64] : capture_all[5*64 +: 64];
+        pair2_west <= capture_all[8*64 +: 64];
+        pair2_east <= capture_all[9*64 +: 64];
+    end
+
+    // channel merge at the east mouth
+    always @(posedge clk) begin
+        group0_word <= s3_buf[0] ? pair0_east : pair0_west;
+        group1_word <= s3_buf[0] ? pair1_east : pair1_west;
+        group2_word <= s3_buf[0] ? pair2_east : pair2_west;
     end
 
     always @(posedge clk) begin
-        if (s3_group[1])
+        if (s4_group[1])
             dr_rdata <= group2_word;
-        else if (s3_group[0])
+        else if (s4_group[0])
             dr_rdata <= group1_word;
         else
             dr_rdata <= group0_word;

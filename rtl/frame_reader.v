@@ -32,9 +32,9 @@ module frame_reader (
     // one read fetches a whole word, four codes of one spreading interval, so
     // the reader needs the port for at most half of its cycles and makes up
     // the cycles that ingress writes take from it; a word holds a credit from
-    // its request until it leaves the queue, and six credits over the
-    // eight-cycle loop give 1.5 symbols a cycle even at two symbols a word
-    localparam CREDITS = 3'd6;
+    // its request until it leaves the queue, and seven credits over the
+    // nine-cycle loop give 1.5 symbols a cycle even at two symbols a word
+    localparam CREDITS = 3'd7;
 
     // frame
     reg [55:0] pages;
@@ -151,40 +151,40 @@ module frame_reader (
         end
     end
 
-        // reads in flight, five cycles
+        // reads in flight, six cycles
     wire       accepted = dr_valid & dr_ready;
-    reg  [4:0] flight_valid;
-    reg  [4:0] flight_first;
-    reg  [4:0] flight_last;
-    reg  [4:0] flight_pair;
-    reg  [4:0] flight_high;
+    reg  [5:0] flight_valid;
+    reg  [5:0] flight_first;
+    reg  [5:0] flight_last;
+    reg  [5:0] flight_pair;
+    reg  [5:0] flight_high;
 
     always @(posedge clk) begin
         if (rst)
-            flight_valid <= 5'd0;
+            flight_valid <= 6'd0;
         else
-            flight_valid <= {flight_valid[3:0], accepted};
+            flight_valid <= {flight_valid[4:0], accepted};
     end
 
     always @(posedge clk) begin
-        flight_first <= {flight_first[3:0], req_first};
-        flight_last <= {flight_last[3:0], req_last};
-        flight_pair <= {flight_pair[3:0], req_pair};
-        flight_high <= {flight_high[3:0], req_high};
+        flight_first <= {flight_first[4:0], req_first};
+        flight_last <= {flight_last[4:0], req_last};
+        flight_pair <= {flight_pair[4:0], req_pair};
+        flight_high <= {flight_high[4:0], req_high};
     end
 
     // word queue: first and last flags, first lane, last lane, word
-    reg [69:0] queue [0:5];
+    reg [69:0] queue [0:6];
     reg [2:0]  queue_wp;
     reg [2:0]  queue_rp;
 
-    wire       queue_push = flight_valid[4];
-    wire [1:0] push_lane = {flight_high[4], 1'b0};
-    wire [1:0] push_end = flight_pair[4] ? {flight_high[4], 1'b1} : 2'd3;
+    wire       queue_push = flight_valid[5];
+    wire [1:0] push_lane = {flight_high[5], 1'b0};
+    wire [1:0] push_end = flight_pair[5] ? {flight_high[5], 1'b1} : 2'd3;
 
     always @(posedge clk) begin
         if (queue_push)
-            queue[queue_wp] <= {flight_first[4], flight_last[4], push_lane, push_end, dr_rdata};
+            queue[queue_wp] <= {flight_first[5], flight_last[5], push_lane, push_end, dr_rdata};
     end
 
     always @(posedge clk) begin
@@ -195,9 +195,9 @@ module frame_reader (
             credits <= 3'd0;
         end else begin
             if (queue_push)
-                queue_wp <= (queue_wp == 3'd5) ? 3'd0 : queue_wp + 3'd1;
+                queue_wp <= (queue_wp == 3'd6) ? 3'd0 : queue_wp + 3'd1;
             if (queue_pop)
-                queue_rp <= (queue_rp == 3'd5) ? 3'd0 : queue_rp + 3'd1;
+                queue_rp <= (queue_rp == 3'd6) ? 3'd0 : queue_rp + 3'd1;
             queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
             credits <= credits + {2'd0, advance} - {2'd0, queue_pop};
         end
