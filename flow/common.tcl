@@ -89,9 +89,61 @@ proc assign_regions {} {
                 }
             }
         }
-        if {$count == 0} {
+                if {$count == 0} {
             error "regions: nothing matches the members of $name"
         }
-        puts "regions: $count instances in $name"
+        set logic [absorb_private_logic $group]
+        puts "regions: $count registers and $logic gates in $name"
     }
+}
+
+# the legalizer keeps every cell that is not a member out of a region, so the
+# gates whose outputs feed only a region's members join it too
+proc absorb_private_logic {group} {
+    set added 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$group getInsts] {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach source [$net getITerms] {
+                    if {![$source isOutputSignal]} {
+                        continue
+                    }
+                    set driver [$source getInst]
+                    if {[private_gate $driver $group]} {
+                        $group addInst $driver
+                        incr added
+                        set changed 1
+                    }
+                }
+            }
+        }
+    }
+    return $added
+}
+
+proc private_gate {inst group} {
+    set master [$inst getMaster]
+    if {[$inst getGroup] ne "NULL" || [$master isBlock] || [regexp {_(s?df|dl)} [$master getName]]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+                        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} {
+                return 0
+            }
+        }
+    }
+    return 1
 }

@@ -52,13 +52,18 @@ foreach inst [$block getInsts] {
 
 estimate_parasitics -placement
 
+# read data nets stay as drawn
+# a buffer on them would be pushed out of the channel's regions
+foreach macro [get_cells u_fb*.u_sram] {
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $macro -filter "direction == output"]]
+}
+
 # electrical repair
 repair_design
 
 # setup repair on placement wires
 # wires that cross the bank are long, and repair_design alone leaves them on weak drivers
 repair_timing -setup -setup_margin $::place_setup_margin
-
 
 # legal placement
 detailed_placement -max_displacement $::max_displacement

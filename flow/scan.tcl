@@ -97,18 +97,34 @@ global_placement -density $::place_density -random_seed $::place_seed -skip_io
 # snake order over bands of the core
 set core [$block getCoreArea]
 set band_height [expr {([$core yMax] - [$core yMin]) / 40}]
-proc snake_key {inst} {
+proc snake_point {x y} {
     upvar #0 band_height band_height core core
-    lassign [$inst getLocation] x y
     set band [expr {($y - [$core yMin]) / $band_height}]
     if {$band % 2} {
         set x [expr {-$x}]
     }
     list $band $x
 }
+
+# a region's flops follow one another, so that a chain enters and leaves each
+# region once and its wires stay out of the channels
+proc snake_key {inst} {
+    lassign [$inst getLocation] x y
+    set own [snake_point $x $y]
+    set group [$inst getGroup]
+    if {$group eq "NULL"} {
+        return [list {*}$own 0 0]
+    }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    set center [snake_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    list {*}$center {*}$own
+}
 proc snake_sort {insts} {
     set keyed [lmap inst $insts { list {*}[snake_key $inst] $inst }]
-    lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }
+    foreach index {3 2 1 0} {
+        set keyed [lsort -integer -index $index $keyed]
+    }
+    lmap item $keyed { lindex $item 4 }
 }
 set core_flops [snake_sort [dict get $domain clk]]
 set apb_flops {}
@@ -271,8 +287,11 @@ set level $sinks
 set depth 0
 set tree {}
 while {[llength $level] > 1} {
-    set keyed [lmap iterm $level { list {*}[snake_key [$iterm getInst]] $iterm }]
-    set ordered [lmap item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] { lindex $item 2 }]
+        set keyed [lmap iterm $level { list {*}[snake_key [$iterm getInst]] $iterm }]
+    foreach index {3 2 1 0} {
+        set keyed [lsort -integer -index $index $keyed]
+    }
+    set ordered [lmap item $keyed { lindex $item 4 }]
     set next {}
     for {set first 0} {$first < [llength $ordered]} {incr first 8} {
         set group [lrange $ordered $first [expr {$first + 7}]]
@@ -301,5 +320,10 @@ foreach object $tree {
     $object setDoNotTouch 1
 }
 puts "scan: scan_en drives [llength $sinks] pins through $depth levels"
+
+# scan enable buffers and ties that serve only a region join it
+foreach group [[ord::get_db_block] getGroups] {
+    puts "regions: [absorb_private_logic $group] more gates in [$group getName]"
+}
 
 save_checkpoint 2_scan

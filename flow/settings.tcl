@@ -101,9 +101,9 @@ set ::region_members {
     pair1_east {{^u_pool\.pair1_east}}
     pair2_west {{^u_pool\.pair2_west}}
     pair2_east {{^u_pool\.pair2_east}}
-    group0 {{^u_pool\.group0_word}}
-    group1 {{^u_pool\.group1_word}}
-    group2 {{^u_pool\.group2_word}}
+    group0 {{^u_pool\.group0_}}
+    group1 {{^u_pool\.group1_}}
+        group2 {{^u_pool\.group2_}}
 }
 
 # placement

@@ -277,9 +277,31 @@ module frame_pool (
     reg [63:0] pair1_east;
     reg [63:0] pair2_west;
     reg [63:0] pair2_east;
-    reg [63:0] group0_word;
+        reg [63:0] group0_word;
     reg [63:0] group1_word;
     reg [63:0] group2_word;
+
+    // selects, one copy beside each multiplexer
+    // the merge registers lie up to 2 mm apart, so each gets its own select
+    // flop instead of one select spread over a long buffer tree
+    reg        pair0_west_select;
+    reg        pair0_east_select;
+    reg        pair1_west_select;
+    reg        pair1_east_select;
+    reg        group0_select;
+    reg        group1_select;
+    reg        group2_select;
+
+    always @(posedge clk) begin
+        pair0_west_select <= s1_buf[1];
+        pair0_east_select <= s1_buf[1];
+        pair1_west_select <= s1_buf[1];
+        pair1_east_select <= s1_buf[1];
+        group0_select <= s2_buf[0];
+        group1_select <= s2_buf[0];
+        group2_select <= s2_buf[0];
+    end
+
 
     always @(posedge clk) begin
         if (rst) begin
@@ -309,19 +331,19 @@ module frame_pool (
 
     // column merge, buffers b and b + 2 face each other in one column
     always @(posedge clk) begin
-        pair0_west <= s2_buf[1] ? capture_all[2*64 +: 64] : capture_all[0*64 +: 64];
-        pair0_east <= s2_buf[1] ? capture_all[3*64 +: 64] : capture_all[1*64 +: 64];
-        pair1_west <= s2_buf[1] ? capture_all[6*64 +: 64] : capture_all[4*64 +: 64];
-        pair1_east <= s2_buf[1] ? capture_all[7*64 +: 64] : capture_all[5*64 +: 64];
+                pair0_west <= pair0_west_select ? capture_all[2*64 +: 64] : capture_all[0*64 +: 64];
+        pair0_east <= pair0_east_select ? capture_all[3*64 +: 64] : capture_all[1*64 +: 64];
+        pair1_west <= pair1_west_select ? capture_all[6*64 +: 64] : capture_all[4*64 +: 64];
+        pair1_east <= pair1_east_select ? capture_all[7*64 +: 64] : capture_all[5*64 +: 64];
         pair2_west <= capture_all[8*64 +: 64];
         pair2_east <= capture_all[9*64 +: 64];
     end
 
     // channel merge at the east mouth
     always @(posedge clk) begin
-        group0_word <= s3_buf[0] ? pair0_east : pair0_west;
-        group1_word <= s3_buf[0] ? pair1_east : pair1_west;
-        group2_word <= s3_buf[0] ? pair2_east : pair2_west;
+                group0_word <= group0_select ? pair0_east : pair0_west;
+        group1_word <= group1_select ? pair1_east : pair1_west;
+        group2_word <= group2_select ? pair2_east : pair2_west;
     end
 
     always @(posedge clk) begin
