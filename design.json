@@ -46,6 +46,7 @@
       "+test=order",
       "+test=profile",
       "+test=misframe",
+      "+test=corners",
       "+test=reset_core",
       "+test=reset_apb",
       "+test=registers",

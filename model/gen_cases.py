@@ -932,6 +932,45 @@ def aligned():
     return case
 
 
+def corners():
+    case = Case("corners", 808, 2.0)
+    # fields beyond their ranges: 128-QAM for codes 6 and 7, T above 16 as 16,
+    # k = 0 as 1, and k + 2T above 255 cut to n = 255
+    case.profile(0x0E0, profile_entry(7, 31, 250, seed=0x2C3D))
+    case.profile(0x0E1, profile_entry(6, 20, 0, seed=0x0E0E))
+    case.profile(0x0E2, profile_entry(0, 1, 4, seed=0x1357))
+    case.profile(0x0E3, profile_entry(5, 16, 223, seed=0x7A11))
+    case.profile(0x0E4, profile_entry(3, 5, 60, seed=0x4242))
+    plan = {0: (32, 1), 1: (32, 2), 2: (16, 3), 3: (32, 5)}
+    for chan, (k, cm_log2) in plan.items():
+        case.channel(chan, k, cm_log2, (chan * 7 + 2) & 0xF, preamble=128)
+        case.phase[chan] = 600.0 if chan == 0 else 0.0
+        for period in (1, 2, 3) if chan in (0, 3) else (1, 2):
+            case.image(chan, period).interval = 4.0
+
+    case.burst(0, 1, 40, 1, 0x0E3)
+    case.fill(0, 2, [0x0E2, 0x0E4], longest=6)
+    case.fill(0, 3, [0x0E4], longest=6)
+
+    case.burst(1, 1, 2, 3, 0x0E1)
+    case.burst(1, 1, 8, 5, 0x0E2)
+    case.burst(1, 1, 20, 6, 0x0E0)
+    case.fill(1, 2, [0x0E4, 0x0E2], longest=8)
+    case.bad_descriptor(1, 1, descriptor(2, 1, case.image(1, 1).number, 0x0E4, 30, 1), position=1)
+
+    case.fill(2, 1, [0x0E4, 0x0E3, 0x0E2], longest=4)
+    case.fill(2, 2, [0x0E4], longest=4)
+    case.bad_descriptor(2, 2, descriptor(3, 2, case.image(2, 2).number, 0x0E4, 0, 1), position=0)
+
+    # a burst through the whole of frame 2 into frame 3, whose drain reads
+    # nothing else, so the read of its last mini-slot starts on an empty
+    # reader; channel 0 completes its frame 3 while that read goes on
+    case.burst(3, 1, 3, 6, 0x0E0)
+    case.group_order = sorted(case.images, key=lambda key: (key[1], key[0]))
+    case.completion_order = [2, 1, 2, 3, 0, 1, 3, 0, 3, 0]
+    return case
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "latency": latency,
@@ -940,6 +979,7 @@ CASE_BUILDERS = {
     "profile": profile,
     "misframe": misframe,
     "aligned": aligned,
+    "corners": corners,
 }
 
 

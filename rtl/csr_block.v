@@ -133,7 +133,11 @@ module csr_block (
         end
     end
 
-    // channel settings
+        // channel settings
+    // each channel's field is written under a constant index, since some
+    // simulators misread a variable part-select on the left of an assignment
+    integer channel;
+
     always @(posedge clk) begin
         if (rst) begin
             cfg_en <= 8'd0;
@@ -143,11 +147,15 @@ module csr_block (
             fn_value <= 4'd0;
         end else begin
             fn_load <= 8'd0;
-            if (wr & chan_sel) begin
-                cfg_en[chan] <= wdata[0];
-                cfg_k1[5*chan +: 5] <= wdata[5:1];
-                cfg_cm[3*chan +: 3] <= wdata[8:6];
-                fn_load[chan] <= 1'b1;
+                        if (wr & chan_sel) begin
+                for (channel = 0; channel < 8; channel = channel + 1) begin
+                    if (chan == channel) begin
+                        cfg_en[channel] <= wdata[0];
+                        cfg_k1[5*channel +: 5] <= wdata[5:1];
+                        cfg_cm[3*channel +: 3] <= wdata[8:6];
+                        fn_load[channel] <= 1'b1;
+                    end
+                end
                 fn_value <= wdata[15:12];
             end
         end

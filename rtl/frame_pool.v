@@ -171,7 +171,7 @@ module frame_pool (
     wire [3:0]  dr_buf = dr_page[6:3];
     wire [9:0]  wr_addr = {wr_page[2:0], wr_word};
     wire [9:0]  dr_addr = {dr_page[2:0], dr_word};
-        wire [3:0]  wr_lanes;
+    wire [3:0]  wr_lanes;
 
     assign wr_lanes[0] = wr_lane == 2'd0;
     assign wr_lanes[1] = wr_lane == 2'd1;
@@ -196,8 +196,8 @@ module frame_pool (
             reg        men;
             reg        wen;
             reg        ren;
-            reg [9:0]  addr;
-            reg [3:0]  lanes;
+                        reg [9:0]  addr;
+
 
             always @(posedge clk) begin
                 if (rst) begin
@@ -221,13 +221,14 @@ module frame_pool (
             assign fb_men[b] = men;
             assign fb_wen[b] = wen;
             assign fb_ren[b] = ren;
-            assign fb_addr[b*10 +: 10] = addr;
-            assign fb_bm[b*64 +: 64] = {{16{lanes[3]}}, {16{lanes[2]}}, {16{lanes[1]}}, {16{lanes[0]}}};
+                        assign fb_addr[b*10 +: 10] = addr;
+
 
             // drain-side writes reach only the last buffer, which holds pages
             // 77 to 79; the other buffers take one symbol from ingress alone
-            if (b == 9) begin : shared
+                        if (b == 9) begin : shared
                 reg [63:0] word;
+                reg [3:0]  lanes;
 
                 always @(posedge clk) begin
                     word <= wsel ? {4{wr_data}} : dr_wdata;
@@ -235,8 +236,10 @@ module frame_pool (
                 end
 
                 assign fb_din[b*64 +: 64] = word;
+                assign fb_bm[b*64 +: 64] = {{16{lanes[3]}}, {16{lanes[2]}}, {16{lanes[1]}}, {16{lanes[0]}}};
             end else begin : ingress_only
                 reg [15:0] symbol;
+                reg [3:0]  lanes;
 
                 always @(posedge clk) begin
                     symbol <= wr_data;
@@ -244,6 +247,7 @@ module frame_pool (
                 end
 
                 assign fb_din[b*64 +: 64] = {4{symbol}};
+                assign fb_bm[b*64 +: 64] = {{16{lanes[3]}}, {16{lanes[2]}}, {16{lanes[1]}}, {16{lanes[0]}}};
             end
 
             // read capture at the macro

@@ -345,20 +345,31 @@ module rs_decoder #(
         end
     end
 
+        // header fields are written under a constant index, since some
+    // simulators misread a variable part-select on the left of an assignment
+    integer slot;
+
     always @(posedge clk) begin
-        if (do_take && do_first) begin
-            hq_n[8*hq_tail[2:0] +: 8] <= do_n;
-            hq_t[5*hq_tail[2:0] +: 5] <= do_t;
-            hq_chan[3*hq_tail[2:0] +: 3] <= do_chan;
-        end else if (unpark_start) begin
-            hq_n[8*hq_tail[2:0] +: 8] <= unpark_n_q;
-            hq_t[5*hq_tail[2:0] +: 5] <= unpark_t_q;
-            hq_chan[3*hq_tail[2:0] +: 3] <= unpark_chan_q;
+        for (slot = 0; slot < 8; slot = slot + 1) begin
+            if (hq_tail[2:0] == slot) begin
+                if (do_take && do_first) begin
+                    hq_n[8*slot +: 8] <= do_n;
+                    hq_t[5*slot +: 5] <= do_t;
+                    hq_chan[3*slot +: 3] <= do_chan;
+                end else if (unpark_start) begin
+                    hq_n[8*slot +: 8] <= unpark_n_q;
+                    hq_t[5*slot +: 5] <= unpark_t_q;
+                    hq_chan[3*slot +: 3] <= unpark_chan_q;
+                end
+            end
+            if (do_take && (do_first || do_last)) begin
+                if (hdr_slot == slot)
+                    hq_burst_end[slot] <= do_last && do_burst_end;
+            end else if (unpark_start) begin
+                if (hq_tail[2:0] == slot)
+                    hq_burst_end[slot] <= 1'b0;
+            end
         end
-        if (do_take && (do_first || do_last))
-            hq_burst_end[hdr_slot] <= do_last && do_burst_end;
-        else if (unpark_start)
-            hq_burst_end[hq_tail[2:0]] <= 1'b0;
     end
 
     // mode, park and unpark
@@ -432,14 +443,19 @@ module rs_decoder #(
             unpark_held <= held_after + (unpark_take ? take_bytes : 4'd0);
     end
 
-    reg  [95:0] stage_next;
+        reg  [95:0] stage_next;
+    integer     held;
 
     always @* begin
         stage_next = unpark_stage;
         if (chunk_write)
             stage_next = unpark_stage << {chunk, 3'd0};
-        if (unpark_take)
-            stage_next[95 - 8*held_after -: 64] = unpark_data;
+        if (unpark_take) begin
+            for (held = 0; held < 5; held = held + 1) begin
+                if (held_after == held)
+                    stage_next[95 - 8*held -: 64] = unpark_data;
+            end
+        end
     end
 
     always @(posedge clk) begin
@@ -450,8 +466,9 @@ module rs_decoder #(
     wire [63:0]  park_window  = park_queue[191 - 8*park_skew -: 64];
     wire [3:0]   park_valid_bytes = park_rest < 8'd8 ? park_rest[3:0] : 4'd8;
     wire [63:0]  park_mask    = ~(64'hffffffffffffffff >> {park_valid_bytes, 3'd0});
-    reg  [191:0] park_shifted;
+        reg  [191:0] park_shifted;
     reg  [2:0]   park_kept;
+    integer      kept;
 
     always @* begin
         park_shifted = park_queue;
@@ -460,8 +477,12 @@ module rs_decoder #(
             park_shifted = park_queue << {park_pops, 5'd0};
             park_kept = park_queue_cnt - park_pops;
         end
-        if (push_pk)
-            park_shifted[191 - 32*park_kept -: 32] = rd_q;
+                if (push_pk) begin
+            for (kept = 0; kept < 6; kept = kept + 1) begin
+                if (park_kept == kept)
+                    park_shifted[191 - 32*kept -: 32] = rd_q;
+            end
+        end
     end
 
     always @(posedge clk) begin

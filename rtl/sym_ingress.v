@@ -252,7 +252,9 @@ module sym_ingress (
             reg [4:0]  k1;
             reg [2:0]  cm;
             reg [3:0]  frame;
-            reg [3:0]  fn;
+                        reg [3:0]  fn;
+            integer    slot;
+
 
             wire mine = pop & head_sel[c];
             wire dropped = stale_reject & (stale_chan == c);
@@ -286,8 +288,12 @@ module sym_ingress (
                         frame_end <= next_frame_end;
                         count <= ch_count_next;
                     end
-                    if (mine & in_step & needs_page)
-                        pages[ch_slot*7 +: 7] <= alloc_page;
+                                        if (mine & in_step & needs_page) begin
+                        for (slot = 0; slot < 8; slot = slot + 1) begin
+                            if (ch_slot == slot)
+                                pages[slot*7 +: 7] <= alloc_page;
+                        end
+                    end
                     if (mine & (completing | rejecting))
                         fill <= 1'b0;
                     if (dropped)

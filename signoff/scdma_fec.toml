@@ -75,3 +75,34 @@ reason = "request fields held from before the request rises until the acknowledg
 scheme = "qualified"
 from = ["u_csr.rdata", "u_csr.err"]
 reason = "read data and error held from before the acknowledge rises until the request falls; taken after u_apb.u_sync_ack"
+
+# coverage
+[[coverage.exclude]]
+module = "rs_chien_forney"
+text = ["default: state <= IDLE;"]
+reason = "the search state takes three of its four codes from reset on, so the fourth never occurs"
+
+[[coverage.exclude]]
+module = "rs_solver"
+text = ["default: state <= IDLE;"]
+reason = "the solver state takes five of its eight codes from reset on, so the others never occur"
+
+[[coverage.exclude]]
+module = "rs_decoder"
+text = ["default: mode <= NORMAL;"]
+reason = "the mode takes three of its four codes from reset on, so the fourth never occurs"
+
+[[coverage.exclude]]
+module = "descrambler"
+text = ["nbits = (vo_nbits > 3'd6)"]
+reason = "the Viterbi decoder releases at most six bits a symbol, since its constellation code is limited to 5 at every header and restore"
+
+[[coverage.exclude]]
+module = "descrambler"
+text = ["t_lim = (cur_t_field > 5'd16)", "n_lim = n_sum[8]"]
+reason = "the sequencer limits T to 16 and cuts k to 255 - 2T before the header leaves, and a restore brings back those limited fields"
+
+[[coverage.exclude]]
+module = "tcm_viterbi"
+text = ["hdr_code = (hdr_const > 3'd5)"]
+reason = "the sequencer limits the constellation code to 5 before the header leaves"

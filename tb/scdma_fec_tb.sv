@@ -17,6 +17,7 @@ module scdma_fec_tb;
   localparam logic [12:0] A_CNT_SYM_DROP = 13'h010;
   localparam logic [12:0] A_CNT_FRAME_DROP = 13'h014;
   localparam logic [12:0] A_CNT_DESC_DISCARD = 13'h018;
+  localparam logic [12:0] A_CNT_CODEWORDS = 13'h01C;
   localparam logic [12:0] A_PERF_DRAIN_MAX = 13'h030;
   localparam logic [12:0] A_PERF_RS_LATENCY_MAX = 13'h034;
   localparam logic [12:0] A_PERF_BOUNDARY_MAX = 13'h038;
@@ -27,6 +28,7 @@ module scdma_fec_tb;
   localparam logic [31:0] STATUS_IDLE = 32'h0000_004D;
 
   localparam int DRAIN_LIMIT = 4399;
+  localparam int EMPTY_DRAIN_LIMIT = 48;
   localparam int RS_LATENCY_LIMIT = 150;
   localparam int BOUNDARY_LIMIT = 8;
   localparam int PROGRESS_LIMIT = 20000;
@@ -136,6 +138,7 @@ module scdma_fec_tb;
   string test = "registers";
   string case_name = "";
   string case_root = "tests/cases";
+  bit case_given = 1'b0;
   int errors = 0;
   longint cycle = 0;
   longint pcycle = 0;
@@ -574,8 +577,12 @@ module scdma_fec_tb;
     @(negedge pclk);
     apb_penable = 1'b1;
     forever begin
+      // the bus is free once the reset abandons the access, so it may show
+      // another transfer's data at once
       if (!presetn) begin
         abandoned = 1'b1;
+        apb_pwrite = ~apb_pwrite;
+        apb_pwdata = ~apb_pwdata;
         break;
       end
       if (apb_pready === 1'b1) begin
@@ -967,6 +974,17 @@ module scdma_fec_tb;
     final_checks(perf_limits, drain_limit, figures);
   endtask
 
+  // the park case follows, since stalls there leave the syndrome unit
+  // behind the codeword buffer when a frame parks
+  task automatic run_backpressure();
+    run_data(1'b0, 1'b0, 1'b0);
+    if (case_given)
+      return;
+    case_core_reset();
+    case_name = "park";
+    run_data(1'b0, 1'b0, 1'b0);
+  endtask
+
   // bench-driven runs
   task automatic wait_bytes(input int n);
     while (got_total < n && bytes_left())
@@ -1015,7 +1033,7 @@ module scdma_fec_tb;
     logic [31:0] got_hi;
     bit err;
     bit abandoned;
-    string what = $sformatf("write pending at a core reset of %0d cycles", reset_cycles);
+    string what = $sformatf("write pending at a core reset of %0d cycles, %0d cycles into the access", reset_cycles, offset);
 
     if (profile) begin
       reg_wr(lo, old_lo);
@@ -1060,7 +1078,7 @@ module scdma_fec_tb;
   endtask
 
   // reset length and its offset into the access, in pclk cycles
-  logic [7:0] pending_cases [$] = '{8'h12, 8'h35, 8'h16, 8'h31};
+  logic [7:0] pending_cases [$] = '{8'h12, 8'h35, 8'h16, 8'h31, 8'h13, 8'h14, 8'h33, 8'h34};
 
   task automatic run_reset_core();
     logic [31:0] rdata;
@@ -1105,7 +1123,7 @@ module scdma_fec_tb;
     final_checks(1'b1, 1'b0, 1'b0);
   endtask
 
-  task automatic apb_reset_during(input bit write, input logic [12:0] addr, input logic [31:0] data);
+  task automatic apb_reset_during(input bit write, input logic [12:0] addr, input logic [31:0] data, input int offset);
     logic [31:0] rdata;
     bit err;
     bit abandoned;
@@ -1117,7 +1135,7 @@ module scdma_fec_tb;
         @(negedge pclk);
         while (!apb_penable)
           @(negedge pclk);
-        repeat (3) @(negedge pclk);
+        repeat (offset) @(negedge pclk);
         apb_reset_pulse(4);
       end
     join
@@ -1151,15 +1169,20 @@ module scdma_fec_tb;
     reg_expect(A_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE after an APB reset");
     check_irq_level("after an APB reset");
 
+    // the reset meets the access before, while and after its request
+    // crosses; a counter read turned into a write would clear the counter
     wait_bytes(n_exp / 2);
-    apb_reset_during(1'b1, A_IRQ_ENABLE, 32'h1F);
-    reg_expect(A_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE after an APB reset inside its write");
+    for (int offset = 1; offset <= 7; offset++) begin
+      apb_reset_during(1'b1, A_IRQ_ENABLE, 32'h1F, offset);
+      reg_expect(A_IRQ_ENABLE, 32'h1F, $sformatf("IRQ_ENABLE after an APB reset %0d cycles into its write", offset));
+      apb_reset_during(1'b0, A_CNT_CODEWORDS, 0, offset);
+    end
     reg_rd(A_STATUS, status);
     if (status[6:0] > 77 || status[12:8] > 16)
       fail($sformatf("STATUS %h out of range", status));
 
     wait_bytes((3 * n_exp) / 4);
-    apb_reset_during(1'b0, A_STATUS, 0);
+    apb_reset_during(1'b0, A_STATUS, 0, 3);
     reg_expect(A_ID, ID_VALUE, "ID after an APB reset inside a read");
     reg_expect(A_IRQ_ENABLE, 32'h1F, "IRQ_ENABLE after an APB reset inside a read");
 
@@ -1314,6 +1337,43 @@ module scdma_fec_tb;
     reg_expect(A_CNT_DESC_DISCARD, 0, "CNT_DESC_DISCARD after a write");
     reg_expect(A_CHAN_CFG, cfg0 + 32'h2000, "CHAN_CFG 0 after counter writes");
 
+    // an empty frame of 32 spreading intervals reads nothing
+    begin
+      int asked = requests;
+      reg_wr(A_CHAN_CFG + 13'd4, 32'h0000_007F);
+      apb_sync();
+      traffic_armed = 1'b1;
+      send_symbol(3'd1, 5'd31, 7'd0, 8'h00, 8'h00);
+      for (int si = 0; si < 32; si++)
+        for (int code = 0; code < 128; code++)
+          send_symbol(3'd1, 5'(si), 7'(code), 8'(code), 8'(si));
+      while (requests == asked || answering || req_rd != req_wr)
+        @(negedge clk);
+      traffic_armed = 1'b0;
+      repeat (100) @(negedge clk);
+      reg_rd(A_PERF_DRAIN_MAX, v);
+      $display("empty frame of 32 spreading intervals: drain %0d cycles", v);
+      if (v == 0 || v > EMPTY_DRAIN_LIMIT)
+        fail($sformatf("PERF_DRAIN_MAX %0d after an empty frame of 32 spreading intervals, expected 1 to %0d",
+                       v, EMPTY_DRAIN_LIMIT));
+    end
+
+    // clearing the enable rejects the filling frame and frees its page
+    reg_wr(A_CNT_FRAME_DROP, 32'h0);
+    apb_sync();
+    for (int code = 0; code < 10; code++)
+      send_symbol(3'd1, 5'd0, 7'(code), 8'h11, 8'h22);
+    reg_expect(A_STATUS, 32'h0000_004C, "STATUS while channel 1 fills");
+    reg_wr(A_CHAN_CFG + 13'd4, 32'h0);
+    reg_expect(A_CNT_FRAME_DROP, 1, "CNT_FRAME_DROP after clearing the enable of a filling channel");
+    reg_expect(A_STATUS, STATUS_IDLE, "STATUS after clearing the enable of a filling channel");
+    apb_sync();
+    send_symbol(3'd1, 5'd1, 7'd0, 8'h00, 8'h00);
+    repeat (40) @(negedge clk);
+    reg_expect(A_STATUS, STATUS_IDLE, "STATUS after a symbol of a disabled channel");
+    reg_expect(A_CNT_FRAME_DROP, 1, "CNT_FRAME_DROP after a symbol of a disabled channel");
+    apb_sync();
+
     // core registers refuse access during a core reset
     hold_apb();
     @(negedge clk);
@@ -1346,6 +1406,21 @@ module scdma_fec_tb;
     reg_expect(A_PROFILE + 13'd4, 32'hFFFF_FFFF, "profile entry 0 across a core reset");
     if (sym_ready !== 1'b1 || desc_ready !== 1'b1)
       fail("sym_ready or desc_ready low while idle after a core reset");
+
+    // a core reset inside an APB reset keeps the reset flag up until the
+    // pclk half is back to acknowledge it
+    reg_wr(A_IRQ_ENABLE, 32'h1F);
+    apb_sync();
+    hold_apb();
+    presetn = 1'b0;
+    repeat (2) @(negedge pclk);
+    core_reset_pulse(3);
+    repeat (12) @(negedge pclk);
+    presetn = 1'b1;
+    release_apb();
+    reg_expect(A_ID, ID_VALUE, "ID after a core reset inside an APB reset");
+    check_core_reset_values("after a core reset inside an APB reset");
+    apb_sync();
   endtask
 
   // main
@@ -1360,7 +1435,8 @@ module scdma_fec_tb;
       if (rnd_state == 0)
         rnd_state = 1;
     end
-    if (!$value$plusargs("case=%s", case_name))
+    case_given = $value$plusargs("case=%s", case_name);
+    if (!case_given)
       case_name = test == "reset_core" || test == "reset_apb" || test == "backpressure" ? "order" : test;
     backpressure = test == "backpressure";
     $display("test %s, case %s, clk %0.3f ns", test, case_name, period_ns);
@@ -1380,8 +1456,10 @@ module scdma_fec_tb;
       run_reset_apb();
     else if (test == "registers")
       run_registers();
-    else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "backpressure"})
-      run_data(!backpressure, test == "workload" || test == "park", test == "workload");
+    else if (test == "backpressure")
+      run_backpressure();
+    else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners"})
+      run_data(1'b1, test == "workload" || test == "park", test == "workload");
     else
       fail($sformatf("unknown test %s", test));
     apb_sync();
