@@ -596,6 +596,63 @@ Every crossing has a set_max_delay of at most 9.43 ns. Clock gates are
 Every flip-flop is a scan flip-flop, in eight chains balanced within 10%, and
 no chain mixes the two clocks except through a lockup latch.
 
+Floorplan
+---------
+
+The outline is a rectangle 1.6 wide to 1 tall whose core is sized for 49%
+utilization, counted as standard cells and macros over the core. The 13
+macros take 2,990,697 um2. The floorplan script counts the netlist's cells at
+their scan twins' area, adds 6% for the clock tree and repair, and derives the
+core from the sum. For the netlist of run r07 that gives a core of
+3,727.7 x 2,332.3 um inside a 20.16 um margin, and 49.1% after placement. The
+outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Contents
+     - Size
+   * - West band
+     - free for the ingress, its pin registers and the write fan-out
+     - 120 um along the west edge
+   * - Frame-buffer bank
+     - u_fb0 to u_fb9 in two columns of five, rows in MX and R0 so that
+       facing pairs open their pins onto three horizontal channels
+     - 1,589 um wide, 2,012 um tall
+   * - Channels
+     - each buffer's input and capture registers in a 30 um strip against
+       its pins, each column's merge register in a 20 um strip in the middle
+     - 100 um tall
+   * - East mouths
+     - each channel's word register, then the three-way multiplexer and the
+       reader
+     - 120 um wide
+   * - North edge
+     - u_profile and u_context, pins facing south, near the descriptor and
+       APB pins
+     -
+   * - South-east corner
+     - u_cwbuf, pins facing north toward the decoder
+     -
+
+The west pins lie in a 600 um span around the middle channel's mouth. North
+and south pins lie west of the strip that the reduced outline gives away, and
+east pins face the output stage. Regions hold each group of channel registers
+in place, and the legalizer keeps every other cell out of them, so the
+channels carry only wires between their own registers and the two mouths.
+Each capture register sits right below its data pin, because the 1024x64
+gives read data about 7.8 ns after its clock at the slow corner, leaving
+about 0.5 ns of wire.
+
+Signals route on Metal1 to Metal5. The grid uses Metal5 and TopMetal1, with
+Metal5 straps across each SRAM's Metal4 supply pins and the block's supply
+pins on TopMetal1. TopMetal2 is left to the chip.
+
+The reduced outline keeps the netlist, constraints and clocks and narrows the
+core to W x U / 55%, where U is the base utilization. At U = 49.1% the strip
+is about 400 um wide.
+
 SRAMs
 -----
 

@@ -73,9 +73,11 @@ proc register_arrival {} {
     return $mean
 }
 
+# the buffer and its output net take different names, since a netlist
+# reader refuses a cell named as a net
 proc new_buffer {master name location} {
     set block [ord::get_db_block]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
