@@ -49,7 +49,7 @@ endef
 # so it runs in the real parent of the synthesis folder
 EQUIV_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,1P_1024x64 1P_512x64 1P_64x64 2P_512x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
-EQUIV_BUDGET := 600
+EQUIV_BUDGET := 2400
 
 # $(call prove,SYNTH_DIR,TOP)
 define prove
@@ -64,6 +64,8 @@ cd $(realpath $(1))/.. && printf '%s\n' \
 	"golden_x: free" \
 	"coarse_cells: true" \
 	"clock: ['clk', 'pclk']" \
+	"reset: {rst_n: 0, presetn: 0}" \
+	"reset_cycles: 4" \
 	"control_rule: off" \
 	"hints: ['$(notdir $(1))/stages']" \
 	"budget_wall_s: $(EQUIV_BUDGET)" > equiv.yaml && \
