@@ -1,0 +1,87 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% OCV and 0.3 ns setup uncertainty; before the clock
+tree it is taken with ideal clocks. Area is the placer's design area (cells
+and macros). Each record under this folder gives the paths, the diagnosis and
+the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01 first synthesis, E = 11
+     - e030da3
+     - synthesis
+     - +0.18 (estimate)
+     - 0
+     - not timed
+     - not run
+     - not run
+     - 3,937,828 (60,673 cells)
+   * - r02 first placement
+     - working copy before ef40877
+     - global route, failed
+     - +0.196
+     - 0
+     - -0.688 (before the tree)
+     - GRT-0116, 1,297 nets across the middle channel
+     - not run
+     - 4,194,895
+   * - r03 whole ingress in a west band
+     - not kept
+     - placement
+     - -7.882
+     - -649.5
+     - not taken
+     - not run
+     - not run
+     - 4,241,955
+   * - r04 capture registers in strips, west band fenced
+     - not kept
+     - placement
+     - -1.952
+     - -6.35
+     - not taken
+     - not run
+     - not run
+     - 4,235,610
+   * - r05 macro inputs registered, strips without the band
+     - 11e9eaa
+     - placement
+     - +0.024
+     - 0
+     - not taken
+     - not run
+     - not run
+     - 4,233,576
+   * - r06 column merge, capture anywhere in its strip
+     - not kept
+     - placement
+     - -0.634
+     - -0.98
+     - not taken
+     - not run
+     - not run
+     - 4,279,444
+   * - r07 capture flops under their pins
+     - d38385e
+     - placement
+     - +0.728
+     - 0
+     - not taken
+     - not run
+     - not run
+     - 4,272,885
+
+Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
+(r02 to r07).
