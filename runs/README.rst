@@ -83,5 +83,24 @@ the fix.
      - not run
      - 4,272,885
 
+   * - r08 channel regions absorb their private gates, region-ordered scan
+     - 115e89f
+     - detailed route
+     - +0.000 or better (router's report)
+     - 0
+     - met (router's report)
+     - above adjusted capacity on 6,688 gcell edges, all with free tracks
+     - 0
+     - 4,307,861
+   * - r09 RTL writes by constant index, clock buffers renamed
+     - 0500d76
+     - GDS
+     - +0.399
+     - 0
+     - +0.047
+     - above adjusted capacity on 6,278 gcell edges, all with free tracks
+     - 0
+     - 4,310,307
+
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07).
+(r02 to r07), ``routing.rst`` (r08 and r09).
