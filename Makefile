@@ -117,3 +117,25 @@ ci-model:
 
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+
+# scan shift through every chain of the final netlist, lengths as stitched
+FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
+SCAN_SIM_DIR := build/scan_sim
+
+.PHONY: scan-sim xcheck xcheck-netlist
+
+scan-sim: $(FINAL_NETLIST) tb/scan_chains.py tb/scan_shift_tb.sv
+	mkdir -p $(SCAN_SIM_DIR)
+	python3 tb/scan_chains.py $(FINAL_NETLIST) $(SCAN_SIM_DIR)/lengths.f
+	$(call simulate_untimed,scan_shift_tb,$(FINAL_NETLIST) tb/scan_shift_tb.sv,-f $(SCAN_SIM_DIR)/lengths.f,$(SCAN_SIM_DIR)/scan_shift.log)
+
+# no control output unknown once the resets have acted, on the rtl and on the final netlist
+XCHECK_DIR := build/xcheck
+
+xcheck: $(RTL) tb/xcheck_tb.sv
+	mkdir -p $(XCHECK_DIR)
+	$(call simulate_untimed,xcheck_tb,$(RTL) tb/xcheck_tb.sv,,$(XCHECK_DIR)/rtl.log)
+
+xcheck-netlist: $(FINAL_NETLIST) tb/xcheck_tb.sv
+	mkdir -p $(XCHECK_DIR)
+	$(call simulate_untimed,xcheck_tb,$(FINAL_NETLIST) tb/xcheck_tb.sv,,$(XCHECK_DIR)/netlist.log)

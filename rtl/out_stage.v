@@ -79,23 +79,34 @@ module out_stage (
         end
     end
 
-    always @(posedge clk) begin
+        always @(posedge clk) begin
         if (out_free & skid_valid) begin
             out_data <= skid_data;
             out_chan <= skid_chan;
-            out_last <= skid_last;
-            out_burst_end <= skid_burst_end;
             out_corrected <= skid_corrected;
-                        out_uncorrectable <= skid_uncorrectable;
             out_lost <= skid_lost;
         end else if (out_free & take) begin
             out_data <= in_data;
             out_chan <= in_chan;
+            out_corrected <= in_corrected;
+            out_lost <= in_lost;
+        end
+    end
+
+    // the one-bit flags are reset, so no control output is unknown after reset
+    always @(posedge clk) begin
+        if (rst) begin
+            out_last <= 1'b0;
+            out_burst_end <= 1'b0;
+            out_uncorrectable <= 1'b0;
+        end else if (out_free & skid_valid) begin
+            out_last <= skid_last;
+            out_burst_end <= skid_burst_end;
+            out_uncorrectable <= skid_uncorrectable;
+        end else if (out_free & take) begin
             out_last <= in_last;
             out_burst_end <= in_burst_end;
-            out_corrected <= in_corrected;
-                        out_uncorrectable <= in_uncorrectable;
-            out_lost <= in_lost;
+            out_uncorrectable <= in_uncorrectable;
         end
     end
 
