@@ -72,3 +72,11 @@ cd $(realpath $(1))/.. && printf '%s\n' \
 	$(EQUIV) --config equiv.yaml > equiv.log 2>&1; status=$$?; tail -3 equiv.log; exit $$status
 endef
 comma := ,
+
+# four-state runs with the kit's cells untimed, for netlists as well as the rtl
+UNTIMED_SIM_FLAGS := $(SIM_FLAGS) -DFUNCTIONAL -nospecify --threads 2 --build-threads 2
+
+# $(call simulate_untimed,TOP,SOURCES,ARGUMENTS,LOG)
+define simulate_untimed
+$(SIM) $(UNTIMED_SIM_FLAGS) --top $(1) $(addprefix -v ,$(SIM_MODELS)) $(2) $(3) > $(4) 2>&1; status=$$?; tail -5 $(4); exit $$status
+endef
