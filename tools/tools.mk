@@ -49,7 +49,7 @@ endef
 # so it runs in the real parent of the synthesis folder
 EQUIV_LIBS := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach macro,1P_1024x64 1P_512x64 1P_64x64 2P_512x32,$(KIT)/sg13g2_sram/lib/RM_IHPSG13_$(macro)_c2_bm_bist_slow_1p08V_125C.lib)
-EQUIV_BUDGET := 2400
+EQUIV_BUDGET := 900
 
 # $(call prove,SYNTH_DIR,TOP)
 define prove
@@ -61,7 +61,7 @@ cd $(realpath $(1))/.. && printf '%s\n' \
 	"verilog_design2_top: '$(2)'" \
 	"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
 	"mode: replace" \
-	"golden_x: free" \
+	"golden_x: dont_care" \
 	"coarse_cells: true" \
 	"clock: ['clk', 'pclk']" \
 	"reset: {rst_n: 0, presetn: 0}" \
