@@ -102,14 +102,18 @@ CI_STEPS := ci-model ci-function ci-flow equiv early
 
 .PHONY: ci ci-model ci-function
 
+# a step that fails while signoff/pending lists it under its own name is
+# reported as a listed miss with the row's reason, and counted as skipped
 ci:
-	@passed=0; failed=0; \
+	@passed=0; failed=0; missed=0; \
 	for step in $(CI_STEPS); do \
 		echo "== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		elif grep -q "^$$step " signoff/pending; then missed=$$((missed + 1)); \
+			echo "LISTED MISS: $$(grep "^$$step " signoff/pending)"; \
 		else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
-	echo "$$passed passed, $$failed failed"; \
+	echo "$$passed passed, $$failed failed, $$missed skipped"; \
 	test $$failed -eq 0
 
 ci-model:

@@ -102,5 +102,15 @@ the fix.
      - 0
      - 4,310,307
 
+   * - r10 output flags reset (the landing RTL)
+     - 7d8a4e5
+     - GDS, sign-off timing group
+     - -0.660 (sign-off), +0.934 (router), -0.063 (placed)
+     - -0.66 (sign-off), -0.109 (placed)
+     - -0.022 (sign-off, fast corner)
+     - above adjusted capacity on some gcell edges, all with free tracks
+     - 0
+     - 4,301,068
+
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 and r10).

@@ -49,12 +49,6 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside pins, each synchronized by two flops in its own domain"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "in shift every flop takes its scan input, so the reset synchronizers only pass the chain"
-
 # apb bridge
 [[crossing]]
 scheme = "synchroniser"

@@ -8,36 +8,53 @@ burst through an 8-state TCM Viterbi decoder, a descrambler and a shortened
 Reed-Solomon decoder (T from 0 to 16) before the bytes leave to the MAC. An
 APB4 slave loads the burst profiles and the channel settings.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The picture is the placed design of run r07: the frame-buffer bank in the west
-half with its three channels, the profile table and context store on the north
-edge and the codeword buffer in the south-east corner. The strips in the
-channels hold each buffer's input and capture registers.
+The picture is the routed layout of run r09: the frame-buffer bank in the west
+half with the registers of its three channels, the profile table and context
+store on the north edge and the codeword buffer in the south-east corner. The
+wiring over the bank is on Metal5, above the macros' Metal1 to Metal4.
 
-**The design is not signed off.** It has been placed but not routed, and the
-complete sign-off has not been run. What is open stands in `signoff/pending`.
+**The design is not signed off.** It routes with no router violation, but the
+complete sign-off has not run to its end, and its timing group fails on r10.
+Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 9.43 ns (106 MHz), slow corner, 5% OCV, 0.3 ns uncertainty | placed WNS +0.728 ns, TNS 0, ideal clocks | r07, d38385e |
-| Placed timing for the trial netlist | WNS no worse than -0.47 ns | +0.728 ns | r07, d38385e |
-| Size | about 33,000 cells, 13 SRAMs | 64,965 cells (10,876 registers), 13 SRAMs | synthesis at d38385e |
-| Macro area | at least 2,990,000 um2 | 2,990,697 um2 | floorplan at d38385e |
-| Utilization, outline | 49%, 1.6 wide to 1 tall | 49.1%, core 3,727.7 x 2,332.3 um (1.60) | r07, d38385e |
-| Frame drain | under 4,400 cycles for 4,096 symbols | 4,190 (workload), all runs under 4,400 | testbench at d38385e |
-| Reed-Solomon latency | at most 150 cycles | 145 | testbench at d38385e |
-| Burst boundary | at most 8 idle cycles | 3 at most in every run | testbench at d38385e |
-| Scan | full scan, 8 chains within 10% | 8 chains of 1,359 or 1,360 flip-flops | r07, d38385e |
-| Routing, grid, IR drop | Metal1 to Metal5, grid on Metal5 and TopMetal1, 2% per rail | not routed yet | |
-| Setup and hold in every mode and corner | with extracted parasitics | not run | |
+| Core clock, setup | 9.43 ns at slow, 5% OCV, 0.3 ns uncertainty | -0.660 ns at sign-off, one endpoint | r10, 7d8a4e5 |
+| Hold | met at slow and fast | -0.022 ns at fast, 17 west-input endpoints | r10, 7d8a4e5 |
+| Placed timing, trial netlist | WNS no worse than -0.47 ns | -0.063 ns (r10), +0.728 ns (r07) | r10, r07 |
+| Size | about 33,000 cells, 13 SRAMs | 65,118 cells (10,881 registers), 13 SRAMs | synthesis at 7d8a4e5 |
+| Macro area | at least 2,990,000 um2 | 2,990,697 um2 | floorplan at 7d8a4e5 |
+| Utilization, outline | 49%, 1.6 wide to 1 tall | 48.8%, core 3,729.1 x 2,332.3 um | r10, 7d8a4e5 |
+| Frame drain | under 4,400 cycles for 4,096 symbols | 4,190 (workload), every run under 4,400 | testbench at 7d8a4e5 |
+| Reed-Solomon latency | at most 150 cycles | 145 | testbench at 7d8a4e5 |
+| Burst boundary | at most 8 idle cycles | 3 at most in every run | testbench at 7d8a4e5 |
+| Scan | full scan, 8 chains within 10% | 7 chains of 1,360 and one of 1,361, shifted through | scan simulation on r09 |
+| Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations | r09, r10 |
+| Clock slew | 150 ps at typical | 208 ps at 22 capture flops | r10 |
+| IR drop | 2% per rail | not judged yet | |
+| DRC, LVS | no violation | not judged yet | |
 | Reduced outline | 55% utilization, east pins moved by the strip | not started | |
 
 The cell count is 1.97 times the estimate of 33,000 and under the
 specification's limit of 66,000; the solver stays at its smallest element
-count, E = 11 (runs/synthesis.rst).
+count, E = 11 (runs/synthesis.rst). The design is flat, so its flat timing is
+the level's own timing.
+
+## Checks
+
+The sign-off command `signoff` is a required tool and the project's sign-off;
+only its SIGNOFF PASS signs the design off. The project's own checks cover what
+it does not measure: `make scan-sim` shifts a pattern through every scan chain
+of the final netlist, `make xcheck` runs the RTL in four states from reset and
+fails on any unknown control output, and `flow/check_floorplan.py` holds the
+placed design to the floorplan and scan targets. The reference model's
+self-test runs in CI with the function checks, the flow through placement, the
+equivalence proof of the synthesized netlist against the RTL and the early
+sign-off of the placed layout.
 
 ## Layout of the repository
 
@@ -63,5 +80,9 @@ the sign-off command, which is a required tool.
     make sim TEST=workload
     make place       # synthesis, floorplan, scan, power grid, placement
     make signoff     # to GDS and the complete sign-off
+    make scan-sim xcheck
 
-`make ci` ends with a line `N passed, N failed`.
+`make ci` ends with a line `N passed, N failed, N skipped`; a step that fails
+while `signoff/pending` lists it under its own name is printed as a listed
+miss and counted as skipped. The tools and their versions are listed in
+`tools/README.rst`.
