@@ -98,19 +98,31 @@ proc assign_regions {} {
 }
 
 # the legalizer keeps every cell that is not a member out of a region, so the
-# gates whose outputs feed only a region's members join it too
+# gates and clock buffers whose outputs feed only a region's members, or the
+# pins of its macro, join it too
+
+proc absorb_all_regions {} {
+    foreach group [[ord::get_db_block] getGroups] {
+        absorb_private_logic $group
+    }
+}
 proc absorb_private_logic {group} {
+    set block [ord::get_db_block]
+    set macros {}
+    if {[dict exists $::region_macros [$group getName]]} {
+        lappend macros [$block findInst [dict get $::region_macros [$group getName]]]
+    }
     set added 0
     set changed 1
     while {$changed} {
         set changed 0
-        foreach inst [$group getInsts] {
+        foreach inst [concat [$group getInsts] $macros] {
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} {
                     continue
                 }
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
                     continue
                 }
                 foreach source [$net getITerms] {
@@ -139,8 +151,12 @@ proc private_gate {inst group} {
         if {![$iterm isOutputSignal]} {
             continue
         }
-                        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal] && [[$load getInst] getGroup] ne $group} {
+                                foreach load [[$iterm getNet] getITerms] {
+            set sink [$load getInst]
+            if {[[$sink getMaster] isBlock]} {
+                continue
+            }
+            if {[$load isInputSignal] && [$sink getGroup] ne $group} {
                 return 0
             }
         }

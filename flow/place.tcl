@@ -58,12 +58,22 @@ foreach macro [get_cells u_fb*.u_sram] {
     set_dont_touch [get_nets -of_objects [get_pins -of_objects $macro -filter "direction == output"]]
 }
 
+# port buffers and ties
+# every switching port gets its own buffer, and each tie cell serves nearby
+# pins only, since one tie across the die gives a reset pin a 2.9 ns slew
+buffer_ports
+repair_tie_fanout -separation $::tie_separation sg13g2_tiehi/L_HI
+repair_tie_fanout -separation $::tie_separation sg13g2_tielo/L_LO
+
 # electrical repair
 repair_design
 
 # setup repair on placement wires
 # wires that cross the bank are long, and repair_design alone leaves them on weak drivers
 repair_timing -setup -setup_margin $::place_setup_margin
+
+# buffers that serve only a region join it before legalizing
+absorb_all_regions
 
 # legal placement
 detailed_placement -max_displacement $::max_displacement

@@ -24,6 +24,7 @@ estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $::setup_margin
 repair_timing -hold -hold_margin $::hold_margin
+absorb_all_regions
 detailed_placement -max_displacement $::max_displacement
 check_placement -verbose
 global_route -start_incremental

@@ -103,12 +103,18 @@ set ::region_members {
     pair2_east {{^u_pool\.pair2_east}}
     group0 {{^u_pool\.group0_}}
     group1 {{^u_pool\.group1_}}
-        group2 {{^u_pool\.group2_}}
+            group2 {{^u_pool\.group2_}}
+}
+set ::region_macros {
+    buffer0 u_fb0.u_sram buffer1 u_fb1.u_sram buffer2 u_fb2.u_sram buffer3 u_fb3.u_sram
+    buffer4 u_fb4.u_sram buffer5 u_fb5.u_sram buffer6 u_fb6.u_sram buffer7 u_fb7.u_sram
+    buffer8 u_fb8.u_sram buffer9 u_fb9.u_sram
 }
 
 # placement
 set ::place_density 0.55
 set ::place_setup_margin 0.0
+set ::tie_separation 5
 set ::place_seed 42
 set ::max_displacement 300
 
