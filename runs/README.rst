@@ -112,5 +112,24 @@ the fix.
      - 0
      - 4,301,068
 
+   * - r11 region buffers and clock leaves in their regions
+     - working copy before 81e07f2
+     - GDS, sign-off timing group
+     - +1.521 (sign-off), +1.416 (router), 0 (placed)
+     - 0
+     - -0.026 (sign-off, fast corner)
+     - some gcell edges above adjusted capacity, all with free tracks
+     - 0
+     - 4,294,596
+   * - r12 port buffers and local ties
+     - 81e07f2
+     - GDS, sign-off timing group
+     - +1.373 (sign-off), +1.198 (router), 0 (placed)
+     - 0
+     - -0.018 (sign-off, fast corner)
+     - some gcell edges above adjusted capacity, all with free tracks
+     - 0
+     - 4,293,250
+
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 and r10).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12).

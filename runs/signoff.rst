@@ -1,5 +1,5 @@
-r09 and r10: first sign-off runs
-================================
+r09 to r12: first sign-off runs
+===============================
 
 r09 is the routed layout of commit 0500d76, r10 the same flow on the RTL of
 7d8a4e5 (output flags reset). Neither had a complete sign-off run in this
@@ -51,3 +51,49 @@ pins (u_pool.buffer[5].capture[12] 6 um from u_fb5's A_DOUT[12]), so their
 load of 130 to 208 fF comes from the routing of those nets, which has not been
 examined yet. The next runs let the clock tree's leaf buffers and the repair
 buffers that serve only a strip into it.
+
+r11 and r12, the fixes
+----------------------
+
+Both are the flow on the RTL of r10. In r11 the gates, clock leaf buffers
+and repair buffers whose outputs serve only one region, or the pins of its
+frame buffer, join the region before each legalization. In r12 every port also
+gets a buffer and tie cells are repeated near their pins (separation 5), since
+one tie across the die had given a reset pin a 2.9 ns slew in r11. The timing
+group, ``--only corners,parasitics,slack,clocks,electrical``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r10
+     - r11
+     - r12
+   * - setup, slow
+     - -0.660 ns
+     - +1.521 ns
+     - +1.373 ns
+   * - hold, fast
+     - -0.022 ns, 17 endpoints
+     - -0.026 ns, 20 endpoints
+     - -0.018 ns, 2 endpoints
+   * - clock pin slew, typical
+     - 208 ps, 22 pins
+     - 212 ps, 7 pins
+     - passes
+   * - frame buffer A_DIN slew
+     - 7 pins
+     - 1 pin, plus 8 reset pins at 2.9 ns
+     - 4 pins of u_fb7, 1.247 ns
+   * - A_DOUT load
+     - 9 pins, 208 fF
+     - passes
+     - passes
+   * - ports without a buffer
+     - 128
+     - 128
+     - 1 (desc_data[14])
+
+The remaining hold misses are west inputs into their pin registers at the fast
+corner, by 18 ps. The remaining slew misses are data-in pins of u_fb7 whose
+symbol flop drives four lanes across the macro's width.

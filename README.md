@@ -10,31 +10,33 @@ APB4 slave loads the burst profiles and the channel settings.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of run r09: the frame-buffer bank in the west
+The picture is the routed layout of run r12: the frame-buffer bank in the west
 half with the registers of its three channels, the profile table and context
 store on the north edge and the codeword buffer in the south-east corner. The
 wiring over the bank is on Metal5, above the macros' Metal1 to Metal4.
 
 **The design is not signed off.** It routes with no router violation, but the
-complete sign-off has not run to its end, and its timing group fails on r10.
+complete sign-off has not run to its end, and its timing group still fails
+on r12 by 18 ps of hold and four pins' slew.
 Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup | 9.43 ns at slow, 5% OCV, 0.3 ns uncertainty | -0.660 ns at sign-off, one endpoint | r10, 7d8a4e5 |
-| Hold | met at slow and fast | -0.022 ns at fast, 17 west-input endpoints | r10, 7d8a4e5 |
-| Placed timing, trial netlist | WNS no worse than -0.47 ns | -0.063 ns (r10), +0.728 ns (r07) | r10, r07 |
+| Core clock, setup | 9.43 ns at slow, 5% OCV, 0.3 ns uncertainty | +1.373 ns at sign-off | r12, 81e07f2 |
+| Hold | met at slow and fast | -0.018 ns at fast, 2 west-input endpoints | r12, 81e07f2 |
+| Placed timing, trial netlist | WNS no worse than -0.47 ns | met (0 violations, r12), -0.063 ns (r10) | r12, r10 |
 | Size | about 33,000 cells, 13 SRAMs | 65,118 cells (10,881 registers), 13 SRAMs | synthesis at 7d8a4e5 |
 | Macro area | at least 2,990,000 um2 | 2,990,697 um2 | floorplan at 7d8a4e5 |
-| Utilization, outline | 49%, 1.6 wide to 1 tall | 48.8%, core 3,729.1 x 2,332.3 um | r10, 7d8a4e5 |
+| Utilization, outline | 49%, 1.6 wide to 1 tall | 48.9%, core 3,729.1 x 2,332.3 um | r12, 81e07f2 |
 | Frame drain | under 4,400 cycles for 4,096 symbols | 4,190 (workload), every run under 4,400 | testbench at 7d8a4e5 |
 | Reed-Solomon latency | at most 150 cycles | 145 | testbench at 7d8a4e5 |
 | Burst boundary | at most 8 idle cycles | 3 at most in every run | testbench at 7d8a4e5 |
 | Scan | full scan, 8 chains within 10% | 7 chains of 1,360 and one of 1,361, shifted through | scan simulation on r09 |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations | r09, r10 |
-| Clock slew | 150 ps at typical | 208 ps at 22 capture flops | r10 |
+| Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations | r09 to r12 |
+| Clock slew | 150 ps at typical | passes | r12 |
+| Pin slew and load | Liberty limits | 4 data-in pins of u_fb7 at 1.247 ns against 0.595 | r12 |
 | IR drop | 2% per rail | not judged yet | |
 | DRC, LVS | no violation | not judged yet | |
 | Reduced outline | 55% utilization, east pins moved by the strip | not started | |
