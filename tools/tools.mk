@@ -80,3 +80,28 @@ UNTIMED_SIM_FLAGS := $(SIM_FLAGS) -DFUNCTIONAL -nospecify --threads 2 --build-th
 define simulate_untimed
 $(SIM) $(UNTIMED_SIM_FLAGS) --top $(1) $(addprefix -v ,$(SIM_MODELS)) $(2) $(3) > $(4) 2>&1; status=$$?; tail -5 $(4); exit $$status
 endef
+
+# $(call prove_placed,SOURCES,NETLIST,DIR,TOP): the placed netlist against the rtl,
+# with scan held off and the scan outputs taken off both designs
+define prove_placed
+mkdir -p $(3)/placed
+$(SYNTH) ref --top $(4) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out -o $(3)/placed/reference.v --findings $(3)/placed/reference.findings $(1) > $(3)/placed/reference.log 2>&1 || (tail -5 $(3)/placed/reference.log; exit 1)
+python3 flow/strip_ports.py $(2) $(3)/placed/netlist.v scan_out
+cd "$$(realpath $(3))" && printf '%s\n' \
+	"input_paths:" \
+	"  - ['placed/reference.v', 'placed/reference.v.boxes']" \
+	"  - ['placed/netlist.v', 'placed/reference.v.boxes']" \
+	"verilog_design1_top: '$(4)'" \
+	"verilog_design2_top: '$(4)'" \
+	"liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+	"mode: replace" \
+	"golden_x: dont_care" \
+	"coarse_cells: true" \
+	"clock: ['clk', 'pclk']" \
+	"reset: {rst_n: 0, presetn: 0}" \
+	"reset_cycles: 4" \
+	"constants: {scan_en: 0}" \
+	"control_rule: off" \
+	"budget_wall_s: $(EQUIV_BUDGET)" > placed.yaml && \
+	$(EQUIV) --config placed.yaml > placed.log 2>&1; status=$$?; tail -3 placed.log; exit $$status
+endef
