@@ -10,7 +10,7 @@ LAYOUT_DIR := build/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 
-.PHONY: synth equiv floorplan scan pdn place cts route gds picture power-sources signoff ci-flow early-def early sim clean-layout
+.PHONY: synth equiv equiv-synth floorplan scan pdn place cts route gds picture power-sources signoff ci-flow early-def early sim clean-layout
 
 # synthesis
 synth: $(NETLIST)
@@ -19,8 +19,12 @@ $(NETLIST): $(RTL) $(SDC) $(SYNTH_DEPS)
 	$(call synthesize,$(SYNTH_DIR),$(RTL))
 
 # synthesized netlist against the rtl
-equiv: $(NETLIST)
+equiv-synth: $(NETLIST)
 	$(call prove,$(SYNTH_DIR),$(DESIGN))
+
+# the flow's last netlist, placed with scan stitched, against the rtl
+equiv: $(LAYOUT_DIR)/4_place.def
+	$(call prove_placed,$(RTL),$(LAYOUT_DIR)/4_place.v,build/equiv,$(DESIGN))
 
 # layout through placement
 floorplan: $(LAYOUT_DIR)/1_floorplan.odb
@@ -37,7 +41,7 @@ $(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/scan.tcl $(FLOW_COM
 $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
 	$(call layout_step,pdn,$(NETLIST),$(SDC),$(LAYOUT_DIR))
 
-$(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def &: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v &: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON)
 	$(call layout_step,place,$(NETLIST),$(SDC),$(LAYOUT_DIR))
 
 # clock tree and routing

@@ -85,3 +85,4 @@ estimate_parasitics -placement
 report_stage 4_place
 save_checkpoint 4_place
 write_def $::out/4_place.def
+write_verilog $::out/4_place.v

@@ -55,8 +55,8 @@ of the final netlist, `make xcheck` runs the RTL in four states from reset and
 fails on any unknown control output, and `flow/check_floorplan.py` holds the
 placed design to the floorplan and scan targets. The reference model's
 self-test runs in CI with the function checks, the flow through placement, the
-equivalence proof of the synthesized netlist against the RTL and the early
-sign-off of the placed layout.
+equivalence proof of the placed netlist (scan stitched, held off) against the
+RTL and the early sign-off of the placed layout.
 
 ## Layout of the repository
 
