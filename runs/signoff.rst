@@ -97,3 +97,18 @@ group, ``--only corners,parasitics,slack,clocks,electrical``:
 The remaining hold misses are west inputs into their pin registers at the fast
 corner, by 18 ps. The remaining slew misses are data-in pins of u_fb7 whose
 symbol flop drives four lanes across the macro's width.
+
+r12, layout checks
+------------------
+
+``--only routing,power,ir,macros`` and ``--only drc`` were started on r12.
+macros, power and IR drop passed (each failing only on its stale pending
+row, which was then removed)::
+
+    power: 66.2 mW on the workload's activity (no glitch power)
+    VDD: worst drop 5.87 mV, 0.49 %
+    VSS: worst drop 5.71 mV, 0.48 %
+
+with the sources at both ends of every TopMetal1 strap. The routing trace and
+the DRC deck had not finished when these records were written; they stay in
+the pending list.

@@ -37,7 +37,7 @@ Every open item stands in `signoff/pending` with its figure.
 | Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations | r09 to r12 |
 | Clock slew | 150 ps at typical | passes | r12 |
 | Pin slew and load | Liberty limits | 4 data-in pins of u_fb7 at 1.247 ns against 0.595 | r12 |
-| IR drop | 2% per rail | not judged yet | |
+| IR drop | 2% per rail | 0.49% on VDD, 0.48% on VSS at 66.2 mW | r12, 81e07f2 |
 | DRC, LVS | no violation | not judged yet | |
 | Reduced outline | 55% utilization, east pins moved by the strip | not started | |
 
