@@ -102,13 +102,14 @@ r12, layout checks
 ------------------
 
 ``--only routing,power,ir,macros`` and ``--only drc`` were started on r12.
-macros, power and IR drop passed (each failing only on its stale pending
-row, which was then removed)::
+routing (the router's checker run afresh, and a trace for opens, shorts and
+wires outside the die), macros, power and IR drop passed, each failing only on
+its stale pending row, which was then removed::
 
     power: 66.2 mW on the workload's activity (no glitch power)
     VDD: worst drop 5.87 mV, 0.49 %
     VSS: worst drop 5.71 mV, 0.48 %
 
-with the sources at both ends of every TopMetal1 strap. The routing trace and
-the DRC deck had not finished when these records were written; they stay in
-the pending list.
+with the sources at both ends of every TopMetal1 strap, and 5.73 m of signal
+wire. The DRC deck had not finished when these records were written, and LVS
+was not started; both stay in the pending list.

@@ -34,7 +34,7 @@ Every open item stands in `signoff/pending` with its figure.
 | Reed-Solomon latency | at most 150 cycles | 145 | testbench at 7d8a4e5 |
 | Burst boundary | at most 8 idle cycles | 3 at most in every run | testbench at 7d8a4e5 |
 | Scan | full scan, 8 chains within 10% | 7 chains of 1,360 and one of 1,361, shifted through | scan simulation on r09 |
-| Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations | r09 to r12 |
+| Routing | Metal1 to Metal5, no violation | routing check passes: no marker, open or short; 0 antenna violations | r12, 81e07f2 |
 | Clock slew | 150 ps at typical | passes | r12 |
 | Pin slew and load | Liberty limits | 4 data-in pins of u_fb7 at 1.247 ns against 0.595 | r12 |
 | IR drop | 2% per rail | 0.49% on VDD, 0.48% on VSS at 66.2 mW | r12, 81e07f2 |
