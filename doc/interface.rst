@@ -338,7 +338,7 @@ Registers
      - ``CHAN_CFG`` c = 0 to 7
      - RW
      - 0
-          - 0 enable, 5:1 K - 1 (K from 2 to 32), 8:6 log2 Cm (1 to 5; 0 acts as
+     - 0 enable, 5:1 K - 1 (K from 2 to 32), 8:6 log2 Cm (1 to 5; 0 acts as
        1, and 6 and 7 as 5), 15:12 frame number; a read returns the
        channel's current frame count
    * - 0x1000 + 8i

@@ -189,7 +189,7 @@ burst_sequencer
   ``park_valid``, ``park_ready``, ``park_data[63:0]`` words, and
   ``park_done`` (pulse) with ``park_count[7:0]``; ``unpark_req`` (pulse) with
   ``unpark_count[7:0]``, then ``unpark_valid``, ``unpark_ready``,
-    ``unpark_data[63:0]``, with the codeword's ``unpark_n``, ``unpark_t`` and
+  ``unpark_data[63:0]``, with the codeword's ``unpark_n``, ``unpark_t`` and
   ``unpark_chan``. ``rs_in_idle``: every byte given to the decoder is in the
   codeword buffer. ``rs_idle``: nothing waits to be written and no codeword
   is queued, in correction or being read out. The lost-burst byte is
