@@ -1,0 +1,40 @@
+The project's own checks, seen to fail
+======================================
+
+Each check that the project writes was run once on a damaged input, made under
+build/ and not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Damaged input
+     - What it printed
+   * - ``flow/check_floorplan.py``
+     - a placed DEF with pin irq moved to x = 3300
+     - ``FAIL: pin irq at x = 3300.0 lies east of the strip line 2979.9``
+   * - ``flow/strip_ports.py``
+     - a port name that the netlist lacks
+     - ``strip_ports: no port no_such_port in build/eqp/4_place.v``
+   * - ``make scan-sim``
+     - the r09 netlist with one scan connection of chain 3 left open
+     - ``chain 3: ... feeds 0 scan elements``, and 1,378 mismatches with
+       ``scan_out[3]`` unknown when simulated with the good lengths
+   * - ``make scan-sim``
+     - the r09 netlist with the drivers of scan_out[2] and scan_out[5] swapped
+     - ``chain 2: ends on scan_out[5]``, and 1,358 mismatches
+   * - ``make xcheck``
+     - the RTL of 0500d76, whose out_last, out_burst_end and
+       out_uncorrectable had no reset
+     - those three outputs unknown in all 414 samples, from 28.29 ns
+   * - ``make xcheck``
+     - an RTL copy with irq's register left without reset
+     - irq unknown at 63.70 ns, the first sample after the reset has acted
+   * - the flow's constraint reader
+     - an SDC with a pin pattern that matches nothing
+     - ``sdc: get_pins u_apb.u_sync_gone.meta*/D matches nothing``
+
+The testbench's own checks were each seen to fail on a corrupted copy of a
+case (a flipped data byte, a flipped out_last, a wrong counter, a missing
+expected byte, a missing descriptor group, missing files) and on mutants of
+the RTL; the sign-off mutant runs count those.
