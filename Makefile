@@ -10,7 +10,7 @@ LAYOUT_DIR := build/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 
-.PHONY: synth equiv equiv-synth floorplan scan pdn place cts route gds picture power-sources signoff ci-flow early-def early sim clean-layout
+.PHONY: synth equiv equiv-synth floorplan scan pdn place cts route eco gds picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
 
 # synthesis
 synth: $(NETLIST)
@@ -44,15 +44,19 @@ $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
 $(LAYOUT_DIR)/4_place.odb $(LAYOUT_DIR)/4_place.def $(LAYOUT_DIR)/4_place.v &: $(LAYOUT_DIR)/3_pdn.odb flow/place.tcl $(FLOW_COMMON)
 	$(call layout_step,place,$(NETLIST),$(SDC),$(LAYOUT_DIR))
 
-# clock tree and routing
+# clock tree, routing and the eco on the routed database
 cts: $(LAYOUT_DIR)/5_cts.odb
-route: $(LAYOUT_DIR)/6_final.def
+route: $(LAYOUT_DIR)/6_route.odb
+eco: $(LAYOUT_DIR)/6_final.def
 
 $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON)
 	$(call layout_step,cts,$(NETLIST),$(SDC),$(LAYOUT_DIR))
 
-$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout_step,route,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $(LAYOUT_DIR)/6_route.odb flow/eco.tcl $(FLOW_COMMON)
+	$(call layout_step,eco,$(NETLIST),$(SDC),$(LAYOUT_DIR))
 
 # layout stream with the kit's cells and srams
 gds: $(LAYOUT_DIR)/6_final.gds
@@ -69,17 +73,31 @@ $(PICTURE): $(LAYOUT_DIR)/6_final.def flow/picture.tcl flow/settings.tcl
 	mkdir -p $(dir $@)
 	FLOW_OUT=$(LAYOUT_DIR) FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
 
+# edges over the router's adjusted capacity at the first global route, by channel
+CONGESTION_PICTURE := runs/congestion.png
+
+congestion: $(CONGESTION_PICTURE)
+
+$(CONGESTION_PICTURE): $(LAYOUT_DIR)/6_route.odb $(LAYOUT_DIR)/4_place.def flow/congestion.tcl flow/settings.tcl
+	FLOW_OUT=$(LAYOUT_DIR) FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/congestion.tcl > $(LAYOUT_DIR)/congestion.log 2>&1 || (tail -20 $(LAYOUT_DIR)/congestion.log; exit 1)
+	grep "^congestion:" $(LAYOUT_DIR)/congestion.log
+
+# outline, utilization and aspect of the final layout
+measure: $(LAYOUT_DIR)/6_final.odb flow/measure.tcl
+	$(call layout_step,measure,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+	cat $(LAYOUT_DIR)/reports/measure.rpt
+
 # supply feed points for the drop analysis, written into the sign-off configuration
 power-sources: $(LAYOUT_DIR)/6_final.def
 	python3 flow/power_sources.py $< signoff/$(DESIGN).toml
 
-# sign-off of the routed layout
+# sign-off of the routed layout, then the project's own checks
 SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
 
-signoff: $(SIGNOFF_REPORT)
+signoff: $(SIGNOFF_REPORT) measure scan-sim xcheck xcheck-netlist picture congestion
 
 $(SIGNOFF_REPORT): $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.def $(NETLIST) $(RTL) $(BENCH) $(SDC) $(wildcard signoff/*)
-	signoff run signoff/$(DESIGN).toml || (rm -f $@; exit 1)
+	signoff run signoff/$(DESIGN).toml -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) || (rm -f $@; exit 1)
 
 ci-flow: $(LAYOUT_DIR)/4_place.def
 	python3 flow/check_floorplan.py $(LAYOUT_DIR)/4_place.def

@@ -211,6 +211,13 @@ def main():
     if abs(utilization - UTILIZATION_TARGET) > UTILIZATION_TOLERANCE:
         failures.append("utilization %.1f%% is not within %.0f%% +/- %.0f" % (utilization, UTILIZATION_TARGET, UTILIZATION_TOLERANCE))
 
+    # the outline frozen at rtl freeze
+    site_width, row_height = sizes["CoreSite"]
+    frozen = (int(settings["core_sites"]) * site_width, int(settings["core_rows"]) * row_height)
+    measured = (core[2] - core[0], core[3] - core[1])
+    if any(abs(a - b) > 0.01 for a, b in zip(frozen, measured)):
+        failures.append("core %.2f x %.2f um is not the frozen %.2f x %.2f um" % (measured + frozen))
+
     # macros inside the core with their halo
     halo = float(settings["macro_halo"])
     macros = {n: c for n, c in components.items() if c[0].startswith("RM_IHPSG13")}

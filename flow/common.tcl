@@ -2,10 +2,29 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $::threads
 
+# a macro's view by corner
+# the kit's views, which equal the platform's but for the read data's load
+# limit, written there as "6.4e-14" and read by the timer as 6.4e-14 pF
+proc macro_lib {macro corner} {
+    set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    return $::kit/sg13g2_sram/lib/${macro}_$suffix.lib
+}
+
 proc read_libraries {} {
     read_liberty $::slow_lib
     foreach macro $::macros {
-        read_liberty $::kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+        read_liberty [macro_lib $macro slow]
+    }
+}
+
+# slow for setup, fast for hold
+proc read_corners {} {
+    define_corners slow fast
+    read_liberty -corner slow $::slow_lib
+    read_liberty -corner fast $::fast_lib
+    foreach macro $::macros {
+        read_liberty -corner slow [macro_lib $macro slow]
+        read_liberty -corner fast [macro_lib $macro fast]
     }
 }
 
@@ -36,6 +55,26 @@ proc read_timing {} {
     }
     source $::platform/setRC.tcl
     set_dont_use $::dont_use
+}
+
+# port nets stay as buffer_ports made them while repair runs, and are
+# released for antenna repair, which leaves a held net as it is
+proc port_nets {} {
+    set nets {}
+    foreach port [get_ports -quiet * -filter "direction != inout"] {
+        if {[get_name $port] ni {clk pclk}} {
+            lappend nets {*}[get_nets -quiet -of_objects $port]
+        }
+    }
+    return $nets
+}
+
+proc hold_port_nets {} {
+    set_dont_touch [port_nets]
+}
+
+proc release_port_nets {} {
+    unset_dont_touch [port_nets]
 }
 
 proc load_checkpoint {name} {

@@ -1,13 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-# both corners: setup binds at the slow one, hold at the fast one
-define_corners slow fast
-read_liberty -corner slow $::slow_lib
-read_liberty -corner fast $::fast_lib
-foreach macro $::macros {
-    read_liberty -corner slow $::kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $::kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
-}
+read_corners
 read_db $::out/4_place.odb
 read_timing
 

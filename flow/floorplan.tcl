@@ -10,7 +10,7 @@ read_verilog $::netlist
 link_design $::design
 read_timing
 
-# core size from the target utilization
+# frozen outline, and the utilization that it gives the netlist
 # flops count at their scan twin's area, since the swap follows the floorplan
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -30,7 +30,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area * $::growth + $macro_area) / $::utilization}]
 foreach lib [$db getLibs] {
     if {[$lib findSite $::site] ne "NULL"} {
         set core_site [$lib findSite $::site]
@@ -38,11 +37,12 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$core_site getWidth]) / $dbu}]
 set row_height [expr {double([$core_site getHeight]) / $dbu}]
-set sites [expr {int(ceil(sqrt($core_target * $::aspect) / $site_width))}]
-set rows [expr {int(ceil($core_target / ($sites * $site_width) / $row_height))}]
+set sites $::core_sites
+set rows $::core_rows
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um" $cell_area $macro_area $core_width $core_height]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, %.1f%% before scan and repair" \
+    $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $::site -rows $rows -sites $sites -core_space $::core_margin
 

@@ -59,9 +59,11 @@ foreach macro [get_cells u_fb*.u_sram] {
 }
 
 # port buffers and ties
-# every switching port gets its own buffer, and each tie cell serves nearby
-# pins only, since one tie across the die gives a reset pin a 2.9 ns slew
+# every switching port gets its own buffer, whose port net later repair must
+# not buffer again, and each tie cell serves nearby pins only, since one tie
+# across the die gives a reset pin a 2.9 ns slew
 buffer_ports
+hold_port_nets
 repair_tie_fanout -separation $::tie_separation sg13g2_tiehi/L_HI
 repair_tie_fanout -separation $::tie_separation sg13g2_tielo/L_LO
 

@@ -1,12 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-define_corners slow fast
-read_liberty -corner slow $::slow_lib
-read_liberty -corner fast $::fast_lib
-foreach macro $::macros {
-    read_liberty -corner slow $::kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
-    read_liberty -corner fast $::kit/sg13g2_sram/lib/${macro}_fast_1p32V_m55C.lib
-}
+read_corners
 read_db $::out/5_cts.odb
 set ::clock_tree_built 1
 read_timing
@@ -18,6 +12,8 @@ foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_report_file $::out/reports/congestion.rpt
+# the incremental routes below write the report again
+file copy -force $::out/reports/congestion.rpt $::out/reports/congestion_first.rpt
 
 # repair on global routes
 estimate_parasitics -global_routing
@@ -31,6 +27,7 @@ global_route -start_incremental
 global_route -end_incremental
 
 # antennas
+release_port_nets
 repair_antennas $::antenna_cell -ratio_margin $::antenna_margin
 check_placement -verbose
 
@@ -45,10 +42,5 @@ detailed_route -output_drc $::out/reports/route_drc.rpt -droute_end_iter $::rout
 check_antennas -report_file $::out/reports/antenna.rpt
 check_wiring
 
-# final database, before extraction drops the router's patches
-save_checkpoint 6_final
-write_def $::out/6_final.def
-write_verilog -remove_cells $::fill_cells $::out/6_final.v
-
-extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-report_stage 6_final
+# routed database; the eco stage reads it
+save_checkpoint 6_route

@@ -18,8 +18,10 @@ set ::platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 # sign-off reads the open flow platform's technology LEF, whose via rules differ in name
 set ::tech_lef $::platform/lef/sg13g2_tech.lef
 set ::cell_lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set ::slow_lib $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set ::fast_lib $::kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# cell timing views as sign-off reads them: the platform's release of the
+# library, whose pin capacitances differ from the kit's
+set ::slow_lib $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set ::fast_lib $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set ::macros {
     RM_IHPSG13_1P_1024x64_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
@@ -30,11 +32,16 @@ set ::threads 4
 set ::dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_dl* sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp}
 
 # floorplan
+# the outline was frozen at RTL freeze: 7,801 sites by 620 rows give 49% for the
+# 4,293,299 um2 of cells and macros of the routed layout r12, at 1.6 to 1
 set ::site CoreSite
+set ::core_sites 7801
+set ::core_rows 620
 set ::utilization 0.49
+set ::utilization_tolerance 0.5
 set ::aspect 1.6
+set ::aspect_tolerance 0.01
 set ::core_margin 20.16
-set ::growth 1.06
 set ::macro_halo 10.0
 set ::channel 100.0
 set ::west_band 120.0
@@ -138,6 +145,11 @@ set ::clock_trunk_limit 6
 set ::setup_margin 0.05
 set ::hold_margin 0.1
 
+# eco on the routed layout, at extracted parasitics
+set ::eco_hold_margin 0.05
+set ::eco_setup_margin 0.0
+set ::port_buffer_cell sg13g2_buf_4
+
 # routing and finishing
 set ::antenna_cell sg13g2_antennanp
 set ::antenna_margin 10
@@ -148,3 +160,4 @@ set ::route_iterations 64
 # the srams' bit-cell kit has empty leaf cells
 set ::gds_empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 set ::picture_width 640
+set ::congestion_picture_width 960

@@ -1,0 +1,61 @@
+source [file join [file dirname [info script]] common.tcl]
+
+read_db $::out/6_final.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cell and macro area, fill left out
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] in $::fill_cells} {
+        continue
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        incr cells
+    }
+}
+
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set core_width [expr {double([$core dx]) / $dbu}]
+set core_height [expr {double([$core dy]) / $dbu}]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+set measured_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set measured_aspect [expr {$core_width / $core_height}]
+
+set report [open $::out/reports/measure.rpt w]
+foreach line [list \
+    [format "cells %d, cell area %.0f um2, macro area %.0f um2" $cells $cell_area $macro_area] \
+    [format "core %.2f x %.2f um, die %.2f x %.2f um, die area %.0f um2" $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]] \
+    [format "utilization %.2f%%, aspect %.3f to 1" $measured_utilization $measured_aspect]] {
+    puts "measure: $line"
+    puts $report $line
+}
+close $report
+
+# targets: the frozen outline, 49% utilization and 1.6 to 1
+set row_site [[lindex [$block getRows] 0] getSite]
+set frozen_width [expr {$::core_sites * double([$row_site getWidth]) / $dbu}]
+set frozen_height [expr {$::core_rows * double([$row_site getHeight]) / $dbu}]
+set failures {}
+if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
+    lappend failures [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
+}
+if {abs($measured_utilization - 100.0 * $::utilization) > $::utilization_tolerance} {
+    lappend failures [format "utilization %.2f%% is not within %.1f of %.0f%%" $measured_utilization $::utilization_tolerance [expr {100.0 * $::utilization}]]
+}
+if {abs($measured_aspect - $::aspect) > $::aspect_tolerance} {
+    lappend failures [format "aspect %.3f is not within %.2f of %.1f" $measured_aspect $::aspect_tolerance $::aspect]
+}
+if {[llength $failures]} {
+    error "measure: [join $failures {; }]"
+}
+puts "measure: outline, utilization and aspect meet their targets"
