@@ -131,5 +131,35 @@ the fix.
      - 0
      - 4,293,250
 
+   * - r12e the ECO stage on r12's routed database
+     - working copy before eaec4f0
+     - ECO, sign-off timing group
+     - +1.373 (sign-off)
+     - 0
+     - +0.027 (sign-off, fast corner)
+     - as r12
+     - 0
+     - 4,293,453
+   * - r13a frozen outline, platform cell and macro views
+     - working copy before eaec4f0
+     - ECO
+     - 0 (router's extraction)
+     - 0
+     - not taken at sign-off
+     - first global route 1,800 tracks above adjusted capacity on 1,026 gcell
+       edges, all with free tracks
+     - 0
+     - 4,299,970
+   * - r13 frozen outline, platform cell views, kit macro views, ECO
+     - eaec4f0
+     - GDS, sign-off timing group
+     - +0.612 (sign-off)
+     - 0
+     - +0.058 (sign-off, fast corner)
+     - first global route 14 tracks above adjusted capacity on 13 gcell edges,
+       all with free tracks
+     - 0
+     - 4,289,540
+
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a and r13).

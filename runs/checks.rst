@@ -30,6 +30,16 @@ build/ and not kept.
    * - ``make xcheck``
      - an RTL copy with irq's register left without reset
      - irq unknown at 63.70 ns, the first sample after the reset has acted
+   * - ``flow/check_floorplan.py``
+     - the placed DEF of r12, whose core predates the frozen outline
+     - ``FAIL: core 3729.12 x 2332.26 um is not the frozen 3744.48 x 2343.60 um``
+   * - ``make measure`` (``flow/measure.tcl``)
+     - the routed database of r12
+     - ``measure: core 3729.12 x 2332.26 um is not the frozen 3744.48 x
+       2343.60 um``
+   * - ``make congestion`` (``flow/congestion.tcl``)
+     - a congestion report with one entry's bounding box removed
+     - ``congestion: read 12 of 13 entries``
    * - the flow's constraint reader
      - an SDC with a pin pattern that matches nothing
      - ``sdc: get_pins u_apb.u_sync_gone.meta*/D matches nothing``
