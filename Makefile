@@ -10,7 +10,10 @@ LAYOUT_DIR := build/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 
-.PHONY: synth equiv equiv-synth floorplan scan pdn place cts route eco gds picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
+# every result, from synthesis to the sign-off and the project's own checks
+all: signoff
+
+.PHONY: all synth equiv equiv-synth floorplan scan pdn place cts route eco gds picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
 
 # synthesis
 synth: $(NETLIST)
@@ -96,8 +99,11 @@ SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
 
 signoff: $(SIGNOFF_REPORT) measure scan-sim xcheck xcheck-netlist picture congestion
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 $(SIGNOFF_REPORT): $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.def $(NETLIST) $(RTL) $(BENCH) $(SDC) $(wildcard signoff/*)
-	signoff run signoff/$(DESIGN).toml -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) || (rm -f $@; exit 1)
+	signoff run signoff/$(DESIGN).toml -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) || (rm -f $@; exit 1)
 
 ci-flow: $(LAYOUT_DIR)/4_place.def
 	python3 flow/check_floorplan.py $(LAYOUT_DIR)/4_place.def

@@ -88,7 +88,9 @@ First review
      - serious
      - Buffer and 16-bit lane are selected inside each channel right after
        the capture flip-flops, so each channel carries 16 read bits east.
-     - global route of the first placement, congestion picture
+     - global route of the first placement, congestion picture (r13: no
+       gcell edge over its capacity, 11 tracks over the router's adjusted
+       capacity in the three channels together)
    * - m1
      - The context store is not reset, so a channel's first frame could
        restore stale words.
@@ -120,7 +122,9 @@ First review
      - minor
      - The SRAM clock offset is sized from both corners, with the slew at
        the SRAM clock pins held to about 0.2 ns.
-     - hold at slow and fast on every SRAM input after the clock tree
+     - hold at slow and fast on every SRAM input after the clock tree (r13:
+       SRAM clocks 0.46 to 0.78 ns ahead of the registers' mean at fast,
+       1.39 to 1.74 ns at slow, by the placed tree; sign-off hold met at both)
 
 Second review
 -------------
