@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] common.tcl]
 
+read_corners
 read_db $::out/6_final.odb
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -for_timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -31,11 +36,47 @@ set die_height [expr {double([$die dy]) / $dbu}]
 set measured_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
 set measured_aspect [expr {$core_width / $core_height}]
 
-set report [open $::out/reports/measure.rpt w]
-foreach line [list \
+set lines [list \
     [format "cells %d, cell area %.0f um2, macro area %.0f um2" $cells $cell_area $macro_area] \
     [format "core %.2f x %.2f um, die %.2f x %.2f um, die area %.0f um2" $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]] \
-    [format "utilization %.2f%%, aspect %.3f to 1" $measured_utilization $measured_aspect]] {
+    [format "utilization %.2f%%, aspect %.3f to 1" $measured_utilization $measured_aspect]]
+
+# clock insertion delay and skew at the registers, and the macros' lead on them,
+# by corner at extracted parasitics
+proc late_arrival {pin corner} {
+    with_output_to_variable text [list report_arrival -scene $corner -digits 4 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "measure: no rising clock at [get_full_name $pin]"
+    }
+    return $late
+}
+foreach clock {clk pclk} {
+    set register_pins {}
+    set macro_pins {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock"] {
+        if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+            if {[get_property $pin lib_pin_name] in $::sram_clock_pins} {
+                lappend macro_pins $pin
+            }
+        } else {
+            lappend register_pins $pin
+        }
+    }
+    foreach corner {slow fast} {
+        set arrivals [lsort -real [lmap pin $register_pins { late_arrival $pin $corner }]]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        set line [format "%s at %s: %d registers, insertion %.3f to %.3f ns, mean %.3f, skew %.3f" \
+            $clock $corner [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+        if {[llength $macro_pins]} {
+            set leads [lsort -real [lmap pin $macro_pins { expr {$mean - [late_arrival $pin $corner]} }]]
+            append line [format ", %d macro clock pins %.3f to %.3f ns ahead of the mean" [llength $leads] [lindex $leads 0] [lindex $leads end]]
+        }
+        lappend lines $line
+    }
+}
+
+set report [open $::out/reports/measure.rpt w]
+foreach line $lines {
     puts "measure: $line"
     puts $report $line
 }
