@@ -122,9 +122,9 @@ First review
      - minor
      - The SRAM clock offset is sized from both corners, with the slew at
        the SRAM clock pins held to about 0.2 ns.
-     - hold at slow and fast on every SRAM input after the clock tree (r13:
-       SRAM clocks 0.46 to 0.78 ns ahead of the registers' mean at fast,
-       1.39 to 1.74 ns at slow, by the placed tree; sign-off hold met at both)
+     - hold at slow and fast on every SRAM input after the clock tree (r13,
+       extracted: SRAM clocks 1.50 to 1.68 ns ahead of the registers' mean
+       at slow, 0.52 to 0.68 ns at fast; sign-off hold met at both)
 
 Second review
 -------------
