@@ -11,9 +11,9 @@ NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 
 # every result, from synthesis to the sign-off and the project's own checks
-all: signoff
+all: signoff views
 
-.PHONY: all synth equiv equiv-synth floorplan scan pdn place cts route eco gds picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
+.PHONY: all synth equiv equiv-synth floorplan scan pdn place cts route eco gds views picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
 
 # synthesis
 synth: $(NETLIST)
@@ -75,6 +75,37 @@ picture: $(PICTURE)
 $(PICTURE): $(LAYOUT_DIR)/6_final.def flow/picture.tcl flow/settings.tcl
 	mkdir -p $(dir $@)
 	FLOW_OUT=$(LAYOUT_DIR) FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || (tail -20 $(LAYOUT_DIR)/picture.log; exit 1)
+
+# hand-off views: abstract, parasitics, timing models by corner, constraints by mode, netlist and stream
+VIEWS_DIR := $(LAYOUT_DIR)/views
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .spef .v .gds) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
+VIEW_DEPS := $(LAYOUT_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON)
+
+views: $(VIEWS)
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEW_DEPS)
+	$(call layout_view,lef,slow,func,$(LAYOUT_DIR),$(VIEWS_DIR)/lef.log)
+
+$(VIEWS_DIR)/$(DESIGN).spef: $(VIEW_DEPS)
+	$(call layout_view,spef,slow,func,$(LAYOUT_DIR),$(VIEWS_DIR)/spef.log)
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEW_DEPS)
+	$(call layout_view,liberty,$*,func,$(LAYOUT_DIR),$(VIEWS_DIR)/liberty_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEW_DEPS)
+	$(call layout_view,sdc,slow,$*,$(LAYOUT_DIR),$(VIEWS_DIR)/sdc_$*.log)
+
+$(VIEWS_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_final.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
 
 # edges over the router's adjusted capacity at the first global route, by channel
 CONGESTION_PICTURE := runs/congestion.png

@@ -6,7 +6,7 @@ set_thread_count $::threads
 # the kit's views, which equal the platform's but for the read data's load
 # limit, written there as "6.4e-14" and read by the timer as 6.4e-14 pF
 proc macro_lib {macro corner} {
-    set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+    set suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
     return $::kit/sg13g2_sram/lib/${macro}_$suffix.lib
 }
 

@@ -22,6 +22,7 @@ set ::cell_lef $::kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 # library, whose pin capacitances differ from the kit's
 set ::slow_lib $::platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set ::fast_lib $::platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set ::typ_lib $::platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set ::macros {
     RM_IHPSG13_1P_1024x64_c2_bm_bist
     RM_IHPSG13_1P_512x64_c2_bm_bist
