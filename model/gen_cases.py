@@ -971,6 +971,119 @@ def corners():
     return case
 
 
+class CrowdCase(Case):
+    def timed(self, items, phase):
+        items = super().timed(items, phase)
+        if items and items[0].chan in self.delays:
+            period, delay = self.delays[items[0].chan]
+            for item in items[self.images[(items[0].chan, period)].first_item:]:
+                item.time += delay
+        return items
+
+    def finish(self, entries):
+        super().finish(entries)
+        self.open_at = self.entry_index(entries, 1, 3, 0)
+        self.wait_marks = {self.open_at}
+
+    def check(self, block, entries):
+        problems = super().check(block, entries)
+        parks = {r.chan: r.parked for r in block.bursts if r.parked}
+        if parks != {0: [self.expected_park]}:
+            problems.append(f"parked bytes {parks}, planned {self.expected_park} on channel 0")
+
+        # every frame ahead of channel 1's third one still holds its pages
+        # while channel 0's first frame drains, since nothing else reads
+        ahead = [f for f in block.frames if f.completed_at < self.open_at]
+        pages = sum((f.k + 3) // 4 for f in ahead)
+        if pages != 72:
+            problems.append(f"{pages} pages ahead of channel 1's third frame, 72 planned")
+        readers = {(r.chan, r.frame) for r in block.bursts}
+        if any((f.chan, f.number) in readers for f in ahead[1:]):
+            problems.append("a frame behind channel 0's first frame reads symbols")
+        return problems
+
+
+def crowd():
+    case = CrowdCase("crowd", 909, 2.0)
+    case.profile(0x0B0, profile_entry(5, 16, 1, seed=0x5D21))
+    case.profile(0x0B1, profile_entry(0, 8, 48, seed=0x1E3C))
+    case.profile(0x0B2, profile_entry(3, 6, 90, seed=0x2F4D))
+    for chan in range(8):
+        case.channel(chan, 32, 1 if chan == 0 else 5, (chan * 3 + 1) & 0xF, preamble=8)
+        case.phase[chan] = 0.0
+        case.image(chan, 1).interval = FULL_RATE_INTERVAL
+
+    # channel 0 drains slowly through 33-byte codewords at T = 16 and then
+    # parks 38 bytes of its last codeword; the other channels' first frames
+    # carry no burst and wait behind it with all their pages
+    case.burst(0, 1, 0, 33, 0x0B0)
+    case.burst(0, 1, 35, 37, 0x0B1)
+    case.burst(0, 2, 8, 20, 0x0B2)
+    case.expected_park = 38
+
+    # channel 1 fills its second frame at one symbol a cycle; its third frame
+    # waits until channel 0's last whole codeword has left, and then takes
+    # pages 72 on, in the frame buffer of the parked bytes, just before the park
+    case.image(1, 2).interval = 1.0
+    case.image(1, 3).interval = 1.1
+    case.burst(1, 3, 0, 1, 0x0B2)
+
+    case.image(0, 2).interval = FULL_RATE_INTERVAL
+    case.delays = {0: (2, 10000.0)}
+    case.group_order = sorted(case.images, key=lambda key: (key[1], key[0]))
+    case.completion_order = [0, 1, 2, 3, 4, 5, 6, 7, 1, 1, 0]
+    return case
+
+
+class SilentCase(Case):
+    def check(self, block, entries):
+        problems = super().check(block, entries)
+        decoded = {(r.chan, r.frame, r.start): r for r in block.bursts}
+        for burst in self.quiet:
+            number = self.images[(burst.chan, burst.period)].number
+            record = decoded.get((burst.chan, number, burst.start))
+            if record is None or not record.finished:
+                problems.append(f"silent burst ch {burst.chan} period {burst.period} start {burst.start} not decoded")
+        return problems
+
+
+def silent():
+    case = SilentCase("silent", 1113, 2.0)
+    case.profile(0x0D0, profile_entry(5, 0, 60, seed=0x3A5C))
+    case.profile(0x0D1, profile_entry(4, 2, 40, seed=0x4B6D))
+    case.profile(0x0D2, profile_entry(1, 0, 24, seed=0x5C7E))
+    case.profile(0x0D3, profile_entry(3, 1, 30, seed=0x6D0F))
+    case.profile(0x0D4, profile_entry(0, 0, 8, seed=0x7E01))
+    case.channel(0, 8, 2, 3, preamble=10)
+    case.channel(1, 4, 1, 11, preamble=10)
+    case.phase = {0: 0.0, 1: 4.0}
+
+    # start, length, profile and whether the modem stayed silent
+    plan = {
+        (0, 1): [(0, 4, 0x0D0, False), (4, 4, 0x0D0, True), (9, 3, 0x0D1, True), (12, 6, 0x0D3, False),
+                 (20, 4, 0x0D2, True), (26, 5, 0x0D4, True)],
+        (1, 1): [(0, 2, 0x0D1, False), (3, 1, 0x0D0, True), (5, 10, 0x0D2, True), (16, 8, 0x0D3, True),
+                 (30, 20, 0x0D4, True), (52, 12, 0x0D0, True)],
+        (0, 2): [(0, 8, 0x0D2, True), (8, 8, 0x0D3, True), (16, 16, 0x0D1, False)],
+        (1, 2): [(0, 32, 0x0D0, True), (40, 24, 0x0D1, True)],
+    }
+
+    # a granted burst that nobody sent is receiver noise around zero, which
+    # keeps the path metrics close, so the best state decides the bits
+    case.quiet = []
+    for (chan, period), bursts in plan.items():
+        case.image(chan, period).interval = 8.0
+        for start, length, index, quiet in bursts:
+            record = case.burst(chan, period, start, length, index)
+            if quiet:
+                record.symbols = [case.idle() for _ in record.symbols]
+                record.expect = "none"
+                case.place(record, again=True)
+                case.quiet.append(record)
+    case.group_order = sorted(case.images, key=lambda key: (key[1], key[0]))
+    return case
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "latency": latency,
@@ -980,6 +1093,8 @@ CASE_BUILDERS = {
     "misframe": misframe,
     "aligned": aligned,
     "corners": corners,
+    "crowd": crowd,
+    "silent": silent,
 }
 
 

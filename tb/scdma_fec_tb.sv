@@ -985,6 +985,17 @@ module scdma_fec_tb;
     run_data(1'b0, 1'b0, 1'b0);
   endtask
 
+  // park and corners go on with a second case after a core reset, without
+  // the drain limit, since the crowd case holds its first drain back on purpose
+  task automatic run_second_case();
+    string next = test == "park" ? "crowd" : test == "corners" ? "silent" : "";
+    if (case_given || next == "")
+      return;
+    case_core_reset();
+    case_name = next;
+    run_data(1'b1, 1'b0, 1'b0);
+  endtask
+
   // bench-driven runs
   task automatic wait_bytes(input int n);
     while (got_total < n && bytes_left())
@@ -1458,9 +1469,10 @@ module scdma_fec_tb;
       run_registers();
     else if (test == "backpressure")
       run_backpressure();
-    else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners"})
+    else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners"}) begin
       run_data(1'b1, test == "workload" || test == "park", test == "workload");
-    else
+      run_second_case();
+    end else
       fail($sformatf("unknown test %s", test));
     apb_sync();
     finish_run();
