@@ -44,7 +44,14 @@ set core_height [expr {$rows * $row_height}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, %.1f%% before scan and repair" \
     $cell_area $macro_area $core_width $core_height [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-initialize_floorplan -site $::site -rows $rows -sites $sites -core_space $::core_margin
+# the die starts at the origin, and the core's corner on the site and row grid
+set core_x [expr {ceil($::core_margin / $site_width - 1e-6) * $site_width}]
+set core_y [expr {ceil($::core_margin / $row_height - 1e-6) * $row_height}]
+set die_width [expr {2 * $core_x + $core_width}]
+set die_height [expr {$core_y + $core_height + $::core_margin}]
+initialize_floorplan -site $::site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
 
 # tracks
 # the platform's pitches miss the cell grid, so metal1 to metal5 share one
