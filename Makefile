@@ -10,6 +10,16 @@ LAYOUT_DIR := build/layout
 NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 
+# the reduced outline runs the same flow with FLOW_VARIANT=reduced, reading
+# the base outline's scan order and the committed pin order
+FLOW_VARIANT ?= base
+export FLOW_VARIANT
+BASE_DIR := build/layout
+REDUCED_DIR := build/layout_reduced
+PIN_ORDER := $(if $(filter reduced,$(FLOW_VARIANT)),flow/pin_order.tsv)
+PICTURE_SUFFIX := $(if $(filter reduced,$(FLOW_VARIANT)),_reduced)
+SCAN_ORDER := $(if $(filter reduced,$(FLOW_VARIANT)),$(or $(FLOW_SCAN_ORDER),$(BASE_DIR)/reports/scan_order.tsv))
+
 # every result, from synthesis to the sign-off and the project's own checks
 all: signoff views
 
@@ -35,10 +45,10 @@ scan: $(LAYOUT_DIR)/2_scan.odb
 pdn: $(LAYOUT_DIR)/3_pdn.odb
 place: $(LAYOUT_DIR)/4_place.odb
 
-$(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(PIN_ORDER)
 	$(call layout_step,floorplan,$(NETLIST),$(SDC),$(LAYOUT_DIR))
 
-$(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/2_scan.odb: $(LAYOUT_DIR)/1_floorplan.odb flow/scan.tcl $(FLOW_COMMON) $(SCAN_ORDER)
 	$(call layout_step,scan,$(NETLIST),$(SDC),$(LAYOUT_DIR))
 
 $(LAYOUT_DIR)/3_pdn.odb: $(LAYOUT_DIR)/2_scan.odb flow/pdn.tcl $(FLOW_COMMON)
@@ -68,7 +78,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.tcl $(FLOW_COMMON)
 	$(call layout_step,gds,$(NETLIST),$(SDC),$(LAYOUT_DIR))
 
 # picture of the routed layout
-PICTURE := runs/layout.png
+PICTURE := runs/layout$(PICTURE_SUFFIX).png
 
 picture: $(PICTURE)
 
@@ -108,7 +118,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_final.gds
 	cp $< $@
 
 # edges over the router's adjusted capacity at the first global route, by channel
-CONGESTION_PICTURE := runs/congestion.png
+CONGESTION_PICTURE := runs/congestion$(PICTURE_SUFFIX).png
 
 congestion: $(CONGESTION_PICTURE)
 
@@ -155,6 +165,22 @@ clean-layout:
 	rm -rf $(LAYOUT_DIR)
 
 # later stages: clock tree, routing and sign-off follow the placed database
+
+# reduced outline: its layout and checks, after the base outline's
+REDUCED_SIGNOFF_REPORT := build/signoff/$(DESIGN)_reduced/report.json
+
+.PHONY: reduced signoff-reduced pin-order
+
+reduced: $(BASE_DIR)/6_final.gds
+	$(MAKE) FLOW_VARIANT=reduced LAYOUT_DIR=$(REDUCED_DIR) gds measure picture congestion
+
+signoff-reduced: reduced
+	python3 flow/compare_outlines.py $(BASE_DIR)/6_final.def $(REDUCED_DIR)/6_final.def
+	signoff run signoff/$(DESIGN)_reduced.toml -D synth=$(SYNTH_DIR) -D layout=$(REDUCED_DIR) $(SIGNOFF_FLAGS)
+
+# the pin-order file, written from the base outline's layout
+pin-order: $(BASE_DIR)/6_final.def
+	python3 flow/pin_order.py $< flow/pin_order.tsv
 
 # continuous integration: the steps run in order and each one counts
 CI_STEPS := ci-model ci-function ci-flow equiv early

@@ -170,7 +170,7 @@ foreach pin $sram_pins {
 
 # timing repair on the tree
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $::setup_margin
+repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::hold_margin
 
 absorb_all_regions

@@ -72,8 +72,9 @@ puts "eco: $added_port_buffers input ports given their buffer again"
 hold_port_nets
 
 # slew, capacitance, then hold at the fast corner
-repair_design
-repair_timing -setup -setup_margin $::eco_setup_margin
+# sign-off takes the slow corner's wires 12% above this extraction, hence the margins
+repair_design -slew_margin $::eco_electrical_margin -cap_margin $::eco_electrical_margin
+repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::eco_hold_margin
 
 # only new and resized cells move

@@ -120,8 +120,14 @@ foreach row {0 1 2 3 4} {
 set north_y [expr {$core_y + $core_height - $::macro_halo}]
 set profile_x [expr {$bank_east + $::logic_gap + 2 * $::macro_halo}]
 set context_x [expr {$profile_x + $profile_width + $::column_gap}]
+set context_y [expr {$north_y - $context_height}]
+# in the reduced outline the context store goes under the profile table
+if {$context_x + $context_width > $core_x + $core_width - $::macro_halo} {
+    set context_x $profile_x
+    set context_y [expr {$north_y - $profile_height - $::column_gap - $context_height}]
+}
 place_macro -macro_name u_profile.u_sram -location [list $profile_x [expr {$north_y - $profile_height}]] -orientation R0
-place_macro -macro_name u_context.u_sram -location [list $context_x [expr {$north_y - $context_height}]] -orientation R0
+place_macro -macro_name u_context.u_sram -location [list $context_x $context_y] -orientation R0
 
 # codeword buffer in the south-east corner, pins facing north
 set cwbuf_x [expr {$core_x + $core_width - $::macro_halo - $cwbuf_width - 1.0}]
@@ -197,11 +203,33 @@ proc port_names {patterns} {
     }
     return [lsort -unique $names]
 }
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[format %.2f $sym_from]-[format %.2f $sym_to]
-set_io_pin_constraint -pin_names [port_names $north_pins] -region top:[format %.2f $north_from]-[format %.2f $north_to]
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:[format %.2f $south_from]-[format %.2f $south_to]
-set_io_pin_constraint -pin_names [port_names $east_pins] -region right:[format %.2f $east_from]-[format %.2f $east_to]
-place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+if {$::pin_order eq ""} {
+    set_io_pin_constraint -pin_names [port_names $west_pins] -region left:[format %.2f $sym_from]-[format %.2f $sym_to]
+    set_io_pin_constraint -pin_names [port_names $north_pins] -region top:[format %.2f $north_from]-[format %.2f $north_to]
+    set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:[format %.2f $south_from]-[format %.2f $south_to]
+    set_io_pin_constraint -pin_names [port_names $east_pins] -region right:[format %.2f $east_from]-[format %.2f $east_to]
+    place_pins -hor_layers $::pin_layer_horizontal -ver_layers $::pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+} else {
+    # the base outline's pins, east ones moved west with the edge
+    set shift [expr {$::east_strip_sites * $site_width}]
+    set file [open $::pin_order]
+    set placed 0
+    foreach line [split [read $file] "\n"] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign [split $line "\t"] edge order name layer x y width height
+        if {$edge eq "east"} {
+            set x [expr {$x - $shift}]
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    close $file
+    if {$placed != [llength [port_names *]]} {
+        error "floorplan: the pin order places $placed of [llength [port_names *]] ports"
+    }
+}
 
 report_design_area
 save_checkpoint 1_floorplan

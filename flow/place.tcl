@@ -71,8 +71,9 @@ repair_tie_fanout -separation $::tie_separation sg13g2_tielo/L_LO
 repair_design
 
 # setup repair on placement wires
-# wires that cross the bank are long, and repair_design alone leaves them on weak drivers
-repair_timing -setup -setup_margin $::place_setup_margin
+# wires that cross the bank are long, and repair_design alone leaves them on weak drivers;
+# no repair rebuilds logic, so that both outlines keep one netlist but for sizes and buffers
+repair_timing -setup -setup_margin $::place_setup_margin -skip_pin_swap
 
 # buffers that serve only a region join it before legalizing
 absorb_all_regions

@@ -203,6 +203,31 @@ set chains [lmap members $chains {
     set members
 }]
 
+# a reduced outline keeps the base outline's chains, flop for flop
+if {$::scan_order ne ""} {
+    set file [open $::scan_order]
+    set chains [lrepeat $::scan_chains {}]
+    foreach line [split [string trim [read $file]] "\n"] {
+        lassign [split $line "\t"] chain name
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "scan: no flop $name of the scan order"
+        }
+        lset chains $chain [concat [lindex $chains $chain] [list $inst]]
+    }
+    close $file
+    if {[llength [concat {*}$chains]] != [llength $flops]} {
+        error "scan: the scan order holds [llength [concat {*}$chains]] of [llength $flops] flops"
+    }
+}
+set file [open $::out/reports/scan_order.tsv w]
+for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+    foreach flop [lindex $chains $chain] {
+        puts $file "$chain\t[$flop getName]"
+    }
+}
+close $file
+
 # stitch
 set lockups 0
 for {set chain 0} {$chain < $::scan_chains} {incr chain} {

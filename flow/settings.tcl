@@ -51,6 +51,21 @@ set ::column_gap 20.16
 set ::back_gap 10.08
 set ::logic_gap 60.0
 set ::east_strip 370.0
+set ::pin_order ""
+set ::scan_order ""
+
+# reduced outline: a strip along the east edge goes to the MAC's burst
+# assembler, 863 sites wide, so that r14's cells and macros fill 55% of the
+# rest; every pin keeps the base outline's place, the east ones moved with the
+# edge, and every scan chain the base outline's order
+set ::variant [flow_env FLOW_VARIANT base]
+if {$::variant eq "reduced"} {
+    set ::east_strip_sites 863
+    set ::core_sites [expr {$::core_sites - $::east_strip_sites}]
+    set ::utilization 0.55
+    set ::pin_order flow/pin_order.tsv
+    set ::scan_order [flow_env FLOW_SCAN_ORDER build/layout/reports/scan_order.tsv]
+}
 set ::pin_layer_horizontal Metal3
 set ::pin_layer_vertical Metal2
 
@@ -149,6 +164,7 @@ set ::hold_margin 0.1
 # eco on the routed layout, at extracted parasitics
 set ::eco_hold_margin 0.05
 set ::eco_setup_margin 0.0
+set ::eco_electrical_margin 15
 set ::port_buffer_cell sg13g2_buf_4
 
 # routing and finishing
