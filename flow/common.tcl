@@ -160,7 +160,7 @@ proc absorb_private_logic {group} {
                 if {![$iterm isInputSignal]} {
                     continue
                 }
-                                set net [$iterm getNet]
+                set net [$iterm getNet]
                 if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
                     continue
                 }
@@ -190,13 +190,36 @@ proc private_gate {inst group} {
         if {![$iterm isOutputSignal]} {
             continue
         }
-                                foreach load [[$iterm getNet] getITerms] {
+        foreach load [[$iterm getNet] getITerms] {
             set sink [$load getInst]
             if {[[$sink getMaster] isBlock]} {
                 continue
             }
             if {[$load isInputSignal] && [$sink getGroup] ne $group} {
                 return 0
+            }
+        }
+    }
+    # a placed data buffer fed from far outside the region stays where repair
+    # put it, since in the region it would leave the long wire on its driver
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend inputs $iterm
+        }
+    }
+    set net [expr {[llength $inputs] == 1 ? [[lindex $inputs 0] getNet] : "NULL"}]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$inst isPlaced]} {
+        set box [lindex [[$group getRegion] getBoundaries] 0]
+        set reach [expr {round($::absorb_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+        foreach source [$net getITerms] {
+            if {[$source isOutputSignal] && [[$source getInst] isPlaced]} {
+                set pin [$source getBBox]
+                set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+                set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+                if {$x < [$box xMin] - $reach || $x > [$box xMax] + $reach || $y < [$box yMin] - $reach || $y > [$box yMax] + $reach} {
+                    return 0
+                }
             }
         }
     }

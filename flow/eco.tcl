@@ -72,16 +72,25 @@ puts "eco: $added_port_buffers input ports given their buffer again"
 hold_port_nets
 
 # slew, capacitance, then hold at the fast corner
-# sign-off takes the slow corner's wires 12% above this extraction, hence the margins
-repair_design -slew_margin $::eco_electrical_margin -cap_margin $::eco_electrical_margin
+repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
 repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::eco_hold_margin
 
-# only new and resized cells move
+# only new, resized and moved cells move
+# a cell that repair has moved away from its region leaves the region, or the
+# legalizer would take it back there, undoing the repair
 absorb_all_regions
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 1] ne [$inst getLocation] && [$inst getGroup] ne "NULL"} {
+        set group [$inst getGroup]
+        $group removeInst $inst
+        puts "eco: $name leaves region [$group getName]"
+    }
+}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
         $inst setPlacementStatus LOCKED
     }
 }

@@ -53,10 +53,21 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 
 # read data nets stay as drawn
-# a buffer on them would be pushed out of the channel's regions
-foreach macro [get_cells u_fb*.u_sram] {
-    set_dont_touch [get_nets -of_objects [get_pins -of_objects $macro -filter "direction == output"]]
+# a buffer on them would be pushed out of the channel's regions, so those that
+# timing-driven placement has put there come out again
+set read_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_fb*.u_sram] -filter "direction == output"]]
+set read_buffers {}
+foreach pin [get_pins -of_objects $read_nets -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match sg13g2_buf_* [get_property $cell ref_name]]} {
+        lappend read_buffers [get_name $cell]
+    }
 }
+puts "place: [llength $read_buffers] buffers on read data nets removed"
+if {[llength $read_buffers]} {
+    remove_buffers {*}$read_buffers
+}
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells u_fb*.u_sram] -filter "direction == output"]]
 
 # port buffers and ties
 # every switching port gets its own buffer, whose port net later repair must

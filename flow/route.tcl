@@ -17,7 +17,7 @@ file copy -force $::out/reports/congestion.rpt $::out/reports/congestion_first.r
 
 # repair on global routes
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::hold_margin
 absorb_all_regions

@@ -104,6 +104,7 @@ set ::scan_twins {
 # keeps other cells out of the regions, so the channels stay free for the
 # wires that cross them
 set ::pin_strip 30.0
+set ::absorb_reach 200.0
 set ::pair_strip 20.0
 set ::mouth_width 120.0
 set ::region_members {
@@ -157,14 +158,15 @@ set ::clock_trunk_cell sg13g2_dlygate4sd1_1
 set ::clock_trunk_limit 6
 
 # timing repair after the tree
-# hold into the srams needs the wider margin
+# hold into the srams needs the wider margin; sign-off takes the slow corner's
+# wires 12% above the flow's extraction, hence the electrical margin in percent
 set ::setup_margin 0.05
 set ::hold_margin 0.1
+set ::electrical_margin 15
 
 # eco on the routed layout, at extracted parasitics
 set ::eco_hold_margin 0.05
 set ::eco_setup_margin 0.0
-set ::eco_electrical_margin 15
 set ::port_buffer_cell sg13g2_buf_4
 
 # routing and finishing
