@@ -17,11 +17,11 @@ export FLOW_VARIANT
 BASE_DIR := build/layout
 REDUCED_DIR := build/layout_reduced
 PIN_ORDER := $(if $(filter reduced,$(FLOW_VARIANT)),flow/pin_order.tsv)
-PICTURE_SUFFIX := $(if $(filter reduced,$(FLOW_VARIANT)),_reduced)
+VARIANT_SUFFIX := $(if $(filter reduced,$(FLOW_VARIANT)),_reduced)
 SCAN_ORDER := $(if $(filter reduced,$(FLOW_VARIANT)),$(or $(FLOW_SCAN_ORDER),$(BASE_DIR)/reports/scan_order.tsv))
 
-# every result, from synthesis to the sign-off and the project's own checks
-all: signoff views
+# every result of both outlines, from synthesis to the sign-off and the project's own checks
+all: signoff views signoff-reduced
 
 .PHONY: all synth equiv equiv-synth floorplan scan pdn place cts route eco gds views picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
 
@@ -78,7 +78,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.tcl $(FLOW_COMMON)
 	$(call layout_step,gds,$(NETLIST),$(SDC),$(LAYOUT_DIR))
 
 # picture of the routed layout
-PICTURE := runs/layout$(PICTURE_SUFFIX).png
+PICTURE := runs/layout$(VARIANT_SUFFIX).png
 
 picture: $(PICTURE)
 
@@ -118,7 +118,7 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_final.gds
 	cp $< $@
 
 # edges over the router's adjusted capacity at the first global route, by channel
-CONGESTION_PICTURE := runs/congestion$(PICTURE_SUFFIX).png
+CONGESTION_PICTURE := runs/congestion$(VARIANT_SUFFIX).png
 
 congestion: $(CONGESTION_PICTURE)
 
@@ -133,7 +133,7 @@ measure: $(LAYOUT_DIR)/6_final.odb flow/measure.tcl
 
 # supply feed points for the drop analysis, written into the sign-off configuration
 power-sources: $(LAYOUT_DIR)/6_final.def
-	python3 flow/power_sources.py $< signoff/$(DESIGN).toml
+	python3 flow/power_sources.py $< signoff/$(DESIGN)$(VARIANT_SUFFIX).toml
 
 # sign-off of the routed layout, then the project's own checks
 SIGNOFF_REPORT := build/signoff/$(DESIGN)/report.json
@@ -172,7 +172,7 @@ REDUCED_SIGNOFF_REPORT := build/signoff/$(DESIGN)_reduced/report.json
 .PHONY: reduced signoff-reduced pin-order
 
 reduced: $(BASE_DIR)/6_final.gds
-	$(MAKE) FLOW_VARIANT=reduced LAYOUT_DIR=$(REDUCED_DIR) gds measure picture congestion
+	$(MAKE) FLOW_VARIANT=reduced LAYOUT_DIR=$(REDUCED_DIR) gds measure picture congestion scan-sim xcheck-netlist
 
 signoff-reduced: reduced
 	python3 flow/compare_outlines.py $(BASE_DIR)/6_final.def $(REDUCED_DIR)/6_final.def
@@ -209,7 +209,7 @@ ci-function:
 
 # scan shift through every chain of the final netlist, lengths as stitched
 FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v
-SCAN_SIM_DIR := build/scan_sim
+SCAN_SIM_DIR := $(LAYOUT_DIR)/scan_sim
 
 .PHONY: scan-sim xcheck xcheck-netlist
 
@@ -226,5 +226,5 @@ xcheck: $(RTL) tb/xcheck_tb.sv
 	$(call simulate_untimed,xcheck_tb,$(RTL) tb/xcheck_tb.sv,,$(XCHECK_DIR)/rtl.log)
 
 xcheck-netlist: $(FINAL_NETLIST) tb/xcheck_tb.sv
-	mkdir -p $(XCHECK_DIR)
-	$(call simulate_untimed,xcheck_tb,$(FINAL_NETLIST) tb/xcheck_tb.sv,,$(XCHECK_DIR)/netlist.log)
+	mkdir -p $(LAYOUT_DIR)/xcheck
+	$(call simulate_untimed,xcheck_tb,$(FINAL_NETLIST) tb/xcheck_tb.sv,,$(LAYOUT_DIR)/xcheck/netlist.log)
