@@ -82,7 +82,7 @@ foreach line $lines {
 }
 close $report
 
-# targets: the frozen outline, 49% utilization and 1.6 to 1
+# targets: the frozen outline, its utilization and 1.6 to 1
 set row_site [[lindex [$block getRows] 0] getSite]
 set frozen_width [expr {$::core_sites * double([$row_site getWidth]) / $dbu}]
 set frozen_height [expr {$::core_rows * double([$row_site getHeight]) / $dbu}]
@@ -93,7 +93,8 @@ if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_heigh
 if {abs($measured_utilization - 100.0 * $::utilization) > $::utilization_tolerance} {
     lappend failures [format "utilization %.2f%% is not within %.1f of %.0f%%" $measured_utilization $::utilization_tolerance [expr {100.0 * $::utilization}]]
 }
-if {abs($measured_aspect - $::aspect) > $::aspect_tolerance} {
+# the reduced outline gives up its east strip and keeps no aspect of its own
+if {$::aspect ne "" && abs($measured_aspect - $::aspect) > $::aspect_tolerance} {
     lappend failures [format "aspect %.3f is not within %.2f of %.1f" $measured_aspect $::aspect_tolerance $::aspect]
 }
 if {[llength $failures]} {

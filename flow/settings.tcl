@@ -63,6 +63,7 @@ if {$::variant eq "reduced"} {
     set ::east_strip_sites 863
     set ::core_sites [expr {$::core_sites - $::east_strip_sites}]
     set ::utilization 0.55
+    set ::aspect ""
     set ::pin_order flow/pin_order.tsv
     set ::scan_order [flow_env FLOW_SCAN_ORDER build/layout/reports/scan_order.tsv]
 }
