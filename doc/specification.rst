@@ -523,6 +523,9 @@ or unparks an unfinished codeword also moves 12 survivor words and up to 32
 codeword words, and the codeword buffer takes 4 bytes a cycle, which costs
 about 70 cycles each way. Ingress writes that meet the reader on a buffer
 cost nothing, because each read serves two to four symbols of a mini-slot.
+The survivor and park moves are different, since they move one word for each
+access of u_fb9: ingress filling pages 72 to 76 at full rate leaves them only
+its gaps, which delays the park but loses nothing.
 A frame that must first end a lost burst waits until the decoder is empty.
 
 The solver at F = 3 takes 96 cycles at T = 16 and leaves about 50 cycles of
@@ -599,13 +602,34 @@ no chain mixes the two clocks except through a lockup latch.
 Floorplan
 ---------
 
-The outline is a rectangle 1.6 wide to 1 tall whose core is sized for 49%
-utilization, counted as standard cells and macros over the core. The 13
-macros take 2,990,697 um2. The floorplan script counts the netlist's cells at
-their scan twins' area, adds 6% for the clock tree and repair, and derives the
-core from the sum. For the netlist of run r07 that gives a core of
-3,727.7 x 2,332.3 um inside a 20.16 um margin, and 49.1% after placement. The
-outline is fixed at RTL freeze.
+The outline is a rectangle 1.6 wide to 1 tall whose core gives 49%
+utilization, counted as standard cells and macros over the core. It was fixed
+at RTL freeze from the routed layout r12 of the frozen RTL, whose 13 macros take
+2,990,703 um2 and whose standard cells, with scan, clock tree, repair buffers,
+ties and antenna diodes but without fill, take 1,302,596 um2. Their sum of
+4,293,299 um2 at 49% asks for a core of 8,761,835 um2, which at 1.6 to 1 is
+3,744.2 um wide. Rounded up to whole sites and rows, the core is 7,801 sites
+of 0.48 um by 620 rows of 3.78 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 3,744.48
+     - 2,343.60
+     - 8,775,566
+   * - Die
+     - 3,784.80
+     - 2,386.44
+     - 9,032,198
+
+The core is 1.598 to 1, and r12's cells and macros fill 48.9% of it. The die
+starts at the origin and leaves 20.16 um on the west, east and north sides
+and 22.68 um on the south side, where the core's corner meets the row grid.
 
 .. list-table::
    :header-rows: 1
@@ -650,8 +674,8 @@ Metal5 straps across each SRAM's Metal4 supply pins and the block's supply
 pins on TopMetal1. TopMetal2 is left to the chip.
 
 The reduced outline keeps the netlist, constraints and clocks and narrows the
-core to W x U / 55%, where U is the base utilization. At U = 49.1% the strip
-is about 400 um wide.
+core to W x U / 55%, where U is the base utilization. At U = 48.9% the strip
+is about 415 um wide.
 
 SRAMs
 -----

@@ -160,6 +160,46 @@ the fix.
        all with free tracks
      - 0
      - 4,289,540
+   * - r14 die at the origin
+     - de4323c
+     - GDS, complete sign-off run until stopped
+     - +1.209 (sign-off)
+     - 0
+     - +0.066 (sign-off, fast corner)
+     - first global route 14 tracks above adjusted capacity on 14 gcell edges,
+       all with free tracks
+     - 0 (router)
+     - 4,292,698
+   * - r15 no logic rebuilt by repair
+     - working copy before 2da2ff7
+     - GDS, sign-off timing group
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 111 tracks above adjusted capacity on 101 gcell edges, all with free
+       tracks
+     - 0 (router)
+     - not taken
+   * - r16, r17 electrical margins, long-wire buffers out of regions
+     - working copy before a9e3232
+     - GDS, sign-off timing group
+     - met (sign-off)
+     - 0
+     - met (sign-off)
+     - 18 tracks above adjusted capacity on 16 and 14 gcell edges, all with
+       free tracks
+     - 0 (router)
+     - not taken
+   * - r18 read data nets without buffers
+     - a9e3232
+     - GDS, sign-off timing group
+     - +0.947 (sign-off)
+     - 0
+     - +0.072 (sign-off, fast corner)
+     - first global route 10 tracks above adjusted capacity on 9 gcell edges,
+       all with free tracks
+     - 0 (router)
+     - 4,295,625
 
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a and r13).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a and r13 to r18).

@@ -101,3 +101,66 @@ back 65% of Metal2 and 50% of Metal3 for detailed routing. The few edges over
 it lie in the north channel, at its east mouth and where the gap between the
 two columns meets it, and in the middle channel. Detailed routing ended with
 no violation.
+
+r14 to r18: the base outline's last misses
+------------------------------------------
+
+r14 (de4323c) moved the die to the origin; the core kept its place, so the
+die grew to 3,784.80 x 2,386.44 um with a 22.68 um margin on the south side.
+Its complete sign-off run passed lock, design, size, bench, coverage,
+mutants, structure, crossings, placement, antenna, grid, macros, gatesim,
+equiv, slack, sdc, constrained, exceptions and power, and failed:
+
+::
+
+    FAIL  electrical   capacitance/func/slow_1p08V_125C: 3 pins over; worst
+                       u_ingress.wr_page[1]$_DFF_P_/Q 327.1 fF (at most 300),
+                       u_pool.pair1_west[17]$_DFF_P_/Q 320 fF (at most 300)
+    FAIL  clocks       slew/func/typ_1p20V_25C: 167.1 ps (at most 150),
+                       u_pool.buffer[1].ingress_only.symbol[0]$_DFF_P_/CLK; 6 of 10883 pins over
+
+r15 to r18 were judged with the timing group alone
+(``--only corners,parasitics,slack,clocks,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Sign-off timing group
+   * - r15
+     - no repair rebuilds logic (``-skip_pin_swap``), so that the reduced
+       outline can keep the base outline's netlist but for sizes and buffers
+     - slack passes; ``u_ingress.wr_page[0]`` drives 303 fF against 300
+   * - r15 with the ECO again
+     - the ECO keeps 15% of the slew and load limits in hand
+     - the same pin at 304 fF: the repair moved the net's buffer next to its
+       driver and the legalizer took it 1,570 um back into its region
+   * - r16
+     - route-stage repair with the same margins; the ECO places moved cells
+       again; buffers fed from over 200 um outside a region stay out of it
+     - three read-data pins of u_fb1 at up to 112 fF against 64: the reach
+       was measured from the macro's origin, not from its pin
+   * - r17
+     - the reach measured from the driving pin
+     - one read-data pin of u_fb3 at 86 fF against 64, behind a buffer that
+       timing-driven placement had put on the net before it was held
+   * - r18
+     - buffers on read data nets removed before the nets are held
+     - passes: setup +0.947 ns, hold +0.072 ns, clock slew 147 ps at
+       typical, port skew 0.090 ns
+
+The load misses of r14 were long nets from the north logic across the bank
+into the south channel, whose buffer the region rule had pulled into the
+channel, so that the register drove the whole wire. In r18 the write-page
+registers drive 68 to 70 fF at the flow's extraction. ``make measure`` on r18::
+
+    utilization 48.95%, aspect 1.598 to 1
+    clk at slow: 10780 registers, insertion 2.684 to 3.387 ns, mean 2.811, skew 0.703,
+        14 macro clock pins 1.489 to 1.691 ns ahead of the mean
+    clk at fast: 10780 registers, insertion 1.115 to 1.462 ns, mean 1.166, skew 0.347,
+        14 macro clock pins 0.502 to 0.706 ns ahead of the mean
+
+The first global route of r18 has 9 gcell edges over the adjusted capacity by
+10 tracks, 3 of them in the north channel and none in the south and middle
+ones, all with free tracks.
