@@ -118,16 +118,14 @@ foreach row {0 1 2 3 4} {
 
 # profile table and context store on the north edge, pins facing south
 set north_y [expr {$core_y + $core_height - $::macro_halo}]
+# in the reduced outline both move west as far as the context store needs,
+# with room for place_macro's snap to the pin tracks
 set profile_x [expr {$bank_east + $::logic_gap + 2 * $::macro_halo}]
+set north_end [expr {$core_x + $core_width - $::macro_halo}]
+set profile_x [expr {min($profile_x, $north_end - $context_width - $::column_gap - $profile_width - $::macro_snap)}]
 set context_x [expr {$profile_x + $profile_width + $::column_gap}]
-set context_y [expr {$north_y - $context_height}]
-# in the reduced outline the context store goes under the profile table
-if {$context_x + $context_width > $core_x + $core_width - $::macro_halo} {
-    set context_x $profile_x
-    set context_y [expr {$north_y - $profile_height - $::column_gap - $context_height}]
-}
 place_macro -macro_name u_profile.u_sram -location [list $profile_x [expr {$north_y - $profile_height}]] -orientation R0
-place_macro -macro_name u_context.u_sram -location [list $context_x $context_y] -orientation R0
+place_macro -macro_name u_context.u_sram -location [list $context_x [expr {$north_y - $context_height}]] -orientation R0
 
 # codeword buffer in the south-east corner, pins facing north
 set cwbuf_x [expr {$core_x + $core_width - $::macro_halo - $cwbuf_width - 1.0}]

@@ -50,6 +50,7 @@ set ::west_pin_span 600.0
 set ::column_gap 20.16
 set ::back_gap 10.08
 set ::logic_gap 60.0
+set ::macro_snap 10.0
 set ::east_strip 370.0
 set ::pin_order ""
 set ::scan_order ""
