@@ -33,9 +33,10 @@ def read_settings(path):
     values = {}
     with open(path) as handle:
         for line in handle:
+            # the first setting of a name is the base outline's
             match = re.match(r"\s*set ::(\w+) (.+)$", line)
             if match:
-                values[match.group(1)] = match.group(2).strip()
+                values.setdefault(match.group(1), match.group(2).strip())
     return values
 
 
