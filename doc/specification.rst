@@ -674,8 +674,14 @@ Metal5 straps across each SRAM's Metal4 supply pins and the block's supply
 pins on TopMetal1. TopMetal2 is left to the chip.
 
 The reduced outline keeps the netlist, constraints and clocks and narrows the
-core to W x U / 55%, where U is the base utilization. At U = 48.9% the strip
-is about 415 um wide.
+core to W x U / 55%, where U is the base utilization. For the 4,295,625 um2
+of cells and macros of the routed base layout r18 that is a strip of 863
+sites (414.24 um), a core of 3,330.24 x 2,343.60 um and a die of
+3,370.56 x 2,386.44 um. Every pin keeps its place but the east ones, which
+move west with the edge, and every scan chain keeps its order. The codeword
+buffer moves with the east edge, and the profile table and context store
+move 78 um west, since the context store no longer fits east of the table.
+The floorplan note gives the figures of both outlines.
 
 SRAMs
 -----

@@ -200,6 +200,16 @@ the fix.
        all with free tracks
      - 0 (router)
      - 4,295,625
+   * - r18r reduced outline, 863 sites narrower
+     - 01e49cf
+     - GDS, sign-off timing, frozen and layout groups
+     - +1.241 (sign-off)
+     - 0
+     - +0.113 (sign-off, fast corner)
+     - first global route 660 tracks above adjusted capacity on 395 gcell
+       edges, all with free tracks
+     - 0 (router)
+     - 4,297,254
 
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a and r13 to r18).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a and r13 to r18), ``reduced.rst`` (r18r).

@@ -42,12 +42,28 @@ with its figure.
 | Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations | r18, a9e3232 |
 | IR drop | 2% per rail | 0.49% on VDD, 0.48% on VSS at 66.2 mW | r12, 81e07f2 |
 | DRC, LVS | no violation | not judged yet | |
-| Reduced outline | 55% utilization, east pins moved by the strip | laid out and routed, not signed off | |
+| Reduced outline | 55% utilization, east pins moved by the strip | 55.06%; 21 east pins moved by 414.24 um, 187 others in place; setup +1.241 ns, hold +0.113 ns; not signed off | r18r, 01e49cf |
 
 The cell count is 1.97 times the estimate of 33,000 and under the
 specification's limit of 66,000; the solver stays at its smallest element
-count, E = 11 (runs/synthesis.rst). The design is flat, so its flat timing is
+count, E = 11 (run record of r01). The design is flat, so its flat timing is
 the level's own timing.
+
+## Reduced outline
+
+The reduced outline gives the east strip of 414.24 um (863 sites) to the
+MAC's burst assembler and lays the same netlist out again in a core of
+3,330.24 x 2,343.60 um, at 55.06%. Its west, north and south pins keep their
+coordinates and its east pins move west by the strip, as the committed
+pin-order file (`flow/pin_order.tsv`) gives them; `flow/compare_outlines.py`
+shows that only the east pins moved, each by the strip's width. Its scan
+chains keep the base outline's order, so sign-off's frozen check finds its
+ports, logic and pin order equal to the base layout's. The codeword buffer
+moves with the east edge, and the profile table and context store move 78 um
+west. The floorplan note (doc/) gives the macro moves with the timing and
+IR figures of both outlines, and the run record of r18r (runs/) the runs. The reduced
+outline has passed sign-off's timing, electrical, frozen and layout checks
+in parts, and has had no complete sign-off run.
 
 ## Checks
 
@@ -69,14 +85,14 @@ layout.
 
 | Path | Contents |
 |---|---|
-| `doc/` | specification, interface, microarchitecture, design review |
+| `doc/` | specification, interface, microarchitecture, design review, floorplan note |
 | `rtl/` | the Verilog RTL, one module per file |
 | `tb/` | the self-checking testbench and its runs |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `constraints/` | the SDC, switched by mode (`func`, `shift`) |
-| `flow/` | floorplan, scan, power grid, placement, clock tree, routing and stream scripts |
+| `flow/` | floorplan, scan, power grid, placement, clock tree, routing, ECO, stream and view scripts, the pin-order file |
 | `tools/` | the tool commands, the synthesis script and the tool versions (`tools/README.rst`) |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of both outlines, their shared checks, the locked limits and the pending list |
 | `runs/` | the runs table and a record of each run that decided something |
 
 ## Building and testing
@@ -90,6 +106,9 @@ the sign-off command, which is a required tool.
     make place       # synthesis, floorplan, scan, power grid, placement
     make signoff     # to GDS, the complete sign-off and the project's own checks
     make scan-sim xcheck xcheck-netlist measure congestion
+    make views       # hand-off views in build/layout/views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode
+    make reduced signoff-reduced   # the reduced outline, its comparison with the base and its sign-off
+    make all         # all of the above for both outlines
 
 `make ci` ends with a line `N passed, N failed, N skipped`; a step that fails
 while `signoff/pending` lists it under its own name is printed as a listed
