@@ -68,7 +68,7 @@ Results
      - pass
      - pass
    * - power, static IR drop on VDD and VSS
-     - BASE_POWER
+     - 66.0 mW, 0.513% and 0.495% (``--only power,ir``)
      - 66.2 mW, 0.503% and 0.498%
 
 Not yet run on r18r: the decks, gate-level simulation, the equivalence and

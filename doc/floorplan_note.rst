@@ -1,0 +1,108 @@
+Floorplan note: base and reduced outlines
+=========================================
+
+The block ships in two outlines from one frozen netlist. The reduced outline
+gives a strip along the east edge to the MAC's burst assembler of the next
+stepping. Both have the same die height, the same west, north and south pins
+at the same coordinates, and the same east pins in the same order and spacing.
+
+Outlines
+--------
+
+The strip is 863 sites (414.24 um) wide, so that the 4,295,625 um2 of cells
+and macros of the routed base layout r18 fill 55% of the narrower core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Core (um)
+     - Die (um)
+     - Die area (um2)
+     - Utilization
+   * - Base
+     - 3,744.48 x 2,343.60
+     - 3,784.80 x 2,386.44
+     - 9,032,198
+     - 48.95%
+   * - Reduced
+     - 3,330.24 x 2,343.60
+     - 3,370.56 x 2,386.44
+     - 8,043,639
+     - 55.06%
+
+The reduced outline is laid out again from the synthesized netlist with the
+base outline's scan order, and its pins come from the pin-order file
+(``flow/pin_order.tsv``), which lists every signal pin's edge, place along
+the edge, layer, centre and shape in the base outline. ``flow/compare_outlines.py``
+compares the two routed DEFs: the 187 west, north and south pins are in
+place, and each of the 21 east pins has moved west by 414.24 um.
+Sign-off's frozen check holds the reduced layout's ports, logic and pin
+order to the base layout's; sizes, buffers and placement differ.
+
+Macro moves
+-----------
+
+The frame-buffer bank and its channels keep their place. Three macros move
+west; each keeps its orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Base (um)
+     - Reduced (um)
+     - Move
+   * - ``u_cwbuf``, south-east corner
+     - 3,068.24, 32.68
+     - 2,654.00, 32.68
+     - 414.24 um west, with the east edge
+   * - ``u_context``, north edge
+     - 2,624.10, 2,291.92
+     - 2,546.34, 2,291.92
+     - 77.76 um west
+   * - ``u_profile``, north edge
+     - 1,819.62, 2,164.94
+     - 1,741.38, 2,164.94
+     - 78.24 um west
+
+The context store no longer fits east of the profile table in the reduced
+core, so both move west as far as it needs. A first trial put the context
+store under the profile table instead, where it faced the table's pins and
+left its read data at up to 183 fF against a limit of 64.
+
+Timing and IR drop
+------------------
+
+Sign-off figures, at slow for setup and at fast for hold, with 5% OCV:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base (r18)
+     - Reduced (r18r)
+   * - Setup slack
+     - +0.947 ns
+     - +1.241 ns
+   * - Hold slack
+     - +0.072 ns
+     - +0.113 ns
+   * - Clock pin slew at typical
+     - 147 ps
+     - 125 ps
+   * - Skew of the port registers
+     - 0.090 ns
+     - 0.138 ns
+   * - First global route over the adjusted capacity
+     - 9 gcell edges, 10 tracks
+     - 395 gcell edges, 660 tracks
+   * - Static IR drop, VDD and VSS
+     - 0.513% and 0.495% at 66.0 mW
+     - 0.503% and 0.498% at 66.2 mW
+
+No gcell edge of either first global route exceeds its real capacity, and
+both route with no violation. Both grids are fed at both ends of every
+TopMetal1 strap; the reduced one has 88 feeds on each rail against 98 and
+100, over a core 11% smaller, and its drop stays within 0.02 points of the
+base outline's.

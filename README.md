@@ -40,7 +40,7 @@ with its figure.
 | Scan | full scan, 8 chains within 10% | 7 chains of 1,360 and one of 1,361, shifted through | scan simulation on r13 and r18 |
 | Channel congestion (review R8) | no overflow in the frame-buffer channels | no edge over its capacity; 3 tracks over the router's adjusted capacity in the channels | r18, `make congestion` |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations | r18, a9e3232 |
-| IR drop | 2% per rail | 0.49% on VDD, 0.48% on VSS at 66.2 mW | r12, 81e07f2 |
+| IR drop | 2% per rail | 0.513% on VDD, 0.495% on VSS at 66.0 mW | r18, a9e3232 |
 | DRC, LVS | no violation | not judged yet | |
 | Reduced outline | 55% utilization, east pins moved by the strip | 55.06%; 21 east pins moved by 414.24 um, 187 others in place; setup +1.241 ns, hold +0.113 ns; not signed off | r18r, 01e49cf |
 
