@@ -164,3 +164,27 @@ registers drive 68 to 70 fF at the flow's extraction. ``make measure`` on r18::
 The first global route of r18 has 9 gcell edges over the adjusted capacity by
 10 tracks, 3 of them in the north channel and none in the south and middle
 ones, all with free tracks.
+
+r18, complete run
+-----------------
+
+``make signoff SIGNOFF_FLAGS=--record`` on r18, started at 23:55 with every
+check of both modes at the three corners. By 4,367 s these had passed: lock,
+design, size, bench, structure, placement, coverage, crossings, grid,
+antenna, parasitics, electrical, slack, corners, macros, mutants,
+constrained, exceptions, clocks and sdc. Equiv and gatesim passed all their
+own items and failed only on their stale pending rows, which were then
+removed:
+
+::
+
+    FAIL  equiv        6 of 7 items passed
+            fail pending/*: nothing fails under the pending row scdma_fec:equiv: remove the row
+            note: compared only with scan_en = 0
+    FAIL  gatesim      24 of 25 items passed
+            fail pending/*: nothing fails under the pending row scdma_fec:gatesim: remove the row
+
+Routing, the RTL check and the decks had not reported when this record was
+written: sign-off's comparison of the GDS with the database had run for
+over two hours in one process. Power and IR drop were run on their own
+(``--only power,ir``): 66.0 mW, 0.513% on VDD and 0.495% on VSS.
