@@ -41,7 +41,7 @@ with its figure.
 | Channel congestion (review R8) | no overflow in the frame-buffer channels | no edge over its capacity; 3 tracks over the router's adjusted capacity in the channels | r18, `make congestion` |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations | r18, a9e3232 |
 | IR drop | 2% per rail | 0.513% on VDD, 0.495% on VSS at 66.0 mW | r18, a9e3232 |
-| DRC, LVS | no violation | not judged yet | |
+| DRC, LVS | no violation | not judged yet: sign-off's comparison of the GDS with the database had not ended after two hours of r18's complete run | r18 |
 | Reduced outline | 55% utilization, east pins moved by the strip | 55.06%; 21 east pins moved by 414.24 um, 187 others in place; setup +1.241 ns, hold +0.113 ns; not signed off | r18r, 01e49cf |
 
 The cell count is 1.97 times the estimate of 33,000 and under the
