@@ -181,4 +181,4 @@ set ::route_iterations 64
 # the srams' bit-cell kit has empty leaf cells
 set ::gds_empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 set ::picture_width 640
-set ::congestion_picture_width 960
+set ::congestion_picture_width 640
