@@ -228,3 +228,24 @@ xcheck: $(RTL) tb/xcheck_tb.sv
 xcheck-netlist: $(FINAL_NETLIST) tb/xcheck_tb.sv
 	mkdir -p $(LAYOUT_DIR)/xcheck
 	$(call simulate_untimed,xcheck_tb,$(FINAL_NETLIST) tb/xcheck_tb.sv,,$(LAYOUT_DIR)/xcheck/netlist.log)
+
+# stand-in for sign-off's drc while that check can't end on this layout: the
+# kit's KLayout rule deck (main rules) on the GDS, any marker a failure
+KIT_DRC_PARTS ?= 6
+
+.PHONY: kit-drc
+kit-drc: $(LAYOUT_DIR)/6_final.gds flow/kit_drc.py
+	python3 flow/kit_drc.py $< $(DESIGN) $(LAYOUT_DIR)/kit_drc $(KIT_DRC_PARTS)
+
+# stand-in for sign-off's lvs while that check can't end on this layout: the
+# GDS against the routed DEF (placed cells, routing and via layers, port pins)
+SRAM_LEFS = $(foreach macro,$(shell sed -n '/^set ::macros {/,/^}/p' flow/settings.tcl | grep -o 'RM_IHPSG13_[A-Za-z0-9_]*'),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+# a Python with the klayout module
+PYTHON_EXE ?= python3
+
+.PHONY: gds-vs-def
+gds-vs-def: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds flow/gds_vs_def.py
+	$(PYTHON_EXE) flow/gds_vs_def.py $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS)

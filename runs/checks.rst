@@ -40,6 +40,11 @@ build/ and not kept.
    * - ``make congestion`` (``flow/congestion.tcl``)
      - a congestion report with one entry's bounding box removed
      - ``congestion: read 12 of 13 entries``
+   * - ``make kit-drc`` (``flow/kit_drc.py``)
+     - a small GDS from ``tests/cases/kit_drc_bad.py``: a Metal1 bar 0.10 um
+       wide and two bars 0.10 um apart
+     - ``table main: M1.a 1``, ``table main: M1.b 1``, ``KIT DRC FAIL: 2
+       markers``; a single 1.0 um bar passed (``KIT DRC PASS``)
    * - the flow's constraint reader
      - an SDC with a pin pattern that matches nothing
      - ``sdc: get_pins u_apb.u_sync_gone.meta*/D matches nothing``
