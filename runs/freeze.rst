@@ -188,3 +188,99 @@ Routing, the RTL check and the decks had not reported when this record was
 written: sign-off's comparison of the GDS with the database had run for
 over two hours in one process. Power and IR drop were run on their own
 (``--only power,ir``): 66.0 mW, 0.513% on VDD and 0.495% on VSS.
+
+r18, sign-off in parts
+----------------------
+
+The flow was run again from the committed files of 035991d (``make gds``,
+4 min 35 s; ``make reduced``, 7 min): ``6_final.def``, ``6_final.v`` and
+``6_final.gds`` of both outlines are byte for byte those of r18 and r18r, so
+every figure below is theirs.
+
+A second complete run (``make -k signoff SIGNOFF_FLAGS=--record``, without
+the base pending rows for drc, lvs, rtl and record) passed lock, design,
+size, bench, structure, placement, coverage, antenna, grid, crossings,
+equiv, parasitics, electrical, slack, corners, mutants, macros, gatesim,
+exceptions, constrained, clocks, sdc and power, the last at 8,526 s. Its
+process was then stopped by the machine's out-of-memory killer::
+
+    Out of memory: Killed process 24878 (python3) total-vm:64538024kB, anon-rss:45510304kB
+
+It had spent most of its time in one thread that compares the GDS with the
+database, which kept the other checks waiting (the timing checks reported
+after 3,880 s, against 370 s below). The first complete run's log ends with
+the same ``Killed`` line. A third complete run, started after a 32 GB swap
+file was added to the machine, was stopped by hand after 35 s: the decks had
+not ended in any run (below), and the machine went to the stand-in DRC.
+
+The checks but the decks, in one run of their own::
+
+    signoff run signoff/scdma_fec.toml --only function,logic,timing,layout,project --record -j 12
+
+took 18 minutes and passed all 27 that apply::
+
+    PASS  rtl          7 of 7 items passed, 668 s
+            note: not a full proof: 1 of 36442 compare points rest on 20000 random cycles (u_seq.s_lk[7])
+    PASS  ir           2 of 2 items passed, 870 s
+    PASS  routing      (0 of 78697 signal nets open, 0 shorts, 0 violations)
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL scdma_fec (not signed off): 27 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc, lvs
+
+with setup +0.947 ns (func, slow), hold +0.072 ns (fast) and +0.256 ns
+(slow), clock pin slew 147 ps, port skew 0.090 ns, 66.01 mW on the workload,
+IR drop 0.5125% on VDD and 0.4948% on VSS, and 5.58 m of signal wire.
+``runs/signoff.csv`` holds this run's figures.
+
+The decks did not end in any run. In an ``--only drc,lvs`` run of r18r,
+beside the second complete run and the run above, sign-off's process
+compared the GDS with the database for 59 minutes, then ran on for 1 h 47 min
+in one thread without starting the rule deck, and held 40.7 GB when it was
+stopped after 2 h 46 min. The sign-off
+help gives about 20 minutes for a 3 x 3 mm die. drc and lvs stand in
+``signoff/pending`` with a ``tool:`` reason.
+
+Stand-in DRC
+~~~~~~~~~~~~
+
+``make kit-drc`` runs the kit's own KLayout rule deck (its runner, main
+rules, no extra rules, no density, as the sign-off configuration sets) on
+``6_final.gds`` in four parts and fails on any marker, on a table without a
+completion line or report, and on a runner failure without markers.
+The fill tables (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2
+filler) are left out, and the run says so, only when the GDS has no shape on
+any of their layers, since each of their rules takes the fill or no-fill
+layer as an operand. r18 has none; in a first try, the Activ:filler table
+alone held 44 GB in its tiling mode before it was stopped. The kit's runner
+starts one KLayout process a table, each of which reads and prepares the
+whole GDS for about seven minutes first.
+
+Stand-in for LVS
+~~~~~~~~~~~~~~~~
+
+``make gds-vs-def`` reads the routed DEF with the LEF views and the final
+GDS in KLayout, compares every placed cell of the kit (standard cells, fill
+and SRAMs) by master, origin, rotation and mirror, takes the kit's cells out
+of both, flattens the vias, and XORs each routing, via and port-pin layer in
+tiles of 200 um. On r18 (69 s)::
+
+    placed cells: 414013 in the DEF, 414013 in the GDS, 0 missing from the GDS, 0 only in the GDS
+    10/0: 965593 shapes in the DEF, 965593 in the GDS
+    Metal2: 0 differing polygons, 0.0000 um2
+    ...
+    126/2: 297 shapes in the DEF, 297 in the GDS
+    TopMetal1.PIN: 0 differing polygons, 0.0000 um2
+    GDS VS DEF PASS
+
+and on r18r: 346,561 placed cells, no difference on any layer, PASS. With
+sign-off's routing check (no open and no short among 78,697 signal nets,
+r18), the database's connectivity carries over to the GDS. Devices are not
+extracted and nothing is compared at transistor level, so lvs stays open.
+On a damaged copy of r18's GDS (``tests/cases/gds_damage.py``: one Via2
+removed, one fill cell moved by a site) it failed::
+
+    placed cells: 414013 in the DEF, 414013 in the GDS, 1 missing from the GDS, 1 only in the GDS
+    Metal2: 1 differing polygons, 0.0119 um2
+    Via2: 1 differing polygons, 0.0361 um2
+    Metal3: 1 differing polygons, 0.0090 um2
+    GDS VS DEF FAIL: 5 differences

@@ -71,5 +71,27 @@ Results
      - 66.0 mW, 0.513% and 0.495% (``--only power,ir``)
      - 66.2 mW, 0.503% and 0.498%
 
-Not yet run on r18r: the decks, gate-level simulation, the equivalence and
-RTL checks and the record.
+r18r, sign-off in parts
+-----------------------
+
+The same commit's ``make reduced`` rebuilt r18r byte for byte. Equiv and
+gatesim (``--only equiv,gatesim``) and rtl (``--only rtl``, 452 s) passed on
+their own, each failing only on its stale pending row, which was removed.
+Then every check but the decks, in one run with ``--record``::
+
+    signoff run signoff/scdma_fec_reduced.toml --only function,logic,timing,layout,project --record -j 8
+
+passed 28 checks in 30 minutes, among them frozen (0 changes of ports, logic
+and pin order against r18), rtl (1 of 36,442 points on random cycles, as in
+r18), routing (0 of 78,773 signal nets open, 0 shorts, 0 violations), power
+66.21 mW, IR drop 0.5028% on VDD and 0.4978% on VSS, setup +1.241 ns, hold
++0.113 ns, clock pin slew 125 ps, port skew 0.138 ns and the goals
+(utilization 55.06%). Record wrote 15 figures to ``runs/signoff.csv`` and
+failed only on its stale pending row, which was removed.
+
+The decks did not end: an ``--only drc,lvs`` run compared the GDS with the
+database for 59 minutes, then ran 1 h 47 min in one thread to 40.7 GB
+without starting the rule deck, and was stopped (run record of the freeze,
+r18 sign-off in parts). ``make gds-vs-def LAYOUT_DIR=build/layout_reduced``
+passed: 346,561 placed cells and every routing, via and pin layer equal to
+the DEF. The stand-in DRC has not been run on r18r.

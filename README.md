@@ -21,7 +21,16 @@ a die of 3,784.80 x 2,386.44 um (specification, section Floorplan). Later RTL
 changes need a reason from a report, a review or a failing test.
 
 **The design is not signed off.** Every open item stands in `signoff/pending`
-with its figure.
+with its figure. On the routed base outline (r18) every sign-off check but
+the decks passes in both modes at every corner (27 checks, run r18 in parts,
+`runs/freeze.rst`). Sign-off's drc and lvs have not ended on this layout:
+in each run its own process compared the GDS with the database for about an
+hour and then grew past 40 GB without starting the rule deck, and two
+complete runs were stopped by the machine's out-of-memory killer at 45 GB.
+Both stand in `signoff/pending` with a `tool:` reason. The kit's own DRC deck
+stands in for drc (`make kit-drc`). For lvs, `make gds-vs-def` holds the GDS
+to the routed database, whose connectivity sign-off's routing check has
+passed; no transistor-level comparison has run.
 
 ## Targets
 
@@ -41,8 +50,10 @@ with its figure.
 | Channel congestion (review R8) | no overflow in the frame-buffer channels | no edge over its capacity; 3 tracks over the router's adjusted capacity in the channels | r18, `make congestion` |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations | r18, a9e3232 |
 | IR drop | 2% per rail | 0.513% on VDD, 0.495% on VSS at 66.0 mW | r18, a9e3232 |
-| DRC, LVS | no violation | not judged yet: sign-off's comparison of the GDS with the database had not ended after two hours of r18's complete run | r18 |
-| Reduced outline | 55% utilization, east pins moved by the strip | 55.06%; 21 east pins moved by 414.24 um, 187 others in place; setup +1.241 ns, hold +0.113 ns; not signed off | r18r, 01e49cf |
+| Sign-off | SIGNOFF PASS in both modes at every corner | 27 checks pass, drc and lvs open (`tool:`): sign-off's decks did not end in any run | r18 in parts, 035991d |
+| DRC | no violation | stand-in `make kit-drc` (the kit's deck): see `runs/freeze.rst` | r18 |
+| LVS | no violation | open; stand-in `make gds-vs-def`: 414,013 placed cells and every routing, via and pin layer equal to the routed DEF | r18, b810c13 |
+| Reduced outline | 55% utilization, east pins moved by the strip | 55.06%; 21 east pins moved by 414.24 um, 187 others in place; setup +1.241 ns, hold +0.113 ns; 28 sign-off checks pass, frozen among them; drc and lvs open as in the base | r18r, 01e49cf and 035991d |
 
 The cell count is 1.97 times the estimate of 33,000 and under the
 specification's limit of 66,000; the solver stays at its smallest element
@@ -62,8 +73,8 @@ ports, logic and pin order equal to the base layout's. The codeword buffer
 moves with the east edge, and the profile table and context store move 78 um
 west. The floorplan note (doc/) gives the macro moves with the timing and
 IR figures of both outlines, and the run record of r18r (runs/) the runs. The reduced
-outline has passed sign-off's timing, electrical, frozen and layout checks
-in parts, and has had no complete sign-off run.
+outline has passed every sign-off check but the decks (28 checks, r18r in
+parts); its drc and lvs are open for the same reason as the base outline's.
 
 ## Checks
 
@@ -76,7 +87,14 @@ output, `make measure` holds the final layout to the frozen outline, 49%
 utilization and 1.6 to 1, `make congestion` counts the first global route's
 edges over capacity in each frame-buffer channel and draws them, and
 `flow/check_floorplan.py` holds the placed design to the floorplan and scan
-targets. The reference model's self-test runs in CI with the function checks,
+targets. Two stand-ins cover sign-off's decks while those can't end on this
+layout: `make kit-drc` runs the kit's own KLayout rule deck (main rules, as
+the sign-off configuration sets) on the GDS and fails on any marker, and
+`make gds-vs-def` holds the GDS to the routed DEF (every placed cell by
+master and placement, and an XOR of each routing, via and port-pin layer),
+so that sign-off's routing check (no open, no short in the database) carries
+over to the GDS. Neither extracts devices or compares the layout with the
+netlist at transistor level, which sign-off's lvs does. The reference model's self-test runs in CI with the function checks,
 the flow through placement, the equivalence proof of the placed netlist (scan
 stitched, held off) against the RTL and the early sign-off of the placed
 layout.
@@ -99,13 +117,18 @@ layout.
 
 The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, the open flow's platform
 files in `$FLOW_HOME`, the tools named in `tools/README.rst`, and `signoff`,
-the sign-off command, which is a required tool.
+the sign-off command, which is a required tool. `$PYTHON_EXE` is a Python
+with the `klayout` module. A complete sign-off run needs more than 45 GB of
+memory in one process on this layout (two runs on a 47 GB machine without
+swap were stopped by its out-of-memory killer); the rest of the sign-off
+takes 18 minutes on 12 cores.
 
     make ci          # the test command: model self-test, function sign-off, flow to placement, equivalence, early sign-off
     make sim TEST=workload
     make place       # synthesis, floorplan, scan, power grid, placement
     make signoff     # to GDS, the complete sign-off and the project's own checks
     make scan-sim xcheck xcheck-netlist measure congestion
+    make kit-drc gds-vs-def   # stand-ins for sign-off's drc and lvs
     make views       # hand-off views in build/layout/views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode
     make reduced signoff-reduced   # the reduced outline, its comparison with the base and its sign-off
     make all         # all of the above for both outlines
