@@ -232,10 +232,14 @@ xcheck-netlist: $(FINAL_NETLIST) tb/xcheck_tb.sv
 # stand-in for sign-off's drc while that check can't end on this layout: the
 # kit's KLayout rule deck (main rules) on the GDS, any marker a failure
 KIT_DRC_PARTS ?= 6
+# KIT_DRC_TABLES=nwell reruns some tables alone, in a folder of their own
+KIT_DRC_TABLES ?=
+comma := ,
+KIT_DRC_DIR := $(LAYOUT_DIR)/kit_drc$(if $(KIT_DRC_TABLES),_$(subst $(comma),_,$(KIT_DRC_TABLES)))
 
 .PHONY: kit-drc
 kit-drc: $(LAYOUT_DIR)/6_final.gds flow/kit_drc.py
-	python3 flow/kit_drc.py $< $(DESIGN) $(LAYOUT_DIR)/kit_drc $(KIT_DRC_PARTS)
+	python3 flow/kit_drc.py $< $(DESIGN) $(KIT_DRC_DIR) $(KIT_DRC_PARTS) $(KIT_DRC_TABLES)
 
 # stand-in for sign-off's lvs while that check can't end on this layout: the
 # GDS against the routed DEF (placed cells, routing and via layers, port pins)

@@ -17,7 +17,7 @@ Fails when the runner is missing or fails with no marker, when a table that the 
 started has no report or its log no completion line, when no table ran, when
 a report can't be parsed, and on any marker.
 
-usage: kit_drc.py GDS TOPCELL RUN_DIR [PARTS]
+usage: kit_drc.py GDS TOPCELL RUN_DIR [PARTS [TABLE,TABLE...]]
 """
 import glob
 import os
@@ -44,10 +44,11 @@ def fail(message):
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
+    if len(sys.argv) not in (4, 5, 6):
         fail(__doc__.strip().splitlines()[-1])
     gds, top, run_dir = sys.argv[1:4]
-    parts = sys.argv[4] if len(sys.argv) == 5 else "6"
+    parts = sys.argv[4] if len(sys.argv) >= 5 else "6"
+    chosen = sys.argv[5].split(",") if len(sys.argv) == 6 else []
     # in one part the runner names its report after every table joined,
     # which overruns the file-name limit; from two on, a report per table
     if int(parts) < 2:
@@ -97,6 +98,13 @@ def main():
             print(f"table {name} left out: the GDS has no shape on "
                   f"{', '.join(f'{l}/{d}' for l, d in layers)}, which each of its rules reads")
     del layout
+    # a rerun of some tables alone, such as one that a full run lost
+    if chosen:
+        unknown = [name for name in chosen if name not in tables]
+        if unknown:
+            fail(f"tables not run by this check: {unknown}")
+        tables = chosen
+        print(f"only the tables {', '.join(tables)}")
     command = [python, runner, f"--path={os.path.abspath(gds)}", f"--topcell={top}",
                f"--mp={parts}", "--disable_extra_rules", "--no_density",
                f"--run_dir={os.path.abspath(run_dir)}"] + [f"--table={name}" for name in tables]
@@ -111,17 +119,20 @@ def main():
     ran = {table_log[len(os.path.join(run_dir, stem)):-len(".log")] for table_log in logs}
     if set(tables) - ran:
         fail(f"tables without a log: {sorted(set(tables) - ran)}")
+    unfinished = []
     for table_log in logs:
         table = table_log[len(os.path.join(run_dir, stem)):-len(".log")]
         text = open(table_log, errors="replace").read()
         if not re.search(r"KLayout DRC run for tables .* completed", text):
-            fail(f"table {table}: no completion line in its log")
+            print(f"table {table}: no completion line in its log")
+            unfinished.append(table)
     # the runner merges the tables' reports into one when all have ended
     merged = os.path.join(run_dir, stem + "full.lyrdb")
     if os.path.isfile(merged):
         reports = [merged]
     else:
-        reports = [table_log[:-len(".log")] + ".lyrdb" for table_log in logs]
+        reports = [table_log[:-len(".log")] + ".lyrdb" for table_log in logs
+                   if table_log[len(os.path.join(run_dir, stem)):-len(".log")] not in unfinished]
     markers = 0
     for report in reports:
         if not os.path.isfile(report):
@@ -140,9 +151,11 @@ def main():
         for category, count in sorted(counts.items()):
             print(f"rule {category}: {count} markers")
         markers += sum(counts.values())
-    print(f"{len(logs)} tables, {markers} markers")
+    print(f"{len(logs) - len(unfinished)} of {len(logs)} tables ended, {markers} markers")
     if markers:
         fail(f"{markers} markers")
+    if unfinished:
+        fail(f"tables that did not end: {', '.join(unfinished)}")
     # the runner exits 1 on markers; any other failure of it fails here
     if status != 0:
         fail(f"the runner exited with {status} and no marker; see {run_dir}/runner.log")

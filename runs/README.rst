@@ -211,5 +211,16 @@ the fix.
      - 0 (router)
      - 4,297,254
 
+   * - r18, r18r sign-off in parts, stand-ins for the decks
+     - 40e4d8a (layouts of 035991d)
+     - sign-off, every check but drc and lvs (27 and 28 pass); decks did
+       not end
+     - +0.947 and +1.241 (sign-off)
+     - 0
+     - +0.072 and +0.113 (sign-off, fast corner)
+     - as r18 and r18r
+     - sign-off: not ended; GDS against DEF equal on both
+     - 4,295,625 and 4,297,254
+
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a and r13 to r18), ``reduced.rst`` (r18r).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts).
