@@ -255,6 +255,26 @@ alone held 44 GB in its tiling mode before it was stopped. The kit's runner
 starts one KLayout process a table, each of which reads and prepares the
 whole GDS for about seven minutes first.
 
+``make kit-drc`` on r18 (started 06:56, six parts, 32 tables): by 08:20, 29
+tables had ended, each with no marker, read from their reports::
+
+    activ cont contbar copperpillar forbidden gatpoly latchup lbe metal1
+    metaln metalslits mim nbulay npnsubstratetie pad passiv pin psd
+    pwellblock schottkydiode sealring solderbump thickgateox topmetal1
+    topmetal2 topvia1 topvia2 via1 vian: 0 markers each
+
+Metal1 to Metal5, Via1 to TopVia2 and the well, diffusion, poly and contact
+rules are among them. Three tables had not ended when this record was
+written, so the stand-in has no verdict:
+
+- nwell: stopped by the out-of-memory killer at 27.5 GB while the nbulay
+  table held 22 GB beside it (``Out of memory: Killed process 14203
+  (klayout.bin) ... anon-rss:27544852kB``). Its rerun alone
+  (``make kit-drc KIT_DRC_TABLES=nwell KIT_DRC_PARTS=2``, from 07:52) was in
+  its connectivity set-up at 14 GB.
+- offgrid and angle: each spent over 14 minutes on the contact layer alone,
+  with many layers to follow.
+
 Stand-in for LVS
 ~~~~~~~~~~~~~~~~
 
