@@ -28,7 +28,8 @@ in each run its own process compared the GDS with the database for about an
 hour and then grew past 40 GB without starting the rule deck, and two
 complete runs were stopped by the machine's out-of-memory killer at 45 GB.
 Both stand in `signoff/pending` with a `tool:` reason. The kit's own DRC deck
-stands in for drc (`make kit-drc`). For lvs, `make gds-vs-def` holds the GDS
+stands in for drc (`make kit-drc`): on r18, 29 of its 32 tables ended with no
+marker, and nwell, offgrid and angle had not ended. For lvs, `make gds-vs-def` holds the GDS
 to the routed database, whose connectivity sign-off's routing check has
 passed; no transistor-level comparison has run.
 
