@@ -6,7 +6,8 @@ from the synthesized netlist of 408b0fa with the scan order and pins of the
 base layout r18. Its core is 6,938 sites by 620 rows. Sign-off ran on it
 in parts, with its own configuration: ``--only corners,parasitics,slack,
 clocks,electrical,frozen`` and ``--only placement,macros,grid,routing,
-antenna,power,ir``. No complete run has been made on it.
+antenna,power,ir``, and later every check but the decks in one run (below).
+No complete run has ended on it.
 
 What decided the floorplan
 --------------------------
