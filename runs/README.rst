@@ -219,8 +219,8 @@ the fix.
      - 0
      - +0.072 and +0.113 (sign-off, fast corner)
      - as r18 and r18r
-     - sign-off: not ended; kit deck on r18: 29 of 32 tables, 0 markers;
-       GDS against DEF equal on both
+     - sign-off: not ended; kit deck on r18: 29 of 32 tables, 0 markers,
+       offgrid 36,864 inside the kit's SRAMs; GDS against DEF equal on both
      - 4,295,625 and 4,297,254
 
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``

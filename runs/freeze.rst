@@ -264,16 +264,27 @@ tables had ended, each with no marker, read from their reports::
     topmetal2 topvia1 topvia2 via1 vian: 0 markers each
 
 Metal1 to Metal5, Via1 to TopVia2 and the well, diffusion, poly and contact
-rules are among them. Three tables had not ended when this record was
-written, so the stand-in has no verdict:
+rules are among them. Three tables had not ended by then:
 
 - nwell: stopped by the out-of-memory killer at 27.5 GB while the nbulay
   table held 22 GB beside it (``Out of memory: Killed process 14203
   (klayout.bin) ... anon-rss:27544852kB``). Its rerun alone
   (``make kit-drc KIT_DRC_TABLES=nwell KIT_DRC_PARTS=2``, from 07:52) was in
-  its connectivity set-up at 14 GB.
-- offgrid and angle: each spent over 14 minutes on the contact layer alone,
-  with many layers to follow.
+  rule NW.b at 33 GB at 08:50, and still running at landing.
+- angle: over 14 minutes on the contact layer alone, and still running at
+  landing.
+
+offgrid ended at 08:48 (3,383 s) with 36,864 markers, all of one rule::
+
+    metal1_pin_Offgrid: 36864 (scdma_fec 30720, RM_IHPSG13_1P_512x64_c2_bm_bist 3072,
+                               RM_IHPSG13_1P_64x64_c2_bm_bist 3072)
+
+Each lies on a Metal1 pin shape (8/2) of the kit's single-port SRAM layouts,
+at 1 nm coordinates (such as 1726.909 um): 3,072 in each of the twelve
+single-port SRAMs (the 30,720 listed under the top cell lie inside the ten
+1024x64 instances, tested point by point against their outlines), none in the
+dual-port SRAM and none outside a macro. Sign-off's drc takes the kit's macros
+as black boxes; the stand-in reads their layout.
 
 Stand-in for LVS
 ~~~~~~~~~~~~~~~~

@@ -29,7 +29,9 @@ hour and then grew past 40 GB without starting the rule deck, and two
 complete runs were stopped by the machine's out-of-memory killer at 45 GB.
 Both stand in `signoff/pending` with a `tool:` reason. The kit's own DRC deck
 stands in for drc (`make kit-drc`): on r18, 29 of its 32 tables ended with no
-marker, and nwell, offgrid and angle had not ended. For lvs, `make gds-vs-def` holds the GDS
+marker; offgrid ended with 36,864 markers, every one on a Metal1 pin shape
+inside the kit's single-port SRAM layouts (1 nm coordinates), which sign-off
+takes as black boxes; nwell and angle had not ended. For lvs, `make gds-vs-def` holds the GDS
 to the routed database, whose connectivity sign-off's routing check has
 passed; no transistor-level comparison has run.
 
@@ -52,7 +54,7 @@ passed; no transistor-level comparison has run.
 | Routing | Metal1 to Metal5, no violation | 0 router violations, 0 antenna violations | r18, a9e3232 |
 | IR drop | 2% per rail | 0.513% on VDD, 0.495% on VSS at 66.0 mW | r18, a9e3232 |
 | Sign-off | SIGNOFF PASS in both modes at every corner | 27 checks pass, drc and lvs open (`tool:`): sign-off's decks did not end in any run | r18 in parts, 035991d |
-| DRC | no violation | open; stand-in `make kit-drc` (the kit's deck, main rules): 29 of 32 tables ended with no marker, Metal1 to TopMetal2 and the via rules among them; nwell, offgrid and angle had not ended | r18, 7251b8e |
+| DRC | no violation | open; stand-in `make kit-drc` (the kit's deck, main rules): 29 of 32 tables with no marker, Metal1 to TopMetal2 and the via rules among them; offgrid: 36,864 markers, all on Metal1 pins inside the kit's single-port SRAMs; nwell and angle not ended | r18, 7251b8e |
 | LVS | no violation | open; stand-in `make gds-vs-def`: 414,013 placed cells and every routing, via and pin layer equal to the routed DEF | r18, b810c13 |
 | Reduced outline | 55% utilization, east pins moved by the strip | 55.06%; 21 east pins moved by 414.24 um, 187 others in place; setup +1.241 ns, hold +0.113 ns; 28 sign-off checks pass, frozen among them; drc and lvs open as in the base | r18r, 01e49cf and 035991d |
 
