@@ -93,3 +93,8 @@ max = 150
 [[goal]]
 figure = "macro_area_um2"
 min = 2990000
+
+# outline fixed at RTL freeze: 49% utilization at 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 9040000
