@@ -74,8 +74,18 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $
 # layout stream with the kit's cells and srams
 gds: $(LAYOUT_DIR)/6_final.gds
 
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.tcl $(FLOW_COMMON)
+# the srams are added by a script of their own, each with its shipped cell tree
+SRAM_MACROS := $(shell sed -n '/^set ::macros {/,/^}/p' flow/settings.tcl | grep -o 'RM_IHPSG13_[A-Za-z0-9_]*')
+
+# a Python with the klayout module
+PYTHON_EXE ?= python3
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.tcl flow/merge_srams.py $(FLOW_COMMON)
 	$(call layout_step,gds,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+	$(PYTHON_EXE) flow/merge_srams.py $(LAYOUT_DIR)/6_final_cells.gds $@ \
+	  $(KIT)/sg13g2_sram/gds $(SRAM_MACROS) > $(LAYOUT_DIR)/merge_srams.log 2>&1 \
+	  || (tail -5 $(LAYOUT_DIR)/merge_srams.log; rm -f $@; exit 1)
+	cat $(LAYOUT_DIR)/merge_srams.log
 
 # picture of the routed layout
 PICTURE := runs/layout$(VARIANT_SUFFIX).png
@@ -243,10 +253,7 @@ kit-drc: $(LAYOUT_DIR)/6_final.gds flow/kit_drc.py
 
 # stand-in for sign-off's lvs while that check can't end on this layout: the
 # GDS against the routed DEF (placed cells, routing and via layers, port pins)
-SRAM_LEFS = $(foreach macro,$(shell sed -n '/^set ::macros {/,/^}/p' flow/settings.tcl | grep -o 'RM_IHPSG13_[A-Za-z0-9_]*'),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
-
-# a Python with the klayout module
-PYTHON_EXE ?= python3
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 .PHONY: gds-vs-def
 gds-vs-def: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds flow/gds_vs_def.py
