@@ -23,7 +23,7 @@ SCAN_ORDER := $(if $(filter reduced,$(FLOW_VARIANT)),$(or $(FLOW_SCAN_ORDER),$(B
 # every result of both outlines, from synthesis to the sign-off and the project's own checks
 all: signoff views signoff-reduced
 
-.PHONY: all synth equiv equiv-synth floorplan scan pdn place cts route eco gds views picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
+.PHONY: all synth equiv equiv-synth floorplan scan pdn place cts route eco gds views views-reduced handoff picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
 
 # synthesis
 synth: $(NETLIST)
@@ -126,6 +126,26 @@ $(VIEWS_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_final.v
 $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# views of the reduced outline, its abstract held to the reduced die and pin order
+# the reduced flow reads the base outline's scan order, so the base is scanned first
+REDUCED_STRIP_SITES := $(shell sed -n 's/^ *set ::east_strip_sites \([0-9]*\)$$/\1/p' flow/settings.tcl)
+
+views-reduced: $(BASE_DIR)/2_scan.odb flow/check_views.py
+	$(MAKE) FLOW_VARIANT=reduced LAYOUT_DIR=$(REDUCED_DIR) views
+	python3 flow/check_views.py $(REDUCED_DIR)/views/$(DESIGN).lef $(REDUCED_DIR)/6_final.def flow/pin_order.tsv --strip-sites $(REDUCED_STRIP_SITES)
+
+# routed databases and views of both outlines in one folder, with a manifest
+HANDOFF_DIR := build/handoff
+HANDOFF_FILES := 6_final.odb 6_final.def $(addprefix views/,$(notdir $(VIEWS)))
+
+handoff: views-reduced flow/manifest.py
+	$(MAKE) FLOW_VARIANT=base LAYOUT_DIR=$(BASE_DIR) views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/base $(HANDOFF_DIR)/reduced
+	cp $(addprefix $(BASE_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/base
+	cp $(addprefix $(REDUCED_DIR)/,$(HANDOFF_FILES)) $(HANDOFF_DIR)/reduced
+	python3 flow/manifest.py $(HANDOFF_DIR) $(HANDOFF_DIR)/manifest.tsv
 
 # edges over the router's adjusted capacity at the first global route, by channel
 CONGESTION_PICTURE := runs/congestion$(VARIANT_SUFFIX).png

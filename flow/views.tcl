@@ -14,6 +14,18 @@ foreach macro $::macros {
 }
 read_db $::out/6_final.odb
 
+# stop on a database of the other outline, since the folder and FLOW_VARIANT
+# are set apart and the views carry no outline of their own
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width [expr {double([[[lindex [$block getRows] 0] getSite] getWidth]) / $dbu}]
+set core_width [expr {double([[$block getCoreArea] dx]) / $dbu}]
+set outline_width [expr {$::core_sites * $site_width}]
+if {abs($core_width - $outline_width) > 0.001} {
+    error [format "views: the core in %s is %.2f um wide, not the %s outline's %.2f um" $::out $core_width $::variant $outline_width]
+}
+puts [format "views: %s of the %s outline, core %.2f um wide" $view $::variant $core_width]
+
 switch $view {
     lef {
         write_abstract_lef -bloat_occupied_layers $views/$::design.lef

@@ -134,6 +134,7 @@ takes 18 minutes on 12 cores.
     make kit-drc gds-vs-def   # stand-ins for sign-off's drc and lvs
     make views       # hand-off views in build/layout/views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode
     make reduced signoff-reduced   # the reduced outline, its comparison with the base and its sign-off
+    make views-reduced handoff     # the reduced outline's views, its LEF held to its die and pins; both outlines' databases and views in build/handoff with a manifest
     make all         # all of the above for both outlines
 
 `make ci` ends with a line `N passed, N failed, N skipped`; a step that fails
