@@ -74,18 +74,21 @@ $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $
 # layout stream with the kit's cells and srams
 gds: $(LAYOUT_DIR)/6_final.gds
 
-# the srams are added by a script of their own, each with its shipped cell tree
+# stream in KLayout with the kit's layouts, each sram with its shipped cell tree
 SRAM_MACROS := $(shell sed -n '/^set ::macros {/,/^}/p' flow/settings.tcl | grep -o 'RM_IHPSG13_[A-Za-z0-9_]*')
+SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+STREAM_LEFS = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+PLATFORM_LYT := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt
+PLATFORM_MAP := $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
 # a Python with the klayout module
 PYTHON_EXE ?= python3
 
-$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.odb flow/gds.tcl flow/merge_srams.py $(FLOW_COMMON)
-	$(call layout_step,gds,$(NETLIST),$(SDC),$(LAYOUT_DIR))
-	$(PYTHON_EXE) flow/merge_srams.py $(LAYOUT_DIR)/6_final_cells.gds $@ \
-	  $(KIT)/sg13g2_sram/gds $(SRAM_MACROS) > $(LAYOUT_DIR)/merge_srams.log 2>&1 \
-	  || (tail -5 $(LAYOUT_DIR)/merge_srams.log; rm -f $@; exit 1)
-	cat $(LAYOUT_DIR)/merge_srams.log
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/6_final.def flow/stream.py flow/merge_srams.py
+	$(PYTHON_EXE) flow/stream.py $< $@ $(PLATFORM_LYT) $(PLATFORM_MAP) \
+	  $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds $(STREAM_LEFS) -- $(SRAM_MACROS) \
+	  > $(LAYOUT_DIR)/stream.log 2>&1 || (tail -5 $(LAYOUT_DIR)/stream.log; rm -f $@; exit 1)
+	grep -v "No mapping for purpose 'REGION'" $(LAYOUT_DIR)/stream.log
 
 # picture of the routed layout
 PICTURE := runs/layout$(VARIANT_SUFFIX).png
@@ -273,10 +276,8 @@ kit-drc: $(LAYOUT_DIR)/6_final.gds flow/kit_drc.py
 
 # stand-in for sign-off's lvs while that check can't end on this layout: the
 # GDS against the routed DEF (placed cells, routing and via layers, port pins)
-SRAM_LEFS = $(foreach macro,$(SRAM_MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
 
 .PHONY: gds-vs-def
 gds-vs-def: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds flow/gds_vs_def.py
 	$(PYTHON_EXE) flow/gds_vs_def.py $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt $(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	  $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(SRAM_LEFS)
+	  $(PLATFORM_LYT) $(PLATFORM_MAP) $(STREAM_LEFS)

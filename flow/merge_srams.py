@@ -111,23 +111,18 @@ def check(gds, sram_dir, masters):
     return 1 if bad else 0
 
 
-def main():
-    if len(sys.argv) >= 5 and sys.argv[1] == "--check":
-        return check(sys.argv[2], sys.argv[3], sys.argv[4:])
-    if len(sys.argv) < 5:
-        raise SystemExit(__doc__)
-    src_gds, out_gds, sram_dir, masters = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
-    layout = db.Layout()
-    layout.read(src_gds)
+def add_srams(layout, sram_dir, masters):
+    """Copies each master's shipped tree into its empty cell in layout;
+    False where a master's tree differs from its shipped file after the copy."""
     # content key of each cell that an sram brought, by name in the design
     brought = {}
     renamed = shared = added = 0
     for master in masters:
         top = layout.cell(master)
         if top is None:
-            raise SystemExit(f"merge_srams: {master} is not in {src_gds}")
+            raise SystemExit(f"merge_srams: {master} is not in the design")
         if top.child_cells() or any(not top.shapes(li).is_empty() for li in layout.layer_indexes()):
-            raise SystemExit(f"merge_srams: {master} is not empty in {src_gds}")
+            raise SystemExit(f"merge_srams: {master} is not empty in the design")
         shipped, stop = read_shipped(sram_dir, master, layout.dbu)
         tree = set([stop.cell_index()]) | set(stop.called_cells())
         names = {}  # shipped cell index -> name in the design
@@ -163,12 +158,30 @@ def main():
                 arr.cell_index = index[inst.cell_index]
                 dst.insert(arr)
         if not same_structure(layout, master, shipped, stop):
-            return 1
+            return False
     print(f"merge_srams: {added} cells added, {shared} shared with an sram before, "
           f"{renamed} renamed NAME__MASTER as built differently")
+    return True
+
+
+def write(layout, path):
     opt = db.SaveLayoutOptions()
     opt.format = "GDS2"
-    layout.write(out_gds, opt)
+    opt.gds2_write_timestamps = False
+    layout.write(path, opt)
+
+
+def main():
+    if len(sys.argv) >= 5 and sys.argv[1] == "--check":
+        return check(sys.argv[2], sys.argv[3], sys.argv[4:])
+    if len(sys.argv) < 5:
+        raise SystemExit(__doc__)
+    src_gds, out_gds, sram_dir, masters = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4:]
+    layout = db.Layout()
+    layout.read(src_gds)
+    if not add_srams(layout, sram_dir, masters):
+        return 1
+    write(layout, out_gds)
     return 0
 
 

@@ -177,8 +177,6 @@ set ::antenna_margin 10
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set ::route_iterations 64
 
-# layout stream and picture
-# the srams' bit-cell kit has empty leaf cells
-set ::gds_empty_cells {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
+# pictures
 set ::picture_width 640
 set ::congestion_picture_width 640
