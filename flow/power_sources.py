@@ -1,8 +1,9 @@
 import re
 import sys
 
-# supply feed points for the drop analysis: both ends of every TopMetal1 strap,
-# where the chip's ring and grid meet the block's supply pins
+# supply feed points for the drop analysis: the ends of the TopMetal1 straps
+# at the die's edge, where the chip's ring and grid meet the block's supply
+# pins; a short strap inside the die is fed through the grid alone
 def_path, toml_path = sys.argv[1], sys.argv[2]
 nets = ("VDD", "VSS")
 layer = "TopMetal1"
@@ -14,6 +15,10 @@ if not units or not special:
     sys.exit(f"power_sources: {def_path} has no units or special nets")
 units = int(units.group(1))
 special = special.group(1)
+die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+if not die:
+    sys.exit(f"power_sources: {def_path} has no die area")
+die_x0, die_y0, die_x1, die_y1 = (int(v) for v in die.groups())
 
 points = {}
 for block in re.split(r"^\s*- ", special, flags=re.M)[1:]:
@@ -27,10 +32,17 @@ for block in re.split(r"^\s*- ", special, flags=re.M)[1:]:
         y2 = y1 if y2 == "*" else y2
         inset = int(width) // 2
         x1, y1, x2, y2 = (int(v) for v in (x1, y1, x2, y2))
+        ends = []
         if x1 == x2:
-            ends = [(x1, min(y1, y2) + inset), (x1, max(y1, y2) - inset)]
+            if min(y1, y2) == die_y0:
+                ends.append((x1, die_y0 + inset))
+            if max(y1, y2) == die_y1:
+                ends.append((x1, die_y1 - inset))
         else:
-            ends = [(min(x1, x2) + inset, y1), (max(x1, x2) - inset, y1)]
+            if min(x1, x2) == die_x0:
+                ends.append((die_x0 + inset, y1))
+            if max(x1, x2) == die_x1:
+                ends.append((die_x1 - inset, y1))
         points.setdefault(name, []).extend(ends)
 
 for name in nets:
@@ -45,6 +57,6 @@ section = "\n".join(lines) + "\n"
 
 config = open(toml_path).read()
 config = re.sub(r"^(?:# supply feeds[^\n]*\n)?\[power\]\n(?:(?!\[).*\n?)*", "", config, flags=re.M).rstrip("\n")
-open(toml_path, "w").write(config + "\n\n# supply feeds at both ends of each TopMetal1 strap\n" + section)
+open(toml_path, "w").write(config + "\n\n# supply feeds at the die-edge ends of each TopMetal1 strap\n" + section)
 for name in nets:
     print(f"power_sources: {len(points[name])} feeds on {name}")

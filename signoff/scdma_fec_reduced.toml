@@ -24,7 +24,7 @@ figure = "utilisation_pct"
 min = 55.0
 max = 55.5
 
-# supply feeds at both ends of each TopMetal1 strap
+# supply feeds at the die-edge ends of each TopMetal1 strap
 [power]
 sources.VDD = [["TopMetal1", 71.560, 1.100], ["TopMetal1", 71.560, 2385.340], ["TopMetal1", 147.160, 1.100], ["TopMetal1", 147.160, 2385.340], ["TopMetal1", 222.760, 1.100], ["TopMetal1", 222.760, 2385.340], ["TopMetal1", 298.360, 1.100], ["TopMetal1", 298.360, 2385.340], ["TopMetal1", 373.960, 1.100], ["TopMetal1", 373.960, 2385.340], ["TopMetal1", 449.560, 1.100], ["TopMetal1", 449.560, 2385.340], ["TopMetal1", 525.160, 1.100], ["TopMetal1", 525.160, 2385.340], ["TopMetal1", 600.760, 1.100], ["TopMetal1", 600.760, 2385.340], ["TopMetal1", 676.360, 1.100], ["TopMetal1", 676.360, 2385.340], ["TopMetal1", 751.960, 1.100], ["TopMetal1", 751.960, 2385.340], ["TopMetal1", 827.560, 1.100], ["TopMetal1", 827.560, 2385.340], ["TopMetal1", 903.160, 1.100], ["TopMetal1", 903.160, 2385.340], ["TopMetal1", 978.760, 1.100], ["TopMetal1", 978.760, 2385.340], ["TopMetal1", 1054.360, 1.100], ["TopMetal1", 1054.360, 2385.340], ["TopMetal1", 1129.960, 1.100], ["TopMetal1", 1129.960, 2385.340], ["TopMetal1", 1205.560, 1.100], ["TopMetal1", 1205.560, 2385.340], ["TopMetal1", 1281.160, 1.100], ["TopMetal1", 1281.160, 2385.340], ["TopMetal1", 1356.760, 1.100], ["TopMetal1", 1356.760, 2385.340], ["TopMetal1", 1432.360, 1.100], ["TopMetal1", 1432.360, 2385.340], ["TopMetal1", 1507.960, 1.100], ["TopMetal1", 1507.960, 2385.340], ["TopMetal1", 1583.560, 1.100], ["TopMetal1", 1583.560, 2385.340], ["TopMetal1", 1659.160, 1.100], ["TopMetal1", 1659.160, 2385.340], ["TopMetal1", 1734.760, 1.100], ["TopMetal1", 1734.760, 2385.340], ["TopMetal1", 1810.360, 1.100], ["TopMetal1", 1810.360, 2385.340], ["TopMetal1", 1885.960, 1.100], ["TopMetal1", 1885.960, 2385.340], ["TopMetal1", 1961.560, 1.100], ["TopMetal1", 1961.560, 2385.340], ["TopMetal1", 2037.160, 1.100], ["TopMetal1", 2037.160, 2385.340], ["TopMetal1", 2112.760, 1.100], ["TopMetal1", 2112.760, 2385.340], ["TopMetal1", 2188.360, 1.100], ["TopMetal1", 2188.360, 2385.340], ["TopMetal1", 2263.960, 1.100], ["TopMetal1", 2263.960, 2385.340], ["TopMetal1", 2339.560, 1.100], ["TopMetal1", 2339.560, 2385.340], ["TopMetal1", 2415.160, 1.100], ["TopMetal1", 2415.160, 2385.340], ["TopMetal1", 2490.760, 1.100], ["TopMetal1", 2490.760, 2385.340], ["TopMetal1", 2566.360, 1.100], ["TopMetal1", 2566.360, 2385.340], ["TopMetal1", 2641.960, 1.100], ["TopMetal1", 2641.960, 2385.340], ["TopMetal1", 2717.560, 1.100], ["TopMetal1", 2717.560, 2385.340], ["TopMetal1", 2793.160, 1.100], ["TopMetal1", 2793.160, 2385.340], ["TopMetal1", 2868.760, 1.100], ["TopMetal1", 2868.760, 2385.340], ["TopMetal1", 2944.360, 1.100], ["TopMetal1", 2944.360, 2385.340], ["TopMetal1", 3019.960, 1.100], ["TopMetal1", 3019.960, 2385.340], ["TopMetal1", 3095.560, 1.100], ["TopMetal1", 3095.560, 2385.340], ["TopMetal1", 3171.160, 1.100], ["TopMetal1", 3171.160, 2385.340], ["TopMetal1", 3246.760, 1.100], ["TopMetal1", 3246.760, 2385.340], ["TopMetal1", 3322.360, 1.100], ["TopMetal1", 3322.360, 2385.340]]
 sources.VSS = [["TopMetal1", 33.760, 1.100], ["TopMetal1", 33.760, 2385.340], ["TopMetal1", 109.360, 1.100], ["TopMetal1", 109.360, 2385.340], ["TopMetal1", 184.960, 1.100], ["TopMetal1", 184.960, 2385.340], ["TopMetal1", 260.560, 1.100], ["TopMetal1", 260.560, 2385.340], ["TopMetal1", 336.160, 1.100], ["TopMetal1", 336.160, 2385.340], ["TopMetal1", 411.760, 1.100], ["TopMetal1", 411.760, 2385.340], ["TopMetal1", 487.360, 1.100], ["TopMetal1", 487.360, 2385.340], ["TopMetal1", 562.960, 1.100], ["TopMetal1", 562.960, 2385.340], ["TopMetal1", 638.560, 1.100], ["TopMetal1", 638.560, 2385.340], ["TopMetal1", 714.160, 1.100], ["TopMetal1", 714.160, 2385.340], ["TopMetal1", 789.760, 1.100], ["TopMetal1", 789.760, 2385.340], ["TopMetal1", 865.360, 1.100], ["TopMetal1", 865.360, 2385.340], ["TopMetal1", 940.960, 1.100], ["TopMetal1", 940.960, 2385.340], ["TopMetal1", 1016.560, 1.100], ["TopMetal1", 1016.560, 2385.340], ["TopMetal1", 1092.160, 1.100], ["TopMetal1", 1092.160, 2385.340], ["TopMetal1", 1167.760, 1.100], ["TopMetal1", 1167.760, 2385.340], ["TopMetal1", 1243.360, 1.100], ["TopMetal1", 1243.360, 2385.340], ["TopMetal1", 1318.960, 1.100], ["TopMetal1", 1318.960, 2385.340], ["TopMetal1", 1394.560, 1.100], ["TopMetal1", 1394.560, 2385.340], ["TopMetal1", 1470.160, 1.100], ["TopMetal1", 1470.160, 2385.340], ["TopMetal1", 1545.760, 1.100], ["TopMetal1", 1545.760, 2385.340], ["TopMetal1", 1621.360, 1.100], ["TopMetal1", 1621.360, 2385.340], ["TopMetal1", 1696.960, 1.100], ["TopMetal1", 1696.960, 2385.340], ["TopMetal1", 1772.560, 1.100], ["TopMetal1", 1772.560, 2385.340], ["TopMetal1", 1848.160, 1.100], ["TopMetal1", 1848.160, 2385.340], ["TopMetal1", 1923.760, 1.100], ["TopMetal1", 1923.760, 2385.340], ["TopMetal1", 1999.360, 1.100], ["TopMetal1", 1999.360, 2385.340], ["TopMetal1", 2074.960, 1.100], ["TopMetal1", 2074.960, 2385.340], ["TopMetal1", 2150.560, 1.100], ["TopMetal1", 2150.560, 2385.340], ["TopMetal1", 2226.160, 1.100], ["TopMetal1", 2226.160, 2385.340], ["TopMetal1", 2301.760, 1.100], ["TopMetal1", 2301.760, 2385.340], ["TopMetal1", 2377.360, 1.100], ["TopMetal1", 2377.360, 2385.340], ["TopMetal1", 2452.960, 1.100], ["TopMetal1", 2452.960, 2385.340], ["TopMetal1", 2528.560, 1.100], ["TopMetal1", 2528.560, 2385.340], ["TopMetal1", 2604.160, 1.100], ["TopMetal1", 2604.160, 2385.340], ["TopMetal1", 2679.760, 1.100], ["TopMetal1", 2679.760, 2385.340], ["TopMetal1", 2755.360, 1.100], ["TopMetal1", 2755.360, 2385.340], ["TopMetal1", 2830.960, 1.100], ["TopMetal1", 2830.960, 2385.340], ["TopMetal1", 2906.560, 1.100], ["TopMetal1", 2906.560, 2385.340], ["TopMetal1", 2982.160, 1.100], ["TopMetal1", 2982.160, 2385.340], ["TopMetal1", 3057.760, 1.100], ["TopMetal1", 3057.760, 2385.340], ["TopMetal1", 3133.360, 1.100], ["TopMetal1", 3133.360, 2385.340], ["TopMetal1", 3208.960, 1.100], ["TopMetal1", 3208.960, 2385.340], ["TopMetal1", 3284.560, 1.100], ["TopMetal1", 3284.560, 2385.340]]
