@@ -1,7 +1,7 @@
 """Diagnosis, not a check: compare each SRAM master's cell tree in a streamed
 GDS with the kit's shipped layout of that master.
 
-Two comparisons per master:
+Two comparisons per master, and its flat shape count in both files:
 - by name: for every cell name under the master in the shipped file, the
   instances (child name, transformation, array) and the shapes per layer
   (count and a digest) of the cell of that name in the streamed GDS;
@@ -62,6 +62,17 @@ def by_structure(layout, top):
     return memo[cell.cell_index()], len(tree)
 
 
+def flat_shapes(layout, top):
+    """Shapes under top, counted flat (each instance of a cell counts its
+    shapes once)."""
+    memo = {}
+    for ci in layout.each_cell_bottom_up():
+        c = layout.cell(ci)
+        own = sum(c.shapes(li).size() for li in layout.layer_indexes())
+        memo[ci] = own + sum(i.size() * memo[i.cell_index] for i in c.each_inst())
+    return memo[layout.cell(top).cell_index()]
+
+
 def main():
     if len(sys.argv) < 4:
         raise SystemExit(__doc__)
@@ -84,7 +95,8 @@ def main():
         print(f"{master}: shipped {len(a)} cells, streamed {len(b)} cells; by name: "
               f"{len(only_a)} shipped names not in the tree, {len(only_b)} other names, "
               f"instances differ in {len(diff_inst)}, shapes in {len(diff_shape)}; "
-              f"by structure: {'SAME' if same else 'DIFFERENT'}")
+              f"by structure: {'SAME' if same else 'DIFFERENT'}; flat shapes: "
+              f"shipped {flat_shapes(shipped, master):,}, streamed {flat_shapes(streamed, master):,}")
         for n in diff_inst[:3]:
             print(f"  instances {n}: shipped {a[n][0]}, streamed {b[n][0]}")
         for n in diff_shape[:3]:
