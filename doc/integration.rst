@@ -271,48 +271,50 @@ as not applicable (r18 in parts).
 Known items
 -----------
 
-All sign-off checks but the decks pass on both outlines, 27 checks on r18
-and 28 on r18r, run in parts. The open rows of ``signoff/pending`` are the
-decks.
+The stream in use since r19 keeps each SRAM's shipped cell tree. The earlier
+stream (r18, r18r) had stacked the SRAM files' same-named subcells on each
+other, which kept sign-off's decks from ending. On r19, r18's routed database
+streamed again, sign-off's drc passed in 2,420 s and its lvs in 1,973 s (run
+record of r19). The release run gives the complete sign-off of both
+outlines, and ``signoff/pending`` lists every row still open.
+
+Sign-off takes the kit's SRAMs as black boxes. A flat run of the kit's own
+DRC deck reads their layouts and reports ``metal1_pin_Offgrid`` markers on
+Metal1 pin shapes that lie off the kit's grid inside them. Its offgrid table
+run on each shipped SRAM file alone gives these counts (run record of r19):
 
 .. list-table::
    :header-rows: 1
 
-   * - Row
-     - State
-   * - ``scdma_fec:drc``
-     - Did not end on r18. The GDS was compared with the database for about
-       an hour, then the process grew past 40 GB without starting the rule
-       deck, and two complete runs were stopped at 45 GB.
-   * - ``scdma_fec:lvs``
-     - Follows the same comparison and did not start.
-   * - ``scdma_fec_reduced:drc``
-     - Did not end on r18r (stopped at 40.7 GB after 2 h 46 min).
-       ``make kit-drc`` has not been run on r18r.
-   * - ``scdma_fec_reduced:lvs``
-     - Did not start. The row says ``make gds-vs-def`` has not run on r18r,
-       while the run record of r18r gives its pass.
+   * - SRAM master
+     - Instances
+     - Markers per instance
+     - Markers in the block
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 10 (frame buffers)
+     - 1,024
+     - 10,240
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1 (``u_profile``)
+     - 1,024
+     - 1,024
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1 (``u_context``)
+     - 1,024
+     - 1,024
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 1 (``u_cwbuf``)
+     - 0
+     - 0
 
-``make kit-drc`` runs the rule deck of the kit (main rules, no extra rules,
-no density) on the GDS. On r18, 29 of its 32 tables ended with no marker,
-among them Metal1 to TopMetal2 and the via rules. Nwell and angle had not
-ended. Offgrid ended with 36,864 markers of the rule ``metal1_pin_Offgrid``,
-3,072 in each of the twelve single-port SRAM instances (the ten 1024x64,
-``u_profile`` and ``u_context``), all on Metal1 pin shapes of the kit's SRAM
-layouts at 1 nm coordinates. None lies in the dual-port SRAM or outside a
-macro. Sign-off's drc takes the kit's macros as black boxes, but a chip DRC
-that reads the SRAM layouts will report them. The fill tables were left out
-because the GDS has no shape on the fill layers, and density was not checked.
+The chip's DRC will therefore show 12,288 such markers inside the block,
+all in the kit's single-port SRAM layouts. The 36,864 reported on r18 were
+three stacked copies of the same pin shapes. No marker of the block's own
+was found outside the SRAMs.
 
-``make gds-vs-def`` compares each placed cell of the GDS with the routed DEF
-by master, origin and orientation and XORs each routing, via and port-pin
-layer. It passed on r18 (414,013 placed cells) and on r18r (346,561), and
-sign-off's routing check found no open and no short in the database. It
-takes the kit's cells out of both sides, so the content of standard cells
-and SRAMs is not compared. No device is extracted, and no transistor-level
-comparison has run.
-
-The stand-in results above were taken on the GDS streamed before each SRAM
-kept its shipped cell tree (``flow/merge_srams.py``). The hand-off views
-(``make views``) have no run record yet. The run record of the sign-off
-decks gives the latest state of each row.
+The decks ran without the kit's extra rules, as sign-off sets for a design of
+over 10,000 cells, and without density, since the block carries no metal
+fill. Density fill, if the chip needs it, is added at the chip level. The
+stand-in checks of earlier runs, ``make kit-drc`` (the kit's deck on the
+GDS) and ``make gds-vs-def`` (the GDS against the routed DEF), stay in the
+flow. Neither extracts devices.

@@ -45,6 +45,17 @@ build/ and not kept.
        wide and two bars 0.10 um apart
      - ``table main: M1.a 1``, ``table main: M1.b 1``, ``KIT DRC FAIL: 2
        markers``; a single 1.0 um bar passed (``KIT DRC PASS``)
+   * - ``flow/merge_srams.py --check``
+     - r19's GDS with the bit cell's 24 shapes stacked a second time
+       (``tests/cases/sram_stack.py``), and r18's GDS from the old stream
+     - ``RM_IHPSG13_1P_1024x64_c2_bm_bist differs from its shipped structure
+       (139 cells, shipped 139)``, ``3 of 4 srams with their shipped
+       structure: FAIL``; on r18 ``0 of 4``; on r19 ``4 of 4 ... PASS``
+   * - ``flow/check_views.py``
+     - the reduced LEF with ``out_data[6]`` put back at its base-outline
+       place (``tests/cases/views_bad.py``)
+     - ``east pin out_data[6] in the LEF: Metal3 (3784.080, ...) where
+       Metal3 (3369.840, ...) was expected``
    * - the flow's constraint reader
      - an SDC with a pin pattern that matches nothing
      - ``sdc: get_pins u_apb.u_sync_gone.meta*/D matches nothing``

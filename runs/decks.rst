@@ -130,3 +130,80 @@ Report of r19's drc::
             note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
             note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
             note: density was not checked
+
+lvs of r19, alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - r19
+   * - Database written out and listed
+     - 0:00 to 0:59, 1.2 GB
+   * - GDS compared with the database, one thread
+     - 0:59 to 5:50, 2.2 GB
+   * - Routing shapes listed
+     - 5:50 to 6:25, 2.8 GB
+   * - Kit cells against their shipped layouts and the layout to extract
+       (``lvs/extracted.gds``, 273 MB), one thread
+     - 6:25 to 19:55, 3.6 GB
+   * - Extraction in Magic, the 62 cells and then the top
+       (``lvs/scdma_fec.ext``, 68.5 MB)
+     - 19:55 to 32:18, 5.4 GB (Magic 2.2 GB)
+   * - Pins of each instance compared with the database
+     - 32:18 to 32:58
+   * - Whole check
+     - PASS, 13 of 13 items, 1,973 s, peak 5.4 GB
+
+Before the fix lvs never started: on r18r it waited behind the same
+comparison as drc. Report of r19's lvs::
+
+    PASS  lvs          13 of 13 items passed, 1973 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_1024x64_c2_bm_bist, RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_512x32_c2_bm_bist (the kit's)
+
+So the cause of the rows lay in the layout, not in the command, and both
+rows were removed from ``signoff/pending`` for the base outline.
+
+The offgrid markers inside the SRAMs
+------------------------------------
+
+The kit's own deck (``make kit-drc``) had found 36,864 ``metal1_pin_Offgrid``
+markers on r18, 3,072 in each single-port SRAM instance. Its offgrid table
+was run again on each shipped SRAM file alone (``run_drc.py
+--disable_extra_rules --no_density --table=offgrid``, 17 to 39 s each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM master
+     - Markers in the shipped file
+     - Instances in the design
+   * - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 1,024
+     - 10
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1,024
+     - 1
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 1,024
+     - 1
+   * - RM_IHPSG13_2P_512x32_c2_bm_bist
+     - 0
+     - 1
+
+Every single-port SRAM layout of the kit carries 1,024 Metal1 pin shapes off
+the kit's grid, so a flat run of the kit's deck over a chip holding this
+block will report 12,288 of them inside the block's twelve single-port SRAMs.
+The threefold count on r18 came from the three single-port files' pin shapes
+stacked by the old stream. Sign-off takes the kit's SRAMs as black boxes, and
+no marker of the block's own was found outside them. The chip team takes the
+SRAMs' markers up with the kit's SRAM layouts.
+
+What was not run
+----------------
+
+The decks ran without the kit's extra rules (sign-off's choice for a design
+of over 10,000 cells) and without density, since the block carries no metal
+fill. The stand-in deck (``make kit-drc``) was not run again on r19, and the
+kit's KLayout LVS deck was not tried, because sign-off's own drc and lvs now
+end on this layout.
