@@ -23,7 +23,7 @@ SCAN_ORDER := $(if $(filter reduced,$(FLOW_VARIANT)),$(or $(FLOW_SCAN_ORDER),$(B
 # every result of both outlines, from synthesis to the sign-off and the project's own checks
 all: signoff views signoff-reduced
 
-.PHONY: all synth equiv equiv-synth floorplan scan pdn place cts route eco gds views views-reduced handoff picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
+.PHONY: all synth equiv equiv-synth floorplan scan pdn place cts route eco macro-metal1 gds views views-reduced handoff picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
 
 # synthesis
 synth: $(NETLIST)
@@ -68,8 +68,13 @@ $(LAYOUT_DIR)/5_cts.odb: $(LAYOUT_DIR)/4_place.odb flow/cts.tcl $(FLOW_COMMON)
 $(LAYOUT_DIR)/6_route.odb: $(LAYOUT_DIR)/5_cts.odb flow/route.tcl $(FLOW_COMMON)
 	$(call layout_step,route,$(NETLIST),$(SDC),$(LAYOUT_DIR))
 
-$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $(LAYOUT_DIR)/6_route.odb flow/eco.tcl $(FLOW_COMMON)
+$(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v &: $(LAYOUT_DIR)/6_route.odb flow/eco.tcl flow/macro_metal1.tcl $(FLOW_COMMON)
 	$(call layout_step,eco,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+
+# no Metal1 wire nearer than the kit's wide-line spacing to a macro edge
+macro-metal1: $(LAYOUT_DIR)/6_final.odb flow/macro_metal1.tcl
+	$(call layout_step,macro_metal1,$(NETLIST),$(SDC),$(LAYOUT_DIR))
+	grep "^macro_metal1:" $(LAYOUT_DIR)/macro_metal1.log
 
 # layout stream with the kit's cells and srams
 gds: $(LAYOUT_DIR)/6_final.gds

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
+set ::macro_metal1_sourced 1
+source [file join [file dirname [info script]] macro_metal1.tcl]
 
 read_corners
 read_db $::out/6_route.odb
@@ -126,6 +128,16 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Metal1 beside the macros: nets with Metal1 nearer than the kit's wide-line
+# spacing to a macro edge are routed again, beside blockage strips that hold
+# them off the edge's last track
+set crowded [macro_metal1_crowded $block]
+report_macro_metal1 $crowded
+foreach name [dict keys $crowded] {
+    dict set changed $name [$block findNet $name]
+}
+set strips [add_macro_metal1_strips $block]
+
 foreach net [dict values $changed] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -143,6 +155,15 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $::out/reports/eco_drc.rpt -droute_end_iter $::route_iterations -verbose 0
+foreach strip $strips {
+    odb::dbObstruction_destroy $strip
+}
+set crowded [macro_metal1_crowded $block]
+report_macro_metal1 $crowded
+if {[dict size $crowded]} {
+    error "eco: [dict size $crowded] nets keep Metal1 nearer than $::macro_metal1_space um to a macro"
+}
+puts "eco: [llength $strips] Metal1 strips beside the macros taken out; no Metal1 wire nearer than $::macro_metal1_space um to a macro"
 check_antennas -report_file $::out/reports/antenna.rpt
 check_wiring
 

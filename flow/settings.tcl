@@ -176,6 +176,13 @@ set ::antenna_cell sg13g2_antennanp
 set ::antenna_margin 10
 set ::fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set ::route_iterations 64
+# the router holds Metal1 to a macro's obstruction at the minimum spacing,
+# 0.18 um, but the SRAMs' own Metal1 along their edges is wide, and the kit's
+# rule M1.e asks 0.22 um beside a line wider than 0.15 um over a run of more
+# than 1 um; the eco keeps Metal1 wires this far from every macro edge, with
+# a strip of blockage of the keep-out width while it routes
+set ::macro_metal1_space 0.22
+set ::macro_metal1_keepout 0.1
 
 # pictures
 set ::picture_width 640
