@@ -222,6 +222,36 @@ the fix.
      - sign-off: not ended; kit deck on r18: 29 of 32 tables, 0 markers,
        offgrid 36,864 inside the kit's SRAMs; GDS against DEF equal on both
      - 4,295,625 and 4,297,254
+   * - r19 r18's routed database streamed with each SRAM's shipped tree
+     - e41f9f9
+     - drc and lvs alone, each with its own ``--out``
+     - as r18
+     - 0
+     - as r18
+     - as r18
+     - sign-off drc PASS (0 violations) in 2,420 s, lvs PASS in 1,973 s
+     - 4,295,625
+   * - first release run, both outlines from a clean clone
+     - 937e9a8
+     - complete sign-off of each outline, ``--record``
+     - +0.947 and +1.241 (sign-off)
+     - 0
+     - +0.072 and +0.113 (sign-off, fast corner)
+     - as r18 and r18r
+     - base: SIGNOFF PASS; reduced: drc FAIL, rule M1.e, 2 markers on net13496
+       0.18 um under u_profile
+     - 4,295,625 and 4,297,254
+   * - r20, r20r release run of 1.0: the ECO keeps Metal1 0.22 um from the
+       macros
+     - 1296112
+     - complete sign-off of each outline, ``--record``
+     - +0.947 and +1.241 (sign-off)
+     - 0
+     - +0.072 and +0.113 (sign-off, fast corner)
+     - 9 and 395 gcell edges above adjusted capacity at the first global
+       route, all with free tracks
+     - SIGNOFF PASS on both: drc 0 violations, lvs 0 faults, router 0
+     - 4,295,625 and 4,297,254
 
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release run of 1.0 and the margins left for a late change).

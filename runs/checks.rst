@@ -56,6 +56,14 @@ build/ and not kept.
        place (``tests/cases/views_bad.py``)
      - ``east pin out_data[6] in the LEF: Metal3 (3784.080, ...) where
        Metal3 (3369.840, ...) was expected``
+   * - ``make macro-metal1`` (``flow/macro_metal1.tcl``), also run inside
+       the ECO
+     - the reduced outline's routed database of the first release run
+       (``make reduced`` at 937e9a8), whose drc failed on rule M1.e
+     - ``macro_metal1: net13496: 2 Metal1 boxes nearer than 0.22 um to a
+       macro, first u_profile.u_sram 1875.28 2164.18 1875.44 2164.76``,
+       ``1 nets have Metal1 nearer than 0.22 um to a macro``, exit 1; on
+       both layouts of 1296112 ``PASS``
    * - the flow's constraint reader
      - an SDC with a pin pattern that matches nothing
      - ``sdc: get_pins u_apb.u_sync_gone.meta*/D matches nothing``

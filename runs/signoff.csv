@@ -7,14 +7,14 @@ scdma_fec,core_aspect,1.59775
 scdma_fec,die_area_um2,9.0322e+06
 scdma_fec,excepted_endpoints,352
 scdma_fec,exceptions,16
-scdma_fec,hold_slack_ns,0.072311
+scdma_fec,hold_slack_ns,0.07231
 scdma_fec,max_delays_ns,9.43
 scdma_fec,period_ns,9.43
-scdma_fec,power_mw,66.0091
+scdma_fec,power_mw,66.0102
 scdma_fec,setup_slack_ns,0.94726
 scdma_fec,synth_cells,65105
 scdma_fec,timed_endpoints,46990
-scdma_fec,wire_length_um,5.58106e+06
+scdma_fec,wire_length_um,5.58108e+06
 scdma_fec_reduced,bench_frame_drain_cycles,4190
 scdma_fec_reduced,bench_rs_latency_cycles,145
 scdma_fec_reduced,cell_area_um2,1.30672e+06
@@ -25,8 +25,8 @@ scdma_fec_reduced,exceptions,16
 scdma_fec_reduced,hold_slack_ns,0.112786
 scdma_fec_reduced,max_delays_ns,9.43
 scdma_fec_reduced,period_ns,9.43
-scdma_fec_reduced,power_mw,66.2132
+scdma_fec_reduced,power_mw,66.2138
 scdma_fec_reduced,setup_slack_ns,1.24063
 scdma_fec_reduced,synth_cells,65105
 scdma_fec_reduced,timed_endpoints,46990
-scdma_fec_reduced,wire_length_um,5.90997e+06
+scdma_fec_reduced,wire_length_um,5.90999e+06
