@@ -10,7 +10,8 @@ Outlines
 --------
 
 The strip is 863 sites (414.24 um) wide, so that the 4,295,625 um2 of cells
-and macros of the routed base layout r18 fill 55% of the narrower core.
+and macros of the routed base layout (r18, whose placement the release
+layout r20 keeps) fill 55% of the narrower core.
 
 .. list-table::
    :header-rows: 1
@@ -74,14 +75,15 @@ left its read data at up to 183 fF against a limit of 64.
 Timing and IR drop
 ------------------
 
-Sign-off figures, at slow for setup and at fast for hold, with 5% OCV:
+Sign-off figures of the release run (commit 1296112), at slow for setup and
+at fast for hold, with 5% OCV:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base (r18)
-     - Reduced (r18r)
+     - Base (r20)
+     - Reduced (r20r)
    * - Setup slack
      - +0.947 ns
      - +1.241 ns
@@ -89,8 +91,8 @@ Sign-off figures, at slow for setup and at fast for hold, with 5% OCV:
      - +0.072 ns
      - +0.113 ns
    * - Clock pin slew at typical
-     - 147 ps
-     - 125 ps
+     - 147.1 ps
+     - 124.8 ps
    * - Skew of the port registers
      - 0.090 ns
      - 0.138 ns
@@ -102,7 +104,7 @@ Sign-off figures, at slow for setup and at fast for hold, with 5% OCV:
      - 0.503% and 0.498% at 66.2 mW
 
 No gcell edge of either first global route exceeds its real capacity, and
-both route with no violation. Both grids are fed at both ends of every
+both route with no violation; sign-off's drc and lvs pass on both. Both grids are fed at both ends of every
 TopMetal1 strap; the reduced one has 88 feeds on each rail against 98 and
 100, over a core 11% smaller, and its drop stays within 0.02 points of the
 base outline's.

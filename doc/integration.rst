@@ -4,10 +4,17 @@ scdma_fec integration
 ``scdma_fec`` is delivered as a flat hard block in IHP SG13G2, timed at
 106 MHz on ``clk`` and 50 MHz on ``pclk``. It holds 65,118 cells and 13 SRAMs
 (synthesis at 408b0fa) and comes in two outlines laid out from one frozen
-netlist, the base outline (run r18) and the reduced outline (run r18r). Its
-ports, registers and transfer rules are given in the scdma_fec interface
-description and its function in the scdma_fec specification. The block is
-not yet signed off, and its open items are listed under Known items.
+netlist, the base outline and the reduced outline. Both are signed off:
+sign-off ended in SIGNOFF PASS on each in the release run of commit 1296112
+(layouts r20 and r20r, run record of the release runs), drc and lvs
+included. Its ports, registers and transfer rules are given in the
+scdma_fec interface description and its function in the scdma_fec
+specification. What sign-off leaves out is listed under Known items.
+
+Figures marked r20 and r20r are from the release run. r18 and r18r are the
+earlier layouts of the same netlist, with the placement and clock tree that
+r20 and r20r keep; the release run repeated each figure of theirs that it
+measures to the digits given here.
 
 Sign-off timed the block in two modes, ``func`` and ``shift``, at three
 corners, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
@@ -23,8 +30,8 @@ Sizes and utilization are those of ``make measure`` on each run.
 ========  =====  ====================  ====================  ===========
 Outline   Run    Core (um)             Die (um)              Utilization
 ========  =====  ====================  ====================  ===========
-Base      r18    3,744.48 x 2,343.60   3,784.80 x 2,386.44   48.95%
-Reduced   r18r   3,330.24 x 2,343.60   3,370.56 x 2,386.44   55.06%
+Base      r20    3,744.48 x 2,343.60   3,784.80 x 2,386.44   48.95%
+Reduced   r20r   3,330.24 x 2,343.60   3,370.56 x 2,386.44   55.06%
 ========  =====  ====================  ====================  ===========
 
 The 208 signal pins lie on Metal2 (0.20 x 0.72 um) on the north and south
@@ -52,11 +59,12 @@ Reduced outline
 The reduced outline gives a strip of 863 sites (414.24 um) on the east side
 to the MAC's burst assembler. Netlist, constraints, clocks, scan order and
 pin order are those of the base outline, and sign-off's frozen check found
-no change of ports, logic or pin order against r18 (run record of r18r).
+no change of ports, logic or pin order against the base layout (run record
+of the release runs).
 These items move:
 
 * The 21 east pins move west by 414.24 um, to x = 3,370.20 um.
-  ``flow/compare_outlines.py`` on the routed DEFs of r18 and r18r found the
+  ``flow/compare_outlines.py`` on the routed DEFs of r20 and r20r found the
   187 west, north and south pins in place and each east pin moved by the
   strip. It compares signal pins only.
 * ``u_cwbuf`` moves 414.24 um west with the east edge, ``u_context``
@@ -79,10 +87,10 @@ chip.
 =====  ====  ======  ======================  =====
 Run    Net   Straps  Strap centres, x (um)   Feeds
 =====  ====  ======  ======================  =====
-r18    VDD   49      71.56 to 3,700.36       98
-r18    VSS   50      33.76 to 3,738.16       100
-r18r   VDD   44      71.56 to 3,322.36       88
-r18r   VSS   44      33.76 to 3,284.56       88
+r20    VDD   49      71.56 to 3,700.36       98
+r20    VSS   50      33.76 to 3,738.16       100
+r20r   VDD   44      71.56 to 3,322.36       88
+r20r   VSS   44      33.76 to 3,284.56       88
 =====  ====  ======  ======================  =====
 
 Sign-off's drop analysis fed each net at both ends of every full-height strap, at
@@ -91,7 +99,7 @@ configuration of each outline and are written from the routed DEF by
 ``make power-sources`` (``flow/power_sources.py``). The drop figures below
 therefore hold for a chip grid that keeps both ends of each strap at the
 supply. A connection to fewer straps, or along one edge only, was not
-analysed. The routed layout of r18r also has one short TopMetal1 strap on
+analysed. The routed layout of r20r also has one short TopMetal1 strap on
 each net near its north-east corner (VDD at x = 3,343.94 um, VSS at
 x = 3,348.50 um, from about y = 2,275 to 2,367 um). These two belong to the
 supply pins but were not fed in the analysis.
@@ -110,15 +118,14 @@ from the supply pads to the block's feeds.
 =====  ========  ====  =================  ===========  =================
 Run    Power     Net   Measured drop      Block share  Left for the chip
 =====  ========  ====  =================  ===========  =================
-r18    66.0 mW   VDD   0.5125% (6.15 mV)  1%           1% (12 mV)
-r18    66.0 mW   VSS   0.4948% (5.94 mV)  1%           1% (12 mV)
-r18r   66.2 mW   VDD   0.5028% (6.03 mV)  1%           1% (12 mV)
-r18r   66.2 mW   VSS   0.4978% (5.97 mV)  1%           1% (12 mV)
+r20    66.0 mW   VDD   0.5125% (6.15 mV)  1%           1% (12 mV)
+r20    66.0 mW   VSS   0.4948% (5.94 mV)  1%           1% (12 mV)
+r20r   66.2 mW   VDD   0.5028% (6.03 mV)  1%           1% (12 mV)
+r20r   66.2 mW   VSS   0.4978% (5.97 mV)  1%           1% (12 mV)
 =====  ========  ====  =================  ===========  =================
 
-The drops are those of sign-off's IR check in the runs of r18 and r18r in
-parts (run record of the freeze, section r18, sign-off in parts, and run
-record of r18r). Power is taken on the workload's activity at typical and
+The drops are those of sign-off's IR check in the release run (run record
+of the release runs). Power is taken on the workload's activity at typical and
 stands in the sign-off figures (``runs/signoff.csv``), which hold no drop.
 
 Clocks
@@ -135,7 +142,7 @@ and the 101 on ``pclk``, and skew is the spread of that delay
 (``make measure``).
 
 =====  ======  ================================  ================================
-Clock  Corner  r18 range, mean, skew (ns)        r18r range, mean, skew (ns)
+Clock  Corner  r20 range, mean, skew (ns)        r20r range, mean, skew (ns)
 =====  ======  ================================  ================================
 clk    slow    2.684 to 3.387, 2.811, 0.703      2.731 to 3.255, 2.867, 0.523
 clk    fast    1.115 to 1.462, 1.166, 0.347      1.118 to 1.366, 1.176, 0.248
@@ -145,10 +152,10 @@ pclk   fast    0.228 to 0.231, 0.230, 0.003      0.250 to 0.253, 0.251, 0.003
 
 Insertion over all registers was not measured at typical. For the 625 port
 registers on ``clk`` and the 85 on ``pclk``, sign-off's clocks check gives
-the mean arrival and the largest distance from it (runs in parts).
+the mean arrival and the largest distance from it (release run).
 
 =====  ======  ====================  =====================
-Clock  Corner  r18 mean, skew (ns)   r18r mean, skew (ns)
+Clock  Corner  r20 mean, skew (ns)   r20r mean, skew (ns)
 =====  ======  ====================  =====================
 clk    slow    2.845, 0.090          2.859, 0.138
 clk    typ     1.757, 0.058          1.748, 0.079
@@ -163,10 +170,10 @@ The specification's limits on this skew are 0.5 ns on ``clk`` and 0.6 ns on
 reach the registers that exchange data with the block at the clock pin of
 the block plus this mean. The 14 clock pins of the 13 SRAMs are reached
 ahead of the register mean by 1.489 to 1.691 ns at slow and 0.502 to
-0.706 ns at fast in r18, and by 1.477 to 1.752 ns and 0.467 to 0.714 ns in
-r18r (``make measure``). This early arrival lies inside the block and is
+0.706 ns at fast in r20, and by 1.477 to 1.752 ns and 0.467 to 0.714 ns in
+r20r (``make measure``). This early arrival lies inside the block and is
 covered by its sign-off. The largest clock pin slew at typical is 147 ps in
-r18 and 125 ps in r18r, against the specification's 150 ps.
+r20 and 124.8 ps in r20r, against the specification's 150 ps.
 
 Port budgets
 ------------
@@ -237,8 +244,8 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop, and the 10,881 of them form eight chains
-from ``scan_in[n]`` to ``scan_out[n]``. The figures are those of r18, whose
-chain order r18r keeps.
+from ``scan_in[n]`` to ``scan_out[n]``. The figures are those of r20, whose
+chain order r20r keeps.
 
 =======  =====  ==============  ========================================
 Chain    Flops  Lockup latches  Clocks
@@ -250,7 +257,8 @@ Chain    Flops  Lockup latches  Clocks
 
 ``scan_en`` high selects shift and opens the clock gates through their test
 enable. It is 0 in functional operation. It drives 10,895 pins through five
-levels of ``sg13g2_buf_4`` with a fan-out of 8 (r18). Sign-off holds
+levels of ``sg13g2_buf_4`` with a fan-out of 8 (r18, whose placement r20
+keeps). Sign-off holds
 ``scan_en`` constant in each mode, and a transition on it is not timed.
 
 The ``pclk`` segment of chain 7 sits between two lockup latches
@@ -258,25 +266,29 @@ The ``pclk`` segment of chain 7 sits between two lockup latches
 launching flop is low (``flow/scan.tcl``). In ``shift`` sign-off times
 ``clk`` and ``pclk`` as one 40 ns waveform, and the crossings through the
 latches kept at least 16.65 ns of setup and 18.0 ns of hold slack at slow
-(r18). A phase difference between the two clocks comes off these margins,
+(r18 in parts; the release run did not print these paths). A phase difference between the two clocks comes off these margins,
 so the chip drives both from one test clock during shift. In ``func`` the
 latch paths are bounded by 9.43 ns with no hold check.
 
 The scan simulation (``make scan-sim``) shifted a pattern through each chain
-of r18 with ``clk`` and ``pclk`` on one 40 ns waveform and passed. The
+of r20 and of r20r with ``clk`` and ``pclk`` on one 40 ns waveform and passed. The
 equivalence check compared the netlist with the RTL at ``scan_en`` = 0 only.
 No test patterns have been generated, and sign-off reported its fault check
-as not applicable (r18 in parts).
+as not applicable (release run).
 
 Known items
 -----------
 
-The stream in use since r19 keeps each SRAM's shipped cell tree. The earlier
-stream (r18, r18r) had stacked the SRAM files' same-named subcells on each
-other, which kept sign-off's decks from ending. On r19, r18's routed database
-streamed again, sign-off's drc passed in 2,420 s and its lvs in 1,973 s (run
-record of r19). The release run gives the complete sign-off of both
-outlines, and ``signoff/pending`` lists every row still open.
+``signoff/pending`` is empty: no item that sign-off checks is open on either
+outline (release run of 1296112). A first release run, of 937e9a8, had
+found one fault that earlier runs had not shown: on the reduced outline a
+Metal1 wire ran 0.18 um under the bottom edge of ``u_profile``, where the
+kit's rule M1.e asks 0.22 um beside the SRAM's wide Metal1. The router holds
+Metal1 to a macro's obstruction at the minimum spacing only. The ECO now
+routes any net that near again beside blockage strips and fails if one is
+left, so no Metal1 wire of the block lies nearer than 0.22 um to a macro
+edge. A chip that routes its own Metal1 beside the block's SRAMs needs the
+same care.
 
 Sign-off takes the kit's SRAMs as black boxes. A flat run of the kit's own
 DRC deck reads their layouts and reports ``metal1_pin_Offgrid`` markers on
@@ -308,13 +320,31 @@ run on each shipped SRAM file alone gives these counts (run record of r19):
      - 0
 
 The chip's DRC will therefore show 12,288 such markers inside the block,
-all in the kit's single-port SRAM layouts. The 36,864 reported on r18 were
-three stacked copies of the same pin shapes. No marker of the block's own
-was found outside the SRAMs.
+all in the kit's single-port SRAM layouts. Each SRAM in the block's GDS
+keeps its shipped cell tree, which the stream checks (``flow/stream.py``);
+an earlier stream had stacked the SRAM files' same-named subcells, and the
+36,864 markers reported on r18 were three such copies of the same pin
+shapes.
 
-The decks ran without the kit's extra rules, as sign-off sets for a design of
-over 10,000 cells, and without density, since the block carries no metal
-fill. Density fill, if the chip needs it, is added at the chip level. The
-stand-in checks of earlier runs, ``make kit-drc`` (the kit's deck on the
-GDS) and ``make gds-vs-def`` (the GDS against the routed DEF), stay in the
-flow. Neither extracts devices.
+What sign-off did not check, or checked in part:
+
+* drc ran the kit's deck without its extra rules (sign-off's choice for a
+  design of over 10,000 cells) and without density. The block carries no
+  metal density fill; density fill, if the chip needs it, is added at the
+  chip level. Nothing inside the SRAMs was checked by drc or lvs.
+* lvs extracted the standard cells and the wiring and compared them with the
+  netlist, with the SRAMs as black boxes checked at their edges.
+* The rtl check's proof of the final netlist against the RTL rests on
+  20,000 random cycles for 1 of its 36,442 compare points
+  (``u_seq.s_lk[7]``), and equivalence was checked with ``scan_en`` at 0
+  only.
+* The IR drop holds for the feeds listed under Power; the division of the
+  2% between block and chip is the block's assumption.
+* No test patterns have been generated.
+
+Two margins of the base outline are thin: clock pin slew 147.1 ps at
+typical against 150, and hold +0.072 ns at fast. The run record of the
+release runs names the pins and what would be tried first if a late change
+takes either over. The stand-in checks of earlier runs, ``make kit-drc`` (the
+kit's deck on the GDS) and ``make gds-vs-def`` (the GDS against the routed
+DEF), stay in the flow as extra checks and were not run in the release run.
