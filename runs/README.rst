@@ -250,8 +250,9 @@ the fix.
      - +0.072 and +0.113 (sign-off, fast corner)
      - 9 and 395 gcell edges above adjusted capacity at the first global
        route, all with free tracks
-     - SIGNOFF PASS on both: drc 0 violations, lvs 0 faults, router 0
+     - SIGNOFF PASS on both, and with ``--release``: drc 0 violations, lvs 0
+       faults, router 0
      - 4,295,625 and 4,297,254
 
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release run of 1.0 and the margins left for a late change).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change).

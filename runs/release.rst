@@ -58,7 +58,7 @@ cause (below), and the second, of 1296112, is the release run of 1.0.
 In the first run the base layout was r19 byte for byte (its GDS has r19's
 MD5 sum, 0a9f27def41b5050ba5ca1adb1d87c01, and its DEF is r18's), and the
 reduced layout gave r18r's figures. The synthesized netlist has 65,105 cells
-(sign-off's count; the synthesis log counts 65,118 with its ties) and is the
+(sign-off's count; the synthesis log counts 65,118) and is the
 same in both runs.
 
 First run, base outline
@@ -204,6 +204,50 @@ Before and after
    * - ``signoff/pending``
      - drc and lvs rows of both outlines
      - empty
+
+Release bars
+------------
+
+Sign-off's ``--release`` run applies the release bars: nothing may be open,
+and record compares the figures with ``runs/signoff.csv``. It was run on
+each outline of the second run's build, one after the other, each with its
+own ``--out``:
+
+::
+
+    signoff run signoff/scdma_fec.toml -D synth=build/synth -D layout=build/layout --release --out build/signoff/release_base
+    signoff run signoff/scdma_fec_reduced.toml -D synth=build/synth -D layout=build/layout_reduced --release --out build/signoff/release_reduced
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Wall time
+     - Peak memory
+     - Verdict
+   * - Base
+     - 2,882 s
+     - 20.6 GB
+     - SIGNOFF PASS (release), 30 passed, record 18 of 18
+   * - Reduced
+     - 2,762 s
+     - 21.4 GB
+     - SIGNOFF PASS (release), 31 passed, record 17 of 17
+
+The base run's last lines::
+
+    PASS  lvs          13 of 13 items passed, 2782 s
+    PASS  drc          3 of 3 items passed, 2857 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS scdma_fec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The reduced run's last line::
+
+    SIGNOFF PASS scdma_fec_reduced: 31 passed; not applicable: rebuilt, levels, faults
 
 Hand-off
 --------

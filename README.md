@@ -16,13 +16,16 @@ table and context store on the north edge and the codeword buffer in the
 south-east corner. The wiring over the bank is on Metal5, above the macros'
 Metal1 to Metal4.
 
-**Release 1.0.** Release 1.0 is tagged `v1.0`. Its figures come from the
-release run of commit 1296112 (run record `runs/release.rst`): from a clean
+**Release 1.0.** Release 1.0 is the commit that carries this paragraph,
+tagged `v1.0` in this repository. Its figures come from the release run of
+commit 1296112 (run record `runs/release.rst`): from a clean
 clone with an empty `build/`, `make signoff` and `make signoff-reduced`
 rebuilt both outlines from the RTL and ended in **SIGNOFF PASS** on each,
 the base outline with 29 checks passed and the reduced outline with 30
-(its frozen check among them), drc and lvs included. Both outlines are
-signed off. The commits after 1296112 change only documents, run records,
+(its frozen check among them), drc and lvs included. Sign-off's
+`--release` run, which allows nothing open and holds the figures to
+`runs/signoff.csv`, then passed on both (30 and 31 checks). Both outlines
+are signed off. The commits after 1296112 change only documents, run records,
 the layout pictures and `runs/signoff.csv` that the run wrote, not the RTL,
 constraints, flow, tools or sign-off configuration. A first release run, of
 937e9a8, had passed the base outline and failed the reduced outline's drc on
