@@ -3,10 +3,10 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. A second review of the plan
-followed, from the same material. Each finding below was worked through a
-concrete case and fixed in the plan before the RTL was written. The last
-column names the testbench run (``+test=NAME``) or the layout run that covers
-the finding.
+followed, from the same material. Each finding of the two reviews was worked
+through a concrete case and fixed in the plan before the RTL was written. The
+last column names the testbench run (``+test=NAME``) or the layout run that
+covers the finding.
 
 First review
 ------------
@@ -180,3 +180,31 @@ Second review
        takes no request until the flag is clear and it has seen the request
        low.
      - ``reset_core``
+
+After RTL freeze
+----------------
+
+The case below was found after the RTL was frozen. It is answered in the
+interface description, and the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A ``CHAN_CFG`` write that sets frame number F loads the frame count in
+       the cycle in which a tag wrap opens the channel's next frame. The frame
+       opened is requested with the old count plus 1 and only the frame after
+       it with F + 1, while the specification (Framing at ingress) gives
+       F + 1 to the next frame opened and the interface description did not
+       state the outcome.
+     - minor
+     - The interface description (Shared resources) states the outcome, and
+       that the write's enable, K and Cm already apply to the frame opened.
+       The RTL is unchanged.
+     - ``misframe``, second case ``collision``

@@ -417,6 +417,13 @@ Shared resources
    * - ``CHAN_CFG`` written while a frame of that channel fills
      - The frame number and enable take effect at once, K and Cm at the next
        frame opening. Clearing the enable rejects the filling frame.
+   * - A ``CHAN_CFG`` write whose frame number F is loaded into the frame
+       count in the cycle in which a tag wrap opens a frame of that channel
+     - The frame numbers come out as for a write one cycle after the wrap.
+       The frame opened takes the old count plus 1, and the count is then
+       loaded with F, so the following frame takes F + 1. The write's enable,
+       K and Cm reach the channel a cycle ahead of its frame number, so the
+       frame opened already takes them.
    * - A counter written in the cycle in which it counts
      - The write wins, and the count of that cycle is lost.
    * - An ``IRQ_STATUS`` bit cleared in the cycle in which it is set again

@@ -101,6 +101,7 @@ class Scenario:
         self.midwrites = []
         self.apb_resets = set()
         self.wait_marks = set()
+        self.landings = set()
         self.reset_at = None
         self.interrupted = set()
         self.streams = {}
@@ -374,7 +375,7 @@ def run_model(scenario, entries, groups):
 
     for index, (item, gap, flags) in enumerate(entries):
         for address, data in midwrites.get(index, []):
-            block.apb_write(address, data)
+            block.apb_write(address, data, flags.get("landing", False))
         if flags.get("core_reset") or flags.get("wait_mark"):
             marks.append(len(block.output))
         if flags.get("core_reset"):
@@ -452,6 +453,8 @@ def apply_flags(scenario, entries):
         entries[index][2]["apb_reset"] = True
     for index in scenario.wait_marks:
         entries[index][2]["wait_mark"] = True
+    for index in scenario.landings:
+        entries[index][2]["landing"] = True
 
 
 def descriptor_groups(scenario):
@@ -542,6 +545,7 @@ def hex_file(path, width_bits, entries):
 def symbol_word(item, gap, flags):
     return ((gap << 56) | (int(flags.get("apb_reset", False)) << 55)
             | (int(flags.get("core_reset", False)) << 54) | (int(flags.get("wait_mark", False)) << 53)
+            | (int(flags.get("landing", False)) << 52)
             | (item.chan << 40) | (item.code << 32) | (item.si << 24)
             | ((item.value[0] & 0xFF) << 8) | (item.value[1] & 0xFF))
 
@@ -1084,6 +1088,68 @@ def silent():
     return case
 
 
+class CollisionCase(Case):
+    def image(self, chan, period):
+        key = (chan, period)
+        if chan == self.landing_chan and period >= 2 and key not in self.images:
+            _, cm_log2, first = self.settings[chan]
+            number = (first + 2) & 0xF if period == 2 else (self.written_frame + period - 2) & 0xF
+            symbols = [[self.idle() for _ in range(CODES)] for _ in range(self.landing_k)]
+            self.images[key] = Image(chan, period, number, self.landing_k, cm_log2, symbols,
+                                     [None] * (CODES >> cm_log2))
+        return super().image(chan, period)
+
+    def finish(self, entries):
+        super().finish(entries)
+        chan = self.landing_chan
+        cm_log2 = self.settings[chan][1]
+        self.landing_at = self.entry_index(entries, chan, 2, 0)
+        self.landings = {self.landing_at}
+        self.midwrites = [(self.landing_at, 0x100 + 4 * chan,
+                           chan_cfg(True, self.landing_k, cm_log2, self.written_frame))]
+
+    def check(self, block, entries):
+        problems = super().check(block, entries)
+        chan = self.landing_chan
+        before = [item for item, _, _ in entries[:self.landing_at] if item.chan == chan]
+        wrap = entries[self.landing_at][0]
+        if wrap.chan != chan or wrap.si != 0 or before[-1].si == 0:
+            problems.append("the landing symbol is not a tag wrap of its channel")
+        frames = [f for f in block.frames if f.chan == chan]
+        first = self.settings[chan][2]
+        planned = [((first + 2) & 0xF, self.landing_k), ((self.written_frame + 1) & 0xF, self.landing_k)]
+        if [(f.number, f.k) for f in frames[1:3]] != planned:
+            problems.append(f"frames after the landing {[(f.number, f.k) for f in frames[1:3]]}, planned {planned}")
+        return problems
+
+
+def collision():
+    case = CollisionCase("collision", 1010, 2.0)
+    case.profile(0x0C0, profile_entry(2, 4, 40, seed=0x2D2D))
+    case.profile(0x0C1, profile_entry(4, 6, 80, seed=0x3E3E))
+    case.channel(1, 4, 1, 3, preamble=6)
+    case.channel(5, 2, 2, 14, preamble=5)
+    case.phase = {1: 30.0, 5: 0.0}
+
+    # channel 5 goes from K = 2 to K = 3 with the write that lands on the
+    # wrap opening its second frame, which takes the count from 15 to 0
+    case.landing_chan = 5
+    case.landing_k = 3
+    case.written_frame = 6
+    case.fill(5, 1, [0x0C0, 0x0C1], longest=6)
+    case.fill(5, 2, [0x0C0, 0x0C1], stop=24, longest=6)
+    case.burst(5, 2, 24, 8, 0x0C1, errors={0: spread_errors(case.prng, [2, 40])})
+    case.fill(5, 3, [0x0C0, 0x0C1], longest=6)
+    for period in (1, 2, 3):
+        case.image(5, period).interval = 8.0
+    for period in (1, 2):
+        case.fill(1, period, [0x0C1, 0x0C0], longest=12)
+        case.image(1, period).interval = 8.0
+    case.group_order = sorted(case.images, key=lambda key: (key[1], key[0]))
+    case.min_corrected = 1
+    return case
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "latency": latency,
@@ -1095,6 +1161,7 @@ CASE_BUILDERS = {
     "corners": corners,
     "crowd": crowd,
     "silent": silent,
+    "collision": collision,
 }
 
 

@@ -237,6 +237,20 @@ def test_framing(prng):
     check(block.counters["frame_drop"] == 1, "one frame dropped")
     check(block.counters["sym_drop"] == 1 + 1 + 128, "drops of a rejected frame")
 
+    # a write landing on a wrap gives its K to the frame opened and its number
+    # to the next one, unlike the same write before the wrap
+    for landing, planned in ((True, [(8, 2), (9, 3), (5, 3)]), (False, [(8, 2), (5, 3), (6, 3)])):
+        groups = [(1, number, [(1 << 30) | (1 << 27) | (number << 23)]) for number in (5, 6, 8, 9)]
+        block = Block(groups)
+        block.apb_write(0x104, 1 | ((k - 1) << 1) | (2 << 6) | (7 << 12))
+        for entry in [(1, 0, 1, 0, 0)] + frame_symbols(1, k, [0, 1], prng):
+            block.symbol(*entry)
+        block.apb_write(0x104, 1 | (2 << 1) | (2 << 6) | (4 << 12), landing)
+        for entry in frame_symbols(1, 3, [0, 1, 2, 0, 1, 2], prng):
+            block.symbol(*entry)
+        got = [(f.number, f.k) for f in block.frames]
+        check(got == planned, f"write {'landing on' if landing else 'before'} a wrap: frames {got}")
+
 
 def main():
     prng = Prng(2026)

@@ -215,6 +215,15 @@ module scdma_fec_tb;
   int sym_sent = 0;
   bit core_ack_pending = 1'b1;
 
+  // CHAN_CFG write landing on a tag wrap
+  bit landing_armed = 1'b0;
+  logic [2:0] landing_chan = '0;
+  logic [3:0] landing_old = '0;
+  logic [3:0] landing_frame = '0;
+  int landing_k = 0;
+  int landing_sent = 0;
+  int landing_seen = 0;
+
   function automatic int count_of(input logic [79:0] first, input int limit, input string file);
     if ($isunknown(first) || first > 80'(limit)) begin
       fail($sformatf("cannot read %s (first entry %h)", file, first));
@@ -475,6 +484,9 @@ module scdma_fec_tb;
           req_fifo[req_wr % 16] = {desc_req_chan, desc_req_frame};
         req_wr++;
         outstanding++;
+        // the frame before the wrap may still be requested, with the old count
+        if (landing_armed && desc_req_chan == landing_chan && desc_req_frame != landing_old)
+          check_landing_request();
       end
 
       if (desc_valid && desc_ready === 1'b1) begin
@@ -494,6 +506,28 @@ module scdma_fec_tb;
       end
     end
   end
+
+  // a wrong frame number means that the write reached the frame count before
+  // the wrap, and a frame shorter than the written K that it came after it
+  function automatic void check_landing_request();
+    if (landing_seen == 0) begin
+      if (desc_req_frame != landing_old + 4'd1)
+        fail($sformatf("channel %0d: frame opened by the landing wrap requested as %0d, expected old count %0d + 1",
+                       landing_chan, desc_req_frame, landing_old));
+      else if (landing_sent < 128 * landing_k)
+        fail($sformatf("channel %0d: frame %0d requested after %0d of its symbols, short of the %0d of K = %0d",
+                       landing_chan, desc_req_frame, landing_sent, 128 * landing_k, landing_k));
+    end else if (desc_req_frame != landing_frame + 4'd1) begin
+      fail($sformatf("channel %0d: frame after the landing wrap requested as %0d, expected written %0d + 1",
+                     landing_chan, desc_req_frame, landing_frame));
+    end
+    landing_seen++;
+    if (landing_seen == 2) begin
+      landing_armed = 1'b0;
+      $display("landing write on channel %0d: count %0d, frame %0d and K = %0d written, frames %0d and %0d requested",
+               landing_chan, landing_old, landing_frame, landing_k, landing_old + 4'd1, landing_frame + 4'd1);
+    end
+  endfunction
 
   always @(negedge clk) begin
     desc_req_ready = backpressure ? rnd() % 2 == 0 : 1'b1;
@@ -770,7 +804,65 @@ module scdma_fec_tb;
     @(negedge clk);
     sym_valid = 1'b0;
     sym_sent++;
+    if (landing_armed && chan == landing_chan)
+      landing_sent++;
     last_progress = cycle;
+  endtask
+
+  // the request leaves the pclk half on the sixth edge of the access phase,
+  // two clk edges bring it across and three more load the frame count, and a
+  // symbol meets the framing decision two edges after its transfer, so the
+  // symbol is offered for the third clk edge after the request
+  task automatic land_symbol(input logic [63:0] e);
+    logic [2:0] chan = e[42:40];
+    logic [12:0] addr;
+    logic [31:0] data;
+    logic [31:0] rdata;
+    bit err;
+    bit abandoned;
+
+    if (mid_pos >= n_mid || int'(mid_mem[mid_pos + 1][79:48]) != feed_pos ||
+        mid_mem[mid_pos + 1][44:32] != A_CHAN_CFG + 13'(4 * chan)) begin
+      fail($sformatf("symbol %0d lands no CHAN_CFG write of channel %0d in midwrites.hex", feed_pos, chan));
+      send_symbol(chan, e[28:24], e[38:32], e[15:8], e[7:0]);
+      return;
+    end
+    addr = mid_mem[mid_pos + 1][44:32];
+    data = mid_mem[mid_pos + 1][31:0];
+    mid_pos++;
+
+    reg_rd(addr, rdata);
+    landing_chan = chan;
+    landing_old = rdata[15:12];
+    landing_frame = data[15:12];
+    landing_k = int'(data[5:1]) + 1;
+    landing_sent = 0;
+    landing_seen = 0;
+
+    // the read's acknowledge must fall first, or the request waits for it
+    hold_apb();
+    repeat (4) @(negedge pclk);
+    fork
+      apb_access(1'b1, addr, data, 4'hF, rdata, err, abandoned);
+      begin
+        do
+          @(posedge pclk);
+        while (apb_penable !== 1'b1);
+        repeat (5) @(posedge pclk);
+        repeat (2) @(posedge clk);
+        @(negedge clk);
+        if (sym_ready !== 1'b1)
+          fail($sformatf("sym_ready low for the landing symbol of channel %0d", chan));
+        landing_armed = 1'b1;
+        send_symbol(chan, e[28:24], e[38:32], e[15:8], e[7:0]);
+      end
+    join
+    release_apb();
+
+    // the access ends on a pclk edge, and a symbol offered there could be missed
+    @(negedge clk);
+    if (err || abandoned)
+      fail($sformatf("landing write of %h to %h ended with PSLVERR", data, addr));
   endtask
 
   task automatic wait_mark();
@@ -828,7 +920,8 @@ module scdma_fec_tb;
         case_core_reset();
       if (e[55])
         apb_wait(apb_post(OP_RESET, 0, 4, 0, CHK_NONE, 1'b0, 0, "APB reset"));
-      while (mid_pos < n_mid && int'(mid_mem[mid_pos + 1][79:48]) <= feed_pos) begin
+      // a landing symbol's own write goes with it
+      while (mid_pos < n_mid && int'(mid_mem[mid_pos + 1][79:48]) < feed_pos + int'(!e[52])) begin
         void'(apb_post(OP_WRITE, mid_mem[mid_pos + 1][44:32], mid_mem[mid_pos + 1][31:0], 4'hF, CHK_OK, 1'b0, 0,
                        "mid-test write"));
         mid_pos++;
@@ -842,7 +935,10 @@ module scdma_fec_tb;
       end
       if (feed_abort)
         break;
-      send_symbol(e[42:40], e[28:24], e[38:32], e[15:8], e[7:0]);
+      if (e[52])
+        land_symbol(e);
+      else
+        send_symbol(e[42:40], e[28:24], e[38:32], e[15:8], e[7:0]);
       feed_pos++;
     end
     feed_busy = 1'b0;
@@ -858,6 +954,7 @@ module scdma_fec_tb;
     feed_abort = 1'b0;
     sym_sent = 0;
     requests = 0;
+    landing_armed = 1'b0;
     write_config(1'b0);
     traffic_armed = 1'b1;
   endtask
@@ -867,6 +964,9 @@ module scdma_fec_tb;
       @(negedge clk);
     traffic_armed = 1'b0;
     repeat (600) @(negedge clk);
+    if (landing_armed)
+      fail($sformatf("channel %0d: %0d of the two frames after the landing wrap requested",
+                     landing_chan, landing_seen));
     $display("%0d frames requested, %0d descriptor groups never asked for", requests, groups_left());
   endtask
 
@@ -985,10 +1085,10 @@ module scdma_fec_tb;
     run_data(1'b0, 1'b0, 1'b0);
   endtask
 
-  // park and corners go on with a second case after a core reset, without
-  // the drain limit, since the crowd case holds its first drain back on purpose
+  // park, corners and misframe go on with a second case after a core reset,
+  // without the drain limit, since the crowd case holds its first drain back on purpose
   task automatic run_second_case();
-    string next = test == "park" ? "crowd" : test == "corners" ? "silent" : "";
+    string next = test == "park" ? "crowd" : test == "corners" ? "silent" : test == "misframe" ? "collision" : "";
     if (case_given || next == "")
       return;
     case_core_reset();
@@ -1469,7 +1569,8 @@ module scdma_fec_tb;
       run_registers();
     else if (test == "backpressure")
       run_backpressure();
-    else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners"}) begin
+    else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners",
+                          "collision"}) begin
       run_data(1'b1, test == "workload" || test == "park", test == "workload");
       run_second_case();
     end else

@@ -168,9 +168,9 @@ class Block:
     def count(self, name):
         self.counters[name] = min(0xFFFF, self.counters[name] + 1)
 
-    def apb_write(self, address, data):
+    def apb_write(self, address, data, landing=False):
         if CHAN_CFG <= address < CHAN_CFG + 32 and address % 4 == 0:
-            if self.ingress.channels[(address - CHAN_CFG) // 4].configure(data):
+            if self.ingress.channels[(address - CHAN_CFG) // 4].configure(data, landing):
                 self.count("frame_drop")
         elif PROFILE <= address < PROFILE + 512 * 8:
             index = (address - PROFILE) // 8

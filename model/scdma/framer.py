@@ -49,15 +49,21 @@ class Channel:
         self.k = 2
         self.cm_log2 = 1
         self.count = 0
+        self.landing_count = None
         self.filling = None
         self.last_si = 0
 
-    def configure(self, value):
+    # a landing write meets the next symbol in one core cycle, so its enable,
+    # K and Cm act on that symbol and its frame number goes in after the wrap
+    def configure(self, value, landing=False):
         was_enabled = self.enable
         self.enable = bool(value & 1)
         self.k = ((value >> 1) & 0x1F) + 1
         self.cm_log2 = (value >> 6) & 0x7
-        self.count = (value >> 12) & FRAME_COUNT_MASK
+        if landing:
+            self.landing_count = (value >> 12) & FRAME_COUNT_MASK
+        else:
+            self.count = (value >> 12) & FRAME_COUNT_MASK
         if was_enabled and not self.enable and self.filling is not None:
             self.filling = None
             return True
@@ -69,6 +75,14 @@ class Ingress:
         self.channels = [Channel(c) for c in range(8)]
 
     def symbol(self, chan, code, si, value):
+        result = self.take(chan, code, si, value)
+        for channel in self.channels:
+            if channel.landing_count is not None:
+                channel.count = channel.landing_count
+                channel.landing_count = None
+        return result
+
+    def take(self, chan, code, si, value):
         channel = self.channels[chan]
         wrap = si == 0 and channel.last_si != 0
         channel.last_si = si
