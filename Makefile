@@ -108,7 +108,7 @@ $(PICTURE): $(LAYOUT_DIR)/6_final.def flow/picture.tcl flow/settings.tcl
 VIEWS_DIR := $(LAYOUT_DIR)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
-VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .spef .v .gds) \
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .spef .v .gds .spares.tsv) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) \
 	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN).$(mode).sdc)
 VIEW_DEPS := $(LAYOUT_DIR)/6_final.odb flow/views.tcl $(FLOW_COMMON)
@@ -134,6 +134,11 @@ $(VIEWS_DIR)/$(DESIGN).v: $(LAYOUT_DIR)/6_final.v
 $(VIEWS_DIR)/$(DESIGN).gds: $(LAYOUT_DIR)/6_final.gds
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# spare cells for metal-only changes: instance, cell, place
+$(VIEWS_DIR)/$(DESIGN).spares.tsv: $(LAYOUT_DIR)/6_final.def flow/spare_list.py flow/check_floorplan.py
+	mkdir -p $(VIEWS_DIR)
+	python3 flow/spare_list.py $< $@
 
 # views of the reduced outline, its abstract held to the reduced die and pin order
 # the reduced flow reads the base outline's scan order, so the base is scanned first
@@ -266,23 +271,3 @@ xcheck: $(RTL) tb/xcheck_tb.sv
 xcheck-netlist: $(FINAL_NETLIST) tb/xcheck_tb.sv
 	mkdir -p $(LAYOUT_DIR)/xcheck
 	$(call simulate_untimed,xcheck_tb,$(FINAL_NETLIST) tb/xcheck_tb.sv,,$(LAYOUT_DIR)/xcheck/netlist.log)
-
-# stand-in for sign-off's drc while that check can't end on this layout: the
-# kit's KLayout rule deck (main rules) on the GDS, any marker a failure
-KIT_DRC_PARTS ?= 6
-# KIT_DRC_TABLES=nwell reruns some tables alone, in a folder of their own
-KIT_DRC_TABLES ?=
-comma := ,
-KIT_DRC_DIR := $(LAYOUT_DIR)/kit_drc$(if $(KIT_DRC_TABLES),_$(subst $(comma),_,$(KIT_DRC_TABLES)))
-
-.PHONY: kit-drc
-kit-drc: $(LAYOUT_DIR)/6_final.gds flow/kit_drc.py
-	python3 flow/kit_drc.py $< $(DESIGN) $(KIT_DRC_DIR) $(KIT_DRC_PARTS) $(KIT_DRC_TABLES)
-
-# stand-in for sign-off's lvs while that check can't end on this layout: the
-# GDS against the routed DEF (placed cells, routing and via layers, port pins)
-
-.PHONY: gds-vs-def
-gds-vs-def: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds flow/gds_vs_def.py
-	$(PYTHON_EXE) flow/gds_vs_def.py $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds \
-	  $(PLATFORM_LYT) $(PLATFORM_MAP) $(STREAM_LEFS)

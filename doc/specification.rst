@@ -134,7 +134,11 @@ the count after that increase. Writing ``CHAN_CFG`` loads the count with the
 number of the frame period under way, so that after a core reset the MAP
 processor can give each channel its current frame number before the
 channel's first descriptor request, and the next frame opened takes that
-number plus 1. A read of ``CHAN_CFG`` returns the count. Clearing the
+number plus 1. A write whose number is loaded in the very cycle of a wrap
+acts as if it came one cycle after the wrap, so the frame that the wrap opens
+takes the old count plus 1 and the frame after it the written number plus 1
+(interface description, section Shared resources). A read of ``CHAN_CFG``
+returns the count. Clearing the
 enable bit rejects a filling frame. K and Cm are taken at each frame opening, and must not change
 while a burst of the channel spans frames, because the burst's byte count is
 fixed at its start.
@@ -682,6 +686,68 @@ move west with the edge, and every scan chain keeps its order. The codeword
 buffer moves with the east edge, and the profile table and context store
 move 78 um west, since the context store no longer fits east of the table.
 The floorplan note gives the figures of both outlines.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a fix found after the base layers are taped out be made in
+metal. They are added in the placement stage, after the timing repair and
+ahead of legalization, so the synthesized netlist has none. Each group holds
+the cells that a metal fix usually needs, abutted in one row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Kind
+     - Inputs tied to
+   * - ``sg13g2_inv_2``
+     - inverter
+     - first tie
+   * - ``sg13g2_buf_2``
+     - buffer
+     - first tie
+   * - ``sg13g2_nand2_2``
+     - two-input NAND
+     - first tie
+   * - ``sg13g2_nor2_2``
+     - two-input NOR
+     - first tie
+   * - ``sg13g2_mux2_1``
+     - two-input multiplexer
+     - first tie (data), second tie (select)
+   * - ``sg13g2_xor2_1``
+     - two-input XOR
+     - second tie
+   * - ``sg13g2_sdfrbpq_1``
+     - scan flip-flop with reset
+     - second tie (D, SCD, SCE, RESET_B); clock on ``clk``
+   * - ``sg13g2_tielo`` (two)
+     - tie cells
+     -
+
+Every input is tied low through the group's two ``sg13g2_tielo`` cells, no
+more than eight pins on each, and every output is left open. The flip-flop
+is held in reset, so its output is 0 from power-up. Its clock pin is on
+``clk`` like any register's, because a register with a tied clock is
+unclocked to the timing checks, which count that as a constraint fault. It
+is a sink of the clock tree, so a fix that uses it needs no new clock wire,
+and it is left out of the scan chains. The spares are named
+``spare_NNN_KIND``, placed fixed and marked dont_touch, so repair, the clock
+tree builder and the legalizer leave them as they are.
+
+There are 107 groups, 749 spare gates and flip-flops and 214 ties, about 1%
+of the 77,736 standard cells of the routed base layout. The pitch follows the
+logic's density. Those cells fill about 4.3 mm2 of core outside the macros'
+halos and the channel regions, about 0.018 cells per um2, so a group for
+every 700 cells (one spare of each kind per 700) asks for 39,000 um2 a group,
+a square of about 200 um. At a pitch of 200 um no cell lies farther than
+about 140 um from a group, so the wires of a metal fix stay short. The grid
+is centred on the core, and a point is dropped where its group would touch a
+macro's halo, a placement region or a row end. The reduced outline places the
+same 107 groups under the same names on its own grid, whose pitch is the one
+nearest 200 um that gives 107 points (187.8 um), so the frozen check finds
+the same logic in both.
 
 SRAMs
 -----

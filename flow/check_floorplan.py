@@ -73,14 +73,17 @@ def read_def(path):
         rows.append((float(x) / units, float(y) / units, int(count_x), float(step_x) / units))
 
     components = {}
+    statuses = {}
     for item in sections(text, "COMPONENTS"):
         match = re.match(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", item, re.S)
         if match:
-            name, master, _, x, y, orient = match.groups()
+            name, master, status, x, y, orient = match.groups()
             components[name.replace("\\", "")] = (master, float(x) / units, float(y) / units, orient)
+            statuses[name.replace("\\", "")] = status
         else:
             match = re.match(r"-\s+(\S+)\s+(\S+)", item)
             components[match.group(1).replace("\\", "")] = (match.group(2), None, None, None)
+            statuses[match.group(1).replace("\\", "")] = "UNPLACED"
 
     pins = {}
     for item in sections(text, "PINS"):
@@ -92,7 +95,7 @@ def read_def(path):
     for item in sections(text, "NETS"):
         name = re.match(r"-\s+(\S+)", item).group(1).replace("\\", "")
         nets[name] = [(a.replace("\\", ""), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", item)]
-    return die, rows, components, pins, nets
+    return die, rows, components, statuses, pins, nets
 
 
 def core_box(rows, row_height):
@@ -183,6 +186,89 @@ def trace_chains(components, nets):
     return chains, problems
 
 
+def read_spare_kinds(path):
+    with open(path) as handle:
+        text = handle.read()
+    body = re.search(r"^set ::spare_cells \{(.*?)^\}", text, re.S | re.M).group(1).split()
+    return dict(zip(body[0::2], body[1::2]))
+
+
+def check_spares(settings, components, statuses, macros, sizes, core, halo):
+    """Spare groups: complete, fixed, in one row, clear of the macros, on a regular grid over the core."""
+    failures = []
+    prefix = settings["spare_prefix"]
+    groups_wanted = int(settings["spare_groups"])
+    pitch = float(settings["spare_pitch"])
+    search = float(settings["spare_pitch_search"])
+    kinds = read_spare_kinds(SETTINGS)
+    kinds.update({"tie0": settings["spare_tie"], "tie1": settings["spare_tie"]})
+
+    groups = defaultdict(dict)
+    for name, (master, x, y, orient) in components.items():
+        if not name.startswith(prefix):
+            continue
+        match = re.match(re.escape(prefix) + r"(\d+)_(\w+)$", name)
+        if not match:
+            failures.append("spare %s is not named as a group member" % name)
+            continue
+        groups[int(match.group(1))][match.group(2)] = name
+        if statuses.get(name) != "FIXED":
+            failures.append("spare %s is %s, not FIXED" % (name, statuses.get(name)))
+    spare_count = sum(len(members) for members in groups.values())
+    print("spares: %d cells in %d groups" % (spare_count, len(groups)))
+    if len(groups) != groups_wanted:
+        failures.append("%d spare groups, not %d" % (len(groups), groups_wanted))
+
+    centers = []
+    for index, members in sorted(groups.items()):
+        if set(members) != set(kinds):
+            failures.append("spare group %d holds %s" % (index, " ".join(sorted(members))))
+            continue
+        wrong = [kind for kind, name in members.items() if components[name][0] != kinds[kind]]
+        if wrong:
+            failures.append("spare group %d has the wrong cell for %s" % (index, " ".join(sorted(wrong))))
+        places = [components[name] for name in members.values()]
+        if any(p[1] is None for p in places):
+            continue
+        if len({p[2] for p in places}) != 1:
+            failures.append("spare group %d is spread over several rows" % index)
+        x0 = min(p[1] for p in places)
+        x1 = max(p[1] + size_of(p[0], p[3], sizes)[0] for p in places)
+        y0 = places[0][2]
+        y1 = y0 + sizes["CoreSite"][1]
+        width = sum(size_of(p[0], p[3], sizes)[0] for p in places)
+        if x1 - x0 > width + 1e-3:
+            failures.append("spare group %d does not abut in one run" % index)
+        for macro, (master, mx, my, orient) in macros.items():
+            if mx is None:
+                continue
+            mw, mh = size_of(master, orient, sizes)
+            if x0 < mx + mw + halo and x1 > mx - halo and y0 < my + mh + halo and y1 > my - halo:
+                failures.append("spare group %d lies within the halo of %s" % (index, macro))
+        centers.append(((x0 + x1) / 2, (y0 + y1) / 2))
+
+    # a regular grid: each group's nearest neighbour lies one pitch away, one
+    # pitch lying within the search window of the set pitch, and the groups
+    # span the core
+    if len(centers) >= 2:
+        nearest = []
+        for i, (x, y) in enumerate(centers):
+            nearest.append(min(((x - u) ** 2 + (y - v) ** 2) ** 0.5 for j, (u, v) in enumerate(centers) if j != i))
+        grid = min(nearest)
+        print("spares: nearest group %.1f to %.1f um" % (grid, max(nearest)))
+        if abs(grid - pitch) > search * pitch:
+            failures.append("spare grid pitch %.1f um is not within %.0f%% of %.1f um" % (grid, 100 * search, pitch))
+        far = [d for d in nearest if d > 2.0 * grid + sizes["CoreSite"][1]]
+        if far:
+            failures.append("%d spare groups lie more than two pitches from the next" % len(far))
+        span_x = max(c[0] for c in centers) - min(c[0] for c in centers)
+        span_y = max(c[1] for c in centers) - min(c[1] for c in centers)
+        core_x, core_y = core[2] - core[0], core[3] - core[1]
+        if span_x < core_x - 2 * grid or span_y < core_y - 2 * grid:
+            failures.append("spare groups span %.0f x %.0f um of a %.0f x %.0f um core" % (span_x, span_y, core_x, core_y))
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -195,7 +281,7 @@ def main():
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef")]
     lefs += [os.path.join(sram_lefs, name) for name in sorted(os.listdir(sram_lefs))]
     sizes = read_lef_sizes(lefs)
-    die, rows, components, pins, nets = read_def(args.def_file)
+    die, rows, components, statuses, pins, nets = read_def(args.def_file)
     failures = []
 
     # utilization
@@ -274,9 +360,12 @@ def main():
             failures.append("scan chain %d ends at %s" % (index, end))
     if min(lengths) == 0 or (max(lengths) - min(lengths)) > CHAIN_BALANCE * max(lengths):
         failures.append("scan chains of %d to %d flops are not balanced within 10%%" % (min(lengths), max(lengths)))
-    flop_count = sum(1 for c in components.values() if re.match(r"sg13g2_s?df", c[0]))
+    spare_prefix = settings["spare_prefix"]
+    flop_count = sum(1 for n, c in components.items() if re.match(r"sg13g2_s?df", c[0]) and not n.startswith(spare_prefix))
     if sum(lengths) != flop_count:
         failures.append("chains hold %d of %d flops" % (sum(lengths), flop_count))
+
+    failures += check_spares(settings, components, statuses, macros, sizes, core, halo)
 
     for failure in failures:
         print("FAIL: " + failure)

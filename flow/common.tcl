@@ -17,14 +17,14 @@ proc read_libraries {} {
     }
 }
 
-# slow for setup, fast for hold
-proc read_corners {} {
-    define_corners slow fast
-    read_liberty -corner slow $::slow_lib
-    read_liberty -corner fast $::fast_lib
-    foreach macro $::macros {
-        read_liberty -corner slow [macro_lib $macro slow]
-        read_liberty -corner fast [macro_lib $macro fast]
+# slow for setup, fast for hold, typical for clock slew
+proc read_corners {{corners {slow fast}}} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        read_liberty -corner $corner [set ::${corner}_lib]
+        foreach macro $::macros {
+            read_liberty -corner $corner [macro_lib $macro $corner]
+        }
     }
 }
 

@@ -43,6 +43,59 @@ foreach clock {clk pclk} {
     }
 }
 
+# leaf buffers of the channel registers
+# the channels are covered by regions that keep other cells out, so a leaf
+# whose registers mostly lie in one region joins it at their centre;
+# otherwise it stays outside, east of the bank, up to 800 um from them
+set joined 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[regexp {_(s?df|dl)} [[$inst getMaster] getName]]} {
+            lappend sinks $inst
+        } else {
+            set sinks {}
+            break
+        }
+    }
+    if {$driver eq "" || ![llength $sinks] || [[$driver getMaster] getName] ni $::clock_cells || [$driver getGroup] ne "NULL"} {
+        continue
+    }
+    set members {}
+    foreach sink $sinks {
+        if {[$sink getGroup] ne "NULL"} {
+            dict lappend members [[$sink getGroup] getName] $sink
+        }
+    }
+    set best ""
+    dict for {name insts} $members {
+        if {$best eq "" || [llength $insts] > [llength [dict get $members $best]]} {
+            set best $name
+        }
+    }
+    if {$best eq "" || 2 * [llength [dict get $members $best]] < [llength $sinks]} {
+        continue
+    }
+    lassign {0 0} sum_x sum_y
+    foreach sink [dict get $members $best] {
+        lassign [$sink getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength [dict get $members $best]]
+    [$block findGroup $best] addInst $driver
+    $driver setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    incr joined
+}
+puts "cts: $joined leaf buffers join the region of their registers"
+
 # port budgets follow the tree
 set ::clock_tree_built 1
 read_timing

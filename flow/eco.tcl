@@ -133,6 +133,7 @@ foreach inst [$block getInsts] {
 # them off the edge's last track
 set crowded [macro_metal1_crowded $block]
 report_macro_metal1 $crowded
+puts "eco: [dict size $crowded] nets with Metal1 nearer than $::macro_metal1_space um to a macro before the edits"
 foreach name [dict keys $crowded] {
     dict set changed $name [$block findNet $name]
 }

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 
-read_corners
+read_corners {slow fast typ}
 read_db $::out/6_final.odb
 set ::clock_tree_built 1
 read_timing
@@ -13,6 +13,8 @@ set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 set cells 0
+set spare_area 0.0
+set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] in $::fill_cells} {
@@ -21,11 +23,16 @@ foreach inst [$block getInsts] {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match $::spare_prefix* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
+        dict incr spares [$master getName]
     } else {
         set cell_area [expr {$cell_area + $area}]
         incr cells
     }
 }
+set spare_count [tcl::mathop::+ {*}[dict values $spares]]
+set spare_summary [join [lmap {master count} $spares { format "%d %s" $count $master }] ", "]
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -33,11 +40,12 @@ set core_width [expr {double([$core dx]) / $dbu}]
 set core_height [expr {double([$core dy]) / $dbu}]
 set die_width [expr {double([$die dx]) / $dbu}]
 set die_height [expr {double([$die dy]) / $dbu}]
-set measured_utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set measured_utilization [expr {100.0 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]
 set measured_aspect [expr {$core_width / $core_height}]
 
 set lines [list \
     [format "cells %d, cell area %.0f um2, macro area %.0f um2" $cells $cell_area $macro_area] \
+    [format "spares %d cells, area %.0f um2 (%s)" $spare_count $spare_area $spare_summary] \
     [format "core %.2f x %.2f um, die %.2f x %.2f um, die area %.0f um2" $core_width $core_height $die_width $die_height [expr {$die_width * $die_height}]] \
     [format "utilization %.2f%%, aspect %.3f to 1" $measured_utilization $measured_aspect]]
 
@@ -75,6 +83,20 @@ foreach clock {clk pclk} {
     }
 }
 
+# clock pin slew at typical, worst register first
+set slews {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+    with_output_to_variable text [list report_slews -scene typ -digits 4 $pin]
+    if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+        error "measure: no slew at [get_full_name $pin]"
+    }
+    lappend slews [list [expr {max($rise, $fall)}] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+lassign [lindex $slews 0] worst_slew worst_pin
+set driver [get_full_name [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $worst_pin]] -filter "direction == output"]]]
+lappend lines [format "clock pin slew at typical: %.1f ps at %s, driven by %s (%s)" [expr {1000 * $worst_slew}] $worst_pin $driver [get_property [get_cells $driver] ref_name]]
+
 set report [open $::out/reports/measure.rpt w]
 foreach line $lines {
     puts "measure: $line"
@@ -89,6 +111,9 @@ set frozen_height [expr {$::core_rows * double([$row_site getHeight]) / $dbu}]
 set failures {}
 if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
     lappend failures [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
+}
+if {$spare_count != $::spare_groups * ([llength $::spare_cells] / 2 + 2)} {
+    lappend failures [format "%d spare cells, not %d groups of %d" $spare_count $::spare_groups [expr {[llength $::spare_cells] / 2 + 2}]]
 }
 if {abs($measured_utilization - 100.0 * $::utilization) > $::utilization_tolerance} {
     lappend failures [format "utilization %.2f%% is not within %.1f of %.0f%%" $measured_utilization $::utilization_tolerance [expr {100.0 * $::utilization}]]

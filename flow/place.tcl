@@ -89,6 +89,133 @@ repair_timing -setup -setup_margin $::place_setup_margin -skip_pin_swap
 # buffers that serve only a region join it before legalizing
 absorb_all_regions
 
+# spare cells
+# each group stands at a point of a regular grid, in one row, clear of the
+# macros' halos and of the placement regions; the reduced outline searches
+# the pitch nearest the base outline's that gives the same number of groups
+set db [ord::get_db]
+set halo [expr {round($::macro_halo * $dbu)}]
+set spare_keepouts {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend spare_keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+        lappend spare_keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set spare_width [expr {2 * [[$db findMaster $::spare_tie] getWidth]}]
+foreach {kind master} $::spare_cells {
+    incr spare_width [[$db findMaster $master] getWidth]
+}
+set row_spans {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
+}
+
+# group places for a pitch, row by row from the south-west corner
+proc spare_places {pitch} {
+    upvar #0 core core dbu dbu row_height row_height site_width site_width spare_width width spare_keepouts keepouts row_spans spans
+    set step [expr {round($pitch * $dbu)}]
+    set columns [expr {[$core dx] / $step}]
+    set rows [expr {[$core dy] / $step}]
+    set x_offset [expr {[$core xMin] + ([$core dx] - ($columns - 1) * $step) / 2}]
+    set y_offset [expr {[$core yMin] + ([$core dy] - ($rows - 1) * $step) / 2}]
+    set places {}
+    for {set j 0} {$j < $rows} {incr j} {
+        set y [expr {[$core yMin] + (($y_offset + $j * $step - [$core yMin]) / $row_height) * $row_height}]
+        for {set i 0} {$i < $columns} {incr i} {
+            set x [expr {[$core xMin] + (($x_offset + $i * $step - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+            set clear 1
+            foreach box $keepouts {
+                lassign $box x0 y0 x1 y1
+                if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $row_height > $y0} {
+                    set clear 0
+                    break
+                }
+            }
+            set orient ""
+            if {$clear && [dict exists $spans $y]} {
+                foreach span [dict get $spans $y] {
+                    lassign $span x0 x1 row_orient
+                    if {$x >= $x0 && $x + $width <= $x1} {
+                        set orient $row_orient
+                    }
+                }
+            }
+            if {$orient ne ""} {
+                lappend places [list $x $y $orient]
+            }
+        }
+    }
+    return $places
+}
+
+set group_pitch ""
+set tries [expr {round($::spare_pitch * $::spare_pitch_search / 0.1)}]
+for {set try 0} {$try <= $tries && $group_pitch eq ""} {incr try} {
+    foreach pitch [lsort -unique [list [expr {$::spare_pitch - 0.1 * $try}] [expr {$::spare_pitch + 0.1 * $try}]]] {
+        if {[llength [spare_places $pitch]] == $::spare_groups} {
+            set group_pitch $pitch
+            break
+        }
+    }
+}
+if {$group_pitch eq ""} {
+    error "spares: no pitch within [expr {round(100 * $::spare_pitch_search)}]% of $::spare_pitch um gives $::spare_groups groups"
+}
+
+# inputs on two ties, the flop held in reset on the register clock
+set clock_net [$block findNet clk]
+set group 0
+foreach place [spare_places $group_pitch] {
+    lassign $place x y orient
+    set prefix [format "%s%03d" $::spare_prefix $group]
+    set cells {}
+    set ties {}
+    foreach tie {0 1} {
+        set inst [odb::dbInst_create $block [$db findMaster $::spare_tie] ${prefix}_tie$tie]
+        set net [odb::dbNet_create $block ${prefix}_low$tie]
+        [$inst findITerm L_LO] connect $net
+        lappend ties $net
+        dict set cells tie$tie $inst
+    }
+    foreach {kind master} $::spare_cells {
+        dict set cells $kind [odb::dbInst_create $block [$db findMaster $master] ${prefix}_$kind]
+    }
+    foreach {kind pins} {inv {A} buf {A} nand2 {A B} nor2 {A B} mux2 {A0 A1}} {
+        foreach pin $pins {
+            [[dict get $cells $kind] findITerm $pin] connect [lindex $ties 0]
+        }
+    }
+    foreach {kind pins} {mux2 {S} xor2 {A B} flop {D SCD SCE RESET_B}} {
+        foreach pin $pins {
+            [[dict get $cells $kind] findITerm $pin] connect [lindex $ties 1]
+        }
+    }
+    [[dict get $cells flop] findITerm CLK] connect $clock_net
+    foreach net $ties {
+        $net setDoNotTouch 1
+    }
+    foreach kind {tie0 inv buf nand2 nor2 mux2 xor2 tie1 flop} {
+        set inst [dict get $cells $kind]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        if {$kind ne "flop"} {
+            $inst setDoNotTouch 1
+        }
+        incr x [[$inst getMaster] getWidth]
+    }
+    incr group
+}
+global_connect
+puts [format "spares: %d groups at a pitch of %.1f um" $group $group_pitch]
+
 # legal placement
 detailed_placement -max_displacement $::max_displacement
 check_placement -verbose

@@ -1,4 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
+set ::macro_metal1_sourced 1
+source [file join [file dirname [info script]] macro_metal1.tcl]
 
 read_corners
 read_db $::out/5_cts.odb
@@ -38,7 +40,18 @@ global_connect
 check_placement -verbose
 
 # detailed route
+# strips of Metal1 blockage along the macro edges hold the router's wires at
+# the kit's wide-line spacing from the SRAMs' own edge Metal1, and come out
+# once the wires are drawn
+set block [ord::get_db_block]
+set strips [add_macro_metal1_strips $block]
 detailed_route -output_drc $::out/reports/route_drc.rpt -droute_end_iter $::route_iterations -verbose 0
+foreach strip $strips {
+    odb::dbObstruction_destroy $strip
+}
+set crowded [macro_metal1_crowded $block]
+report_macro_metal1 $crowded
+puts "route: [dict size $crowded] nets with Metal1 nearer than $::macro_metal1_space um to a macro"
 check_antennas -report_file $::out/reports/antenna.rpt
 check_wiring
 

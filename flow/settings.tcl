@@ -144,6 +144,26 @@ set ::tie_separation 5
 set ::place_seed 42
 set ::max_displacement 300
 
+# spare cells
+# a group holds what a metal fix usually needs, with its inputs on two tie
+# cells, since eight pins is the liberty fanout limit; groups stand on a
+# regular grid over the free standard-cell area, and the reduced outline
+# takes the same groups under the same names on a grid of its own pitch
+set ::spare_prefix spare_
+set ::spare_cells {
+    inv sg13g2_inv_2
+    buf sg13g2_buf_2
+    nand2 sg13g2_nand2_2
+    nor2 sg13g2_nor2_2
+    mux2 sg13g2_mux2_1
+    xor2 sg13g2_xor2_1
+    flop sg13g2_sdfrbpq_1
+}
+set ::spare_tie sg13g2_tielo
+set ::spare_groups 107
+set ::spare_pitch 200.0
+set ::spare_pitch_search 0.15
+
 # clock tree
 # the liberty fanout limit of 8 holds on clock nets too
 set ::clock_cells {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -167,7 +187,7 @@ set ::hold_margin 0.1
 set ::electrical_margin 15
 
 # eco on the routed layout, at extracted parasitics
-set ::eco_hold_margin 0.05
+set ::eco_hold_margin 0.12
 set ::eco_setup_margin 0.0
 set ::port_buffer_cell sg13g2_buf_4
 

@@ -101,7 +101,8 @@ def main():
     netlist, output = sys.argv[1], sys.argv[2]
     chains, cells, sinks = read_netlist(netlist)
     ports = {f"scan_out[{chain}]" for chain in range(chains)}
-    all_flops = {name for name, (master, pins) in cells.items() if SCAN_FLOP.match(master)}
+    # spare flops stand outside the chains
+    all_flops = {name for name, (master, pins) in cells.items() if SCAN_FLOP.match(master) and not name.startswith("spare_")}
 
     # every scan flop sits in exactly one chain
     members = set()

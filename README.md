@@ -130,13 +130,7 @@ the router does not hold to a macro's obstruction (`flow/macro_metal1.tcl`;
 `make macro-metal1` checks a routed database alone). Each of these checks
 was seen to fail on a bad input (`runs/checks.rst`, `tests/cases/README.rst`).
 
-Two earlier stand-ins for sign-off's decks stay in the flow as extra checks:
-`make kit-drc` runs the kit's own KLayout rule deck (main rules) on the GDS
-and fails on any marker, and `make gds-vs-def` holds the GDS to the routed
-DEF (every placed cell by master and placement, and an XOR of each routing,
-via and port-pin layer). Sign-off's own drc and lvs now end on both outlines,
-and only they sign the layout off; the stand-ins were not run again in the
-release run. The reference model's self-test runs in CI with the function
+The reference model's self-test runs in CI with the function
 checks, the flow through placement, the equivalence proof of the placed
 netlist (scan stitched, held off) against the RTL and the early sign-off of
 the placed layout.
@@ -172,7 +166,6 @@ Run one complete sign-off at a time.
     make place       # synthesis, floorplan, scan, power grid, placement
     make signoff     # to GDS, the complete sign-off and the project's own checks
     make scan-sim xcheck xcheck-netlist measure congestion macro-metal1
-    make kit-drc gds-vs-def   # extra checks: the kit's DRC deck on the GDS, the GDS against the routed DEF
     make views       # hand-off views in build/layout/views: GDS, LEF, Liberty by corner, netlist, SPEF, SDC by mode
     make reduced signoff-reduced   # the reduced outline, its comparison with the base and its sign-off
     make views-reduced handoff     # the reduced outline's views, its LEF held to its die and pins; both outlines' databases and views in build/handoff with a manifest
