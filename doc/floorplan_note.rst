@@ -10,8 +10,9 @@ Outlines
 --------
 
 The strip is 863 sites (414.24 um) wide, so that the 4,295,625 um2 of cells
-and macros of the routed base layout (r18, whose placement the release
-layout r20 keeps) fill 55% of the narrower core.
+and macros of the routed base layout r18 fill 55% of the narrower core. The
+spare cells and hold buffers of release 1.1 raise both utilizations by about
+0.2 points.
 
 .. list-table::
    :header-rows: 1
@@ -25,12 +26,12 @@ layout r20 keeps) fill 55% of the narrower core.
      - 3,744.48 x 2,343.60
      - 3,784.80 x 2,386.44
      - 9,032,198
-     - 48.95%
+     - 49.24%
    * - Reduced
      - 3,330.24 x 2,343.60
      - 3,370.56 x 2,386.44
      - 8,043,639
-     - 55.06%
+     - 55.23%
 
 The reduced outline is laid out again from the synthesized netlist with the
 base outline's scan order, and its pins come from the pin-order file
@@ -39,7 +40,9 @@ the edge, layer, centre and shape in the base outline. ``flow/compare_outlines.p
 compares the two routed DEFs: the 187 west, north and south pins are in
 place, and each of the 21 east pins has moved west by 414.24 um.
 Sign-off's frozen check holds the reduced layout's ports, logic and pin
-order to the base layout's; sizes, buffers and placement differ.
+order to the base layout's; sizes, buffers and placement differ. Both carry
+the same 107 spare groups, each outline on its own grid (200 um and
+187.8 um).
 
 Macro moves
 -----------
@@ -75,36 +78,36 @@ left its read data at up to 183 fF against a limit of 64.
 Timing and IR drop
 ------------------
 
-Sign-off figures of the release run (commit 1296112), at slow for setup and
-at fast for hold, with 5% OCV:
+Sign-off figures of the release run of release 1.1 (commit 1370170), at slow
+for setup and at fast for hold, with 5% OCV:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base (r20)
-     - Reduced (r20r)
+     - Base (r22)
+     - Reduced (r22r)
    * - Setup slack
-     - +0.947 ns
-     - +1.241 ns
+     - +1.254 ns
+     - +1.122 ns
    * - Hold slack
-     - +0.072 ns
-     - +0.113 ns
+     - +0.120 ns
+     - +0.127 ns
    * - Clock pin slew at typical
-     - 147.1 ps
-     - 124.8 ps
+     - 54.2 ps
+     - 85.2 ps
    * - Skew of the port registers
-     - 0.090 ns
-     - 0.138 ns
+     - 0.101 ns
+     - 0.172 ns
    * - First global route over the adjusted capacity
-     - 9 gcell edges, 10 tracks
-     - 395 gcell edges, 660 tracks
+     - 5 gcell edges, 5 tracks
+     - 12 gcell edges, 12 tracks
    * - Static IR drop, VDD and VSS
-     - 0.513% and 0.495% at 66.0 mW
-     - 0.503% and 0.498% at 66.2 mW
+     - 0.520% and 0.505% at 67.7 mW
+     - 0.494% and 0.487% at 66.3 mW
 
 No gcell edge of either first global route exceeds its real capacity, and
 both route with no violation; sign-off's drc and lvs pass on both. Both grids are fed at both ends of every
 TopMetal1 strap; the reduced one has 88 feeds on each rail against 98 and
-100, over a core 11% smaller, and its drop stays within 0.02 points of the
+100, over a core 11% smaller, and its drop stays within 0.03 points of the
 base outline's.

@@ -5,16 +5,16 @@ scdma_fec integration
 106 MHz on ``clk`` and 50 MHz on ``pclk``. It holds 65,118 cells and 13 SRAMs
 (synthesis at 408b0fa) and comes in two outlines laid out from one frozen
 netlist, the base outline and the reduced outline. Both are signed off:
-sign-off ended in SIGNOFF PASS on each in the release run of commit 1296112
-(layouts r20 and r20r, run record of the release runs), drc and lvs
-included. Its ports, registers and transfer rules are given in the
+sign-off ended in SIGNOFF PASS on each in the release run of release 1.1, of
+commit 1370170 (layouts r22 and r22r, run record of release 1.1), drc and
+lvs included. Each outline carries 107 groups of spare cells for metal-only
+changes. Its ports, registers and transfer rules are given in the
 scdma_fec interface description and its function in the scdma_fec
 specification. What sign-off leaves out is listed under Known items.
 
-Figures marked r20 and r20r are from the release run. r18 and r18r are the
-earlier layouts of the same netlist, with the placement and clock tree that
-r20 and r20r keep; the release run repeated each figure of theirs that it
-measures to the digits given here.
+Figures marked r22 and r22r are from the release run of 1.1. A figure
+marked r18 comes from an earlier layout of the same netlist and was not
+measured again.
 
 Sign-off timed the block in two modes, ``func`` and ``shift``, at three
 corners, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
@@ -25,13 +25,14 @@ Outlines
 
 Both dies start at the origin and have the same height. The core keeps
 20.16 um to the west, east and north edges and 22.68 um to the south edge.
-Sizes and utilization are those of ``make measure`` on each run.
+Sizes and utilization are those of ``make measure`` on each run, spare
+cells included.
 
 ========  =====  ====================  ====================  ===========
 Outline   Run    Core (um)             Die (um)              Utilization
 ========  =====  ====================  ====================  ===========
-Base      r20    3,744.48 x 2,343.60   3,784.80 x 2,386.44   48.95%
-Reduced   r20r   3,330.24 x 2,343.60   3,370.56 x 2,386.44   55.06%
+Base      r22    3,744.48 x 2,343.60   3,784.80 x 2,386.44   49.24%
+Reduced   r22r   3,330.24 x 2,343.60   3,370.56 x 2,386.44   55.23%
 ========  =====  ====================  ====================  ===========
 
 The 208 signal pins lie on Metal2 (0.20 x 0.72 um) on the north and south
@@ -59,12 +60,12 @@ Reduced outline
 The reduced outline gives a strip of 863 sites (414.24 um) on the east side
 to the MAC's burst assembler. Netlist, constraints, clocks, scan order and
 pin order are those of the base outline, and sign-off's frozen check found
-no change of ports, logic or pin order against the base layout (run record
-of the release runs).
+no change of ports, logic or pin order against the base layout, the spare
+groups included (run record of release 1.1).
 These items move:
 
 * The 21 east pins move west by 414.24 um, to x = 3,370.20 um.
-  ``flow/compare_outlines.py`` on the routed DEFs of r20 and r20r found the
+  ``flow/compare_outlines.py`` on the routed DEFs of r22 and r22r found the
   187 west, north and south pins in place and each east pin moved by the
   strip. It compares signal pins only.
 * ``u_cwbuf`` moves 414.24 um west with the east edge, ``u_context``
@@ -87,10 +88,10 @@ chip.
 =====  ====  ======  ======================  =====
 Run    Net   Straps  Strap centres, x (um)   Feeds
 =====  ====  ======  ======================  =====
-r20    VDD   49      71.56 to 3,700.36       98
-r20    VSS   50      33.76 to 3,738.16       100
-r20r   VDD   44      71.56 to 3,322.36       88
-r20r   VSS   44      33.76 to 3,284.56       88
+r22    VDD   49      71.56 to 3,700.36       98
+r22    VSS   50      33.76 to 3,738.16       100
+r22r   VDD   44      71.56 to 3,322.36       88
+r22r   VSS   44      33.76 to 3,284.56       88
 =====  ====  ======  ======================  =====
 
 Sign-off's drop analysis fed each net at both ends of every full-height strap, at
@@ -99,7 +100,7 @@ configuration of each outline and are written from the routed DEF by
 ``make power-sources`` (``flow/power_sources.py``). The drop figures below
 therefore hold for a chip grid that keeps both ends of each strap at the
 supply. A connection to fewer straps, or along one edge only, was not
-analysed. The routed layout of r20r also has one short TopMetal1 strap on
+analysed. The routed layout of r22r also has one short TopMetal1 strap on
 each net near its north-east corner (VDD at x = 3,343.94 um, VSS at
 x = 3,348.50 um, from about y = 2,275 to 2,367 um). These two belong to the
 supply pins but were not fed in the analysis.
@@ -118,14 +119,14 @@ from the supply pads to the block's feeds.
 =====  ========  ====  =================  ===========  =================
 Run    Power     Net   Measured drop      Block share  Left for the chip
 =====  ========  ====  =================  ===========  =================
-r20    66.0 mW   VDD   0.5125% (6.15 mV)  1%           1% (12 mV)
-r20    66.0 mW   VSS   0.4948% (5.94 mV)  1%           1% (12 mV)
-r20r   66.2 mW   VDD   0.5028% (6.03 mV)  1%           1% (12 mV)
-r20r   66.2 mW   VSS   0.4978% (5.97 mV)  1%           1% (12 mV)
+r22    67.7 mW   VDD   0.5195% (6.23 mV)  1%           1% (12 mV)
+r22    67.7 mW   VSS   0.505% (6.06 mV)   1%           1% (12 mV)
+r22r   66.3 mW   VDD   0.4937% (5.92 mV)  1%           1% (12 mV)
+r22r   66.3 mW   VSS   0.4873% (5.85 mV)  1%           1% (12 mV)
 =====  ========  ====  =================  ===========  =================
 
 The drops are those of sign-off's IR check in the release run (run record
-of the release runs). Power is taken on the workload's activity at typical and
+of release 1.1). Power is taken on the workload's activity at typical and
 stands in the sign-off figures (``runs/signoff.csv``), which hold no drop.
 
 Clocks
@@ -137,17 +138,17 @@ slave and the ``pclk`` half of the register bridge. The two clocks are
 asynchronous, and their crossings are given in the scdma_fec specification,
 section Clocks and modes. In scan shift both run at 40 ns (25 MHz).
 
-Insertion delay runs from the clock pin to the 10,780 registers on ``clk``
-and the 101 on ``pclk``, and skew is the spread of that delay
-(``make measure``).
+Insertion delay runs from the clock pin to the 10,887 registers on ``clk``
+(the 107 spare flip-flops among them) and the 101 on ``pclk``, and skew is
+the spread of that delay (``make measure``).
 
 =====  ======  ================================  ================================
-Clock  Corner  r20 range, mean, skew (ns)        r20r range, mean, skew (ns)
+Clock  Corner  r22 range, mean, skew (ns)        r22r range, mean, skew (ns)
 =====  ======  ================================  ================================
-clk    slow    2.684 to 3.387, 2.811, 0.703      2.731 to 3.255, 2.867, 0.523
-clk    fast    1.115 to 1.462, 1.166, 0.347      1.118 to 1.366, 1.176, 0.248
-pclk   slow    0.528 to 0.533, 0.531, 0.005      0.564 to 0.569, 0.566, 0.005
-pclk   fast    0.228 to 0.231, 0.230, 0.003      0.250 to 0.253, 0.251, 0.003
+clk    slow    2.788 to 3.280, 2.908, 0.492      2.778 to 3.302, 2.906, 0.524
+clk    fast    1.133 to 1.336, 1.182, 0.203      1.143 to 1.405, 1.203, 0.262
+pclk   slow    0.523 to 0.531, 0.526, 0.007      0.566 to 0.573, 0.569, 0.007
+pclk   fast    0.225 to 0.230, 0.228, 0.006      0.252 to 0.254, 0.253, 0.003
 =====  ======  ================================  ================================
 
 Insertion over all registers was not measured at typical. For the 625 port
@@ -155,25 +156,25 @@ registers on ``clk`` and the 85 on ``pclk``, sign-off's clocks check gives
 the mean arrival and the largest distance from it (release run).
 
 =====  ======  ====================  =====================
-Clock  Corner  r20 mean, skew (ns)   r20r mean, skew (ns)
+Clock  Corner  r22 mean, skew (ns)   r22r mean, skew (ns)
 =====  ======  ====================  =====================
-clk    slow    2.845, 0.090          2.859, 0.138
-clk    typ     1.757, 0.058          1.748, 0.079
-clk    fast    1.149, 0.039          1.135, 0.050
-pclk   slow    0.537, 0.004          0.564, 0.002
-pclk   typ     0.342, 0.003          0.362, 0.003
-pclk   fast    0.230, 0.004          0.251, 0.003
+clk    slow    2.907, 0.101          2.906, 0.172
+clk    typ     1.769, 0.064          1.789, 0.113
+clk    fast    1.141, 0.042          1.174, 0.078
+pclk   slow    0.534, 0.005          0.569, 0.003
+pclk   typ     0.339, 0.009          0.366, 0.003
+pclk   fast    0.229, 0.012          0.254, 0.003
 =====  ======  ====================  =====================
 
 The specification's limits on this skew are 0.5 ns on ``clk`` and 0.6 ns on
 ``pclk`` in ``func`` and 1.2 ns in ``shift``. The chip's clock tree should
 reach the registers that exchange data with the block at the clock pin of
 the block plus this mean. The 14 clock pins of the 13 SRAMs are reached
-ahead of the register mean by 1.489 to 1.691 ns at slow and 0.502 to
-0.706 ns at fast in r20, and by 1.477 to 1.752 ns and 0.467 to 0.714 ns in
-r20r (``make measure``). This early arrival lies inside the block and is
-covered by its sign-off. The largest clock pin slew at typical is 147 ps in
-r20 and 124.8 ps in r20r, against the specification's 150 ps.
+ahead of the register mean by 1.587 to 1.807 ns at slow and 0.505 to
+0.723 ns at fast in r22, and by 1.598 to 1.834 ns and 0.520 to 0.759 ns in
+r22r (``make measure``). This early arrival lies inside the block and is
+covered by its sign-off. The largest clock pin slew at typical is 54.2 ps in
+r22 and 85.2 ps in r22r, against the specification's 150 ps.
 
 Port budgets
 ------------
@@ -244,8 +245,8 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop, and the 10,881 of them form eight chains
-from ``scan_in[n]`` to ``scan_out[n]``. The figures are those of r20, whose
-chain order r20r keeps.
+from ``scan_in[n]`` to ``scan_out[n]``. The figures are those of r22, whose
+chain order r22r keeps. The 107 spare flip-flops are in no chain.
 
 =======  =====  ==============  ========================================
 Chain    Flops  Lockup latches  Clocks
@@ -257,8 +258,7 @@ Chain    Flops  Lockup latches  Clocks
 
 ``scan_en`` high selects shift and opens the clock gates through their test
 enable. It is 0 in functional operation. It drives 10,895 pins through five
-levels of ``sg13g2_buf_4`` with a fan-out of 8 (r18, whose placement r20
-keeps). Sign-off holds
+levels of ``sg13g2_buf_4`` with a fan-out of 8 (r18). Sign-off holds
 ``scan_en`` constant in each mode, and a transition on it is not timed.
 
 The ``pclk`` segment of chain 7 sits between two lockup latches
@@ -271,24 +271,78 @@ so the chip drives both from one test clock during shift. In ``func`` the
 latch paths are bounded by 9.43 ns with no hold check.
 
 The scan simulation (``make scan-sim``) shifted a pattern through each chain
-of r20 and of r20r with ``clk`` and ``pclk`` on one 40 ns waveform and passed. The
+of r22 and of r22r with ``clk`` and ``pclk`` on one 40 ns waveform and passed. The
 equivalence check compared the netlist with the RTL at ``scan_en`` = 0 only.
 No test patterns have been generated, and sign-off reported its fault check
 as not applicable (release run).
+
+Spare cells
+-----------
+
+Both outlines carry the same 107 spare groups under the same names, for a
+fix that is made in metal after the base layers are taped out. The groups
+stand on a grid of 200 um in the base outline and 187.8 um in the reduced
+outline, clear of the macros' halos and of the channel regions
+(specification, section Spare cells). ``make views`` writes the list of
+each outline (``scdma_fec.spares.tsv``: instance, cell, lower left corner in
+um, orientation, status), and the hand-off folder holds both lists.
+
+=====================  ========================  =====  ==========================
+Function               Cell                      Count  Inputs
+=====================  ========================  =====  ==========================
+Inverter               ``sg13g2_inv_2``          107    tied low
+Buffer                 ``sg13g2_buf_2``          107    tied low
+Two-input NAND         ``sg13g2_nand2_2``        107    tied low
+Two-input NOR          ``sg13g2_nor2_2``         107    tied low
+Two-input multiplexer  ``sg13g2_mux2_1``         107    tied low
+Two-input XOR          ``sg13g2_xor2_1``         107    tied low
+Scan flip-flop         ``sg13g2_sdfrbpq_1``      107    tied low, held in reset;
+                                                        clock on ``clk``
+Tie low                ``sg13g2_tielo``          214    eight pins at most each
+=====================  ========================  =====  ==========================
+
+Instances are named ``spare_NNN_KIND`` (KIND is ``inv``, ``buf``,
+``nand2``, ``nor2``, ``mux2``, ``xor2``, ``flop``, ``tie0`` or ``tie1``) and
+tie nets ``spare_NNN_low0`` and ``spare_NNN_low1``. Every spare is placed
+fixed and marked dont_touch but the flip-flop, whose clock pin is a sink of
+the ``clk`` tree, so a fix that uses it needs no clock wire. It is held in
+reset with its data, scan data and scan enable low, so its output is 0 and
+it draws only its clock pin's share of the tree's power. It is not in a scan
+chain, so a fix that uses it leaves that register out of scan. Spare outputs
+are left open.
+
+A metal-only change on the routed database of an outline takes these steps:
+
+#. Read the outline's routed database and its sign-off parasitics, and pick
+   the spares nearest the change from the spare list.
+#. Start an incremental global route. The fill and every other cell stay
+   where they are, since a cell removed or moved changes the base layers.
+#. Take each used spare's inputs off its tie net and connect them, and its
+   output, to the nets of the change. A flip-flop takes its data from the
+   change, its ``RESET_B`` from the reset of its domain, and keeps
+   ``SCE`` and ``SCD`` on the tie. A tie left with no load may stay.
+#. Destroy the wires of every net whose pins changed, end the incremental
+   global route, and run detailed routing. No cell is added, moved or
+   resized.
+#. Sign the result off with a ``[frozen]`` table that keeps the base layers
+   (the same cells in the same places, fill too) against this release's
+   routed DEF, and compare it with the changed RTL in the equivalence
+   check.
 
 Known items
 -----------
 
 ``signoff/pending`` is empty: no item that sign-off checks is open on either
-outline (release run of 1296112). A first release run, of 937e9a8, had
+outline (release run of 1370170). A release run of 1.0, of 937e9a8, had
 found one fault that earlier runs had not shown: on the reduced outline a
 Metal1 wire ran 0.18 um under the bottom edge of ``u_profile``, where the
 kit's rule M1.e asks 0.22 um beside the SRAM's wide Metal1. The router holds
-Metal1 to a macro's obstruction at the minimum spacing only. The ECO now
-routes any net that near again beside blockage strips and fails if one is
-left, so no Metal1 wire of the block lies nearer than 0.22 um to a macro
-edge. A chip that routes its own Metal1 beside the block's SRAMs needs the
-same care.
+Metal1 to a macro's obstruction at the minimum spacing only. The routing
+stage now lays strips of Metal1 blockage along every macro edge during
+detailed routing, and the ECO routes any net still that near again and
+fails if one is left, so no Metal1 wire of the block lies nearer than
+0.22 um to a macro edge. A chip that routes its own Metal1 beside the
+block's SRAMs needs the same care.
 
 Sign-off takes the kit's SRAMs as black boxes. A flat run of the kit's own
 DRC deck reads their layouts and reports ``metal1_pin_Offgrid`` markers on
@@ -342,9 +396,13 @@ What sign-off did not check, or checked in part:
   2% between block and chip is the block's assumption.
 * No test patterns have been generated.
 
-Two margins of the base outline are thin: clock pin slew 147.1 ps at
-typical against 150, and hold +0.072 ns at fast. The run record of the
-release runs names the pins and what would be tried first if a late change
-takes either over. The stand-in checks of earlier runs, ``make kit-drc`` (the
-kit's deck on the GDS) and ``make gds-vs-def`` (the GDS against the routed
-DEF), stay in the flow as extra checks and were not run in the release run.
+* The base outline's record run did not compare the project's copy of the
+  specification's limits with the locked file, because a link on the build
+  machine was broken at the time; the reduced outline's run did and passed
+  (run record of release 1.1).
+* A spare flip-flop that a fix puts to use is not in a scan chain.
+
+Release 1.1 leaves room for a late change or the chip's own clock entry. The
+worst setup slack is +1.122 ns at slow (reduced outline), hold +0.120 ns at
+fast (base outline) and the worst clock pin slew 85.2 ps at typical (reduced
+outline), against the specification's 0 ns, 0 ns and 150 ps.

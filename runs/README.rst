@@ -253,6 +253,28 @@ the fix.
      - SIGNOFF PASS on both, and with ``--release``: drc 0 violations, lvs 0
        faults, router 0
      - 4,295,625 and 4,297,254
+   * - r21a to r21f, trials of 1.1: spares, hold margin 0.12 ns, Metal1
+       strips at routing, clock tree settings (r21e: leaves join their
+       registers' region)
+     - working copy before 1370170
+     - ECO database of both outlines; sign-off in parts on r21a and r21e
+     - r21a +0.885 (sign-off, base)
+     - 0
+     - r21a +0.118, r21e +0.121 and +0.127 (sign-off, fast corner)
+     - not taken
+     - router 0; 0 nets with Metal1 within 0.22 um of a macro after routing
+     - r21e 4,320,969 and 4,310,779 (spares included)
+   * - r22, r22r release run of 1.1: spares, leaves in their registers'
+       regions, hold margin 0.12 ns, Metal1 kept from the macros at routing
+     - 1370170
+     - complete sign-off of each outline, ``--record``
+     - +1.254 and +1.122 (sign-off)
+     - 0
+     - +0.120 and +0.127 (sign-off, fast corner)
+     - 5 and 12 gcell edges above adjusted capacity at the first global
+       route, all with free tracks
+     - SIGNOFF PASS on both: drc 0 violations, lvs 0 faults, router 0
+     - 4,320,969 and 4,310,779 (spares included)
 
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change), ``release_1_1.rst`` (r21a to r21f and the release run of 1.1).

@@ -64,6 +64,23 @@ build/ and not kept.
        macro, first u_profile.u_sram 1875.28 2164.18 1875.44 2164.76``,
        ``1 nets have Metal1 nearer than 0.22 um to a macro``, exit 1; on
        both layouts of 1296112 ``PASS``
+   * - ``flow/check_floorplan.py``, spare cells
+     - r21e's placed DEF with the first spare flip-flop ``PLACED``, the
+       second group's XOR gate removed and the third group moved next to
+       the fourth (``tests/cases/spares_bad.py``)
+     - ``FAIL: spare spare_000_flop is PLACED, not FIXED``, ``FAIL: spare
+       group 1 holds buf flop inv mux2 nand2 nor2 tie0 tie1``, ``FAIL: spare
+       grid pitch 20.0 um is not within 15% of 200.0 um``, exit 1; on the
+       undamaged DEF ``floorplan check passed``
+   * - ``make measure``, spare count
+     - the routed base database of release 1.0 (r20), which has no spares
+     - ``measure: 0 spare cells, not 107 groups of 9``, exit 1
+   * - ``make measure``, utilization
+     - the reduced outline of r21d
+     - ``measure: utilization 55.51% is not within 0.5 of 55%``
+   * - ``flow/spare_list.py``
+     - the routed base DEF of r20
+     - ``spare_list: no instance named spare_* in ...``, exit 1
    * - the flow's constraint reader
      - an SDC with a pin pattern that matches nothing
      - ``sdc: get_pins u_apb.u_sync_gone.meta*/D matches nothing``
@@ -72,3 +89,8 @@ The testbench's own checks were each seen to fail on a corrupted copy of a
 case (a flipped data byte, a flipped out_last, a wrong counter, a missing
 expected byte, a missing descriptor group, missing files) and on mutants of
 the RTL; the sign-off mutant runs count those.
+
+``make kit-drc`` and ``make gds-vs-def`` were removed in release 1.1, with
+their scripts and bad inputs, since sign-off's drc and lvs end on both
+outlines. The ``make kit-drc`` row above and their run records stay as
+history.
