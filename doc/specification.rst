@@ -733,8 +733,10 @@ is held in reset, so its output is 0 from power-up. Its clock pin is on
 unclocked to the timing checks, which count that as a constraint fault. It
 is a sink of the clock tree, so a fix that uses it needs no new clock wire,
 and it is left out of the scan chains. The spares are named
-``spare_NNN_KIND``, placed fixed and marked dont_touch, so repair, the clock
-tree builder and the legalizer leave them as they are.
+``spare_NNN_KIND`` and placed fixed, and every spare but the flip-flop is
+marked dont_touch, so repair and the legalizer leave them as they are. The
+flip-flop stays free for the clock tree builder, which hangs its clock pin
+on a leaf.
 
 There are 107 groups, 749 spare gates and flip-flops and 214 ties, about 1%
 of the 77,736 standard cells of the routed base layout. The pitch follows the
