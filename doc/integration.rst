@@ -395,11 +395,6 @@ What sign-off did not check, or checked in part:
 * The IR drop holds for the feeds listed under Power; the division of the
   2% between block and chip is the block's assumption.
 * No test patterns have been generated.
-
-* The base outline's record run did not compare the project's copy of the
-  specification's limits with the locked file, because a link on the build
-  machine was broken at the time; the reduced outline's run did and passed
-  (run record of release 1.1).
 * A spare flip-flop that a fix puts to use is not in a scan chain.
 
 Release 1.1 leaves room for a late change or the chip's own clock entry. The

@@ -294,9 +294,77 @@ on the clock (the spare flip-flops' clock pins and 435 more clock buffers)
 and the rest in hold buffers. The port registers' skew grew on the reduced
 outline, to a third of the specification's 0.5 ns.
 
+Release 1.0 from its own commit
+-------------------------------
+
+A fresh clone checked out at 9027523, the release commit of 1.0, ran
+``make eco`` from an empty ``build/``. Its routed DEF has the SHA-256 sum of
+the release run of 1.0 (500e1d9e...), so release 1.0 still builds from its
+own commit with the tools of this machine. Its sign-off was not run again.
+
+Continuous integration
+----------------------
+
+``.ci/run`` in a fresh clone of 1370170 with an empty ``HOME`` ended with
+``5 passed, 0 failed, 0 skipped`` in 442 s (model self-test, function
+sign-off with mutants, the flow to placement with the floorplan and spare
+checks, the equivalence proof of the placed netlist with the spares in it,
+and the early sign-off).
+
+Release bars
+------------
+
+Sign-off's ``--release`` run then ran on each outline of the same build, one
+after the other, each with its own ``--out``, as for 1.0:
+
+::
+
+    signoff run signoff/scdma_fec.toml -D synth=build/synth -D layout=build/layout --release --out build/signoff/release_base
+    signoff run signoff/scdma_fec_reduced.toml -D synth=build/synth -D layout=build/layout_reduced --release --out build/signoff/release_reduced
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Wall time
+     - Peak memory
+     - Verdict
+   * - Base
+     - 2,823 s
+     - 20.6 GB
+     - SIGNOFF PASS, 30 passed, lock 2 of 2, record 18 of 18
+   * - Reduced
+     - 2,343 s
+     - 20.8 GB
+     - SIGNOFF PASS, 31 passed, lock 1 of 1, record 17 of 17
+
+Both compared the lock and passed it, so the base outline's lock is
+compared too. The last lines::
+
+    base     PASS  record       18 of 18 items passed, 0 s
+    base     SIGNOFF PASS scdma_fec: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    reduced  PASS  record       17 of 17 items passed, 0 s
+    reduced  SIGNOFF PASS scdma_fec_reduced: 31 passed; not applicable: rebuilt, levels, faults
+
+Hand-off
+--------
+
+``make handoff`` in the same clone (100 s, the layouts being built) wrote
+both outlines' views, the spare lists among them, checked the reduced LEF
+against its die and pins (``check_views: PASS``), and copied each outline's
+routed database (ODB and DEF) and views into ``build/handoff`` with a
+manifest of 24 files. The manifest named the commit ``-dirty``, since the
+clone still held the renewed ``runs/signoff.csv`` and pictures of the record
+runs; ``make handoff`` was run again with those set aside (8 s, nothing
+rebuilt, every file's SHA-256 the same), and ``runs/handoff_manifest.tsv`` is
+that manifest, from commit 1370170. Each spare list holds the 963 spares,
+all ``FIXED``, and each of the 107 spare flip-flops hangs on a leaf of the
+``clk`` tree in both outlines.
+
 What was not run
 ----------------
 
-The ``--release`` runs and the hand-off of 1370170 are recorded below once
-they end. The kit's own KLayout LVS deck and the kit's extra DRC rules were
-not run, and nothing inside the SRAMs was checked.
+The kit's own KLayout LVS deck and the kit's extra DRC rules were not run,
+and nothing inside the SRAMs was checked. No test patterns were generated.
+The metal-only change that the integration notes describe was not tried on
+either database.

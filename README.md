@@ -21,7 +21,9 @@ Metal1 to Metal4.
 `build/`, `make signoff` and `make signoff-reduced` rebuilt both outlines
 from the RTL and ended in **SIGNOFF PASS** on each, drc and lvs included:
 the base outline with 28 checks passed and the reduced outline with 30 (its
-frozen check among them). Both outlines are signed off. Release 1.1 adds 107
+frozen check among them). Sign-off's `--release` run, which allows nothing
+open and holds the figures to `runs/signoff.csv`, then passed on both (30
+and 31 checks, the lock compared on both). Both outlines are signed off. Release 1.1 adds 107
 groups of spare cells to each outline for metal-only changes, a clock tree
 whose worst clock pin slew is 54.2 ps (base) and 85.2 ps (reduced) at
 typical, hold of at least +0.120 ns at every corner, and Metal1 kept
@@ -98,8 +100,8 @@ than a full check, and stay with the chip team or a later release:
 - The base outline's record run compared no lock: a link on the build
   machine that points sign-off to the specification's locked limits was
   broken during that run, and it reported lock as not applicable. The
-  reduced outline's record run and the base outline's `--release` run
-  compared it and passed (run record of release 1.1).
+  reduced outline's record run and both `--release` runs compared it and
+  passed (run record of release 1.1).
 - A spare flip-flop used by a metal fix is not in a scan chain.
 
 ## Reduced outline
