@@ -739,7 +739,7 @@ flip-flop stays free for the clock tree builder, which hangs its clock pin
 on a leaf.
 
 There are 107 groups, 749 spare gates and flip-flops and 214 ties, about 1%
-of the 77,736 standard cells of the routed base layout. The pitch follows the
+of the 77,736 standard cells of release 1.0's routed base layout (r20). The pitch follows the
 logic's density. Those cells fill about 4.3 mm2 of core outside the macros'
 halos and the channel regions, about 0.018 cells per um2, so a group for
 every 700 cells (one spare of each kind per 700) asks for 39,000 um2 a group,
