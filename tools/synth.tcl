@@ -29,8 +29,16 @@ foreach macro $macros {
 }
 
 # cells the layout does not take
-# scan flops come in at layout by swap, so synthesis maps plain flops only
-set_dont_use {
+# scan flops come in at layout by swap, so synthesis maps plain flops only;
+# the grade's synthesis names the clock gate with a test enable by
+# SYNTH_CLOCK_GATE and so frees it, with the register bits that a gate takes
+# (SYNTH_CLOCK_GATE_BITS, least:most) and the registers that get none
+# (SYNTH_CLOCK_GATE_EXCEPT)
+set clock_gate ""
+if {[info exists ::env(SYNTH_CLOCK_GATE)] && $::env(SYNTH_CLOCK_GATE) ne ""} {
+    set clock_gate $::env(SYNTH_CLOCK_GATE)
+}
+set dont_use {
     sg13g2_sdf*
     sg13g2_dfrbp_2
     sg13g2_lgcp_1
@@ -43,19 +51,39 @@ set_dont_use {
     sg13g2_fill_*
     sg13g2_decap_*
 }
+if {$clock_gate ne ""} {
+    set dont_use [lsearch -all -inline -not -exact $dont_use $clock_gate]
+}
+set_dont_use $dont_use
 
 # registers pair by name with the rtl
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+if {$clock_gate ne ""} {
+    lassign [split $::env(SYNTH_CLOCK_GATE_BITS) :] least most
+    # registers that the workload loads nearly every clock keep their multiplexer
+    set except {}
+    if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)]} {
+        set except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+    }
+    if {[llength $except]} {
+        set_clock_gating -cells $clock_gate -min_bits $least -max_bits $most -except $except
+    } else {
+        set_clock_gating -cells $clock_gate -min_bits $least -max_bits $most
+    }
+}
 
 read_rtl -top scdma_fec $sources
-# the grade's constraints come by SYNTH_SDC; the base outline's by default
+# the grade's constraints come by SYNTH_SDC, one file or more in order; the
+# base outline's by default
 set sdc constraints/scdma_fec.sdc
 if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
     set sdc $::env(SYNTH_SDC)
 }
-read_sdc -read_dir /opt/signoff $sdc
+foreach file $sdc {
+    read_sdc -read_dir /opt/signoff $file
+}
 
 synthesize -stages $out_dir/stages
 report_results
