@@ -25,11 +25,13 @@ all: signoff views signoff-reduced signoff-125 views-125
 
 .PHONY: all synth equiv equiv-synth floorplan scan pdn place cts route eco macro-metal1 gds views views-reduced handoff picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
 
-# synthesis
+# synthesis, with the level's constraints and any that synthesis alone reads
+SYNTH_EXTRA_SDC ?=
+
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL) $(SDC) $(SYNTH_DEPS)
-	$(call synthesize,$(SYNTH_DIR),$(RTL),$(SDC))
+$(NETLIST): $(RTL) $(SDC) $(SYNTH_EXTRA_SDC) $(SYNTH_DEPS)
+	$(call synthesize,$(SYNTH_DIR),$(RTL),$(SDC) $(SYNTH_EXTRA_SDC))
 
 # synthesized netlist against the rtl
 equiv-synth: $(NETLIST)
@@ -192,7 +194,7 @@ $(SIGNOFF_REPORT): $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.def $(NETLIST
 	signoff run signoff/$(SIGNOFF_NAME).toml -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) || (rm -f $@; exit 1)
 
 ci-flow: $(LAYOUT_DIR)/4_place.def
-	python3 flow/check_floorplan.py $(LAYOUT_DIR)/4_place.def
+	python3 flow/check_floorplan.py $(LAYOUT_DIR)/4_place.def $(if $(filter g125,$(FLOW_VARIANT)),--extra-groups)
 
 # constraints and placement for the early sign-off run
 early-def: $(LAYOUT_DIR)/4_place.def
@@ -279,11 +281,20 @@ xcheck-netlist: $(FINAL_NETLIST) tb/xcheck_tb.sv
 # place; each target runs the base outline's rule in the grade's folders
 GRADE_SDC := constraints/$(DESIGN)_125.sdc
 GRADE_DESIGN := designs/$(DESIGN)_125.json
-GRADE_VARS := FLOW_VARIANT=g125 SDC=$(GRADE_SDC) SYNTH_DIR=build/synth_125 LAYOUT_DIR=build/layout_125 SIGNOFF_NAME=$(DESIGN)_125
+# clock gates with a test enable from the registers' enables, two to eight
+# bits a gate, timed against the gate's lead on its registers; registers that
+# the workload loads in nearly every clock, above the duty at which their
+# gate pays, keep their multiplexer (specification, The 125 MHz grade)
+GRADE_BUSY := u_ingress.head* u_rs.u_chien_forney.err3* u_rs.u_chien_forney.data3* u_rs.u_chien_forney.flags3* \
+	u_rs.u_chien_forney.inv2* u_rs.u_chien_forney.omg2* u_rs.u_chien_forney.data2* u_rs.u_chien_forney.flags2* \
+	u_rs.u_solver.step*
+GRADE_GATING := CLOCK_GATE=sg13g2_slgcp_1 CLOCK_GATE_BITS=2:8 CLOCK_GATE_EXCEPT='$(GRADE_BUSY)' \
+	SYNTH_EXTRA_SDC=constraints/$(DESIGN)_125_synth.sdc
+GRADE_VARS := FLOW_VARIANT=g125 SDC=$(GRADE_SDC) SYNTH_DIR=build/synth_125 LAYOUT_DIR=build/layout_125 SIGNOFF_NAME=$(DESIGN)_125 $(GRADE_GATING)
 GRADE_TARGETS := synth-125 equiv-synth-125 floorplan-125 scan-125 pdn-125 place-125 cts-125 route-125 eco-125 \
 	gds-125 measure-125 picture-125 congestion-125 scan-sim-125 xcheck-netlist-125 equiv-125 ci-flow-125 early-125
 
-.PHONY: layout-125 signoff-125 views-125 $(GRADE_TARGETS)
+.PHONY: layout-125 signoff-125 views-125 gate-enables power-breakdown gating-report $(GRADE_TARGETS)
 
 $(GRADE_TARGETS): $(GRADE_DESIGN)
 	$(MAKE) --no-print-directory $(GRADE_VARS) FINAL_NETLIST=build/layout_125/6_final.v $(@:-125=)
@@ -295,10 +306,32 @@ views-125: $(GRADE_DESIGN) flow/check_views.py
 	$(MAKE) --no-print-directory $(GRADE_VARS) views
 	python3 flow/check_views.py build/layout_125/views/$(DESIGN).lef build/layout_125/6_final.def flow/pin_order.tsv --strip-sites 0
 
-# the grade's sign-off, then the project's own checks, as for the base outline
+# the grade's sign-off, then the project's own checks, as for the base outline,
+# and the grade's clock gates: test enables, power by class and unit, gates
+# against the workload
 signoff-125: $(GRADE_DESIGN) layout-125 | $(BASE_DIR)/6_final.def
 	python3 flow/compare_outlines.py --same-die $(BASE_DIR)/6_final.def build/layout_125/6_final.def
-	$(MAKE) --no-print-directory $(GRADE_VARS) FINAL_NETLIST=build/layout_125/6_final.v signoff
+	$(MAKE) --no-print-directory $(GRADE_VARS) FINAL_NETLIST=build/layout_125/6_final.v signoff gate-enables power-breakdown gating-report
+
+# every clock gate's test enable on the scan enable tree, in the final netlist
+gate-enables: $(FINAL_NETLIST) flow/check_gate_enables.py
+	python3 flow/check_gate_enables.py $(FINAL_NETLIST)
+
+# sign-off's workload power split by class and by unit
+SIGNOFF_POWER := build/signoff/$(SIGNOFF_NAME)/power/instances.tsv
+
+power-breakdown: $(SIGNOFF_REPORT) flow/power_breakdown.py
+	python3 flow/power_breakdown.py $(SIGNOFF_POWER) $(LAYOUT_DIR)/6_final.def --out $(LAYOUT_DIR)/reports/power.tsv
+
+# clock gates and the registers behind them, the ungated ones by class, and
+# each gate's duty on sign-off's workload; the registers named here load
+# through an enable on the constraints' crossing exceptions
+GATING_EXCEPTIONS := 'u_apb.br_*' 'u_csr.rdata*' 'u_csr.err*'
+
+gating-report: $(SIGNOFF_REPORT) tools/gating_report.py
+	python3 tools/gating_report.py $(SYNTH_DIR)/registers.tsv $(SYNTH_DIR)/synth.log $(addprefix --exception ,$(GATING_EXCEPTIONS)) \
+	  $(foreach pattern,$(CLOCK_GATE_EXCEPT),--busy '$(pattern)') \
+	  --activity build/signoff/$(SIGNOFF_NAME)/activity/activity.tcl --power $(SIGNOFF_POWER) --out $(LAYOUT_DIR)/reports/gating.rpt
 
 # the grade's design file is design.json with the grade's clock and constraints
 $(GRADE_DESIGN): design.json flow/grade_design.py

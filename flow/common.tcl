@@ -97,6 +97,19 @@ proc port_nets {} {
     return $nets
 }
 
+# hold in scan shift: the flow times the functional mode, where no scan input
+# is selected, and in the grade scan links from ungated into gated registers
+# are bare wires that a clock gate's delay can overtake, so the grade repairs
+# hold once more with the scan enable held on
+proc repair_shift_hold {margin} {
+    if {!$::shift_hold_repair} {
+        return
+    }
+    set_case_analysis 1 [get_ports scan_en]
+    repair_timing -hold -hold_margin $margin
+    set_case_analysis 0 [get_ports scan_en]
+}
+
 proc hold_port_nets {} {
     set_dont_touch [port_nets]
 }

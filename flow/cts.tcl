@@ -49,6 +49,7 @@ foreach clock {clk pclk} {
 # otherwise it stays outside, east of the bank, up to 800 um from them
 set joined 0
 set split_leaves 0
+set split_leaves_of {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
@@ -113,12 +114,36 @@ foreach net [$block getNets] {
         continue
     }
     set parent [[$driver findITerm A] getNet]
-    set split [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
-    set split_net [odb::dbNet_create $block [$net getName]_split]
-    $split_net setSigType CLOCK
-    [$split findITerm A] connect $parent
-    [$split findITerm X] connect $split_net
-    lassign {0 0} far_x far_y
+    # the parent keeps the fanout limit: once it is full, far registers join
+    # an earlier split leaf of the same parent that has room, or stay
+    set parent_loads 0
+    foreach iterm [$parent getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr parent_loads
+        }
+    }
+    set split ""
+    if {$parent_loads >= $::clock_cluster} {
+        foreach candidate [expr {[dict exists $split_leaves_of [$parent getName]] ? [dict get $split_leaves_of [$parent getName]] : {}}] {
+            set candidate_net [[$candidate findITerm X] getNet]
+            if {[llength [$candidate_net getITerms]] - 1 + [llength $far] <= $::clock_cluster} {
+                set split $candidate
+                set split_net $candidate_net
+                break
+            }
+        }
+        if {$split eq ""} {
+            puts "cts: [llength $far] far registers stay on [$driver getName], whose parent is full"
+            continue
+        }
+    } else {
+        set split [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+        set split_net [odb::dbNet_create $block [$net getName]_split]
+        $split_net setSigType CLOCK
+        [$split findITerm A] connect $parent
+        [$split findITerm X] connect $split_net
+        dict lappend split_leaves_of [$parent getName] $split
+    }
     foreach sink $far {
         foreach iterm [$sink getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getId] == [$net getId]} {
@@ -127,11 +152,18 @@ foreach net [$block getNets] {
         }
         $clock_pin disconnect
         $clock_pin connect $split_net
-        lassign [$sink getLocation] sink_x sink_y
-        incr far_x $sink_x
-        incr far_y $sink_y
     }
-    $split setLocation [expr {$far_x / [llength $far]}] [expr {$far_y / [llength $far]}]
+    # the split leaf stands at the centre of all its registers
+    lassign {0 0 0} far_x far_y far_count
+    foreach iterm [$split_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] sink_x sink_y
+            incr far_x $sink_x
+            incr far_y $sink_y
+            incr far_count
+        }
+    }
+    $split setLocation [expr {$far_x / $far_count}] [expr {$far_y / $far_count}]
     $split setPlacementStatus PLACED
     incr split_leaves
 }
@@ -335,6 +367,7 @@ if {$::clock_slew_limit ne ""} {
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::hold_margin
+repair_shift_hold $::hold_margin
 
 join_regions_in_place
 absorb_all_regions

@@ -77,6 +77,7 @@ hold_port_nets
 repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
 repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::eco_hold_margin
+repair_shift_hold $::eco_hold_margin
 
 # only new, resized and moved cells move
 # a cell that repair has moved away from its region leaves the region, or the

@@ -115,9 +115,112 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
         [worst_slack slow -from [get_cells $name]] [worst_slack slow -to [get_cells $name]]]
 }
 
-# clock pin slew at typical, worst register first
+# registers behind clock gates against the others: each register's clock
+# traced back through the tree's buffers to a gate or the root
+proc clock_gate_of {iterm} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            return ""
+        }
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[[$driver getMaster] getName] eq $::clock_gate_cell} {
+            return $driver
+        }
+        set iterm [$driver findITerm A]
+        if {$iterm eq "NULL"} {
+            return ""
+        }
+    }
+    error "measure: no end to the clock tree above [[$iterm getInst] getName]"
+}
+set gated_pins {}
+set ungated_pins {}
+set gate_members {}
+foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set gate [clock_gate_of [$inst findITerm [get_property $pin lib_pin_name]]]
+    if {$gate eq ""} {
+        lappend ungated_pins $pin
+    } else {
+        lappend gated_pins $pin
+        dict lappend gate_members [$gate getName] $inst
+    }
+}
+foreach corner {slow fast} {
+    set summary {}
+    foreach {kind pins} [list gated $gated_pins ungated $ungated_pins] {
+        set arrivals [lsort -real [lmap pin $pins { late_arrival $pin $corner }]]
+        if {![llength $arrivals]} {
+            continue
+        }
+        dict set summary $kind [list [lindex $arrivals 0] [lindex $arrivals end] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]]
+    }
+    if {[dict exists $summary gated]} {
+        lassign [dict get $summary gated] gated_min gated_max gated_mean gated_count
+        lassign [dict get $summary ungated] ungated_min ungated_max ungated_mean ungated_count
+        lappend lines [format "clk at %s: %d gated registers %.3f to %.3f ns, mean %.3f; %d ungated %.3f to %.3f ns, mean %.3f; gated mean %+.3f ns on the ungated, skew over both %.3f" \
+            $corner $gated_count $gated_min $gated_max $gated_mean $ungated_count $ungated_min $ungated_max $ungated_mean \
+            [expr {$gated_mean - $ungated_mean}] [expr {max($gated_max, $ungated_max) - min($gated_min, $ungated_min)}]]
+    }
+}
+# each gate's distance to the centre of its registers
+if {[dict size $gate_members]} {
+    set distances {}
+    dict for {name members} $gate_members {
+        lassign {0.0 0.0} sum_x sum_y
+        foreach member $members {
+            lassign [$member getLocation] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        lassign [[$block findInst $name] getLocation] x y
+        lappend distances [list [expr {(abs($x - $sum_x / [llength $members]) + abs($y - $sum_y / [llength $members])) / $dbu}] $name [llength $members]]
+    }
+    set distances [lsort -real -decreasing -index 0 $distances]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $distances { lindex $entry 0 }]] / [llength $distances]}]
+    lassign [lindex $distances 0] worst worst_gate worst_count
+    lappend lines [format "clock gates: %d with %d registers behind them; distance to their registers' centre mean %.1f um, worst %.1f um at %s (%d registers)" \
+        [llength $distances] [llength $gated_pins] $mean $worst $worst_gate $worst_count]
+}
+
+# the five worst setup paths between clk registers at slow, with their clocks
+with_output_to_variable text {report_checks -path_delay max -scene slow -group_path_count 5 -from [all_registers -clock clk] -to [all_registers -clock clk] -format full -digits 3}
+set found 0
+foreach block_text [regexp -all -inline {Startpoint:.*?slack \((?:MET|VIOLATED)\)} $text] {
+    if {![regexp {Startpoint: (\S+)} $block_text -> start] || ![regexp {Endpoint: (\S+)} $block_text -> end] || ![regexp {([-0-9.]+)\s+slack} $block_text -> slack]} {
+        error "measure: a setup path without start, end or slack"
+    }
+    set clocks [regexp -all -inline {([-0-9.]+)\s+[-0-9.]+\s+clock network delay} $block_text]
+    if {[llength $clocks] != 4} {
+        error "measure: setup path $start to $end without launch and capture clocks"
+    }
+    lappend lines [format "setup path %+.3f ns at slow: %s launched at %.3f ns, %s captured at %.3f ns" $slack $start [lindex $clocks 1] $end [lindex $clocks 3]]
+    incr found
+}
+if {!$found} {
+    error "measure: no setup path between clk registers"
+}
+
+# clock pin slew at typical, worst register first; clock gates' clock pins too
 set slews {}
-foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"] {
+set clock_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock"]
+set gate_cells [get_cells -quiet * -filter "ref_name == $::clock_gate_cell"]
+if {[llength $gate_cells]} {
+    set clock_pins [concat $clock_pins [get_pins -of_objects $gate_cells -filter "lib_pin_name == CLK"]]
+}
+foreach pin $clock_pins {
     with_output_to_variable text [list report_slews -scene typ -digits 4 $pin]
     if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
         error "measure: no slew at [get_full_name $pin]"
@@ -144,8 +247,12 @@ set failures {}
 if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
     lappend failures [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
 }
-if {$spare_count != $::spare_groups * ([llength $::spare_cells] / 2 + 2)} {
-    lappend failures [format "%d spare cells, not %d groups of %d" $spare_count $::spare_groups [expr {[llength $::spare_cells] / 2 + 2}]]
+# the grade adds groups for reach past the grid's
+set group_cells [expr {[llength $::spare_cells] / 2 + 2}]
+if {$::spare_reach eq "" && $spare_count != $::spare_groups * $group_cells} {
+    lappend failures [format "%d spare cells, not %d groups of %d" $spare_count $::spare_groups $group_cells]
+} elseif {$::spare_reach ne "" && ($spare_count % $group_cells || $spare_count < $::spare_groups * $group_cells)} {
+    lappend failures [format "%d spare cells, not %d or more groups of %d" $spare_count $::spare_groups $group_cells]
 }
 # the grade's netlist and constraints are its own in the base outline's
 # die, so its utilization is reported and held to no target

@@ -13,7 +13,14 @@ set_routing_layers -signal $::signal_layers -clock $::clock_layers
 foreach {layer adjustment} $::layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+file delete -force $::out/reports/congestion.rpt
 global_route -congestion_report_file $::out/reports/congestion.rpt
+# the router writes the report only where an edge is over its adjusted
+# capacity, so a route without one leaves an empty report
+if {![file exists $::out/reports/congestion.rpt]} {
+    close [open $::out/reports/congestion.rpt w]
+    puts "route: no gcell edge over the adjusted capacity"
+}
 # the incremental routes below write the report again
 file copy -force $::out/reports/congestion.rpt $::out/reports/congestion_first.rpt
 
@@ -22,6 +29,7 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
 repair_timing -setup -setup_margin $::setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::hold_margin
+repair_shift_hold $::hold_margin
 join_regions_in_place
 absorb_all_regions
 detailed_placement -max_displacement $::max_displacement

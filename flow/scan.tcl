@@ -298,15 +298,50 @@ while {[llength $pending]} {
 foreach flop $flops {
     lappend sinks [$flop findITerm SCE]
 }
+# clock gates that synthesis inserted have their test enable tied off
+set gate_enables 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::clock_gate_cell} {
+        set iterm [$inst findITerm SCE]
+        if {$iterm ni $sinks} {
+            lappend sinks $iterm
+            incr gate_enables
+        }
+    }
+}
+set left_nets {}
 foreach iterm $sinks {
     if {[$iterm getNet] ne "NULL"} {
+        if {[$iterm getNet] ni $left_nets} {
+            lappend left_nets [$iterm getNet]
+        }
         $iterm disconnect
     }
 }
+# a tie cell left without a load goes
+foreach net $left_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    set driver [driver_of $net]
+    if {!$loads && ![llength [$net getBTerms]] && $driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+    }
+}
+puts "scan: $gate_enables clock gates take the scan enable as test enable"
 foreach inst $old_buffers {
     set net [[$inst findITerm X] getNet]
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
+}
+proc pin_distance {a b} {
+    lassign [[$a getInst] getLocation] ax ay
+    lassign [[$b getInst] getLocation] bx by
+    expr {double(abs($ax - $bx) + abs($ay - $by)) / [[ord::get_db_block] getDbUnitsPerMicron]}
 }
 set level $sinks
 set depth 0
@@ -317,9 +352,28 @@ while {[llength $level] > 1} {
         set keyed [lsort -integer -index $index $keyed]
     }
     set ordered [lmap item $keyed { lindex $item 4 }]
+    # groups of eight in snake order; where a span is set, a group also ends
+    # before a pin that lies farther than the span from its first one, so that
+    # no group joins the west band to the east side across the bank, and where
+    # that would leave a level as wide as the one below, as at the top of the
+    # tree, the span is dropped
+    foreach span [list $::enable_tree_span ""] {
+        set groups {}
+        set group {}
+        foreach iterm $ordered {
+            if {[llength $group] == 8 || ([llength $group] && $span ne "" && [pin_distance [lindex $group 0] $iterm] > $span)} {
+                lappend groups $group
+                set group {}
+            }
+            lappend group $iterm
+        }
+        lappend groups $group
+        if {[llength $groups] < [llength $ordered]} {
+            break
+        }
+    }
     set next {}
-    for {set first 0} {$first < [llength $ordered]} {incr first 8} {
-        set group [lrange $ordered $first [expr {$first + 7}]]
+    foreach group $groups {
         set cell [lindex $::enable_tree_cells [expr {min($depth, [llength $::enable_tree_cells] - 1)}]]
         set buffer [new_inst $cell scan_en_buffer_${depth}_[llength $next]]
         set net [odb::dbNet_create $block scan_en_${depth}_[llength $next]]

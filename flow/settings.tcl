@@ -80,6 +80,15 @@ if {$::variant eq "g125"} {
     set ::west_pin_region 1
 }
 
+# clock gates: the rtl's, and in the grade those that synthesis inserts from
+# the registers' enables, which the kit's list of unused cells holds back
+# elsewhere; each one's test enable joins the scan enable tree
+set ::clock_gate_cell sg13g2_slgcp_1
+if {$::variant eq "g125"} {
+    set ::dont_use [lsearch -all -inline -not -exact $::dont_use $::clock_gate_cell]
+}
+set ::shift_hold_repair [expr {$::variant eq "g125"}]
+
 # the grade's transition limit of 0.64 ns reaches nets that the flow's timer
 # leaves without a slew, since their driver is a tie or a port held by case
 # analysis: tie nets stay out of the placer's buffering, the scan enable tree
@@ -87,6 +96,10 @@ if {$::variant eq "g125"} {
 # its own; the slew limit also binds the clock tree's own nets
 set ::hold_tie_nets [expr {$::variant eq "g125"}]
 set ::enable_tree_cells [expr {$::variant eq "g125" ? {sg13g2_buf_8 sg13g2_buf_16} : {sg13g2_buf_4}}]
+# a group of the scan enable tree that joined the west band to the east side
+# ran 1,750 um across the bank, 0.71 ns of slew at slow in a trial of the
+# grade; its groups end where a pin lies farther than this from the first
+set ::enable_tree_span [expr {$::variant eq "g125" ? 600.0 : ""}]
 set ::clock_port_buffer [expr {$::variant eq "g125" ? "sg13g2_buf_16" : ""}]
 set ::clock_slew_limit [expr {$::variant eq "g125" ? 0.64 : ""}]
 set ::repair_cells_join_regions [expr {$::variant eq "g125"}]
@@ -204,6 +217,15 @@ set ::spare_tie sg13g2_tielo
 set ::spare_groups 107
 set ::spare_pitch 200.0
 set ::spare_pitch_search 0.15
+# the grade adds groups until every standard cell lies within the reach of
+# one, aiming somewhat inside it since legalizing moves cells; places are
+# searched every step along every few rows, and a region takes a group only
+# while its free area is this many times the group's
+set ::spare_reach [expr {$::variant eq "g125" ? 200.0 : ""}]
+set ::spare_reach_aim 185.0
+set ::spare_reach_step 10.0
+set ::spare_reach_row_step 2
+set ::spare_region_room 4.0
 
 # clock tree
 # the liberty fanout limit of 8 holds on clock nets too
