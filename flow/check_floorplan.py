@@ -193,8 +193,9 @@ def read_spare_kinds(path):
     return dict(zip(body[0::2], body[1::2]))
 
 
-def check_spares(settings, components, statuses, macros, sizes, core, halo):
-    """Spare groups: complete, fixed, in one row, clear of the macros, on a regular grid over the core."""
+def check_spares(settings, components, statuses, macros, sizes, core, halo, extra_groups=False):
+    """Spare groups: complete, fixed, in one row, clear of the macros, on a regular grid over the core;
+    with extra_groups, groups numbered past the grid's are allowed off the grid."""
     failures = []
     prefix = settings["spare_prefix"]
     groups_wanted = int(settings["spare_groups"])
@@ -216,8 +217,10 @@ def check_spares(settings, components, statuses, macros, sizes, core, halo):
             failures.append("spare %s is %s, not FIXED" % (name, statuses.get(name)))
     spare_count = sum(len(members) for members in groups.values())
     print("spares: %d cells in %d groups" % (spare_count, len(groups)))
-    if len(groups) != groups_wanted:
+    if len(groups) != groups_wanted and not (extra_groups and len(groups) > groups_wanted):
         failures.append("%d spare groups, not %d" % (len(groups), groups_wanted))
+    if sorted(groups) != list(range(len(groups))):
+        failures.append("spare groups are not numbered 0 to %d" % (len(groups) - 1))
 
     centers = []
     for index, members in sorted(groups.items()):
@@ -245,7 +248,8 @@ def check_spares(settings, components, statuses, macros, sizes, core, halo):
             mw, mh = size_of(master, orient, sizes)
             if x0 < mx + mw + halo and x1 > mx - halo and y0 < my + mh + halo and y1 > my - halo:
                 failures.append("spare group %d lies within the halo of %s" % (index, macro))
-        centers.append(((x0 + x1) / 2, (y0 + y1) / 2))
+        if index < groups_wanted:
+            centers.append(((x0 + x1) / 2, (y0 + y1) / 2))
 
     # a regular grid: each group's nearest neighbour lies one pitch away, one
     # pitch lying within the search window of the set pitch, and the groups
@@ -273,6 +277,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("--settings", default=SETTINGS)
+    parser.add_argument("--extra-groups", action="store_true",
+                        help="spare groups past the grid's number may stand off the grid (the grade's reach groups)")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -365,7 +371,7 @@ def main():
     if sum(lengths) != flop_count:
         failures.append("chains hold %d of %d flops" % (sum(lengths), flop_count))
 
-    failures += check_spares(settings, components, statuses, macros, sizes, core, halo)
+    failures += check_spares(settings, components, statuses, macros, sizes, core, halo, args.extra_groups)
 
     for failure in failures:
         print("FAIL: " + failure)

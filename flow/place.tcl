@@ -190,10 +190,9 @@ if {$group_pitch eq ""} {
 }
 
 # inputs on two ties, the flop held in reset on the register clock
-set clock_net [$block findNet clk]
-set group 0
-foreach place [spare_places $group_pitch] {
-    lassign $place x y orient
+proc spare_group {group x y orient} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
     set prefix [format "%s%03d" $::spare_prefix $group]
     set cells {}
     set ties {}
@@ -217,10 +216,11 @@ foreach place [spare_places $group_pitch] {
             [[dict get $cells $kind] findITerm $pin] connect [lindex $ties 1]
         }
     }
-    [[dict get $cells flop] findITerm CLK] connect $clock_net
+    [[dict get $cells flop] findITerm CLK] connect [$block findNet clk]
     foreach net $ties {
         $net setDoNotTouch 1
     }
+    set insts {}
     foreach kind {tie0 inv buf nand2 nor2 mux2 xor2 tie1 flop} {
         set inst [dict get $cells $kind]
         $inst setOrient $orient
@@ -230,15 +230,243 @@ foreach place [spare_places $group_pitch] {
             $inst setDoNotTouch 1
         }
         incr x [[$inst getMaster] getWidth]
+        lappend insts $inst
     }
+    return $insts
+}
+set group 0
+foreach place [spare_places $group_pitch] {
+    lassign $place x y orient
+    spare_group $group $x $y $orient
     incr group
 }
-global_connect
 puts [format "spares: %d groups at a pitch of %.1f um" $group $group_pitch]
+
+global_connect
 
 # legal placement
 detailed_placement -max_displacement $::max_displacement
 check_placement -verbose
+
+# groups where the grid reaches no cell
+# the grid stands clear of the bank, so in the grade a group goes where legal
+# standard cells lie farther than the reach from every group: in the west band,
+# in the channels' strips, as a member of the strip's region where the region
+# has room, and beside the macros; each new group takes the legal place that
+# brings the most such cells within the aim, starting from the farthest cell,
+# and the cells are legalized again around the new groups
+proc group_centre {insts} {
+    lassign {0 0} sum_x sum_y
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]
+}
+if {$::spare_reach ne ""} {
+    set reach [expr {round($::spare_reach * $dbu)}]
+    set aim [expr {round($::spare_reach_aim * $dbu)}]
+    set bin [expr {round(20.0 * $dbu)}]
+    set cell_count [llength $::spare_cells]
+    set group_cells [expr {$cell_count / 2 + 2}]
+    set centres {}
+    set spare_boxes {}
+    foreach inst [$block getInsts] {
+        if {[regexp "^${::spare_prefix}(\\d+)_" [$inst getName]]} {
+            dict lappend spare_members [lindex [split [$inst getName] _] 1] $inst
+        }
+    }
+    dict for {number insts} $spare_members {
+        lappend centres [group_centre $insts]
+        set box [[lindex $insts 0] getBBox]
+        set last [[lindex $insts end] getBBox]
+        lappend spare_boxes [list [$box xMin] [$box yMin] [$last xMax] [$last yMax]]
+    }
+    proc nearest_distance {x y} {
+        upvar #0 centres centres
+        set best ""
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+            }
+        }
+        return $best
+    }
+
+    # free area of each region, members counted
+    set region_free {}
+    set region_boxes {}
+    foreach group_object [$block getGroups] {
+        set region [$group_object getRegion]
+        if {$region eq "NULL"} {
+            continue
+        }
+        set area 0.0
+        foreach box [$region getBoundaries] {
+            set area [expr {$area + double([$box dx]) * [$box dy]}]
+            lappend region_boxes [list $group_object [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        foreach inst [$group_object getInsts] {
+            set master [$inst getMaster]
+            set area [expr {$area - double([$master getWidth]) * [$master getHeight]}]
+        }
+        dict set region_free [$group_object getName] $area
+    }
+    set group_area [expr {double($spare_width) * $row_height}]
+
+    # cells beyond the aim, in bins
+    set far_bins {}
+    set far_count 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match $::spare_prefix* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {[nearest_distance $x $y] > $reach} {
+            dict lappend far_bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y]
+            incr far_count
+        }
+    }
+    puts "spares: $far_count cells farther than $::spare_reach um from a group"
+
+    # legal places: clear of the macros' halos and of groups, in a row, and
+    # either outside every region or inside one box of a region
+    set macro_keepouts [lrange $spare_keepouts 0 [expr {[llength $spare_keepouts] - [llength [$block getRegions]] - 1}]]
+    set step_x [expr {round($::spare_reach_step * $dbu / $site_width) * $site_width}]
+    set places {}
+    dict for {row_y spans} $row_spans {
+        if {(($row_y - [$core yMin]) / $row_height) % $::spare_reach_row_step} {
+            continue
+        }
+        foreach span $spans {
+            lassign $span x0 x1 orient
+            for {set x $x0} {$x + $spare_width <= $x1} {incr x $step_x} {
+                set clear 1
+                foreach box [concat $macro_keepouts $spare_boxes] {
+                    lassign $box bx0 by0 bx1 by1
+                    if {$x < $bx1 && $x + $spare_width > $bx0 && $row_y < $by1 && $row_y + $row_height > $by0} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} {
+                    continue
+                }
+                set member ""
+                foreach entry $region_boxes {
+                    lassign $entry group_object bx0 by0 bx1 by1
+                    if {$x < $bx1 && $x + $spare_width > $bx0 && $row_y < $by1 && $row_y + $row_height > $by0} {
+                        if {$x >= $bx0 && $x + $spare_width <= $bx1 && $row_y >= $by0 && $row_y + $row_height <= $by1} {
+                            set member $group_object
+                        } else {
+                            set clear 0
+                        }
+                        break
+                    }
+                }
+                if {$clear} {
+                    lappend places [list $x $row_y $orient $member]
+                }
+            }
+        }
+    }
+
+    # greedy cover from the farthest cell
+    set added 0
+    set uncovered {}
+    while {[dict size $far_bins]} {
+        set farthest ""
+        dict for {key points} $far_bins {
+            foreach point $points {
+                set distance [nearest_distance {*}$point]
+                if {$farthest eq "" || $distance > [lindex $farthest 0]} {
+                    set farthest [list $distance {*}$point]
+                }
+            }
+        }
+        lassign $farthest distance fx fy
+        set best ""
+        foreach place $places {
+            lassign $place x y orient member
+            set cx [expr {$x + $spare_width / 2}]
+            if {abs($cx - $fx) + abs($y - $fy) > $aim} {
+                continue
+            }
+            if {$member ne "" && [dict get $region_free [$member getName]] < $::spare_region_room * $group_area} {
+                continue
+            }
+            set covered 0
+            dict for {key points} $far_bins {
+                lassign $key bx by
+                if {abs($bx * $bin - $cx) + abs($by * $bin - $y) > $aim + 2 * $bin} {
+                    continue
+                }
+                foreach point $points {
+                    if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $y) <= $aim} {
+                        incr covered
+                    }
+                }
+            }
+            if {$best eq "" || $covered > [lindex $best 0]} {
+                set best [list $covered $place]
+            }
+        }
+        if {$best eq ""} {
+            lappend uncovered [list $fx $fy]
+            set key [list [expr {$fx / $bin}] [expr {$fy / $bin}]]
+            set rest [lsearch -all -inline -not -exact [dict get $far_bins $key] [list $fx $fy]]
+            if {[llength $rest]} {
+                dict set far_bins $key $rest
+            } else {
+                dict unset far_bins $key
+            }
+            continue
+        }
+        lassign [lindex $best 1] x y orient member
+        set insts [spare_group $group $x $y $orient]
+        if {$member ne ""} {
+            foreach inst $insts {
+                $member addInst $inst
+            }
+            dict set region_free [$member getName] [expr {[dict get $region_free [$member getName]] - $group_area}]
+        }
+        set centre [group_centre $insts]
+        lappend centres $centre
+        lappend spare_boxes [list $x $y [expr {$x + $spare_width}] [expr {$y + $row_height}]]
+        set places [lmap place $places {
+            lassign $place px py
+            if {$py == $y && $px < $x + $spare_width && $px + $spare_width > $x} {
+                continue
+            }
+            set place
+        }]
+        dict for {key points} $far_bins {
+            set rest [lmap point $points {
+                expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]) <= $reach ? [continue] : $point}
+            }]
+            if {[llength $rest]} {
+                dict set far_bins $key $rest
+            } else {
+                dict unset far_bins $key
+            }
+        }
+        puts [format "spares: group %d at (%.1f, %.1f) um%s, %d cells brought within the aim" $group \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$member eq "" ? "" : " in [$member getName]"}] [lindex $best 0]]
+        incr group
+        incr added
+    }
+    puts "spares: $added groups added for reach, [llength $uncovered] cells left with no place within the aim"
+    global_connect
+    detailed_placement -max_displacement $::max_displacement
+    check_placement -verbose
+    foreach point [lrange $uncovered 0 19] {
+        puts [format "spares: no place within the aim of (%.1f, %.1f) um, %.1f um from a group" [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}] [expr {double([nearest_distance {*}$point]) / $dbu}]]
+    }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

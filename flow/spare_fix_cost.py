@@ -16,6 +16,7 @@ import re
 import sys
 from collections import defaultdict
 
+FILL = re.compile(r"sg13g2_(fill|decap)_")
 SPARE = re.compile(r"(spare_\d+)_(inv|buf|nand2|nor2|mux2|xor2|flop|tie0|tie1)$")
 GATE_KINDS = ("inv", "buf", "nand2", "nor2", "mux2", "xor2")
 MACRO_PREFIX = "RM_IHPSG13"
@@ -39,7 +40,7 @@ def fail(message):
     sys.exit("spare_fix_cost: " + message)
 
 
-def read_def(path, wanted=()):
+def read_def(path, wanted=(), cells=None):
     units = die = None
     found = {}
     rows = []
@@ -67,6 +68,11 @@ def read_def(path, wanted=()):
                     if placement:
                         found[name.replace("\\", "")] = (int(placement.group(2)) / units, int(placement.group(3)) / units)
                 if not spare and not master.startswith(MACRO_PREFIX):
+                    if cells is not None and not FILL.match(master):
+                        placement = PLACEMENT.search(text)
+                        if not placement:
+                            fail("%s is not placed in %s" % (name, path))
+                        cells.append((name.replace("\\", ""), int(placement.group(2)) / units, int(placement.group(3)) / units))
                     continue
                 placement = PLACEMENT.search(text)
                 if not placement:
@@ -440,6 +446,7 @@ def main():
     parser.add_argument("--worst", type=int, help="only the paths of the smallest slacks in --paths")
     parser.add_argument("--distance", type=float, help="um; the fix's distance from its spare group, in place of a search")
     parser.add_argument("--limit", type=float, help="ns; fail when the worst cost is larger")
+    parser.add_argument("--reach", type=float, help="um; count the standard cells farther than this from every group")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2")
@@ -454,7 +461,8 @@ def main():
 
     # farthest point
     paths, path_cells = read_paths(args.paths, args.worst) if args.paths else (0, set())
-    die, rows, spares, macros, placed = read_def(args.def_file, path_cells)
+    cells = [] if args.reach is not None else None
+    die, rows, spares, macros, placed = read_def(args.def_file, path_cells, cells)
     core = core_box(rows)
     boxes = macro_boxes(macros, read_lef_sizes(lefs))
     centres = group_centres(spares)
@@ -463,6 +471,32 @@ def main():
         group = min(centres, key=lambda group: (abs(centres[group][0] - x) + abs(centres[group][1] - y), group))
         return abs(centres[group][0] - x) + abs(centres[group][1] - y), group
 
+    if cells is not None:
+        if not cells:
+            fail("no standard cells in %s" % args.def_file)
+        far = []
+        for name, x, y in cells:
+            distance, group = nearest_group(x, y)
+            if distance > args.reach:
+                far.append((distance, name, x, y, group))
+        print("%d of %d standard cells (spares and fill apart) farther than %.0f um from a spare group"
+              % (len(far), len(cells), args.reach, ))
+        farthest = None
+        for name, x, y in cells:
+            distance, group = nearest_group(x, y)
+            if farthest is None or distance > farthest[0]:
+                farthest = (distance, name, x, y, group)
+        distance, name, x, y, group = farthest
+        print("farthest standard cell %s at (%.1f, %.1f) um, %.1f um from %s" % (name, x, y, distance, group))
+        if far:
+            distance, name, x, y, group = max(far)
+            print("farthest cell %s at (%.1f, %.1f) um, %.1f um from %s" % (name, x, y, distance, group))
+            bins = defaultdict(list)
+            for distance, name, x, y, group in far:
+                bins[(int(x // 100), int(y // 100))].append(distance)
+            for (bin_x, bin_y), distances in sorted(bins.items(), key=lambda item: -len(item[1]))[:12]:
+                print("  %5d cells in (%d-%d, %d-%d) um, up to %.0f um from a group"
+                      % (len(distances), bin_x * 100, bin_x * 100 + 100, bin_y * 100, bin_y * 100 + 100, max(distances)))
     core_distance, core_x, core_y = farthest_point(core, boxes, centres, args.grid)
     core_group = nearest_group(core_x, core_y)[1]
     if args.distance is not None:
