@@ -67,6 +67,12 @@ if {$clock_gate ne ""} {
     if {[info exists ::env(SYNTH_CLOCK_GATE_EXCEPT)]} {
         set except $::env(SYNTH_CLOCK_GATE_EXCEPT)
     }
+    # the tree behind each gate: its clock pin's lead on its registers in the
+    # grade's layout (SYNTH_CLOCK_GATE_LEAD, ps), so that an enable that
+    # arrives inside that lead keeps its multiplexer
+    if {[info exists ::env(SYNTH_CLOCK_GATE_LEAD)] && $::env(SYNTH_CLOCK_GATE_LEAD) ne ""} {
+        set_layout_estimate -figures [list latency $::env(SYNTH_CLOCK_GATE_LEAD)]
+    }
     if {[llength $except]} {
         set_clock_gating -cells $clock_gate -min_bits $least -max_bits $most -except $except
     } else {

@@ -10,15 +10,17 @@ SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_DEPS := $(SYNTH_SCRIPT)
 
 # clock gates that synthesis inserts, the register bits a gate takes
-# (least:most) and registers that get none; none unless a level names the cell
+# (least:most), registers that get none and the lead of a gate's clock pin on
+# its registers (ps); none unless a level names the cell
 CLOCK_GATE ?=
 CLOCK_GATE_BITS ?=
 CLOCK_GATE_EXCEPT ?=
+CLOCK_GATE_LEAD ?=
 
 # $(call synthesize,OUT_DIR,SOURCES,SDC)
 define synthesize
 mkdir -p $(1)
-SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) SYNTH_CLOCK_GATE_EXCEPT="$(CLOCK_GATE_EXCEPT)" SYNTH_SDC="$(3)" $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
+SYNTH_CLOCK_GATE=$(CLOCK_GATE) SYNTH_CLOCK_GATE_BITS=$(CLOCK_GATE_BITS) SYNTH_CLOCK_GATE_EXCEPT="$(CLOCK_GATE_EXCEPT)" SYNTH_CLOCK_GATE_LEAD=$(CLOCK_GATE_LEAD) SYNTH_SDC="$(3)" $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) > $(1)/synth.log 2>&1 || (tail -20 $(1)/synth.log; exit 1)
 grep -h "FLOW-040" $(1)/synth.log
 endef
 
