@@ -282,13 +282,14 @@ xcheck-netlist: $(FINAL_NETLIST) tb/xcheck_tb.sv
 GRADE_SDC := constraints/$(DESIGN)_125.sdc
 GRADE_DESIGN := designs/$(DESIGN)_125.json
 # clock gates with a test enable from the registers' enables, two to eight
-# bits a gate, timed against the gate's lead on its registers; registers that
-# the workload loads in nearly every clock, above the duty at which their
-# gate pays, keep their multiplexer (specification, The 125 MHz grade)
+# bits a gate, timed against the gate's lead on its registers, up to 0.73 ns
+# at slow in the grade's layout; registers that the workload loads in nearly
+# every clock, above the duty at which their gate pays, keep their
+# multiplexer (specification, The 125 MHz grade)
 GRADE_BUSY := u_ingress.head* u_rs.u_chien_forney.err3* u_rs.u_chien_forney.data3* u_rs.u_chien_forney.flags3* \
 	u_rs.u_chien_forney.inv2* u_rs.u_chien_forney.omg2* u_rs.u_chien_forney.data2* u_rs.u_chien_forney.flags2* \
 	u_rs.u_solver.step*
-GRADE_GATING := CLOCK_GATE=sg13g2_slgcp_1 CLOCK_GATE_BITS=2:8 CLOCK_GATE_EXCEPT='$(GRADE_BUSY)' \
+GRADE_GATING := CLOCK_GATE=sg13g2_slgcp_1 CLOCK_GATE_BITS=2:8 CLOCK_GATE_EXCEPT='$(GRADE_BUSY)' CLOCK_GATE_LEAD=730 \
 	SYNTH_EXTRA_SDC=constraints/$(DESIGN)_125_synth.sdc
 GRADE_VARS := FLOW_VARIANT=g125 SDC=$(GRADE_SDC) SYNTH_DIR=build/synth_125 LAYOUT_DIR=build/layout_125 SIGNOFF_NAME=$(DESIGN)_125 $(GRADE_GATING)
 GRADE_TARGETS := synth-125 equiv-synth-125 floorplan-125 scan-125 pdn-125 place-125 cts-125 route-125 eco-125 \

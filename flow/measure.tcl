@@ -145,6 +145,7 @@ proc clock_gate_of {iterm} {
 set gated_pins {}
 set ungated_pins {}
 set gate_members {}
+set gate_pins {}
 foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "is_clock"] {
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} {
@@ -156,6 +157,7 @@ foreach pin [get_pins -of_objects [all_registers -clock clk -edge_triggered] -fi
     } else {
         lappend gated_pins $pin
         dict lappend gate_members [$gate getName] $inst
+        dict lappend gate_pins [$gate getName] $pin
     }
 }
 foreach corner {slow fast} {
@@ -189,6 +191,26 @@ if {[dict size $gate_members]} {
         lappend distances [list [expr {(abs($x - $sum_x / [llength $members]) + abs($y - $sum_y / [llength $members])) / $dbu}] $name [llength $members]]
     }
     set distances [lsort -real -decreasing -index 0 $distances]
+    # each gate's clock pin against its registers' mean arrival at slow, and
+    # the enables' setup at the gates (the gating check)
+    set gate_cells [get_cells * -filter "ref_name == $::clock_gate_cell"]
+    set gate_clock {}
+    foreach pin [get_pins -of_objects $gate_cells -filter "lib_pin_name == CLK"] {
+        dict set gate_clock [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]] $pin
+    }
+    set leads {}
+    dict for {name pins} $gate_pins {
+        set arrivals [lmap pin $pins { late_arrival $pin slow }]
+        set key [string map {\\ {}} $name]
+        if {![dict exists $gate_clock $key]} {
+            error "measure: no clock pin of the gate $name"
+        }
+        lappend leads [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [late_arrival [dict get $gate_clock $key] slow]}]
+    }
+    set leads [lsort -real $leads]
+    lappend lines [format "clock gates at slow: clock pin %.3f to %.3f ns ahead of its registers' mean, mean %.3f; enable setup at the gates %+.3f ns" \
+        [lindex $leads 0] [lindex $leads end] [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] \
+        [worst_slack slow -to [get_pins -of_objects $gate_cells -filter "lib_pin_name == GATE"]]]
     set mean [expr {[tcl::mathop::+ {*}[lmap entry $distances { lindex $entry 0 }]] / [llength $distances]}]
     lassign [lindex $distances 0] worst worst_gate worst_count
     lappend lines [format "clock gates: %d with %d registers behind them; distance to their registers' centre mean %.1f um, worst %.1f um at %s (%d registers)" \

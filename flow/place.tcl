@@ -29,6 +29,40 @@ global_placement -timing_driven -density $::place_density -random_seed $::place_
 foreach net $tie_nets {
     $net setDoNotTouch 0
 }
+
+# scan enable buffers above the leaves at the centre of their loads
+# the timer sees no edge on the case-held scan enable, so the placer leaves
+# these buffers where the nets pull them, in a trial of the grade 1,600 um
+# from loads that the channels' regions had taken in; level by level from the
+# leaves up, each goes to its loads' centre and the legalizer settles it,
+# all but the top
+if {$::enable_tree_centre} {
+    set levels {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^scan_en_buffer_(\d+)_\d+$} [$inst getName] -> depth] && $depth > 0} {
+            dict lappend levels $depth $inst
+        }
+    }
+    # the top buffer stays where the placer put it, between the port and its
+    # loads, since the port's own net stays as the tree left it
+    set moved 0
+    foreach depth [lrange [lsort -integer [dict keys $levels]] 0 end-1] {
+        foreach inst [dict get $levels $depth] {
+            lassign {0 0 0} sum_x sum_y count
+            foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lassign [[$iterm getInst] getLocation] x y
+                    incr sum_x $x
+                    incr sum_y $y
+                    incr count
+                }
+            }
+            $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+            incr moved
+        }
+    }
+    puts "place: $moved scan enable buffers moved to their loads' centre"
+}
 # read capture under the pins
 # a frame buffer's read data arrives late in the cycle, so each capture flop
 # goes right below its data pin, even bits in the row against the halo and odd
@@ -98,6 +132,27 @@ repair_tie_fanout -separation $::tie_separation sg13g2_tiehi/L_HI
 repair_tie_fanout -separation $::tie_separation sg13g2_tielo/L_LO
 
 # electrical repair
+# the scan enable is held by case analysis, so the timer sees no edge on its
+# tree and repair passes over it, while sign-off times it from the port; in
+# the grade the tree's top nets cross the die (0.85 ns at slow in a trial),
+# so repair runs once with the scan enable free and the tree open to it
+if {$::enable_tree_repair} {
+    set tree_objects {}
+    foreach inst [$block getInsts] {
+        if {[string match scan_en_buffer_* [$inst getName]]} {
+            lappend tree_objects $inst [[$inst findITerm X] getNet]
+        }
+    }
+    foreach object $tree_objects {
+        $object setDoNotTouch 0
+    }
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+    set_case_analysis 0 [get_ports scan_en]
+    foreach object $tree_objects {
+        $object setDoNotTouch 1
+    }
+}
 repair_design
 
 # setup repair on placement wires
@@ -326,8 +381,9 @@ if {$::spare_reach ne ""} {
             continue
         }
         lassign [$inst getLocation] x y
-        if {[nearest_distance $x $y] > $reach} {
-            dict lappend far_bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y]
+        set distance [nearest_distance $x $y]
+        if {$distance > $reach} {
+            dict lappend far_bins [list [expr {$x / $bin}] [expr {$y / $bin}]] [list $x $y $distance]
             incr far_count
         }
     }
@@ -375,6 +431,40 @@ if {$::spare_reach ne ""} {
         }
     }
 
+    # free row area beyond the reach counts too, at points every sample step
+    # along every few rows, since the clock tree and repair later put cells
+    # where placement left none (four repair buffers up to 233 um from a
+    # group in a trial of the grade)
+    set sample [expr {round($::spare_reach_sample * $dbu)}]
+    set area_points 0
+    dict for {row_y spans} $row_spans {
+        if {(($row_y - [$core yMin]) / $row_height) % $::spare_reach_row_step} {
+            continue
+        }
+        foreach span $spans {
+            lassign $span x0 x1 orient
+            for {set x $x0} {$x < $x1} {incr x $sample} {
+                set clear 1
+                foreach box $macro_keepouts {
+                    lassign $box bx0 by0 bx1 by1
+                    if {$x >= $bx0 && $x < $bx1 && $row_y >= $by0 && $row_y < $by1} {
+                        set clear 0
+                        break
+                    }
+                }
+                if {!$clear} {
+                    continue
+                }
+                set distance [nearest_distance $x $row_y]
+                if {$distance > $reach} {
+                    dict lappend far_bins [list [expr {$x / $bin}] [expr {$row_y / $bin}]] [list $x $row_y $distance]
+                    incr area_points
+                }
+            }
+        }
+    }
+    puts "spares: $area_points points of free row area farther than $::spare_reach um from a group"
+
     # greedy cover from the farthest cell
     set added 0
     set uncovered {}
@@ -382,14 +472,14 @@ if {$::spare_reach ne ""} {
         set farthest ""
         dict for {key points} $far_bins {
             foreach point $points {
-                set distance [nearest_distance {*}$point]
-                if {$farthest eq "" || $distance > [lindex $farthest 0]} {
-                    set farthest [list $distance {*}$point]
+                if {$farthest eq "" || [lindex $point 2] > [lindex $farthest 2]} {
+                    set farthest $point
                 }
             }
         }
-        lassign $farthest distance fx fy
+        lassign $farthest fx fy
         set best ""
+        set span [expr {$aim / $bin + 2}]
         foreach place $places {
             lassign $place x y orient member
             set cx [expr {$x + $spare_width / 2}]
@@ -400,14 +490,15 @@ if {$::spare_reach ne ""} {
                 continue
             }
             set covered 0
-            dict for {key points} $far_bins {
-                lassign $key bx by
-                if {abs($bx * $bin - $cx) + abs($by * $bin - $y) > $aim + 2 * $bin} {
-                    continue
-                }
-                foreach point $points {
-                    if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $y) <= $aim} {
-                        incr covered
+            for {set bx [expr {$cx / $bin - $span}]} {$bx <= $cx / $bin + $span} {incr bx} {
+                for {set by [expr {$y / $bin - $span}]} {$by <= $y / $bin + $span} {incr by} {
+                    if {![dict exists $far_bins [list $bx $by]]} {
+                        continue
+                    }
+                    foreach point [dict get $far_bins [list $bx $by]] {
+                        if {abs([lindex $point 0] - $cx) + abs([lindex $point 1] - $y) <= $aim} {
+                            incr covered
+                        }
                     }
                 }
             }
@@ -416,9 +507,9 @@ if {$::spare_reach ne ""} {
             }
         }
         if {$best eq ""} {
-            lappend uncovered [list $fx $fy]
+            lappend uncovered $farthest
             set key [list [expr {$fx / $bin}] [expr {$fy / $bin}]]
-            set rest [lsearch -all -inline -not -exact [dict get $far_bins $key] [list $fx $fy]]
+            set rest [lsearch -all -inline -not -exact [dict get $far_bins $key] $farthest]
             if {[llength $rest]} {
                 dict set far_bins $key $rest
             } else {
@@ -445,26 +536,31 @@ if {$::spare_reach ne ""} {
             set place
         }]
         dict for {key points} $far_bins {
-            set rest [lmap point $points {
-                expr {abs([lindex $point 0] - [lindex $centre 0]) + abs([lindex $point 1] - [lindex $centre 1]) <= $reach ? [continue] : $point}
-            }]
+            set rest {}
+            foreach point $points {
+                lassign $point px py distance
+                set distance [expr {min($distance, abs($px - [lindex $centre 0]) + abs($py - [lindex $centre 1]))}]
+                if {$distance > $reach} {
+                    lappend rest [list $px $py $distance]
+                }
+            }
             if {[llength $rest]} {
                 dict set far_bins $key $rest
             } else {
                 dict unset far_bins $key
             }
         }
-        puts [format "spares: group %d at (%.1f, %.1f) um%s, %d cells brought within the aim" $group \
+        puts [format "spares: group %d at (%.1f, %.1f) um%s, %d cells and points brought within the aim" $group \
             [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$member eq "" ? "" : " in [$member getName]"}] [lindex $best 0]]
         incr group
         incr added
     }
-    puts "spares: $added groups added for reach, [llength $uncovered] cells left with no place within the aim"
+    puts "spares: $added groups added for reach, [llength $uncovered] cells or points left with no place within the aim"
     global_connect
     detailed_placement -max_displacement $::max_displacement
     check_placement -verbose
     foreach point [lrange $uncovered 0 19] {
-        puts [format "spares: no place within the aim of (%.1f, %.1f) um, %.1f um from a group" [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}] [expr {double([nearest_distance {*}$point]) / $dbu}]]
+        puts [format "spares: no place within the aim of (%.1f, %.1f) um, %.1f um from a group" [expr {double([lindex $point 0]) / $dbu}] [expr {double([lindex $point 1]) / $dbu}] [expr {double([lindex $point 2]) / $dbu}]]
     }
 }
 check_power_grid -net VDD

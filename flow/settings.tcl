@@ -100,6 +100,8 @@ set ::enable_tree_cells [expr {$::variant eq "g125" ? {sg13g2_buf_8 sg13g2_buf_1
 # ran 1,750 um across the bank, 0.71 ns of slew at slow in a trial of the
 # grade; its groups end where a pin lies farther than this from the first
 set ::enable_tree_span [expr {$::variant eq "g125" ? 600.0 : ""}]
+set ::enable_tree_centre [expr {$::variant eq "g125"}]
+set ::enable_tree_repair [expr {$::variant eq "g125"}]
 set ::clock_port_buffer [expr {$::variant eq "g125" ? "sg13g2_buf_16" : ""}]
 set ::clock_slew_limit [expr {$::variant eq "g125" ? 0.64 : ""}]
 set ::repair_cells_join_regions [expr {$::variant eq "g125"}]
@@ -217,14 +219,16 @@ set ::spare_tie sg13g2_tielo
 set ::spare_groups 107
 set ::spare_pitch 200.0
 set ::spare_pitch_search 0.15
-# the grade adds groups until every standard cell lies within the reach of
-# one, aiming somewhat inside it since legalizing moves cells; places are
-# searched every step along every few rows, and a region takes a group only
-# while its free area is this many times the group's
+# the grade adds groups until every standard cell and every point of free
+# row area (sampled) lies within the reach of one, aiming somewhat inside it
+# since legalizing moves cells; places are searched every step along every
+# few rows, and a region takes a group only while its free area is this many
+# times the group's
 set ::spare_reach [expr {$::variant eq "g125" ? 200.0 : ""}]
 set ::spare_reach_aim 185.0
 set ::spare_reach_step 10.0
 set ::spare_reach_row_step 2
+set ::spare_reach_sample 20.0
 set ::spare_region_room 4.0
 
 # clock tree
