@@ -135,11 +135,13 @@ repair_tie_fanout -separation $::tie_separation sg13g2_tielo/L_LO
 # the scan enable is held by case analysis, so the timer sees no edge on its
 # tree and repair passes over it, while sign-off times it from the port; in
 # the grade the tree's top nets cross the die (0.85 ns at slow in a trial),
-# so repair runs once with the scan enable free and the tree open to it
+# so repair runs once with the scan enable free and the tree's upper levels
+# open to it; the leaves and the level above them stay as built, since
+# repair had shrunk a leaf to sg13g2_buf_2 1,000 um from its loads
 if {$::enable_tree_repair} {
     set tree_objects {}
     foreach inst [$block getInsts] {
-        if {[string match scan_en_buffer_* [$inst getName]]} {
+        if {[regexp {^scan_en_buffer_(\d+)_\d+$} [$inst getName] -> depth] && $depth >= $::enable_tree_repair_depth} {
             lappend tree_objects $inst [[$inst findITerm X] getNet]
         }
     }

@@ -338,6 +338,36 @@ foreach inst $old_buffers {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
 }
+# the placement region of a pin's cell; a tree buffer takes its loads' region
+# while all of them share one
+set buffer_region {}
+proc pin_region {iterm} {
+    set inst [$iterm getInst]
+    if {[$inst getGroup] ne "NULL"} {
+        return [[$inst getGroup] getName]
+    }
+    if {[dict exists $::buffer_region [$inst getName]]} {
+        return [dict get $::buffer_region [$inst getName]]
+    }
+    return ""
+}
+# order of the tree's pins where its groups keep to regions: a pin of a
+# region, or a buffer that serves one, sorts at the region's centre and then
+# by its region's rank, so that each region's pins follow one another at
+# every level, also where two regions share a centre, as a channel's strips do
+proc tree_key {iterm} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set own [snake_point $x $y]
+    set region [pin_region $iterm]
+    if {$region eq ""} {
+        return [list {*}$own 0 0 0]
+    }
+    set box [lindex [[[ord::get_db_block] findRegion $region] getBoundaries] 0]
+    set center [snake_point [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    list {*}$center [expr {[lsearch -exact $::region_names $region] + 1}] {*}$own
+}
+set region_names [lsort [lmap group [$block getGroups] { $group getName }]]
 proc pin_distance {a b} {
     lassign [[$a getInst] getLocation] ax ay
     lassign [[$b getInst] getLocation] bx by
@@ -347,21 +377,31 @@ set level $sinks
 set depth 0
 set tree {}
 while {[llength $level] > 1} {
+    if {$::enable_tree_span eq ""} {
         set keyed [lmap iterm $level { list {*}[snake_key [$iterm getInst]] $iterm }]
-    foreach index {3 2 1 0} {
-        set keyed [lsort -integer -index $index $keyed]
+        foreach index {3 2 1 0} {
+            set keyed [lsort -integer -index $index $keyed]
+        }
+        set ordered [lmap item $keyed { lindex $item 4 }]
+    } else {
+        set keyed [lmap iterm $level { list {*}[tree_key $iterm] $iterm }]
+        foreach index {4 3 2 1 0} {
+            set keyed [lsort -integer -index $index $keyed]
+        }
+        set ordered [lmap item $keyed { lindex $item 5 }]
     }
-    set ordered [lmap item $keyed { lindex $item 4 }]
     # groups of eight in snake order; where a span is set, a group also ends
     # before a pin that lies farther than the span from its first one, so that
-    # no group joins the west band to the east side across the bank, and where
-    # that would leave a level as wide as the one below, as at the top of the
-    # tree, the span is dropped
+    # no group joins the west band to the east side across the bank, or that
+    # lies in another placement region, so that each buffer serves one region
+    # and joins it; where that would leave a level as wide as the one below,
+    # as at the top of the tree, the span is dropped
     foreach span [list $::enable_tree_span ""] {
         set groups {}
         set group {}
         foreach iterm $ordered {
-            if {[llength $group] == 8 || ([llength $group] && $span ne "" && [pin_distance [lindex $group 0] $iterm] > $span)} {
+            if {[llength $group] == 8 || ([llength $group] && $span ne "" && ([pin_distance [lindex $group 0] $iterm] > $span
+                    || [pin_region [lindex $group 0]] ne [pin_region $iterm]))} {
                 lappend groups $group
                 set group {}
             }
@@ -387,6 +427,8 @@ while {[llength $level] > 1} {
         }
         $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
         $buffer setPlacementStatus PLACED
+        set regions [lsort -unique [lmap iterm $group { pin_region $iterm }]]
+        dict set buffer_region [$buffer getName] [expr {[llength $regions] == 1 ? [lindex $regions 0] : ""}]
         lappend tree $buffer $net
         lappend next [$buffer findITerm A]
     }

@@ -102,6 +102,7 @@ set ::enable_tree_cells [expr {$::variant eq "g125" ? {sg13g2_buf_8 sg13g2_buf_1
 set ::enable_tree_span [expr {$::variant eq "g125" ? 600.0 : ""}]
 set ::enable_tree_centre [expr {$::variant eq "g125"}]
 set ::enable_tree_repair [expr {$::variant eq "g125"}]
+set ::enable_tree_repair_depth 2
 set ::clock_port_buffer [expr {$::variant eq "g125" ? "sg13g2_buf_16" : ""}]
 set ::clock_slew_limit [expr {$::variant eq "g125" ? 0.64 : ""}]
 set ::repair_cells_join_regions [expr {$::variant eq "g125"}]
@@ -252,10 +253,21 @@ set ::clock_trunk_limit 6
 set ::setup_margin 0.05
 set ::hold_margin 0.1
 set ::electrical_margin 15
+# the grade keeps 0.40 ns of setup slack at sign-off for a metal fix; its
+# trials ranged from +0.34 to +0.80 ns at sign-off with repair aimed at
+# 0.05 ns, and sign-off read 0.11 ns less than the flow's extraction on the
+# worst path (r25e), so repair on the tree and the routes aims at 0.55 ns,
+# and the eco at extracted parasitics at 0.5 ns
+if {$::variant eq "g125"} {
+    set ::setup_margin 0.55
+}
 
 # eco on the routed layout, at extracted parasitics
 set ::eco_hold_margin 0.12
 set ::eco_setup_margin 0.0
+if {$::variant eq "g125"} {
+    set ::eco_setup_margin 0.5
+}
 set ::port_buffer_cell sg13g2_buf_4
 
 # routing and finishing
