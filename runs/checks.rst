@@ -104,6 +104,31 @@ build/ and not kept.
        the base outline's utilization
      - ``measure: utilization 50.68% is not within 0.5 of 49%``, exit 1 (a
        fault of the check, fixed in 9a292c9)
+   * - ``flow/check_gate_enables.py``
+     - the netlist of ``tests/cases/gate_enables_bad.py``: one gate's test
+       enable on a tie cell, one on a NAND gate; and the grade's synthesized
+       netlist of 318a3d6, whose inserted gates have it tied
+     - ``tied_gate test enable ends on low``, ``logic_gate test enable ends
+       on logic``, ``2 of 3 clock gates take their test enable from
+       elsewhere than scan_en``, exit 1; on the synthesized netlist ``883 of
+       897 clock gates ...``, exit 1; on the grade's final netlists of the
+       trials ``897 clock gates, each test enable on the scan_en tree``
+   * - ``flow/power_breakdown.py``
+     - the table and DEF of ``tests/cases/power_bad.py``, the DEF without one
+       of the three instances
+     - ``power_breakdown: 1 instances of the table are not in the DEF, such
+       as _000123_``, exit 1
+   * - ``tools/gating_report.py``
+     - the record and log of ``tests/cases/gating_bad.py``, the log without
+       synthesis' note on its clock gates
+     - ``gating_report: build/gating_bad/synth.log: no note of synthesis on
+       its clock gates ...``, exit 1
+   * - ``make measure-125``, setup paths' clocks
+     - the grade's layout of trial r25a, read with a report format that
+       expands the clock paths and so prints no clock network delay
+     - ``measure: setup path u_fb6.u_sram to
+       u_pool.buffer[6].capture[1]$_DFF_P_ without launch and capture
+       clocks``, exit 1 (the format was then corrected)
 
 The testbench's own checks were each seen to fail on a corrupted copy of a
 case (a flipped data byte, a flipped out_last, a wrong counter, a missing
