@@ -203,6 +203,45 @@ set chains [lmap members $chains {
     set members
 }]
 
+# nor before a lockup latch: a first stage followed by a flop of another
+# domain goes before the nearest earlier flop of its own domain that is no
+# first stage, so that a flop of its own clock follows it
+proc domain_of {flop} {
+    clock_port [[$flop findITerm CLK] getNet]
+}
+set chains [lmap members $chains {
+    for {set round 0} {$round < [llength $members]} {incr round} {
+        set moved 0
+        for {set index 0} {$index < [llength $members]} {incr index} {
+            set flop [lindex $members $index]
+            if {![is_first_stage $flop]} {
+                continue
+            }
+            set next [lindex $members [expr {$index + 1}]]
+            if {$next ne "" && [domain_of $next] eq [domain_of $flop]} {
+                continue
+            }
+            for {set before [expr {$index - 1}]} {$before >= 0} {incr before -1} {
+                set other [lindex $members $before]
+                if {[domain_of $other] eq [domain_of $flop] && ![is_first_stage $other]} {
+                    break
+                }
+            }
+            if {$before < 0} {
+                error "scan: no place in its chain for the first stage [$flop getName]"
+            }
+            set members [linsert [lreplace $members $index $index] $before $flop]
+            set moved 1
+            puts "scan: first stage [$flop getName] moved before [[lindex $members [expr {$before + 1}]] getName]"
+            break
+        }
+        if {!$moved} {
+            break
+        }
+    }
+    set members
+}]
+
 # a reduced outline keeps the base outline's chains, flop for flop
 if {$::scan_order ne ""} {
     set file [open $::scan_order]
