@@ -110,6 +110,34 @@ proc repair_shift_hold {margin} {
     set_case_analysis 0 [get_ports scan_en]
 }
 
+# the scan enable is held by case analysis, so the timer sees no edge on its
+# tree and repair passes over it, while sign-off times it from the port; in
+# the grade the tree's top nets cross the die (0.85 ns at slow in a trial),
+# so repair runs once more with the scan enable free and the tree's upper
+# levels open to it, at placement and again in the ECO at extracted
+# parasitics; the leaves and the level above them stay as built, since
+# repair had shrunk a leaf to sg13g2_buf_2 1,000 um from its loads
+proc repair_enable_tree {} {
+    if {!$::enable_tree_repair} {
+        return
+    }
+    set tree_objects {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {^scan_en_buffer_(\d+)_\d+$} [$inst getName] -> depth] && $depth >= $::enable_tree_repair_depth} {
+            lappend tree_objects $inst [[$inst findITerm X] getNet]
+        }
+    }
+    foreach object $tree_objects {
+        $object setDoNotTouch 0
+    }
+    unset_case_analysis [get_ports scan_en]
+    repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+    set_case_analysis 0 [get_ports scan_en]
+    foreach object $tree_objects {
+        $object setDoNotTouch 1
+    }
+}
+
 proc hold_port_nets {} {
     set_dont_touch [port_nets]
 }

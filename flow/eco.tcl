@@ -75,6 +75,7 @@ hold_port_nets
 
 # slew, capacitance, then hold at the fast corner
 repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+repair_enable_tree
 repair_timing -setup -setup_margin $::eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $::eco_hold_margin
 repair_shift_hold $::eco_hold_margin

@@ -131,30 +131,8 @@ hold_port_nets
 repair_tie_fanout -separation $::tie_separation sg13g2_tiehi/L_HI
 repair_tie_fanout -separation $::tie_separation sg13g2_tielo/L_LO
 
-# electrical repair
-# the scan enable is held by case analysis, so the timer sees no edge on its
-# tree and repair passes over it, while sign-off times it from the port; in
-# the grade the tree's top nets cross the die (0.85 ns at slow in a trial),
-# so repair runs once with the scan enable free and the tree's upper levels
-# open to it; the leaves and the level above them stay as built, since
-# repair had shrunk a leaf to sg13g2_buf_2 1,000 um from its loads
-if {$::enable_tree_repair} {
-    set tree_objects {}
-    foreach inst [$block getInsts] {
-        if {[regexp {^scan_en_buffer_(\d+)_\d+$} [$inst getName] -> depth] && $depth >= $::enable_tree_repair_depth} {
-            lappend tree_objects $inst [[$inst findITerm X] getNet]
-        }
-    }
-    foreach object $tree_objects {
-        $object setDoNotTouch 0
-    }
-    unset_case_analysis [get_ports scan_en]
-    repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
-    set_case_analysis 0 [get_ports scan_en]
-    foreach object $tree_objects {
-        $object setDoNotTouch 1
-    }
-}
+# electrical repair, the scan enable tree's upper levels included
+repair_enable_tree
 repair_design
 
 # setup repair on placement wires
