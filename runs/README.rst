@@ -300,6 +300,49 @@ the fix.
        by 5 tracks, none in the channels
      - SIGNOFF PASS, 29 checks: drc 0 violations, lvs 0 faults, router 0
      - 4,447,699 (spares included)
+   * - r25a to r25i, trials of the grade's power recovery: clock gates in
+       synthesis (r25a); busy registers ungated, spare groups for reach
+       (r25b); scan enable groups held to 600 um (r25c); the gates' lead in
+       synthesis, tree buffers at their loads' centre (r25d); repair of the
+       tree's top, spares for free area (r25e); setup repair aimed at
+       0.55 ns (r25f); scan enable groups kept to regions (r25g); no first
+       stage before a lockup latch (r25h); the tree repaired again in the
+       ECO (r25i)
+     - working copy before 318a3d6 to 0a40bb3
+     - ECO database; sign-off's ``slack``, ``clocks``, ``electrical`` and
+       ``power`` groups on r25a to r25g, ``crossings``, ``slack``,
+       ``clocks`` and ``electrical`` on r25h and r25i
+     - r25a +0.654, r25b +0.798, r25c +0.555, r25d +0.687, r25e +0.341,
+       r25f +0.599, r25g +0.561, r25i +0.515 (sign-off)
+     - 0
+     - r25a +0.118 to r25g +0.123, r25i +0.120 (sign-off, fast corner, both
+       modes)
+     - r25i as r26
+     - r25a to r25d and r25f to r25h failed electrical (a clock fanout of 9
+       in r25a, scan enable pins over 0.64 ns in the others); r25e to r25i
+       power 47.728 to 48.732 mW against 79.065 in r24
+     - r25i 4,415,058 (spares included)
+   * - r26a first release run of 1.3
+     - 0be4130
+     - complete sign-off with ``--record``, stopped at the crossings
+       check
+     - +0.561 (sign-off, the same figures as r25g)
+     - 0
+     - +0.123 (sign-off, fast corner)
+     - not taken
+     - crossings failed: the APB reset synchronizer's first stage fed a
+       lockup latch (``runs/release_1_3.rst``)
+     - not taken
+   * - r26 release run of 1.3: the 125 MHz grade with clock gates
+     - 0a40bb3
+     - complete sign-off with ``--record``, then ``--release``
+     - +0.515 (sign-off)
+     - 0
+     - +0.120 (sign-off, fast corner, both modes), +0.289 at slow
+     - 7 gcell edges above adjusted capacity at the first global route,
+       by 8 tracks, 6 of them in the south channel, all with free tracks
+     - SIGNOFF PASS, 29 checks: drc 0 violations, lvs 0 faults, router 0; 48.074 mW
+     - 4,415,058 (spares included)
 
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change), ``release_1_1.rst`` (r21a to r21f and the release run of 1.1), ``grade_125.rst`` (r23a to r23e, the trials of the 125 MHz grade), ``release_1_2.rst`` (r24, the release run of 1.2).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change), ``release_1_1.rst`` (r21a to r21f and the release run of 1.1), ``grade_125.rst`` (r23a to r23e, the trials of the 125 MHz grade), ``release_1_2.rst`` (r24, the release run of 1.2), ``power_125.rst`` (r25a to r25i, the trials of the grade's power recovery), ``release_1_3.rst`` (r26a and r26, the release runs of 1.3).

@@ -17,20 +17,20 @@ scdma_fec,timed_endpoints,46990
 scdma_fec,wire_length_um,5.53097e+06
 scdma_fec_125,bench_frame_drain_cycles,4190
 scdma_fec_125,bench_rs_latency_cycles,145
-scdma_fec_125,cell_area_um2,1.457e+06
+scdma_fec_125,cell_area_um2,1.42435e+06
 scdma_fec_125,core_area_um2,8.77556e+06
 scdma_fec_125,core_aspect,1.59775
 scdma_fec_125,die_area_um2,9.0322e+06
 scdma_fec_125,excepted_endpoints,352
 scdma_fec_125,exceptions,16
-scdma_fec_125,hold_slack_ns,0.122527
+scdma_fec_125,hold_slack_ns,0.119921
 scdma_fec_125,max_delays_ns,8
 scdma_fec_125,period_ns,8
-scdma_fec_125,power_mw,79.0648
-scdma_fec_125,setup_slack_ns,0.647637
-scdma_fec_125,synth_cells,65106
-scdma_fec_125,timed_endpoints,46990
-scdma_fec_125,wire_length_um,5.47152e+06
+scdma_fec_125,power_mw,48.074
+scdma_fec_125,setup_slack_ns,0.514776
+scdma_fec_125,synth_cells,51177
+scdma_fec_125,timed_endpoints,48692
+scdma_fec_125,wire_length_um,5.31977e+06
 scdma_fec_reduced,bench_frame_drain_cycles,4190
 scdma_fec_reduced,bench_rs_latency_cycles,145
 scdma_fec_reduced,cell_area_um2,1.32008e+06

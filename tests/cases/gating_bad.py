@@ -16,5 +16,5 @@ with open(os.path.join(folder, "registers.tsv"), "w") as handle:
     handle.write("u_seq.count[1]\tkept\tu_seq.count[1]$_DFFE_PP_\tQ\tsame\tbehind the clock gate clockgate$_1\n")
     handle.write("u_seq.state\tkept\tu_seq.state$_DFF_P_\tQ\tsame\t-\n")
 with open(os.path.join(folder, "synth.log"), "w") as handle:
-    handle.write("Note: [FLOW-040] 3 cells, 3 of them registers\n")
+    handle.write("synthesis of 3 cells, 3 of them registers, with no note on clock gates\n")
 print("a record of 3 registers and a log without the note written to %s" % folder)
