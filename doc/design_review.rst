@@ -283,3 +283,85 @@ The findings below were raised on release 1.1 and on the plan of the
        fast. The floorplan note lists each SRAM's lead and its worst read and
        write paths.
      - r24 (setup), ``make measure-125``
+
+Release 1.2 and the power recovery of the grade
+-----------------------------------------------
+
+The findings below were raised on release 1.2 and on the plan of the
+grade's power recovery. Their fixes are in the grade's synthesis and flow;
+the 106 MHz layouts are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - q1
+     - Almost no register is clock gated: 14 gates, all in the rtl, for
+       10,881 registers, and 49.3 of 79.1 mW in flip-flops (release 1.2).
+     - serious
+     - The grade's synthesis turns the registers' enables into
+       ``sg13g2_slgcp_1`` gates, two to eight bits each (specification, The
+       125 MHz grade, Clock gating).
+     - r26 (power: 48.07 mW against 79.06 mW in r24), ``make gating-report``
+   * - q2
+     - No spare group stands in the west band or the channels: 12,495 of
+       91,848 cells farther than 200 um from a group, the farthest point
+       1,962 um away.
+     - moderate
+     - Groups are added where a cell or a point of free row area lies
+       farther than 200 um from one, in the channels as members of their
+       strips' regions (specification, Spare reach).
+     - r26, ``flow/spare_fix_cost.py --reach 200``: 0 of 80,423 cells farther than 200 um from a group
+   * - q3
+     - The worst setup path of 1.2 captured 0.28 ns early behind the rtl
+       gate ``u_viterbi.surv_store[8].u_gate``.
+     - moderate
+     - The tree builder balances every gate's registers against the
+       ungated ones; ``make measure-125`` reports the gated and ungated
+       registers' arrivals and the five worst paths' launch and capture
+       clocks, and the grade's repair aims at 0.55 ns of setup since the
+       trials' worst paths still moved by 0.35 ns of skew and OCV (r25e).
+     - r26 (setup +0.515 ns), ``make measure-125``: the five worst paths with their clocks
+   * - p1
+     - The gate cell is not to be used by the kit's flow: synthesis stops on
+       it or gates nothing, and an unnamed choice could take
+       ``sg13g2_lgcp_1``, which has no test enable.
+     - serious
+     - The grade's synthesis and layout settings free ``sg13g2_slgcp_1`` by
+       name and no other gate; every gate's test enable is tied to the scan
+       enable tree at the scan step.
+     - r26: ``flow/check_gate_enables.py`` (897 gates on the tree), ``make scan-sim-125``, both 106 MHz DEFs equal to release 1.1's
+   * - p2
+     - Registers behind a gate are clocked a gate's delay late or early, and
+       scan links from ungated into gated registers are bare wires that a
+       repair in ``func`` alone never sees.
+     - serious
+     - The tree balances gated against ungated registers, synthesis is told
+       the gates' lead (730 ps), and hold is repaired a second time with
+       ``scan_en`` held at 1.
+     - r26: hold +0.120 ns at fast in ``func`` and ``shift``; gated registers' mean 0.051 ns before the ungated at slow (``make measure-125``)
+   * - p4
+     - Gates for channel registers outside the channels' regions would stand
+       up to 800 um from their registers.
+     - moderate
+     - No register of the channels' regions loads through an enable (they
+       are the frame buffers' input, capture and merge registers, loaded in
+       every clock), so synthesis puts no gate there: in r25g each of the
+       897 gates drives only registers outside the regions. Should one serve
+       a region, it joins it with its registers at the scan step, by the
+       flow's rule for a region's private logic. A group of the scan enable
+       tree now keeps to one region, since a leaf over two regions stood at
+       the channel's mouth (r25f).
+     - r25g (a query of the routed database), r26 (``make measure-125``: 16.7 um from a gate to its registers' centre on average)
+   * - p5
+     - Spare groups at the channels' mouths only leave registers in
+       mid-channel about 800 um from a group.
+     - moderate
+     - Groups stand inside the channels' strips as members of their regions,
+       where the region keeps four times a group's area free.
+     - r26: 22 groups inside the channels' strips

@@ -126,8 +126,30 @@ flip-flop (x 20 to 33 um, y 1,119 to 1,274 um, 26 to 92 um from their pins).
 Scan runs in eight chains of 1,360 and 1,361 flip-flops, stitched for the
 grade's own netlist.
 
-Sign-off figures of the grade's release run r24 (commit a1bd670), at slow
-for setup and at fast for hold, with 5% OCV:
+Since release 1.3 the grade also places its clock gates and spare groups of
+its own (run r26, whose routed DEF equals trial r25i's):
+
+* Clock gates. The 897 ``sg13g2_slgcp_1`` gates (883 of synthesis, 14 of
+  the rtl) stand beside their registers, where the placer pulls them: a
+  gate's distance to the centre of the registers that it clocks averages
+  16.7 um, and the worst is 377.2 um, ``clockgate$_115``, whose eight
+  registers (``u_rs.c_stamp`` bits and ``u_rs.u_chien_forney.cw_shorten``)
+  lie in two groups far apart and hang on a small tree of its own
+  (``make measure-125``). No gate stands in a channel region, since no
+  register there loads through an enable. The rtl's ``u_poly_gate`` clocks
+  33 gates of synthesis rather than registers.
+* Spare groups. The grid's 107 groups stay at their places, and 61 more
+  stand where the grid reached no cell or free row area within 200 um: 12
+  in the west band, 22 inside the channels' strips as members of their
+  regions (six in the south channel's west half, three in its east half,
+  five and four in the middle channel's, one and three in the north
+  channel's), and 27 beside the macros and along the core's edges. Every
+  one of the 80,423 standard cells lies within 200 um of a group, the
+  farthest 199.9 um (``flow/spare_fix_cost.py --reach 200``).
+
+Sign-off figures of the grade's release runs r24 (release 1.2, commit
+a1bd670) and r26 (release 1.3, commit 0a40bb3), at slow for setup and at
+fast for hold, with 5% OCV:
 
 .. list-table::
    :header-rows: 1
@@ -135,30 +157,40 @@ for setup and at fast for hold, with 5% OCV:
    * - Figure
      - Base at 106 MHz (r22)
      - Grade at 125 MHz (r24)
+     - Grade at 125 MHz (r26)
    * - Setup slack
      - +1.254 ns
      - +0.648 ns
+     - +0.515 ns
    * - Hold slack, fast and slow
      - +0.120 and +0.385 ns
      - +0.123 and +0.350 ns
+     - +0.120 and +0.289 ns
    * - Clock pin slew at typical, registers
      - 54.2 ps
      - 62.3 ps
+     - 65.3 ps
    * - Skew of the port registers
      - 0.101 ns
      - 0.079 ns
+     - 0.167 ns
    * - First global route over the adjusted capacity
      - 5 gcell edges, 5 tracks
      - 5 gcell edges, 5 tracks, none in the channels
+     - 7 gcell edges, 8 tracks, 6 in the south channel, all with free
+       tracks
    * - Static IR drop, VDD and VSS
      - 0.520% and 0.505% at 67.7 mW
      - 0.646% and 0.602% at 79.1 mW
+     - 0.444% and 0.394% at 48.1 mW
    * - Utilization with the spares
      - 49.24%
      - 50.68%
+     - 50.31%
 
 Each SRAM's clock leads the registers' mean arrival, and its worst read and
-write paths at slow, by ``make measure`` in r24 (the flow's extraction):
+write paths at slow, by ``make measure`` in r26 (the flow's extraction; r24's
+figures are in release 1.2's copy of this note):
 
 .. list-table::
    :header-rows: 1
@@ -169,74 +201,75 @@ write paths at slow, by ``make measure`` in r24 (the flow's extraction):
      - Read paths (ns)
      - Write paths (ns)
    * - ``u_fb0``
-     - 1.506
+     - 1.562
      - 0.659
-     - +1.008
-     - +4.822
+     - +0.987
+     - +4.797
    * - ``u_fb1``
-     - 1.561
-     - 0.709
-     - +1.106
-     - +4.647
+     - 1.624
+     - 0.714
+     - +1.062
+     - +4.830
    * - ``u_fb2``
-     - 1.514
-     - 0.665
-     - +0.921
-     - +4.827
+     - 1.565
+     - 0.661
+     - +0.993
+     - +4.868
    * - ``u_fb3``
-     - 1.564
-     - 0.715
-     - +1.100
-     - +4.734
+     - 1.637
+     - 0.728
+     - +1.075
+     - +4.740
    * - ``u_fb4``
-     - 1.498
-     - 0.650
-     - +0.962
-     - +4.846
+     - 1.538
+     - 0.639
+     - +1.076
+     - +4.605
    * - ``u_fb5``
-     - 1.558
-     - 0.705
-     - +1.044
-     - +4.678
+     - 1.625
+     - 0.714
+     - +1.075
+     - +4.728
    * - ``u_fb6``
-     - 1.298
-     - 0.484
-     - +0.753
-     - +4.970
+     - 1.368
+     - 0.492
+     - +0.912
+     - +4.570
    * - ``u_fb7``
-     - 1.337
-     - 0.516
-     - +0.819
-     - +4.895
+     - 1.393
+     - 0.514
+     - +0.834
+     - +4.837
    * - ``u_fb8``
-     - 1.433
-     - 0.590
-     - +0.836
-     - +5.121
+     - 1.473
+     - 0.573
+     - +0.927
+     - +5.016
    * - ``u_fb9``
-     - 1.498
-     - 0.647
-     - +0.955
-     - +5.054
+     - 1.556
+     - 0.644
+     - +0.968
+     - +5.041
    * - ``u_profile``
-     - 1.449
-     - 0.602
-     - +1.699
-     - +4.092
+     - 1.522
+     - 0.613
+     - +1.619
+     - +3.580
    * - ``u_context``
-     - 1.419
-     - 0.577
-     - +2.736
-     - +2.929
+     - 1.491
+     - 0.587
+     - +2.769
+     - +1.947
    * - ``u_cwbuf (A_CLK and B_CLK)``
-     - 1.414
-     - 0.570
-     - +1.057
-     - +1.709
+     - 1.476
+     - 0.576
+     - +1.313
+     - +2.689
 
-The frame buffers' reads are the tightest, since the 1024x64 gives its data
-about 7.3 ns after its clock at slow. Sign-off's worst read path is
-``u_fb6`` into its capture registers at +0.761 ns, and the grade's worst
-path overall is the Viterbi decoder's ``br_first`` into its survivor store
-at +0.648 ns. The drop rises with the power (79.1 mW against 67.7 mW) and
-stays under a third of the 2% limit.
+The frame buffers' reads are the tightest of the SRAM paths, since the
+1024x64 gives its data about 7.3 ns after its clock at slow; in r26 the
+tightest is ``u_fb7`` at +0.834 ns in the flow's extraction. The grade's
+worst path at sign-off is the descriptor queue's read pointer into
+``u_seq.desc_ready`` at +0.515 ns (r26; in r24 the Viterbi decoder's
+``br_first`` into its survivor store at +0.648 ns). The drop follows the
+power: 0.444% at 48.1 mW against 0.646% at 79.1 mW in r24.

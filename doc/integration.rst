@@ -9,14 +9,17 @@ sign-off ended in SIGNOFF PASS on each in the release run of release 1.1, of
 commit 1370170 (layouts r22 and r22r, run record of release 1.1), drc and
 lvs included. Release 1.2 adds a 125 MHz grade of the base outline, signed
 off as ``scdma_fec_125`` from commit a1bd670 (layout r24, run record of
-release 1.2), and leaves both outlines as released in 1.1. The reduced
+release 1.2), and leaves both outlines as released in 1.1. Release 1.3
+lays the grade out again with clock gates in its synthesis and spare groups
+of its own, signed off from commit 0a40bb3 (layout r26, run record of
+release 1.3); the 106 MHz outlines stay as released in 1.1. The reduced
 outline runs at 106 MHz only (section 125 MHz grade). Each outline carries 107 groups of spare cells for metal-only
 changes. Its ports, registers and transfer rules are given in the
 scdma_fec interface description and its function in the scdma_fec
 specification. What sign-off leaves out is listed under Known items.
 
-Figures marked r22 and r22r are from the release run of 1.1, and figures
-marked r24 from that of 1.2. A figure
+Figures marked r22 and r22r are from the release run of 1.1, figures
+marked r24 from that of 1.2 and figures marked r26 from that of 1.3. A figure
 marked r18 comes from an earlier layout of the same netlist and was not
 measured again.
 
@@ -291,12 +294,16 @@ fix that is made in metal after the base layers are taped out. The groups
 stand on a grid of 200 um in the base outline and 187.8 um in the reduced
 outline, clear of the macros' halos and of the channel regions
 (specification, section Spare cells). The 125 MHz grade carries the base
-outline's groups at the same places. ``make views`` writes the list of
-each layout (``scdma_fec.spares.tsv``: instance, cell, lower left corner in
-um, orientation, status), and the hand-off folder holds all three lists.
-The grid leaves the west band and the frame-buffer bank's channels without
-a group, so a fix there needs a long detour; the specification (The 125 MHz
-grade, Setup reserve) gives the cost of a one-gate fix by distance.
+outline's groups at the same places and, since release 1.3, 61 more
+(``spare_107`` to ``spare_167``) in the west band, inside the channels'
+strips and beside the macros, so that every standard cell of the grade lies
+within 200 um of a group (specification, The 125 MHz grade, Spare reach).
+``make views`` writes the list of each layout (``scdma_fec.spares.tsv``:
+instance, cell, lower left corner in um, orientation, status), and the
+hand-off folder holds all three lists. In the 106 MHz outlines the grid
+leaves the west band and the frame-buffer bank's channels without a group,
+so a fix there needs a long detour; the specification (The 125 MHz grade,
+Setup reserve) gives the cost of a one-gate fix by distance.
 
 =====================  ========================  =====  ==========================
 Function               Cell                      Count  Inputs
@@ -346,43 +353,61 @@ A metal-only change on the routed database of an outline takes these steps:
 The grade ``scdma_fec_125`` is the base outline laid out again for a core
 clock of 8.0 ns (125 MHz). It drops in where the base outline stands: the
 same die, pins, pin layers, macro places, supply straps and spare groups
-(107, on the same 200 um grid under the same names), the same RTL and
-register behaviour, and every cycle figure of the specification. It has its
-own netlist, synthesized at 8.0 ns, and its own constraints
+(107, on the same 200 um grid under the same names, and since release 1.3
+61 more of its own), the same RTL and register behaviour, and every cycle
+figure of the specification. It has its own netlist, synthesized at 8.0 ns
+with clock gates since release 1.3, and its own constraints
 (``constraints/scdma_fec_125.sdc``), and it was signed off as its own level
-(run record of release 1.2, run r24). The reduced outline has no 125 MHz
-grade. It is timed and released at 106 MHz only.
+(run record of release 1.3, run r26; release 1.2 was r24). The reduced
+outline has no 125 MHz grade. It is timed and released at 106 MHz only.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Base outline (r22)
-     - 125 MHz grade (r24)
+     - 125 MHz grade, release 1.2 (r24)
+     - 125 MHz grade, release 1.3 (r26)
    * - ``clk`` in ``func``
      - 9.43 ns
+     - 8.0 ns
      - 8.0 ns
    * - Bound on each crossing and asynchronous input
      - 9.43 ns
      - 8.0 ns
+     - 8.0 ns
    * - Transition limit
      - Liberty's, 2.507 ns
+     - 0.64 ns on every net
      - 0.64 ns on every net
    * - West pin registers
      - placed by timing, 696 to 1,534 um from their pins
      - in a region against the west edge, 26 to 92 um from their pins
+     - the same region
+   * - Clock gates
+     - the rtl's 14
+     - the rtl's 14
+     - 897: 883 of synthesis and the rtl's 14, before 7,646 registers
    * - Cells synthesized (sign-off's count)
      - 65,105
      - 65,106
+     - 51,177
    * - Standard cells placed, spares apart (``make measure``)
      - 78,705
      - 91,848
+     - 80,423
+   * - Spare groups
+     - 107
+     - 107
+     - 168: the grid's 107 and 61 for reach
    * - Utilization with the spares
      - 49.24%
      - 50.68%
+     - 50.31%
    * - Clock port
      - the tree's root buffer
      - an ``sg13g2_buf_16`` beside the pin, then the root buffer
+     - the same
 
 ``pclk`` stays at 20 ns, and both clocks run at 40 ns in scan shift. The
 port groups keep their shares of their own clock, so the budgets in ns are
@@ -402,32 +427,43 @@ South   ``scan_*``      clk    50% (4.00 ns)  4.00 ns               0
 In ``shift`` every group has 50% of 40 ns. ``rst_n`` and ``presetn`` are
 held to 8.0 ns from the pin to their synchronizers.
 
-Insertion delay on ``clk`` runs from 2.340 to 2.836 ns at slow (mean
-2.472 ns, register skew 0.495 ns) and from 1.144 to 1.411 ns at fast (mean
-1.197 ns), and on ``pclk`` from 0.434 to 0.440 ns at slow (``make measure``
-in r24). For the 625 port registers on ``clk``, sign-off's clocks check gives
-a mean of 2.431 ns and a skew of 0.079 ns at slow, 1.574 and 0.054 ns at
-typical and 1.084 and 0.043 ns at fast. The 14 SRAM clock pins lead the
-registers' mean by 1.298 to 1.564 ns at slow and 0.484 to 0.715 ns at fast.
-The worst clock pin slew at typical is 62.3 ps at a register (sign-off) and
-75.6 ps over every clock pin, at ``u_fb6.u_sram/A_CLK`` (``make measure``).
+Figures of release 1.3 (run r26; ``make measure-125`` unless sign-off is
+named). Insertion delay on ``clk`` runs from 2.325 to 3.040 ns at slow
+(mean 2.521 ns, register skew 0.716 ns; the latest are registers of the
+middle channel's west half, ``u_pool.buffer[6]``, at 3.040 ns) and from 1.118
+to 1.466 ns at fast (mean 1.192 ns), and on ``pclk`` from 0.528 to 0.532 ns
+at slow. The 7,646 registers behind clock gates arrive at 2.367 to 2.653 ns
+at slow, mean 2.505 ns, and the 3,302 ungated ones at 2.325 to 3.040 ns,
+mean 2.556 ns: the gated registers' mean is 0.051 ns before the ungated at
+slow and 0.026 ns before at fast. Each gate's clock pin leads its registers
+by 0.195 to 0.793 ns at slow (mean 0.389 ns), and every enable meets the
+gate's setup with at least 1.121 ns to spare. For the 605 port registers on
+``clk``, sign-off's clocks check gives a mean of 2.481 ns and a skew of
+0.167 ns at slow, 1.588 and 0.109 ns at typical and 1.089 and 0.082 ns at
+fast. The 14 SRAM clock pins lead the registers' mean by 1.368 to 1.637 ns
+at slow and 0.492 to 0.728 ns at fast. The worst clock pin slew at typical
+is 65.3 ps at a register (sign-off) and 97.5 ps over every clock pin, gates
+included, at the rtl gate ``u_rs.u_solver.u_window_gate.u_cell/CLK``. In
+release 1.2 (r24) insertion ran from 2.340 to 2.836 ns at slow (register
+skew 0.495 ns) and port skew was 0.079 ns.
 
-The grade draws 79.1 mW on the workload at typical (r24), against 67.7 mW
-for the base outline at 106 MHz, 21.8 mW of it in the clock network. Its
-grid and feeds are the base outline's. Sign-off's drop is 0.6459% (7.75 mV)
-on VDD and 0.6017% (7.22 mV) on VSS, so the block's share of 1% per net in
-the budget above holds at 125 MHz too.
+The grade draws 48.1 mW on the workload at typical (r26), against
+79.1 mW in release 1.2 and 67.7 mW for the base outline at 106 MHz.
+Sign-off's split: 21.4 mW in flip-flops, 18.8 mW in the clock network (1.9 mW of it in the 897 gates), 3.9 mW in combinational cells, 4.0 mW in the SRAMs and under 0.03 mW of leakage; in release 1.2 49.3, 21.8, 4.0, 4.0 and 0.03 mW. Its grid and feeds are the base outline's.
+Sign-off's drop is 0.4441% (5.33 mV) on VDD and 0.3937% (4.72 mV) on VSS (0.6459% and 0.6017% in release 1.2), so the block's share of 1% per net in the
+budget above holds at 125 MHz too.
 
 Known items
 -----------
 
 ``signoff/pending`` is empty: no item that sign-off checks is open on either
 outline (release run of 1370170) or on the 125 MHz grade (release run of
-a1bd670). The grade's setup reserve of 0.40 ns covers a one-gate metal fix
-with an inverter, buffer or NAND2 from anywhere in the spare grid, but not a
-NOR2, MUX2 or XOR2 at the grid's farthest points, nor a fix in the west band
-or the bank's channels, which have no spare group (specification, The
-125 MHz grade). A release run of 1.0, of 937e9a8, had
+0a40bb3). Since release 1.3 every standard cell of the grade lies within
+200 um of a spare group, and its setup reserve of 0.40 ns covers a one-gate
+metal fix with an inverter, buffer or NAND2 anywhere in the block, but not a
+NOR2, MUX2 or XOR2 at the farthest cells (specification, The 125 MHz grade,
+Setup reserve). The grade's 168 spare flip-flops run on the clock, 1.87 mW
+with their share of the tree. A release run of 1.0, of 937e9a8, had
 found one fault that earlier runs had not shown: on the reduced outline a
 Metal1 wire ran 0.18 um under the bottom edge of ``u_profile``, where the
 kit's rule M1.e asks 0.22 um beside the SRAM's wide Metal1. The router holds

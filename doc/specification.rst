@@ -791,7 +791,9 @@ The 125 MHz grade
 The 125 MHz grade is the base outline laid out again for chips whose core
 clock runs at 125 MHz. It keeps the frozen RTL, and with it every cycle
 figure of this specification, and the base outline's die, macro places, pins
-and spare groups. It has its own netlist, synthesized at 8.0 ns, its own
+and spare groups, to which it adds groups of its own (Spare reach below). It
+has its own netlist, synthesized at 8.0 ns with clock gates (Clock gating
+below), its own
 constraints (``constraints/scdma_fec_125.sdc``) and its own sign-off level,
 ``scdma_fec_125``. The reduced outline has no such grade and runs at
 106 MHz only.
@@ -936,14 +938,16 @@ no point is more than one pitch, 200 um, from a group (Manhattan).
 So 0.40 ns covers an inverter, a buffer or a NAND2 from anywhere in the
 grid, and any of the six kinds within 80 um of a group (0.389 ns for the
 MUX2 there). It does not cover a NOR2, MUX2 or XOR2 at the grid's farthest
-points. The cells of the grade's five worst setup paths (the Viterbi
-decoder's ``br_first`` into its survivor store) lie at most 188 um from a
-group, where a fix costs 0.306 ns (inverter) to 0.653 ns (XOR2) by
-``flow/spare_fix_cost.py --paths`` on sign-off's report. The grid has no
-group in the west band or in the bank's channels, where the macros' halos
-and the channel regions leave no place for one, so a fix on a path there,
-such as the west inputs, is not covered by the reserve (by the same model
-more than 2 ns, with loads beyond the tables).
+points. The grid has no group in the west band or in the bank's channels,
+where the macros' halos and the channel regions leave no place for one; the
+grade adds groups there (Spare reach below). In release 1.3 (run r26) the
+cells of the grade's five worst setup paths lie at most 183.0 um from a
+group, where a fix costs 0.298 ns (inverter), 0.353 ns (buffer), 0.369 ns
+(NAND2), 0.410 ns (NOR2), 0.559 ns (MUX2) and 0.639 ns (XOR2), and the
+farthest standard cell lies 199.9 um from one, where the costs are 0.326 to
+0.685 ns (the table's 200 um column). So 0.40 ns covers an inverter, buffer
+or NAND2 fix anywhere in the block, and the worst path's own slack of
++0.515 ns covers every kind there but a MUX2 or XOR2.
 
 1024x64 reads at 8.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -955,3 +959,96 @@ branch of the clock root and delays the register trunk until every SRAM
 leads the registers' mean arrival by at least 0.8 ns at slow and 0.4 ns at
 fast, as in the base outline. The grade's leads and the worst read path of
 each SRAM are listed in the floorplan note.
+
+Clock gating
+~~~~~~~~~~~~
+
+Nearly all of the grade's power went into clock edges at registers whose
+value did not change: in release 1.2, 49.3 of 79.1 mW lay in flip-flops and
+21.8 mW in the clock tree, and only the registers behind the rtl's 14 clock
+gates saw a gated clock. The grade's synthesis therefore turns the
+registers' enables into clock gates; the 106 MHz outlines keep the netlist
+of release 1.1, which has none beyond the rtl's.
+
+Gate cell
+    ``sg13g2_slgcp_1``, the kit's integrated clock gate with a test enable,
+    the cell that the rtl's gates use. The kit's flow lists it as not to be
+    used, so the grade's synthesis and layout settings allow it by name, and
+    the 106 MHz levels keep the kit's list. A gate without a test enable is
+    never used.
+Test enable
+    Synthesis ties the test enable of the gates that it inserts. The scan
+    step connects every gate's test enable (``SCE``) to the scan enable
+    tree, so that every gate is open in ``shift`` and every register shifts.
+    ``flow/check_gate_enables.py`` traces each test enable of the final
+    netlist through buffers to ``scan_en``, and ``make scan-sim-125`` shifts
+    every chain through.
+Grouping
+    Registers that share an enable share a gate, at most eight to a gate,
+    the Liberty fanout limit, so that a gate drives its registers without a
+    buffer of its own tree and stands beside them; a larger set of registers
+    is split over several gates. A set of fewer than two bits keeps its
+    multiplexer.
+Fewest bits, and busy registers
+    A gate of n bits with duty d (its gated clock's toggles against the
+    clock's on the workload) pays where n (1 - d) P_register > P_gate. On
+    sign-off's workload at typical in trial r25a a register on the full
+    clock drew 4.75 uW and a gate 2.15 uW on average, so one bit pays up to a
+    duty of 0.55, two bits up to 0.77, four up to 0.89 and eight up to 0.94.
+    A single bit saves at most 2.6 uW for an added clock sink and a cell of
+    30.8 um2 in place of a multiplexer of about 10 um2, so the fewest bits
+    are two. The gates' duty had a median of 0.0002; 80% of them opened in
+    at most one clock in ten. The registers of the gates that ran above
+    their bound keep their multiplexer: ``u_ingress.head`` and
+    ``head_sel``, the Chien-Forney stage registers ``err3``, ``data3``,
+    ``flags3``, ``inv2``, ``omg2``, ``data2``, ``flags2``, ``pair2``,
+    ``pair3``, ``root2`` and ``root3``, and the solver's ``step``, all at a
+    duty of 0.999 to 1.0 (trials r25a and r25e).
+Lead of a gate's clock pin
+    The tree balances each gate's registers against the ungated ones, so a
+    gate's clock pin leads its registers by its own delay and whatever it
+    drives. Synthesis reads the grade's constraints with a clock latency of
+    2.5 ns (``constraints/scdma_fec_125_synth.sdc``, which nothing else
+    reads) and a tree of 0.73 ns behind each gate, the largest lead measured
+    in trial r25c (0.196 to 0.727 ns at slow). An enable that would arrive
+    inside that lead keeps its multiplexer; none did.
+Hold in shift
+    The flow times ``func``, where no scan input is selected. Scan links
+    from ungated into gated registers are bare wires, so the grade repairs
+    hold a second time with ``scan_en`` held at 1, after the tree, on the
+    global routes and in the ECO.
+
+In release 1.3 (run r26) synthesis built 883 gates for 6,622 register bits
+beside the rtl's 14 (the rtl's ``u_poly_gate`` clocks 33 of them), so 7,646
+of the 10,881 registers see a gated clock. Of the 3,235 ungated registers,
+2,396 have no enable and load in every clock, 96 are the busy registers
+above, 88 lie in sets of one bit, none has a late enable, and 655 keep
+their multiplexer without a reason that synthesis reports: 448 of them are
+the channels' page registers ``u_ingress.chan[*].pages``, and 81 are
+registers that the constraints' crossing exceptions name (the APB bridge's
+held request and the status read back). Every gate of synthesis pays on
+that run's workload: the busiest opens in 0.907 of the clocks with five
+bits, whose bound is 0.912. ``make gating-report`` lists the gates, the
+registers behind them and the ungated ones by class
+(``tools/gating_report.py``).
+
+Spare reach
+~~~~~~~~~~~
+
+The spare grid stands clear of the bank, so in release 1.2 12,495 of the
+grade's 91,848 cells lay farther than 200 um from a group, the farthest
+point 1,962 um away. After the first legal placement the grade adds a group
+where a standard cell, or a sampled point of free row area (where the clock
+tree and repair put cells later), lies farther than 200 um from every group.
+Starting from the farthest such cell or point, each new group takes the
+legal place within 185 um of it that brings the most of them within 185 um:
+in the west band, inside a channel's strip as a member of that strip's
+region while the region keeps four times a group's area free, and beside
+the macros. The cells are then legalized again around the new groups. In release 1.3
+(run r26) 61 groups were added to the grid's 107: 12 in the west band, 22
+inside the channels' strips and 27 beside the macros and along the core's
+edges (floorplan note). All of the 80,423 standard cells then lie within
+200 um of a group, the farthest 199.9 um (``flow/spare_fix_cost.py --reach
+200``). The tool's farthest point of cell area, 553.1 um from a group, lies
+in the 10 um strip between the core's south edge and the bank, inside the
+macros' halo, where no cell stands.

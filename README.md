@@ -18,6 +18,26 @@ table and context store on the north edge and the codeword buffer in the
 south-east corner. The wiring over the bank is on Metal5, above the macros'
 Metal1 to Metal4.
 
+**Release 1.3.** Release 1.3 recovers the 125 MHz grade's power with clock
+gating, built and signed off from commit 0a40bb3 (run r26, run record
+`runs/release_1_3.rst`). The grade's synthesis turns the registers' enables
+into 883 clock gates with a test enable (`sg13g2_slgcp_1`) beside the rtl's
+14, so that 7,646 of its 10,881 registers see a gated clock (specification,
+The 125 MHz grade, Clock gating), and the grade adds 61 spare groups in the
+west band, the channels and beside the macros, so that every standard cell
+lies within 200 um of a group. Sign-off's workload power at typical fell
+from 79.1 mW to **48.1 mW** (39% less; the target was 55.3 mW or less) with
+every margin of 1.2 kept. From a clean clone with an empty `build/`,
+`make signoff-125 SIGNOFF_FLAGS=--record` ended in **SIGNOFF PASS** with 29
+checks passed, drc and lvs included, and sign-off's `--release` run
+then passed with 30 (lock 3 of 3 and record 18 of 18 among them). The same clone rebuilt both 106 MHz outlines to routed DEFs
+equal to release 1.1's byte for byte (SHA-256), so they stay as released in
+1.1. `make handoff` wrote the hand-off folder of all three layouts (`runs/handoff_manifest.tsv`), whose 24 files of the 106 MHz outlines equal release 1.1's. A first release run, of 0be4130 (r26a), failed sign-off's
+crossings check on a scan chain that passed from a synchronizer's first
+stage into a lockup latch; commit ed89bb1 fixes the chain order. The
+commits after 0a40bb3 change only documents, run records, a bad-input case's
+log line, the pictures, `runs/signoff.csv` and the hand-off manifest.
+
 **Release 1.2.** Release 1.2 adds the 125 MHz grade of the base outline,
 `scdma_fec_125`, built and signed off from commit a1bd670 (run r24, run
 record `runs/release_1_2.rst`). From a clean clone with an empty `build/`,
@@ -72,35 +92,38 @@ a die of 3,784.80 x 2,386.44 um (specification, section Floorplan).
 
 Figures of the 106 MHz outlines are from the release run of 1.1, commit
 1370170 (layouts r22 and r22r), and those of the 125 MHz grade from the
-release run of 1.2, commit a1bd670 (layout r24, `runs/README.rst`), unless
-the row says otherwise. Where the grade's specification differs, it is
-given after a semicolon.
+release run of 1.3, commit 0a40bb3 (layout r26, `runs/README.rst`), with
+release 1.2's (r24) after them where they changed, unless the row says
+otherwise. Where the grade's specification differs, it is given after a
+semicolon.
 
 | Target | Specification | Base outline, 106 MHz | Reduced outline, 106 MHz | 125 MHz grade |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 28 checks; `make signoff` 3,181 s from an empty `build/`, peak 20.9 GB | SIGNOFF PASS, 30 checks (frozen among them); `make signoff-reduced` 3,002 s, peak 21.0 GB | SIGNOFF PASS, 29 checks, and `--release` passed; `make signoff-125` 2,040 s after the flows, peak 20.5 GB |
-| Core clock, setup | 9.43 ns at slow, 5% OCV, 0.3 ns uncertainty; at least +0.80 ns kept. Grade: 8.0 ns, at least +0.40 ns kept | +1.254 ns | +1.122 ns | +0.648 ns (`u_viterbi.br_first` into the survivor store) |
-| Hold | met at slow and fast in both modes; at least +0.10 ns kept | +0.120 ns at fast, +0.385 ns at slow | +0.127 ns at fast, +0.412 ns at slow | +0.123 ns at fast, +0.350 ns at slow, both modes |
-| Clock pin slew, worst over every clock pin, macros included | 150 ps at typical (135 ps kept) | 65.3 ps at `u_fb6.u_sram/A_CLK` (`make measure` on r22); sign-off's register pins 54.2 ps | 85.2 ps at a register (sign-off's clocks check, r22r; `make measure` on r22r gives 84.1 ps at most over every pin) | 75.6 ps at `u_fb6.u_sram/A_CLK` (`make measure-125`); sign-off's register pins 62.3 ps |
-| Port register skew | within 0.5 ns of the mean arrival on `clk` | 0.101 ns at slow | 0.172 ns at slow | 0.079 ns at slow |
-| Clock insertion, `clk` at slow (`make measure`) | no limit; given for the chip's clock tree | 2.788 to 3.280 ns, register skew 0.492 ns | 2.778 to 3.302 ns, register skew 0.524 ns | 2.340 to 2.836 ns, register skew 0.495 ns |
-| Transition, load and fanout | Liberty limits, a buffer at every port. Grade: 0.64 ns on every net | pass | pass | pass; worst 0.589 ns at slow on the scan enable tree (sign-off), worst data net 0.575 ns (`u_pool.buffer[7].addr[3]`, sign-off's parasitics) |
-| Size | about 33,000 cells, 13 SRAMs | 65,105 cells synthesized (10,881 registers), 13 SRAMs | the same netlist | 65,106 cells synthesized at 8.0 ns, 60,825 without buffers and ties (size check, at most 99,000); 91,848 placed with the spares apart |
-| Spare cells (`make measure`) | about 1% of the cells, for metal-only changes | 107 groups, 749 gates and flip-flops and 214 ties (15,920 um2), 200 um grid | the same 107 groups, 187.8 um grid | the base outline's 107 groups at the same places |
-| Setup reserve for a metal fix (`flow/spare_fix_cost.py`) | 0.40 ns covers a one-gate fix from the nearest spare group | | | an inverter, buffer or NAND2 anywhere in the grid and on the five worst paths (188 um from a group: 0.306 to 0.377 ns); not a NOR2, MUX2 or XOR2 there (0.420 to 0.653 ns), nor any fix in the west band or channels, which have no group (open) |
+| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 28 checks; `make signoff` 3,181 s from an empty `build/`, peak 20.9 GB | SIGNOFF PASS, 30 checks (frozen among them); `make signoff-reduced` 3,002 s, peak 21.0 GB | SIGNOFF PASS, 29 checks, and `--release` passed with 30; `make signoff-125` 2,281 s after the flows, peak 20.9 GB |
+| Core clock, setup | 9.43 ns at slow, 5% OCV, 0.3 ns uncertainty; at least +0.80 ns kept. Grade: 8.0 ns, at least +0.40 ns kept | +1.254 ns | +1.122 ns | +0.515 ns (`u_seq.dq_rd_ptr[1]` into `u_seq.desc_ready`); r24 +0.648 ns |
+| Hold | met at slow and fast in both modes; at least +0.10 ns kept | +0.120 ns at fast, +0.385 ns at slow | +0.127 ns at fast, +0.412 ns at slow | +0.120 ns at fast, +0.289 ns at slow, both modes; r24 +0.123 and +0.350 ns |
+| Clock pin slew, worst over every clock pin, macros included | 150 ps at typical (135 ps kept) | 65.3 ps at `u_fb6.u_sram/A_CLK` (`make measure` on r22); sign-off's register pins 54.2 ps | 85.2 ps at a register (sign-off's clocks check, r22r; `make measure` on r22r gives 84.1 ps at most over every pin) | 97.5 ps at the rtl gate `u_rs.u_solver.u_window_gate.u_cell/CLK`, gates included (`make measure-125`); sign-off's register pins 65.3 ps; r24 75.6 and 62.3 ps |
+| Power on the workload at typical (sign-off) | grade: at most 55.3 mW, 30% below release 1.2 | 67.7 mW | 66.3 mW | 48.1 mW: flip-flops 21.4, clock network 18.8 (gates 1.9), combinational 3.9, SRAMs 4.0, leakage 0.03; r24 79.1 mW (49.3, 21.8, 4.0, 4.0, 0.03) |
+| Clock gates | grade: synthesis gates with a test enable on `scan_en`, every register shifting | the rtl's 14 | the rtl's 14 | 897 (883 of synthesis, 2 to 8 bits, and the rtl's 14) before 7,646 registers; every test enable on the scan enable tree (`flow/check_gate_enables.py`); r24 the rtl's 14 |
+| Port register skew | within 0.5 ns of the mean arrival on `clk` | 0.101 ns at slow | 0.172 ns at slow | 0.167 ns at slow; r24 0.079 ns |
+| Clock insertion, `clk` at slow (`make measure`) | no limit; given for the chip's clock tree | 2.788 to 3.280 ns, register skew 0.492 ns | 2.778 to 3.302 ns, register skew 0.524 ns | 2.325 to 3.040 ns, register skew 0.716 ns; gated registers' mean 0.051 ns before the ungated (0.026 ns at fast); r24 2.340 to 2.836 ns, 0.495 ns |
+| Transition, load and fanout | Liberty limits, a buffer at every port. Grade: 0.64 ns on every net | pass | pass | pass (19 of 19 items) |
+| Size | about 33,000 cells, 13 SRAMs | 65,105 cells synthesized (10,881 registers), 13 SRAMs | the same netlist | 51,177 cells synthesized at 8.0 ns with clock gates, 48,687 without buffers and ties (size check, at most 99,000); 80,423 placed with the spares apart; r24 65,106, 60,825 and 91,848 |
+| Spare cells (`make measure`) | about 1% of the cells, for metal-only changes | 107 groups, 749 gates and flip-flops and 214 ties (15,920 um2), 200 um grid | the same 107 groups, 187.8 um grid | the base outline's 107 groups at the same places and 61 of its own (168 groups, 1,512 cells, 24,995 um2) |
+| Setup reserve for a metal fix (`flow/spare_fix_cost.py`) | 0.40 ns covers a one-gate fix from the nearest spare group | | | every standard cell within 200 um of a group (farthest 199.9 um; r24 12,495 of 91,848 cells beyond 200 um); an inverter, buffer or NAND2 anywhere (at most 0.399 ns); not a NOR2, MUX2 or XOR2 at the farthest cells (0.442 to 0.685 ns); the five worst paths' cells at most 183.0 um from a group (0.298 to 0.639 ns) |
 | Macro area | at least 2,990,000 um2 | 2,990,703 um2 | 2,990,703 um2 | 2,990,703 um2 |
 | Die area | at most 9,040,000 um2 | 9,032,198 um2 | 8,043,639 um2 | 9,032,198 um2, the base die |
-| Utilization, outline | 49% and 1.6 to 1, fixed at RTL freeze (base); 55% (reduced). Grade: reported | 49.24% with the spares, 1.598 to 1, core 3,744.48 x 2,343.60 um | 55.23% with the spares, 1.421 to 1, core 3,330.24 x 2,343.60 um | 50.68% with the spares, the base core |
+| Utilization, outline | 49% and 1.6 to 1, fixed at RTL freeze (base); 55% (reduced). Grade: reported | 49.24% with the spares, 1.598 to 1, core 3,744.48 x 2,343.60 um | 55.23% with the spares, 1.421 to 1, core 3,330.24 x 2,343.60 um | 50.31% with the spares, the base core; r24 50.68% |
 | Pins | the base outline's (reduced: east pins move with the edge) | | 21 east pins moved by 414.24 um, 187 others in place (`flow/compare_outlines.py`) | 0 of 208 pins moved (`flow/compare_outlines.py --same-die`); LEF held to the base die and pins (`make views-125`) |
 | Frame drain | under 4,400 cycles for 4,096 symbols | 4,190 cycles (workload) | 4,190 | 4,190 (workload at 8.0 ns) |
 | Reed-Solomon latency | at most 150 cycles | 145 | 145 | 145 |
 | Burst boundary | at most 8 idle cycles | 3 at most in every run (testbench at 408b0fa) | the same netlist | the same RTL |
 | Scan | full scan, 8 chains within 10% | 7 chains of 1,360 and one of 1,361, shifted through (`make scan-sim`) | the base outline's chains, shifted through | 7 chains of 1,360 and one of 1,361 of its own, shifted through (`make scan-sim-125`) |
-| Channel congestion (review R8) | no overflow in the frame-buffer channels | no edge over its capacity; 5 tracks over the router's adjusted capacity in the north channel (`make congestion`) | no edge over its capacity; 3 tracks over the adjusted capacity in the north channel, 0 in the others | 5 gcell edges over the adjusted capacity by 5 tracks, 0 in the channels (`make congestion-125`) |
+| Channel congestion (review R8) | no overflow in the frame-buffer channels | no edge over its capacity; 5 tracks over the router's adjusted capacity in the north channel (`make congestion`) | no edge over its capacity; 3 tracks over the adjusted capacity in the north channel, 0 in the others | 7 gcell edges over the adjusted capacity by 8 tracks, 6 of the tracks in the south channel, all with free tracks; no edge over its capacity (`make congestion-125`); r24 5 edges, 0 in the channels |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations; 0 nets with Metal1 within 0.22 um of a macro | the same | the same |
-| IR drop | 2% per rail | 0.5195% on VDD, 0.505% on VSS at 67.7 mW | 0.4937% on VDD, 0.4873% on VSS at 66.3 mW | 0.6459% on VDD, 0.6017% on VSS at 79.1 mW |
-| DRC | no violation | PASS, 0 violations (590 rules, SRAMs as black boxes), 2,701 s | PASS, 0 violations, 2,586 s | PASS, 0 violations, 1,977 s |
-| LVS | no violation | PASS, 414,758 instances, 80,630 nets, 210 ports, 2,572 s | PASS, 346,529 instances, 79,408 nets, 210 ports, 2,512 s | PASS, 424,919 instances, 93,779 nets, 210 ports, 1,905 s |
+| IR drop | 2% per rail | 0.5195% on VDD, 0.505% on VSS at 67.7 mW | 0.4937% on VDD, 0.4873% on VSS at 66.3 mW | 0.4441% on VDD, 0.3937% on VSS at 48.1 mW; r24 0.6459% and 0.6017% at 79.1 mW |
+| DRC | no violation | PASS, 0 violations (590 rules, SRAMs as black boxes), 2,701 s | PASS, 0 violations, 2,586 s | PASS, 0 violations, 2,135 s |
+| LVS | no violation | PASS, 414,758 instances, 80,630 nets, 210 ports, 2,572 s | PASS, 346,529 instances, 79,408 nets, 210 ports, 2,512 s | PASS, 407,024 instances, 82,903 nets, 210 ports, 2,030 s |
 
 The cell count is 1.97 times the estimate of 33,000 and under the
 specification's limit of 66,000; the solver stays at its smallest element
@@ -135,12 +158,30 @@ than a full check, and stay with the chip team or a later release:
   reduced outline's record run and both `--release` runs compared it and
   passed (run record of release 1.1).
 - A spare flip-flop used by a metal fix is not in a scan chain.
-- The spare grid has no group in the west band or the frame-buffer bank's
-  channels: in release 1.1's base layout 9,642 of 78,704 standard cells lie
-  farther than 200 um from a group, the farthest 1,865 um, and the grade keeps
-  the same groups. The 0.40 ns reserve covers an inverter, buffer or NAND2
-  fix within the grid but not a NOR2, MUX2 or XOR2 at its far points, nor a
-  fix in those areas (specification, section The 125 MHz grade).
+- The 106 MHz outlines' spare grid has no group in the west band or the
+  frame-buffer bank's channels: in release 1.1's base layout 9,642 of 78,704
+  standard cells lie farther than 200 um from a group, the farthest
+  1,865 um. The grade adds groups there since release 1.3, so that all of
+  its cells lie within 200 um; its 0.40 ns reserve covers an inverter,
+  buffer or NAND2 fix anywhere but not a NOR2, MUX2 or XOR2 at the farthest
+  cells (0.442 to 0.685 ns at 199.9 um; specification, section The 125 MHz
+  grade). The grade's 168 spare flip-flops run on the clock, 1.87 mW of its
+  48.1 mW with their share of the tree (r26).
+- The grade's clock gating was chosen on the one workload that sign-off
+  runs: the rule for the fewest bits and the list of busy registers kept
+  ungated come from its activity in the trials (specification, Clock
+  gating). 655 registers with an enable keep their multiplexer without a
+  reason that synthesis reports, 448 of them the channels' page registers
+  `u_ingress.chan[*].pages`; gating them is left to a later release.
+- In the grade (r26) the register skew at slow is 0.716 ns (the latest are
+  the middle channel's `u_pool.buffer[6]` registers, at 3.040 ns), against
+  0.495 ns in release 1.2; sign-off's port register skew is 0.167 ns, within
+  its 0.5 ns. The first global route has 6 tracks over the router's
+  adjusted capacity in the south channel, all with free tracks (none in
+  1.2); routing is clean.
+- The grade's repair aims at 0.55 ns of setup to keep the 0.40 ns reserve at
+  sign-off, since its trials ranged from +0.34 to +0.80 ns with repair aimed
+  at 0.05 ns; r26 has +0.515 ns.
 - The grade's flow sets the cut layers' resistance to the technology LEF's
   values, keeps tie nets out of the placer's buffering and picks the port
   budgets' reference register at the fast corner (`tools/README.rst`). The
@@ -163,7 +204,14 @@ stand in a region against the west edge, 26 to 92 um from their pins, where
 release 1.1's base layout had them 696 to 1,534 um away. The reduced outline
 has no 125 MHz grade and stays at 106 MHz. The trials that closed the grade
 are recorded in `runs/grade_125.rst`, and its release run in
-`runs/release_1_2.rst`.
+`runs/release_1_2.rst`. Since release 1.3 the grade's synthesis inserts
+clock gates with a test enable from the registers' enables
+(`CLOCK_GATE` and related settings in the Makefile's grade variables,
+`constraints/scdma_fec_125_synth.sdc`); `make signoff-125` also checks every
+gate's test enable (`flow/check_gate_enables.py`) and writes the power by
+class and unit (`flow/power_breakdown.py`) and the gating report
+(`tools/gating_report.py`). The trials of that work are in
+`runs/power_125.rst` and its release run in `runs/release_1_3.rst`.
 
 ## Reduced outline
 
@@ -200,7 +248,12 @@ its shipped cell tree (`flow/merge_srams.py`), and fails where it does not.
 grade's LEF to their die and pin order (`flow/check_views.py`), and
 `flow/compare_outlines.py --same-die` holds the grade's pins to the base
 layout's. `flow/spare_fix_cost.py` works out the cost of a one-gate metal
-fix from the nearest spare group, and stops on a layout without spares. The routing stage keeps Metal1 0.22 um from every
+fix from the nearest spare group, and stops on a layout without spares;
+`--reach` counts the cells beyond a distance from every group. For the
+grade, `flow/check_gate_enables.py` traces every clock gate's test enable to
+`scan_en`, `flow/power_breakdown.py` splits sign-off's power by class and
+unit, and `tools/gating_report.py` lists the gates and the ungated registers
+by class, each failing on input it cannot read. The routing stage keeps Metal1 0.22 um from every
 macro edge, the kit's spacing beside a wide line, which the router does not
 hold to a macro's obstruction, and the ECO fails if any signal net is left
 nearer (`flow/macro_metal1.tcl`; `make macro-metal1` checks a routed
@@ -211,7 +264,8 @@ The reference model's self-test runs in CI with the function
 checks, and for the base outline and the grade each the flow through
 placement, the equivalence proof of the placed netlist (scan stitched, held
 off) against the RTL and the early sign-off of the placed layout. CI passed
-8 steps of 8 in 456 s on commit 1eb7d5e and in 427 s on cb15bc3.
+8 steps of 8 in 456 s on commit 1eb7d5e and in 427 s on cb15bc3, and in
+489 s on 71ed044 and 430 s on 0a40bb3, each beside a release run.
 
 ## Layout of the repository
 
@@ -234,9 +288,9 @@ off) against the RTL and the early sign-off of the placed layout. CI passed
 The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, the open flow's platform
 files in `$FLOW_HOME`, the tools named in `tools/README.rst`, and `signoff`,
 the sign-off command, which is a required tool. `$PYTHON_EXE` is a Python
-with the `klayout` module. In the release run of 1.2, the three flows took
-167, 173 and 219 s from the RTL, and `make signoff-125` 2,040 s with a peak
-of 20.5 GB. In the release run of 1.1, on 15 cores and
+with the `klayout` module. In the release run of 1.3, the three flows took
+168, 160 and 209 s from the RTL, and `make signoff-125` 2,281 s with a peak
+of 20.9 GB (in that of 1.2, 2,040 s and 20.5 GB). In the release run of 1.1, on 15 cores and
 47 GB, `make signoff` took 53 minutes from an empty `build/` (the flow about
 7 minutes) with a peak of 20.9 GB over its process tree, and
 `make signoff-reduced` 50 minutes with a peak of 21.0 GB.
