@@ -226,6 +226,50 @@ in the channels load in every clock and have no enable. The spare cells
 draw more because the grade has 168 spare flip-flops on the clock in place
 of 107.
 
+Worst setup paths and their clocks
+----------------------------------
+
+Sign-off's five worst setup paths at slow in r26, with the clock's arrival
+at the launching and the capturing register (late and early edge, 5% OCV;
+for a west input, the port budget's reference):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack (ns)
+     - Launch (ns)
+     - Capture (ns)
+   * - ``u_seq.dq_rd_ptr[1]`` to ``u_seq.desc_ready``
+     - +0.515
+     - 2.615
+     - 2.355
+   * - ``u_seq.dq_rd_ptr[1]`` to ``u_seq.dq_count[4]``
+     - +0.642
+     - 2.615
+     - 2.333
+   * - ``sym_i[3]`` to ``u_ingress.in_i[3]``
+     - +0.691
+     - 2.605
+     - 2.516
+   * - ``sym_q[6]`` to ``u_ingress.in_q[6]``
+     - +0.702
+     - 2.605
+     - 2.514
+   * - ``sym_i[1]`` to ``u_ingress.in_i[1]``
+     - +0.725
+     - 2.605
+     - 2.513
+
+Both registers of the worst path are ungated (``dq_rd_ptr[1]`` keeps its
+multiplexer, as one of the 655 that synthesis left), so its capture 0.260 ns
+before its launch is the spread of the tree with the 5% derate at both ends,
+not a gated branch. No path into the survivor store is among the five worst;
+release 1.2's worst path, ``u_viterbi.br_first`` into
+``surv_store[8].word[50]`` (+0.648 ns), captured behind the rtl gate at
+2.29 ns against 2.57 ns at launch. ``make measure-125`` gives the five worst
+register paths in the flow's extraction with the same columns.
+
 Clock gates and ungated registers
 ---------------------------------
 
