@@ -261,8 +261,8 @@ for a west input, the port budget's reference):
      - 2.605
      - 2.513
 
-Both registers of the worst path are ungated (``dq_rd_ptr[1]`` keeps its
-multiplexer, as one of the 655 that synthesis left), so its capture 0.260 ns
+Both registers of the worst path are ungated (``dq_rd_ptr[1]`` has an
+enable but keeps its multiplexer), so its capture 0.260 ns
 before its launch is the spread of the tree with the 5% derate at both ends,
 not a gated branch. No path into the survivor store is among the five worst;
 release 1.2's worst path, ``u_viterbi.br_first`` into
