@@ -34,7 +34,7 @@ the fix.
      - +0.196
      - 0
      - -0.688 (before the tree)
-     - GRT-0116, 1,297 nets across the middle channel
+     - congestion, 1,297 nets across the middle channel
      - not run
      - 4,194,895
    * - r03 whole ingress in a west band

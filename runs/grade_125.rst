@@ -108,7 +108,7 @@ r23c: cut resistances as the LEF gives them
 
 The grade's stages set the cut layers to the LEF's values before any timing,
 and the scan enable leaves became ``sg13g2_buf_8``. The ECO then stopped in
-legalization (DPL-0033): three buffers in a channel's regions, sized up by
+legalization: three buffers in a channel's regions, sized up by
 repair for the now visible slews, no longer fitted their strips. Such a cell
 now leaves its region and is placed beside it, and a repair buffer that
 lies inside a region's box joins that region, so that a net across a channel

@@ -6,12 +6,10 @@ r02, first placement
 
 The first placement of the real netlist met setup with ideal clocks (WNS
 +0.196 ns, the read of a frame buffer into its capture register), and the
-clock tree step met setup and hold. Global routing then stopped::
-
-    [WARNING GRT-1285] 1297 nets must cross the edge of the area from
-    (0.0, 1140.1) to (1605.6, 1255.3) um, but at these settings the router
-    counts 660 tracks across it
-    [ERROR GRT-0116] Global routing finished with congestion.
+clock tree step met setup and hold. Global routing then stopped with
+congestion: 1,297 nets had to cross the edge of the area from (0.0, 1140.1)
+to (1605.6, 1255.3) um, where the router counted 660 tracks (the router's
+lines are in the tools' README, section Log excerpts).
 
 That area is the middle channel between u_fb4/u_fb5 and u_fb6/u_fb7. Each
 buffer has about 280 signal nets at its pins, and the placer had put the

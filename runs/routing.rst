@@ -1,11 +1,10 @@
 r08 and r09: the first routed layouts
 =====================================
 
-After r07 the middle channel still stopped global routing::
-
-    [WARNING GRT-1285] 2471 nets must cross the edge of the area from
-    (151.2, 1140.1) to (1728.0, 1255.3) um, but at these settings the router
-    counts 930 tracks across it
+After r07 the middle channel still stopped global routing: 2,471 nets had
+to cross the edge of the area from (151.2, 1140.1) to (1728.0, 1255.3) um,
+where the router counted 930 tracks (the router's lines are in the tools'
+README, section Log excerpts).
 
 A count of the nets with one pin in that area and one outside gave 421 scan
 data inputs, 267 scan enables, 245 flip-flop outputs and 107 tied resets.

@@ -7,10 +7,10 @@ that the layout later swaps for scan flip-flops). The RTL was that of commit
 e030da3 without its one-line change to the frame number at a frame opening,
 which does not change the cell count.
 
-::
-
-    [FLOW-040] 60673 cells, 9596 of them registers, area 3937827.7;
-    the clock of 9.43 ns is met with 0.18 ns to spare, by an estimate of the layout
+Synthesis reported 60,673 cells, 9,596 of them registers, and an area of
+3,937,827.7 um2, and met the clock of 9.43 ns by 0.18 ns on its own estimate
+of the layout (its summary line is in the tools' README, section Log
+excerpts).
 
 The area includes the 13 macros (2,990,697 um2), so the standard cells take
 about 0.95 mm2 against the 0.6 mm2 of the plan.
