@@ -25,8 +25,22 @@ all: signoff views signoff-reduced signoff-125 views-125
 
 .PHONY: all synth equiv equiv-synth floorplan scan pdn place cts route eco macro-metal1 gds views views-reduced handoff picture congestion measure power-sources signoff ci-flow early-def early sim clean-layout
 
+# clock gates with a test enable from the registers' enables, two to eight
+# bits a gate, timed against the gate's lead on its registers in the 106 MHz
+# layouts; registers that the workload loads in nearly every clock, above the
+# duty at which their gate pays, keep their multiplexer (specification, Clock
+# gating); the grade passes its own
+BUSY := u_ingress.head* u_rs.u_chien_forney.err3* u_rs.u_chien_forney.data3* u_rs.u_chien_forney.flags3* \
+	u_rs.u_chien_forney.inv2* u_rs.u_chien_forney.omg2* u_rs.u_chien_forney.data2* u_rs.u_chien_forney.flags2* \
+	u_rs.u_chien_forney.pair2* u_rs.u_chien_forney.pair3* u_rs.u_chien_forney.root2* u_rs.u_chien_forney.root3* \
+	u_rs.u_solver.step*
+CLOCK_GATE := sg13g2_slgcp_1
+CLOCK_GATE_BITS := 2:8
+CLOCK_GATE_EXCEPT := $(BUSY)
+CLOCK_GATE_LEAD := 820
+
 # synthesis, with the level's constraints and any that synthesis alone reads
-SYNTH_EXTRA_SDC ?=
+SYNTH_EXTRA_SDC := constraints/$(DESIGN)_synth.sdc
 
 synth: $(NETLIST)
 
@@ -185,7 +199,7 @@ power-sources: $(LAYOUT_DIR)/6_final.def
 SIGNOFF_NAME ?= $(DESIGN)
 SIGNOFF_REPORT := build/signoff/$(SIGNOFF_NAME)/report.json
 
-signoff: $(SIGNOFF_REPORT) measure scan-sim xcheck xcheck-netlist picture congestion
+signoff: $(SIGNOFF_REPORT) measure scan-sim xcheck xcheck-netlist picture congestion $(if $(filter g125,$(FLOW_VARIANT)),,gate-enables power-breakdown gating-report spare-reach)
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -194,7 +208,7 @@ $(SIGNOFF_REPORT): $(LAYOUT_DIR)/6_final.gds $(LAYOUT_DIR)/6_final.def $(NETLIST
 	signoff run signoff/$(SIGNOFF_NAME).toml -D synth=$(SYNTH_DIR) -D layout=$(LAYOUT_DIR) $(SIGNOFF_FLAGS) || (rm -f $@; exit 1)
 
 ci-flow: $(LAYOUT_DIR)/4_place.def
-	python3 flow/check_floorplan.py $(LAYOUT_DIR)/4_place.def $(if $(filter g125,$(FLOW_VARIANT)),--extra-groups)
+	python3 flow/check_floorplan.py $(LAYOUT_DIR)/4_place.def --extra-groups
 
 # constraints and placement for the early sign-off run
 early-def: $(LAYOUT_DIR)/4_place.def
@@ -224,6 +238,8 @@ reduced: $(BASE_DIR)/6_final.gds
 signoff-reduced: reduced
 	python3 flow/compare_outlines.py $(BASE_DIR)/6_final.def $(REDUCED_DIR)/6_final.def
 	signoff run signoff/$(DESIGN)_reduced.toml -D synth=$(SYNTH_DIR) -D layout=$(REDUCED_DIR) $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory FLOW_VARIANT=reduced LAYOUT_DIR=$(REDUCED_DIR) SIGNOFF_NAME=$(DESIGN)_reduced \
+	  gate-enables power-breakdown gating-report spare-reach
 
 # the pin-order file, written from the base outline's layout
 pin-order: $(BASE_DIR)/6_final.def
@@ -318,6 +334,20 @@ signoff-125: $(GRADE_DESIGN) layout-125 | $(BASE_DIR)/6_final.def
 # every clock gate's test enable on the scan enable tree, in the final netlist
 gate-enables: $(FINAL_NETLIST) flow/check_gate_enables.py
 	python3 flow/check_gate_enables.py $(FINAL_NETLIST)
+
+# every standard cell within 200 um of a spare group, and the cost of a
+# one-gate fix from the nearest group on the five worst setup paths, held to
+# the 0.80 ns of setup slack kept for it
+SPARE_REACH := 200
+SPARE_FIX_LIMIT := 0.80
+SIGNOFF_SETUP := build/signoff/$(SIGNOFF_NAME)/timing/func/slow_1p08V_125C/setup.rpt
+
+spare-reach: $(SIGNOFF_REPORT) flow/spare_fix_cost.py
+	python3 flow/spare_fix_cost.py $(LAYOUT_DIR)/6_final.def --lef $(SRAM_LEFS) --reach $(SPARE_REACH) \
+	  > $(LAYOUT_DIR)/reports/spare_reach.rpt || (cat $(LAYOUT_DIR)/reports/spare_reach.rpt; exit 1)
+	python3 flow/spare_fix_cost.py $(LAYOUT_DIR)/6_final.def --lef $(SRAM_LEFS) --paths $(SIGNOFF_SETUP) --worst 5 --limit $(SPARE_FIX_LIMIT) \
+	  > $(LAYOUT_DIR)/reports/spare_paths.rpt || (cat $(LAYOUT_DIR)/reports/spare_paths.rpt; exit 1)
+	grep -h "standard cells\|farthest standard\|spare_fix_cost:" $(LAYOUT_DIR)/reports/spare_reach.rpt $(LAYOUT_DIR)/reports/spare_paths.rpt
 
 # sign-off's workload power split by class and by unit
 SIGNOFF_POWER := build/signoff/$(SIGNOFF_NAME)/power/instances.tsv

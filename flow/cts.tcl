@@ -26,7 +26,66 @@ foreach inst [$block getInsts] {
 
 # register trees
 estimate_parasitics -placement
+set placed_registers {}
+foreach inst [$block getInsts] {
+    if {[regexp {_(s?df|dl)} [[$inst getMaster] getName]]} {
+        dict set placed_registers [$inst getName] [$inst getLocation]
+    }
+}
 clock_tree_synthesis -buf_list $::clock_cells -root_buf $::clock_root_cell -sink_clustering_size $::clock_cluster -max_skew $::clock_max_skew
+
+# registers that the tree builder pushed far from their placed site
+# the tree's trunk buffers gather in the gap between the west and east channel
+# regions, walled in by the regions and the macros, and push a register placed
+# there out of it: in a trial of the reduced outline two registers landed 753
+# and 806 um away, where one leaf could no longer reach them (209 ps of clock
+# pin slew at typical); such a register goes back to its placed site as a
+# member of the nearest region, whose rows beside the gap have room
+if {$::leaf_split_distance ne ""} {
+    set reach [expr {round($::leaf_split_distance * [$block getDbUnitsPerMicron])}]
+    set returned 0
+    dict for {name location} $placed_registers {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        lassign $location placed_x placed_y
+        if {abs($x - $placed_x) + abs($y - $placed_y) > $reach} {
+            puts [format "cts: %s moved %.1f um by the tree builder, back to its placed site" $name \
+                [expr {(abs($x - $placed_x) + abs($y - $placed_y)) / double([$block getDbUnitsPerMicron])}]]
+            $inst setLocation $placed_x $placed_y
+            if {[$inst getGroup] eq "NULL"} {
+                set nearest ""
+                foreach group [$block getGroups] {
+                    if {[$group getRegion] eq "NULL"} {
+                        continue
+                    }
+                    foreach boundary [[$group getRegion] getBoundaries] {
+                        set gap [expr {max(0, [$boundary xMin] - $placed_x, $placed_x - [$boundary xMax]) + max(0, [$boundary yMin] - $placed_y, $placed_y - [$boundary yMax])}]
+                        if {$gap <= $reach && ($nearest eq "" || $gap < [lindex $nearest 1])} {
+                            set nearest [list $group $gap]
+                        }
+                    }
+                }
+                if {$nearest ne ""} {
+                    [lindex $nearest 0] addInst $inst
+                    puts "cts: $name joins [[lindex $nearest 0] getName]"
+                }
+            }
+            incr returned
+        }
+    }
+    if {$returned} {
+        detailed_placement -max_displacement $::max_displacement
+        foreach name [dict keys $placed_registers] {
+            set inst [$block findInst $name]
+            lassign [$inst getLocation] x y
+            lassign [dict get $placed_registers $name] placed_x placed_y
+            if {abs($x - $placed_x) + abs($y - $placed_y) > $reach} {
+                error "cts: $name stays [expr {(abs($x - $placed_x) + abs($y - $placed_y)) / double([$block getDbUnitsPerMicron])}] um from its placed site"
+            }
+        }
+    }
+    puts "cts: $returned registers back at their placed site"
+}
 
 # a clock of a few registers can be left without a tree
 foreach clock {clk pclk} {

@@ -71,10 +71,12 @@ foreach clock {clk pclk} {
         }
     }
     foreach corner {slow fast} {
-        set arrivals [lsort -real [lmap pin $register_pins { late_arrival $pin $corner }]]
+        set timed [lsort -real -index 0 [lmap pin $register_pins { list [late_arrival $pin $corner] [get_full_name $pin] }]]
+        set arrivals [lmap entry $timed { lindex $entry 0 }]
         set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set line [format "%s at %s: %d registers, insertion %.3f to %.3f ns, mean %.3f, skew %.3f" \
-            $clock $corner [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+        set line [format "%s at %s: %d registers, insertion %.3f to %.3f ns, mean %.3f, skew %.3f, earliest %s, latest %s" \
+            $clock $corner [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] $mean [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+            [lindex $timed 0 1] [lindex $timed end 1]]
         if {[llength $macro_pins]} {
             set leads [lsort -real [lmap pin $macro_pins { expr {$mean - [late_arrival $pin $corner]} }]]
             append line [format ", %d macro clock pins %.3f to %.3f ns ahead of the mean" [llength $leads] [lindex $leads 0] [lindex $leads end]]
@@ -269,10 +271,12 @@ set failures {}
 if {abs($core_width - $frozen_width) > 0.001 || abs($core_height - $frozen_height) > 0.001} {
     lappend failures [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
 }
-# the grade adds groups for reach past the grid's
+# groups for reach come past the grid's, a set number of them in the 106 MHz outlines
 set group_cells [expr {[llength $::spare_cells] / 2 + 2}]
 if {$::spare_reach eq "" && $spare_count != $::spare_groups * $group_cells} {
     lappend failures [format "%d spare cells, not %d groups of %d" $spare_count $::spare_groups $group_cells]
+} elseif {$::spare_reach_groups ne "" && $spare_count != ($::spare_groups + $::spare_reach_groups) * $group_cells} {
+    lappend failures [format "%d spare cells, not %d groups of %d" $spare_count [expr {$::spare_groups + $::spare_reach_groups}] $group_cells]
 } elseif {$::spare_reach ne "" && ($spare_count % $group_cells || $spare_count < $::spare_groups * $group_cells)} {
     lappend failures [format "%d spare cells, not %d or more groups of %d" $spare_count $::spare_groups $group_cells]
 }

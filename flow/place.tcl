@@ -445,6 +445,44 @@ if {$::spare_reach ne ""} {
     }
     puts "spares: $area_points points of free row area farther than $::spare_reach um from a group"
 
+    # a group at a legal place, a member of the place's region if it has one
+    proc add_reach_group {x y orient member} {
+        global group group_area region_free centres spare_boxes places far_bins spare_width row_height reach
+        set insts [spare_group $group $x $y $orient]
+        if {$member ne ""} {
+            foreach inst $insts {
+                $member addInst $inst
+            }
+            dict set region_free [$member getName] [expr {[dict get $region_free [$member getName]] - $group_area}]
+        }
+        set centre [group_centre $insts]
+        lappend centres $centre
+        lappend spare_boxes [list $x $y [expr {$x + $spare_width}] [expr {$y + $row_height}]]
+        set places [lmap place $places {
+            lassign $place px py
+            if {$py == $y && $px < $x + $spare_width && $px + $spare_width > $x} {
+                continue
+            }
+            set place
+        }]
+        dict for {key points} $far_bins {
+            set rest {}
+            foreach point $points {
+                lassign $point px py distance
+                set distance [expr {min($distance, abs($px - [lindex $centre 0]) + abs($py - [lindex $centre 1]))}]
+                if {$distance > $reach} {
+                    lappend rest [list $px $py $distance]
+                }
+            }
+            if {[llength $rest]} {
+                dict set far_bins $key $rest
+            } else {
+                dict unset far_bins $key
+            }
+        }
+        incr group
+    }
+
     # greedy cover from the farthest cell
     set added 0
     set uncovered {}
@@ -498,42 +536,38 @@ if {$::spare_reach ne ""} {
             continue
         }
         lassign [lindex $best 1] x y orient member
-        set insts [spare_group $group $x $y $orient]
-        if {$member ne ""} {
-            foreach inst $insts {
-                $member addInst $inst
-            }
-            dict set region_free [$member getName] [expr {[dict get $region_free [$member getName]] - $group_area}]
+        add_reach_group $x $y $orient $member
+        puts [format "spares: group %d at (%.1f, %.1f) um%s, %d cells and points brought within the aim" [expr {$group - 1}] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$member eq "" ? "" : " in [$member getName]"}] [lindex $best 0]]
+        incr added
+    }
+
+    # the 106 MHz outlines carry the same groups under the same names
+    if {$::spare_reach_groups ne ""} {
+        if {$added > $::spare_reach_groups || [llength $uncovered]} {
+            error "spares: this outline needs $added groups for reach and leaves [llength $uncovered] cells or points uncovered, against $::spare_reach_groups groups set"
         }
-        set centre [group_centre $insts]
-        lappend centres $centre
-        lappend spare_boxes [list $x $y [expr {$x + $spare_width}] [expr {$y + $row_height}]]
-        set places [lmap place $places {
-            lassign $place px py
-            if {$py == $y && $px < $x + $spare_width && $px + $spare_width > $x} {
-                continue
-            }
-            set place
-        }]
-        dict for {key points} $far_bins {
-            set rest {}
-            foreach point $points {
-                lassign $point px py distance
-                set distance [expr {min($distance, abs($px - [lindex $centre 0]) + abs($py - [lindex $centre 1]))}]
-                if {$distance > $reach} {
-                    lappend rest [list $px $py $distance]
+        while {$added < $::spare_reach_groups} {
+            set best ""
+            foreach place $places {
+                lassign $place x y orient member
+                if {$member ne "" && [dict get $region_free [$member getName]] < $::spare_region_room * $group_area} {
+                    continue
+                }
+                set distance [nearest_distance [expr {$x + $spare_width / 2}] $y]
+                if {$best eq "" || $distance > [lindex $best 0]} {
+                    set best [list $distance $place]
                 }
             }
-            if {[llength $rest]} {
-                dict set far_bins $key $rest
-            } else {
-                dict unset far_bins $key
+            if {$best eq ""} {
+                error "spares: no free place for group $group"
             }
+            lassign [lindex $best 1] x y orient member
+            add_reach_group $x $y $orient $member
+            puts [format "spares: group %d at (%.1f, %.1f) um%s, the free place farthest from a group (%.1f um)" [expr {$group - 1}] \
+                [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$member eq "" ? "" : " in [$member getName]"}] [expr {double([lindex $best 0]) / $dbu}]]
+            incr added
         }
-        puts [format "spares: group %d at (%.1f, %.1f) um%s, %d cells and points brought within the aim" $group \
-            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {$member eq "" ? "" : " in [$member getName]"}] [lindex $best 0]]
-        incr group
-        incr added
     }
     puts "spares: $added groups added for reach, [llength $uncovered] cells or points left with no place within the aim"
     global_connect

@@ -56,12 +56,13 @@ set ::pin_order ""
 set ::scan_order ""
 
 # reduced outline: a strip along the east edge goes to the MAC's burst
-# assembler, 863 sites wide, so that r14's cells and macros fill 55% of the
-# rest; every pin keeps the base outline's place, the east ones moved with the
+# assembler, 914 sites wide, so that the reduced outline's own final layout
+# (spares, hold and tree buffers included) and macros fill about 55.25% of
+# the rest, inside the 55.0 to 55.5% asked; every pin keeps the base outline's place, the east ones moved with the
 # edge, and every scan chain the base outline's order
 set ::variant [flow_env FLOW_VARIANT base]
 if {$::variant eq "reduced"} {
-    set ::east_strip_sites 863
+    set ::east_strip_sites 914
     set ::core_sites [expr {$::core_sites - $::east_strip_sites}]
     set ::utilization 0.55
     set ::aspect ""
@@ -80,48 +81,49 @@ if {$::variant eq "g125"} {
     set ::west_pin_region 1
 }
 
-# clock gates: the rtl's, and in the grade those that synthesis inserts from
-# the registers' enables, which the kit's list of unused cells holds back
-# elsewhere; each one's test enable joins the scan enable tree
+# clock gates: the rtl's and those that synthesis inserts from the
+# registers' enables, which the kit's list of unused cells holds back; each
+# one's test enable joins the scan enable tree, and hold is repaired in shift
+# too, since scan links into gated registers are bare wires
 set ::clock_gate_cell sg13g2_slgcp_1
-if {$::variant eq "g125"} {
-    set ::dont_use [lsearch -all -inline -not -exact $::dont_use $::clock_gate_cell]
-}
-set ::shift_hold_repair [expr {$::variant eq "g125"}]
+set ::dont_use [lsearch -all -inline -not -exact $::dont_use $::clock_gate_cell]
+set ::shift_hold_repair 1
 
 # the grade's transition limit of 0.64 ns reaches nets that the flow's timer
 # leaves without a slew, since their driver is a tie or a port held by case
 # analysis: tie nets stay out of the placer's buffering, the scan enable tree
 # has stronger buffers above its leaves, and the clock port gets a buffer of
-# its own; the slew limit also binds the clock tree's own nets
+# its own; the slew limit also binds the clock tree's own nets. The 106 MHz
+# outlines set no such limit and keep their ties as released, since the
+# grade's 10,877 added tie cells would take the base outline over 49.5%.
 set ::hold_tie_nets [expr {$::variant eq "g125"}]
 set ::enable_tree_cells [expr {$::variant eq "g125" ? {sg13g2_buf_8 sg13g2_buf_16} : {sg13g2_buf_4}}]
 # a group of the scan enable tree that joined the west band to the east side
 # ran 1,750 um across the bank, 0.71 ns of slew at slow in a trial of the
 # grade; its groups end where a pin lies farther than this from the first
-set ::enable_tree_span [expr {$::variant eq "g125" ? 600.0 : ""}]
-set ::enable_tree_centre [expr {$::variant eq "g125"}]
-set ::enable_tree_repair [expr {$::variant eq "g125"}]
+set ::enable_tree_span 600.0
+set ::enable_tree_centre 1
+set ::enable_tree_repair 1
 set ::enable_tree_repair_depth 2
 set ::clock_port_buffer [expr {$::variant eq "g125" ? "sg13g2_buf_16" : ""}]
 set ::clock_slew_limit [expr {$::variant eq "g125" ? 0.64 : ""}]
-set ::repair_cells_join_regions [expr {$::variant eq "g125"}]
+set ::repair_cells_join_regions 1
 # a leaf that joins its registers' region leaves its other registers on a
 # long wire, 142 ps of clock pin slew at typical in a trial of the grade;
 # those farther than this from it get a leaf of their own
-set ::leaf_split_distance [expr {$::variant eq "g125" ? 100.0 : ""}]
+set ::leaf_split_distance 100.0
 
 # the technology LEF gives each cut's resistance, and the database reads a
 # tenth of it (2 ohm for Via1 to Via4); sign-off's extraction takes the LEF's
 # values, under which a wire across the bank has three times the resistance
-# and twice the slew, so the grade's stages set them before any timing
-set ::cut_resistances [expr {$::variant eq "g125" ? {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} : {}}]
+# and twice the slew, so every stage sets them before any timing
+set ::cut_resistances {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 
 # port budgets count from the register nearest the clock's mean arrival, which
 # sign-off picks at each corner on its own; a session with both corners picks
 # a compromise that is 0.15 ns early at the fast corner, so hold repair pads
-# every input path by that much; the grade picks it at the fast corner
-set ::port_reference_corner [expr {$::variant eq "g125" ? "fast" : ""}]
+# every input path by that much; the flow picks it at the fast corner
+set ::port_reference_corner fast
 set ::pin_layer_horizontal Metal3
 set ::pin_layer_vertical Metal2
 
@@ -220,12 +222,16 @@ set ::spare_tie sg13g2_tielo
 set ::spare_groups 107
 set ::spare_pitch 200.0
 set ::spare_pitch_search 0.15
-# the grade adds groups until every standard cell and every point of free
-# row area (sampled) lies within the reach of one, aiming somewhat inside it
+# groups are added until every standard cell and every point of free row
+# area (sampled) lies within the reach of one, aiming somewhat inside it
 # since legalizing moves cells; places are searched every step along every
 # few rows, and a region takes a group only while its free area is this many
-# times the group's
-set ::spare_reach [expr {$::variant eq "g125" ? 200.0 : ""}]
+# times the group's. The 106 MHz outlines add exactly this many, so that the
+# reduced outline's logic stays the base outline's; an outline that needs
+# more stops, and one that needs fewer puts the rest at the places farthest
+# from any group.
+set ::spare_reach 200.0
+set ::spare_reach_groups [expr {$::variant eq "g125" ? "" : 64}]
 set ::spare_reach_aim 185.0
 set ::spare_reach_step 10.0
 set ::spare_reach_row_step 2
