@@ -10,7 +10,9 @@ class of its cell).  Units are the top-level instances (u_name) that
 registers, gates and SRAMs are named after; synthesis names no logic cell
 after its unit, so a cell without a unit's name counts under the unit that
 most of its loads count under, through the DEF's nets, and cells that feed
-no unit (scan enable tree, spares, ties) under the flow's own names.  Any line that does not parse, any instance
+no unit (scan enable tree, spares, ties) under the flow's own names.  The
+clock tree's cells and gates are also counted by level, the number of such
+cells from the clock port down to them.  Any line that does not parse, any instance
 of the table that the DEF lacks, and a total off the table's sum stop it.
 
     power_breakdown.py INSTANCES.tsv FINAL.def [--out TABLE.tsv]
@@ -146,6 +148,31 @@ def units_by_loads(names, loads):
     return {name: value or "no unit" for name, value in unit.items()}
 
 
+def tree_levels(tree, loads):
+    """Level of each clock tree cell or gate: 1 behind the port, one more
+    behind each tree cell or gate."""
+    parent = {}
+    for driver in tree:
+        for sink in loads.get(driver, []):
+            if sink in tree:
+                if sink in parent and parent[sink] != driver:
+                    fail("clock tree cell %s is driven by both %s and %s" % (sink, parent[sink], driver))
+                parent[sink] = driver
+    levels = {}
+    for name in tree:
+        chain = [name]
+        while chain[-1] in parent and chain[-1] not in levels:
+            chain.append(parent[chain[-1]])
+            if len(chain) > 64:
+                fail("no root above clock tree cell %s" % name)
+        base = levels.get(chain[-1], 1)
+        if chain[-1] not in levels:
+            levels[chain[-1]] = base
+        for depth, member in enumerate(reversed(chain[:-1]), 1):
+            levels[member] = base + depth
+    return levels
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("table")
@@ -175,6 +202,15 @@ def main():
     if abs(sum(entry[1] for entry in classes.values()) - total) > 1e-9:
         fail("classes do not add up to the total")
 
+    tree = {name for name, cell, _ in rows if cell_class(name, cell, clock_drivers) in ("clock tree", "clock gates")}
+    levels = tree_levels(tree, loads)
+    by_level = {}
+    for name, cell, values in rows:
+        if name in tree:
+            entry = by_level.setdefault((levels[name], cell_class(name, cell, clock_drivers)), [0, 0.0])
+            entry[0] += 1
+            entry[1] += values[3]
+
     lines = ["table\tname\tclass\tcells\tpower_mw"]
     for kind in sorted(classes, key=lambda key: -classes[key][1]):
         lines.append("class\t-\t%s\t%d\t%.3f" % (kind, classes[kind][0], classes[kind][1] * 1e3))
@@ -187,6 +223,9 @@ def main():
         for kind in sorted(kind for (name, kind) in units if name == unit):
             entry = units[(unit, kind)]
             lines.append("unit\t%s\t%s\t%d\t%.3f" % (unit, kind, entry[0], entry[1] * 1e3))
+    for level, kind in sorted(by_level):
+        entry = by_level[(level, kind)]
+        lines.append("level\t%d\t%s\t%d\t%.3f" % (level, kind, entry[0], entry[1] * 1e3))
     text = "\n".join(lines) + "\n"
     if args.out:
         with open(args.out, "w") as handle:

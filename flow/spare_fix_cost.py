@@ -446,7 +446,7 @@ def main():
     parser.add_argument("--worst", type=int, help="only the paths of the smallest slacks in --paths")
     parser.add_argument("--distance", type=float, help="um; the fix's distance from its spare group, in place of a search")
     parser.add_argument("--limit", type=float, help="ns; fail when the worst cost is larger")
-    parser.add_argument("--reach", type=float, help="um; count the standard cells farther than this from every group")
+    parser.add_argument("--reach", type=float, help="um; count the standard cells farther than this from every group, and fail if any is")
     args = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "ihp-sg13g2")
@@ -581,6 +581,9 @@ def main():
     if args.limit is not None and worst[0] > args.limit:
         print("FAIL: worst fix cost %.3f ns (%s from %s at %.1f um) exceeds the limit of %.3f ns"
               % (worst[0], worst[2], nearest, distance, args.limit))
+        return 1
+    if cells is not None and far:
+        print("FAIL: %d standard cells farther than %.0f um from every spare group" % (len(far), args.reach))
         return 1
     return 0
 

@@ -95,6 +95,11 @@ build/ and not kept.
        spare group
      - ``spare_fix_cost: no spare groups (spare_NNN_KIND) in
        build/spare_cost_bad/bad.def``, exit 1
+   * - ``flow/spare_fix_cost.py --reach 200``
+     - the DEF of ``tests/cases/spare_cost_bad.py --group``: one spare group
+       at the west edge, three cells east of the macro
+     - ``3 of 4 standard cells ... farther than 200 um`` and ``FAIL: 3
+       standard cells farther than 200 um from every spare group``, exit 1
    * - ``flow/check_views.py --strip-sites 0``
      - the grade's LEF against release 1.1's reduced DEF
      - ``FAIL: SIZE 3784.8 BY 2386.44 is not the die (0, 0, 3370560, 2386440)``
