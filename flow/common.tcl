@@ -330,3 +330,94 @@ proc private_gate {inst group} {
     }
     return 1
 }
+
+# spare reach after the last repair
+# repair after the reach groups were placed can put a cell where no group
+# reaches it: in trial r27d a repair buffer of the base outline's tree step
+# stood 204.2 um from the nearest group. In the ECO such a cell moves
+# straight toward the nearest group's centre until it lies this many um
+# inside the reach, and the legalizer places it there; a cell that then
+# still lies beyond the reach stops the stage
+proc spare_group_centres {} {
+    set members {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp "^${::spare_prefix}(\\d+)_" [$inst getName] -> number]} {
+            dict lappend members $number $inst
+        }
+    }
+    set centres {}
+    dict for {number insts} $members {
+        lassign {0 0} sum_x sum_y
+        foreach inst $insts {
+            lassign [$inst getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        lappend centres [list [expr {$sum_x / [llength $insts]}] [expr {$sum_y / [llength $insts]}]]
+    }
+    return $centres
+}
+
+proc cells_beyond_reach {} {
+    set block [ord::get_db_block]
+    set reach [expr {round($::spare_reach * [$block getDbUnitsPerMicron])}]
+    set centres [spare_group_centres]
+    if {![llength $centres]} {
+        error "reach: no spare groups"
+    }
+    set far {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst isFixed] || [string match $::spare_prefix* [$inst getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach centre $centres {
+            lassign $centre cx cy
+            set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $cx $cy]
+            }
+        }
+        if {[lindex $best 0] > $reach} {
+            lappend far [list $inst {*}$best]
+        }
+    }
+    return $far
+}
+
+proc pull_into_reach {} {
+    if {$::spare_reach_pull eq ""} {
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set target [expr {round(($::spare_reach - $::spare_reach_pull) * $dbu)}]
+    foreach entry [cells_beyond_reach] {
+        lassign $entry inst distance cx cy
+        lassign [$inst getLocation] x y
+        set move [expr {$distance - $target}]
+        set step_x [expr {min($move, abs($cx - $x))}]
+        set step_y [expr {$move - $step_x}]
+        set new_x [expr {$x + ($cx > $x ? $step_x : -$step_x)}]
+        set new_y [expr {$y + ($cy > $y ? $step_y : -$step_y)}]
+        $inst setLocation $new_x $new_y
+        puts [format "reach: %s moved from (%.1f, %.1f) to (%.1f, %.1f) um, %.1f um from a group before" [$inst getName] \
+            [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}] [expr {double($distance) / $dbu}]]
+    }
+}
+
+proc check_reach {} {
+    if {$::spare_reach_pull eq ""} {
+        return
+    }
+    set far [cells_beyond_reach]
+    foreach entry [lrange $far 0 9] {
+        lassign $entry inst distance
+        puts [format "reach: %s %.1f um from every group" [$inst getName] [expr {double($distance) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+    }
+    if {[llength $far]} {
+        error "reach: [llength $far] cells farther than $::spare_reach um from every spare group"
+    }
+    puts "reach: every cell within $::spare_reach um of a spare group"
+}

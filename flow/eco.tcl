@@ -93,6 +93,7 @@ foreach inst [$block getInsts] {
     }
 }
 join_regions_in_place
+pull_into_reach
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name] && [lrange [dict get $cells_before $name] 0 1] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
@@ -100,6 +101,7 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement -max_displacement $::max_displacement
+check_reach
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $cells_before $name]} {

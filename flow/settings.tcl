@@ -236,6 +236,10 @@ set ::spare_reach_aim 185.0
 set ::spare_reach_step 10.0
 set ::spare_reach_row_step 2
 set ::spare_reach_sample 20.0
+# the 106 MHz flows' ECO moves a cell that later repair left beyond the
+# reach this far inside it (common.tcl, pull_into_reach); the grade, whose
+# routed DEF stays release 1.3's, takes no such move
+set ::spare_reach_pull [expr {$::variant eq "g125" ? "" : 10.0}]
 set ::spare_region_room 4.0
 
 # clock tree
