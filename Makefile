@@ -16,7 +16,7 @@ FLOW_VARIANT ?= base
 export FLOW_VARIANT
 BASE_DIR := build/layout
 REDUCED_DIR := build/layout_reduced
-PIN_ORDER := $(if $(filter reduced g125,$(FLOW_VARIANT)),flow/pin_order.tsv)
+PIN_ORDER := flow/pin_order.tsv
 VARIANT_SUFFIX := $(if $(filter reduced,$(FLOW_VARIANT)),_reduced)$(if $(filter g125,$(FLOW_VARIANT)),_125)
 SCAN_ORDER := $(if $(filter reduced,$(FLOW_VARIANT)),$(or $(FLOW_SCAN_ORDER),$(BASE_DIR)/reports/scan_order.tsv))
 

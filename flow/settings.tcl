@@ -52,7 +52,13 @@ set ::back_gap 10.08
 set ::logic_gap 60.0
 set ::macro_snap 10.0
 set ::east_strip 370.0
-set ::pin_order ""
+# every outline takes its pins from the pin-order file, written from release
+# 1.1's base layout, so that the base outline keeps the pins fixed at RTL
+# freeze whatever its netlist (the new netlist of release 1.4 moved 191 of
+# them when the pins were placed anew); the reduced outline moves the east
+# ones with the edge
+set ::pin_order flow/pin_order.tsv
+set ::east_strip_sites 0
 set ::scan_order ""
 
 # reduced outline: a strip along the east edge goes to the MAC's burst
