@@ -421,3 +421,27 @@ proc check_reach {} {
     }
     puts "reach: every cell within $::spare_reach um of a spare group"
 }
+
+# gaps between the west and east channel regions of a band: where two boxes of
+# regions share their rows and stand at most two column gaps apart
+proc region_gaps {} {
+    set block [ord::get_db_block]
+    set limit [expr {round(2 * $::column_gap * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    foreach region [$block getRegions] {
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set gaps {}
+    foreach west $boxes {
+        lassign $west wx0 wy0 wx1 wy1
+        foreach east $boxes {
+            lassign $east ex0 ey0 ex1 ey1
+            if {$ey0 == $wy0 && $ey1 == $wy1 && $ex0 > $wx1 && $ex0 - $wx1 <= $limit} {
+                lappend gaps [list $wx1 $wy0 $ex0 $wy1]
+            }
+        }
+    }
+    return [lsort -unique $gaps]
+}

@@ -24,6 +24,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+# the gaps between the channel regions, kept free at placement, open for the tree
+if {$::tree_gap_reserve} {
+    set opened 0
+    foreach blockage [$block getBlockages] {
+        odb::dbBlockage_destroy $blockage
+        incr opened
+    }
+    puts "cts: $opened gaps between channel regions opened for the tree"
+}
+
 # register trees
 estimate_parasitics -placement
 set placed_registers {}
@@ -33,6 +43,50 @@ foreach inst [$block getInsts] {
     }
 }
 clock_tree_synthesis -buf_list $::clock_cells -root_buf $::clock_root_cell -sink_clustering_size $::clock_cluster -max_skew $::clock_max_skew
+
+# delay chains of the tree beside the buffer they feed
+# the tree builder pads an early branch with a chain of buffers that each
+# drive one buffer; its legalizer can split such a chain between the west
+# band and the gap between the channel regions, and in a trial of the reduced
+# outline (r27g) two 800 um hops on one chain made the west channel's
+# registers 1.2 ns later than the earliest; each buffer of a chain stands
+# beside the buffer at the chain's foot, and the legalizer settles them
+if {$::tree_chain_together} {
+    set chained {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::clock_cells || [$inst isDoNotTouch]} {
+            continue
+        }
+        set output [$inst findITerm X]
+        if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+            continue
+        }
+        set loads [lmap iterm [[$output getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] == 1 && [[[[lindex $loads 0] getInst] getMaster] getName] in $::clock_cells} {
+            dict set chained [$inst getName] [[[lindex $loads 0] getInst] getName]
+        }
+    }
+    set moved 0
+    dict for {name next} $chained {
+        set foot $next
+        set hops 0
+        while {[dict exists $chained $foot] && $hops < 64} {
+            set foot [dict get $chained $foot]
+            incr hops
+        }
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x y
+        lassign [[$block findInst $foot] getLocation] foot_x foot_y
+        if {$x != $foot_x || $y != $foot_y} {
+            $inst setLocation $foot_x $foot_y
+            incr moved
+        }
+    }
+    if {$moved} {
+        detailed_placement -max_displacement $::max_displacement
+    }
+    puts "cts: $moved buffers of delay chains beside the buffer at their foot"
+}
 
 # registers that the tree builder pushed far from their placed site
 # the tree's trunk buffers gather in the gap between the west and east channel

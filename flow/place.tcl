@@ -8,6 +8,21 @@ foreach {layer adjustment} $::layer_adjustments {
 }
 check_constraints 4_place
 
+# gaps between the channel regions kept for the clock tree
+# the tree's trunk gathers at the bank's centre, in the 20 um gaps between
+# the west and east channel regions, walled in by the regions and the macros;
+# logic placed there left the tree builder no room, and its legalizer pushed
+# trunk buffers and registers 730 to 820 um away (trials r27c and r27f). The
+# 106 MHz outlines keep these gaps free of cells until the tree is built;
+# the tree step removes the blockages
+if {$::tree_gap_reserve} {
+    set gaps [region_gaps]
+    foreach gap $gaps {
+        odb::dbBlockage_create [ord::get_db_block] {*}$gap
+    }
+    puts "place: [llength $gaps] gaps between channel regions kept free for the clock tree"
+}
+
 # global placement
 # the timer sees no slew on a tie's net, so buffers that the placer's repair
 # puts there would stay over the grade's transition limit; the ties are

@@ -118,6 +118,12 @@ set ::repair_cells_join_regions 1
 # long wire, 142 ps of clock pin slew at typical in a trial of the grade;
 # those farther than this from it get a leaf of their own
 set ::leaf_split_distance 100.0
+# the 106 MHz outlines keep the gaps between the channel regions free of
+# cells until the clock tree is built (place.tcl), and set the buffers of
+# the tree's delay chains beside the buffer at each chain's foot (cts.tcl);
+# the grade, whose routed DEF stays release 1.3's, does neither
+set ::tree_gap_reserve [expr {$::variant ne "g125"}]
+set ::tree_chain_together [expr {$::variant ne "g125"}]
 
 # the technology LEF gives each cut's resistance, and the database reads a
 # tenth of it (2 ohm for Via1 to Via4); sign-off's extraction takes the LEF's
