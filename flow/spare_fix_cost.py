@@ -582,7 +582,7 @@ def main():
         print("FAIL: worst fix cost %.3f ns (%s from %s at %.1f um) exceeds the limit of %.3f ns"
               % (worst[0], worst[2], nearest, distance, args.limit))
         return 1
-    if cells is not None and far:
+    if args.reach is not None and far:
         print("FAIL: %d standard cells farther than %.0f um from every spare group" % (len(far), args.reach))
         return 1
     return 0
