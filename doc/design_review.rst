@@ -365,3 +365,98 @@ the 106 MHz layouts are unchanged.
      - Groups stand inside the channels' strips as members of their regions,
        where the region keeps four times a group's area free.
      - r26: 22 groups inside the channels' strips
+
+Release 1.3 and the power recovery of the 106 MHz outlines
+----------------------------------------------------------
+
+The findings below were raised on release 1.3 (u1 to u4) and on the plan of
+the 106 MHz outlines' power recovery (w1 to w5). Their fixes are in the
+106 MHz synthesis and flow and in the documents; the grade's routed DEF
+stays release 1.3's byte for byte.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - u1
+     - The grade's register skew at slow rose from 0.495 ns (r24) to
+       0.716 ns (r26), and its worst path lost 0.265 ns to it:
+       ``u_seq.dq_rd_ptr[1]``, behind a gate, launched at 2.537 ns and the
+       ungated ``u_seq.desc_ready`` captured at 2.272 ns.
+     - moderate
+     - The 106 MHz outlines are held to 1.1's skew plus 0.1 ns (0.592 and
+       0.624 ns); ``make measure`` names the earliest and latest registers.
+       A reduced trial at 0.700 ns (r27c) was traced to two registers that
+       the tree builder pushed 734 and 806 um out of the gap between the
+       channel regions; they now return to their placed site as members of
+       the nearest region (r27d).
+     - r28 and r28r (``make measure``): register skew at slow 0.513 and 0.490 ns, with the earliest and latest registers
+   * - u2
+     - 655 enable registers keep their multiplexer in the grade without a
+       reason that synthesis reports, 448 of them
+       ``u_ingress.chan[*].pages``.
+     - moderate
+     - Looked for in synthesis' reports and manual; no cause and no
+       setting that gates them was found, so they stay ungated in both
+       netlists and an open item (specification, Clock gating).
+     - r28 (``make gating-report``): 655 with their multiplexer, 448 of them the page registers
+   * - u3
+     - The clock tree is the second largest class of the grade's power
+       (16.9 of 48.1 mW) and nobody reports it by level.
+     - minor
+     - ``flow/power_breakdown.py`` gives the tree's buffers and gates by
+       level with their power on both 106 MHz outlines.
+     - r28 and r28r (``flow/power_breakdown.py``): the tree's buffers and gates by level
+   * - u4
+     - The README said that the grade's rtl check proved every register
+       (r24); on 1.3's grade it notes that ``u_seq.s_lk[7]`` rests on
+       20,000 random cycles.
+     - minor
+     - The README gives each layout's state of the proof from its release
+       run.
+     - r28 and r28r: ``u_seq.s_lk[7]`` on 20,000 random cycles, as in r26 (README, Open items)
+   * - w1
+     - Reach groups searched by each outline on its own give different
+       counts and names, and the reduced outline's frozen check fails.
+     - serious
+     - Both outlines carry the grid's 107 groups and 64 reach groups under
+       the same names; each places the 64 with its own search, puts any it
+       does not need at the places farthest from a group, and stops if it
+       would need more. The ECO moves a cell that later repair left beyond
+       200 um within it (r27d: one buffer at 204.2 um).
+     - r28r: frozen passed; ``flow/spare_fix_cost.py --reach 200``: 0 of 66,434 and 0 of 66,101 cells farther than 200 um
+   * - w2
+     - 1.1's strip rule, taken from a layout without spares or hold
+       buffers, lands near 54.9% on a final layout.
+     - moderate
+     - The strip is sized from a trial of the reduced outline's own final
+       area (r27b, 4,280,406 um2) aimed at 55.25%: 914 sites (specification,
+       Floorplan).
+     - r28r: 55.14% (sign-off's goals, 55.0 to 55.5%)
+   * - w3
+     - The grade's tie correction would add 0.9 points and take the base
+       over 49.5%.
+     - moderate
+     - The 106 MHz flows take the cut resistances and the fast reference
+       register only; ties stay as released.
+     - r28: 48.74% (sign-off's goals, 48.5 to 49.5%)
+   * - w4
+     - A synthesis fix for the page registers in the shared script would
+       change the grade's netlist and routed DEF.
+     - moderate
+     - No such fix was made (u2); every 106 MHz setting is passed by the
+       106 MHz Makefile variables or guarded by the level, and the grade's
+       routed DEF was compared with release 1.3's after every change to a
+       shared script.
+     - release run: the grade's routed DEF rebuilt, SHA-256 7c59ca8e... as release 1.3's
+   * - w5
+     - Spare flip-flops taken off ``clk`` for power are unclocked registers
+       to sign-off and fail both outlines.
+     - moderate
+     - They stay on ``clk``; the power breakdown gives their share.
+     - r28 and r28r: SIGNOFF PASS; the spares' share 1.47 mW of 40.3 mW (base)

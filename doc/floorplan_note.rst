@@ -9,10 +9,12 @@ at the same coordinates, and the same east pins in the same order and spacing.
 Outlines
 --------
 
-The strip is 863 sites (414.24 um) wide, so that the 4,295,625 um2 of cells
-and macros of the routed base layout r18 fill 55% of the narrower core. The
-spare cells and hold buffers of release 1.1 raise both utilizations by about
-0.2 points.
+Since release 1.4 both outlines are laid out from one netlist with clock
+gates. The strip is 914 sites (438.72 um) wide, sized from a trial of the
+reduced outline's own final layout (r27b: 4,280,406 um2 of standard cells,
+spares and macros) so that it fills about 55.25% of the narrower core
+(specification, Floorplan). Release 1.1's strip was 863 sites (414.24 um),
+sized from r18 without spares or hold buffers.
 
 .. list-table::
    :header-rows: 1
@@ -21,28 +23,34 @@ spare cells and hold buffers of release 1.1 raise both utilizations by about
      - Core (um)
      - Die (um)
      - Die area (um2)
-     - Utilization
+     - Utilization, 1.1 (r22, r22r)
+     - Utilization, 1.4 (r28)
    * - Base
      - 3,744.48 x 2,343.60
      - 3,784.80 x 2,386.44
      - 9,032,198
      - 49.24%
+     - 48.74%
    * - Reduced
-     - 3,330.24 x 2,343.60
-     - 3,370.56 x 2,386.44
-     - 8,043,639
+     - 3,305.76 x 2,343.60 (1.1: 3,330.24)
+     - 3,346.08 x 2,386.44 (1.1: 3,370.56)
+     - 7,985,219 (1.1: 8,043,639)
      - 55.23%
+     - 55.14%
 
-The reduced outline is laid out again from the synthesized netlist with the
-base outline's scan order, and its pins come from the pin-order file
-(``flow/pin_order.tsv``), which lists every signal pin's edge, place along
-the edge, layer, centre and shape in the base outline. ``flow/compare_outlines.py``
-compares the two routed DEFs: the 187 west, north and south pins are in
-place, and each of the 21 east pins has moved west by 414.24 um.
-Sign-off's frozen check holds the reduced layout's ports, logic and pin
-order to the base layout's; sizes, buffers and placement differ. Both carry
-the same 107 spare groups, each outline on its own grid (200 um and
-187.8 um).
+Both outlines take their pins from the pin-order file
+(``flow/pin_order.tsv``), written from release 1.1's base layout, which
+lists every signal pin's edge, place along the edge, layer, centre and
+shape; the reduced outline moves the east ones with the edge, and takes the
+base outline's scan order. ``flow/compare_outlines.py`` compares the routed
+DEFs: against release 1.1's base DEF the base outline of 1.4 has 0 of 208
+pins moved (``--same-die``), and against the base of 1.4 the reduced outline
+has the 187 west, north and south pins in place and each of the 21 east
+pins moved west by 438.72 um. Sign-off's frozen check holds the reduced
+layout's ports, logic and pin order to the base layout's; sizes, buffers and
+placement differ. Both carry the same 171 spare groups: the grid's 107, each
+outline on its own pitch (200 um and 187.8 um), and 64 groups for reach that
+each outline places with its own search (specification, Spare cells).
 
 Macro moves
 -----------
@@ -55,62 +63,94 @@ west; each keeps its orientation.
 
    * - Macro
      - Base (um)
-     - Reduced (um)
-     - Move
+     - Reduced, 1.4 (um)
+     - Move (1.1's move)
    * - ``u_cwbuf``, south-east corner
      - 3,068.24, 32.68
-     - 2,654.00, 32.68
-     - 414.24 um west, with the east edge
+     - 2,629.52, 32.68
+     - 438.72 um west, with the east edge (414.24 um)
    * - ``u_context``, north edge
      - 2,624.10, 2,291.92
-     - 2,546.34, 2,291.92
-     - 77.76 um west
+     - 2,521.86, 2,291.92
+     - 102.24 um west (77.76 um)
    * - ``u_profile``, north edge
      - 1,819.62, 2,164.94
-     - 1,741.38, 2,164.94
-     - 78.24 um west
+     - 1,716.90, 2,164.94
+     - 102.72 um west (78.24 um)
 
 The context store no longer fits east of the profile table in the reduced
-core, so both move west as far as it needs. A first trial put the context
-store under the profile table instead, where it faced the table's pins and
-left its read data at up to 183 fF against a limit of 64.
+core, so both move west as far as it needs. A first trial of release 1.1
+put the context store under the profile table instead, where it faced the
+table's pins and left its read data at up to 183 fF against a limit of 64.
+
+Clock tree at the bank's centre
+-------------------------------
+
+The clock tree's trunk gathers at the centre of the registers, which lies in
+the 20 um gaps between the west and east channel regions, walled in by the
+regions and the macros. Since release 1.4 the 106 MHz flows keep the eight
+gaps free of cells from placement to the tree step, return a register that
+the tree builder pushes more than 100 um out of a gap to its placed site as
+a member of the nearest region, and set the buffers of the tree's delay
+chains beside the chain's foot, so that no branch hops between the gap and
+the west band (trials r27c to r27h in ``runs/power_106.rst``).
 
 Timing and IR drop
 ------------------
 
-Sign-off figures of the release run of release 1.1 (commit 1370170), at slow
-for setup and at fast for hold, with 5% OCV:
+Sign-off figures of the release run of release 1.4 (commit 6e07d6d, r28
+and r28r), at slow for setup and at fast and slow for hold, with 5% OCV,
+and those of release 1.1 (commit 1370170, r22 and r22r):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Base (r28)
+     - Reduced (r28r)
      - Base (r22)
      - Reduced (r22r)
    * - Setup slack
+     - +1.487 ns
+     - +1.676 ns
      - +1.254 ns
      - +1.122 ns
-   * - Hold slack
-     - +0.120 ns
-     - +0.127 ns
-   * - Clock pin slew at typical
-     - 54.2 ps
-     - 85.2 ps
+   * - Hold slack, fast and slow, both modes
+     - +0.122 and +0.255 ns
+     - +0.126 and +0.287 ns
+     - +0.120 and +0.385 ns
+     - +0.127 and +0.412 ns
+   * - Clock pin slew at typical, every pin (``make measure``)
+     - 89.8 ps
+     - 95.2 ps
+     - 65.3 ps
+     - 84.1 ps
+   * - Register skew at slow (``make measure``)
+     - 0.513 ns
+     - 0.490 ns
+     - 0.492 ns
+     - 0.524 ns
    * - Skew of the port registers
+     - 0.204 ns
+     - 0.196 ns
      - 0.101 ns
      - 0.172 ns
    * - First global route over the adjusted capacity
+     - 6 gcell edges, 6 tracks, none in the channels
+     - 2 gcell edges, 2 tracks, none in the channels
      - 5 gcell edges, 5 tracks
      - 12 gcell edges, 12 tracks
    * - Static IR drop, VDD and VSS
+     - 0.3009% and 0.2456% at 40.3 mW
+     - 0.3256% and 0.2688% at 39.4 mW
      - 0.520% and 0.505% at 67.7 mW
      - 0.494% and 0.487% at 66.3 mW
 
 No gcell edge of either first global route exceeds its real capacity, and
-both route with no violation; sign-off's drc and lvs pass on both. Both grids are fed at both ends of every
-TopMetal1 strap; the reduced one has 88 feeds on each rail against 98 and
-100, over a core 11% smaller, and its drop stays within 0.03 points of the
-base outline's.
+both route with no violation; sign-off's drc and lvs pass on both. Both grids
+are fed at both ends of every TopMetal1 strap; the reduced one has 88 feeds
+on each rail against 98 and 100, over a core 12% smaller. The drop follows
+the power, which clock gating took down by about 40%.
 
 125 MHz grade
 -------------

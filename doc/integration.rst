@@ -2,9 +2,10 @@ scdma_fec integration
 =====================
 
 ``scdma_fec`` is delivered as a flat hard block in IHP SG13G2, timed at
-106 MHz on ``clk`` and 50 MHz on ``pclk``. It holds 65,118 cells and 13 SRAMs
-(synthesis at 408b0fa) and comes in two outlines laid out from one frozen
-netlist, the base outline and the reduced outline. Both are signed off:
+106 MHz on ``clk`` and 50 MHz on ``pclk``. Since release 1.4 it holds
+51,312 cells and 13 SRAMs (synthesis with clock gates at 9.43 ns, sign-off's
+count) and comes in two outlines laid out from that one netlist, the base
+outline and the reduced outline. Both are signed off:
 sign-off ended in SIGNOFF PASS on each in the release run of release 1.1, of
 commit 1370170 (layouts r22 and r22r, run record of release 1.1), drc and
 lvs included. Release 1.2 adds a 125 MHz grade of the base outline, signed
@@ -12,14 +13,18 @@ off as ``scdma_fec_125`` from commit a1bd670 (layout r24, run record of
 release 1.2), and leaves both outlines as released in 1.1. Release 1.3
 lays the grade out again with clock gates in its synthesis and spare groups
 of its own, signed off from commit 0a40bb3 (layout r26, run record of
-release 1.3); the 106 MHz outlines stay as released in 1.1. The reduced
-outline runs at 106 MHz only (section 125 MHz grade). Each outline carries 107 groups of spare cells for metal-only
+release 1.3); the 106 MHz outlines stay as released in 1.1. Release 1.4
+rebuilds both 106 MHz outlines with clock gates and spare groups for reach,
+signed off from commit 6e07d6d (layouts r28 and r28r, run record of release
+1.4), with a narrower reduced outline. The reduced
+outline runs at 106 MHz only (section 125 MHz grade). Each 106 MHz outline carries 171 groups of spare cells for metal-only
 changes. Its ports, registers and transfer rules are given in the
 scdma_fec interface description and its function in the scdma_fec
 specification. What sign-off leaves out is listed under Known items.
 
-Figures marked r22 and r22r are from the release run of 1.1, figures
-marked r24 from that of 1.2 and figures marked r26 from that of 1.3. A figure
+Figures marked r28 and r28r are from the release run of 1.4, figures marked
+r22 and r22r from that of 1.1, figures marked r24 from that of 1.2 and
+figures marked r26 from that of 1.3. A figure
 marked r18 comes from an earlier layout of the same netlist and was not
 measured again.
 
@@ -38,6 +43,8 @@ cells included.
 ========  =====  ====================  ====================  ===========
 Outline   Run    Core (um)             Die (um)              Utilization
 ========  =====  ====================  ====================  ===========
+Base      r28    3,744.48 x 2,343.60   3,784.80 x 2,386.44   48.74%
+Reduced   r28r   3,305.76 x 2,343.60   3,346.08 x 2,386.44   55.14%
 Base      r22    3,744.48 x 2,343.60   3,784.80 x 2,386.44   49.24%
 Reduced   r22r   3,330.24 x 2,343.60   3,370.56 x 2,386.44   55.23%
 ========  =====  ====================  ====================  ===========
@@ -58,25 +65,27 @@ South  Metal2  19    x 1,769.28 to 3,050.88  ``clk``, ``rst_n``, ``scan_*``
 
 The pin-order file ``flow/pin_order.tsv``, written by ``flow/pin_order.py``
 from the routed DEF of r18, gives the edge, place along the edge, layer,
-centre and size of each signal pin. The reduced floorplan places its pins
-from it.
+centre and size of each signal pin. Since release 1.4 both floorplans place
+their pins from it, so the base outline's pins stay where RTL freeze fixed
+them: ``flow/compare_outlines.py --same-die`` found 0 of 208 pins moved
+between release 1.1's base DEF and r28.
 
 Reduced outline
 ~~~~~~~~~~~~~~~
 
-The reduced outline gives a strip of 863 sites (414.24 um) on the east side
-to the MAC's burst assembler. Netlist, constraints, clocks, scan order and
+The reduced outline gives a strip of 914 sites (438.72 um) on the east side
+to the MAC's burst assembler (863 sites, 414.24 um, in release 1.1). Netlist, constraints, clocks, scan order and
 pin order are those of the base outline, and sign-off's frozen check found
 no change of ports, logic or pin order against the base layout, the spare
 groups included (run record of release 1.1).
 These items move:
 
-* The 21 east pins move west by 414.24 um, to x = 3,370.20 um.
-  ``flow/compare_outlines.py`` on the routed DEFs of r22 and r22r found the
+* The 21 east pins move west by 438.72 um, to x = 3,345.72 um.
+  ``flow/compare_outlines.py`` on the routed DEFs of r28 and r28r found the
   187 west, north and south pins in place and each east pin moved by the
   strip. It compares signal pins only.
-* ``u_cwbuf`` moves 414.24 um west with the east edge, ``u_context``
-  77.76 um west and ``u_profile`` 78.24 um west (floorplan note, section
+* ``u_cwbuf`` moves 438.72 um west with the east edge, ``u_context``
+  102.24 um west and ``u_profile`` 102.72 um west (floorplan note, section
   Macro moves).
 * The supply straps end at the narrower edge, as given under Power.
 
@@ -95,10 +104,10 @@ chip.
 =====  ====  ======  ======================  =====
 Run    Net   Straps  Strap centres, x (um)   Feeds
 =====  ====  ======  ======================  =====
-r22    VDD   49      71.56 to 3,700.36       98
-r22    VSS   50      33.76 to 3,738.16       100
-r22r   VDD   44      71.56 to 3,322.36       88
-r22r   VSS   44      33.76 to 3,284.56       88
+r28    VDD   49      71.56 to 3,700.36       98
+r28    VSS   50      33.76 to 3,738.16       100
+r28r   VDD   44      71.56 to 3,322.36       88
+r28r   VSS   44      33.76 to 3,284.56       88
 =====  ====  ======  ======================  =====
 
 Sign-off's drop analysis fed each net at both ends of every full-height strap, at
@@ -107,10 +116,11 @@ configuration of each outline and are written from the routed DEF by
 ``make power-sources`` (``flow/power_sources.py``). The drop figures below
 therefore hold for a chip grid that keeps both ends of each strap at the
 supply. A connection to fewer straps, or along one edge only, was not
-analysed. The routed layout of r22r also has one short TopMetal1 strap on
-each net near its north-east corner (VDD at x = 3,343.94 um, VSS at
-x = 3,348.50 um, from about y = 2,275 to 2,367 um). These two belong to the
-supply pins but were not fed in the analysis.
+analysed. The straps and feeds are those of release 1.1 (r22, r22r). The
+routed layout of r28r also has one short TopMetal1 strap on VSS near its
+north-east corner (x = 3,318.45 um, from about y = 2,275 to 2,367 um; r22r
+had one on each net there). It belongs to the supply pins but was not fed in
+the analysis.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -126,14 +136,18 @@ from the supply pads to the block's feeds.
 =====  ========  ====  =================  ===========  =================
 Run    Power     Net   Measured drop      Block share  Left for the chip
 =====  ========  ====  =================  ===========  =================
+r28    40.3 mW   VDD   0.3009% (3.61 mV)  1%           1% (12 mV)
+r28    40.3 mW   VSS   0.2456% (2.95 mV)  1%           1% (12 mV)
+r28r   39.4 mW   VDD   0.3256% (3.91 mV)  1%           1% (12 mV)
+r28r   39.4 mW   VSS   0.2688% (3.23 mV)  1%           1% (12 mV)
 r22    67.7 mW   VDD   0.5195% (6.23 mV)  1%           1% (12 mV)
 r22    67.7 mW   VSS   0.505% (6.06 mV)   1%           1% (12 mV)
 r22r   66.3 mW   VDD   0.4937% (5.92 mV)  1%           1% (12 mV)
 r22r   66.3 mW   VSS   0.4873% (5.85 mV)  1%           1% (12 mV)
 =====  ========  ====  =================  ===========  =================
 
-The drops are those of sign-off's IR check in the release run (run record
-of release 1.1). Power is taken on the workload's activity at typical and
+The drops are those of sign-off's IR check in the release runs (run records
+of releases 1.4 and 1.1). Power is taken on the workload's activity at typical and
 stands in the sign-off figures (``runs/signoff.csv``), which hold no drop.
 
 Clocks
@@ -145,46 +159,62 @@ slave and the ``pclk`` half of the register bridge. The two clocks are
 asynchronous, and their crossings are given in the scdma_fec specification,
 section Clocks and modes. In scan shift both run at 40 ns (25 MHz).
 
-Insertion delay runs from the clock pin to the 10,887 registers on ``clk``
-(the 107 spare flip-flops among them) and the 101 on ``pclk``, and skew is
-the spread of that delay (``make measure``).
+Insertion delay runs from the clock pin to the 10,951 registers on ``clk``
+(the 171 spare flip-flops among them, 10,887 with 107 in release 1.1) and
+the 101 on ``pclk``, and skew is the spread of that delay (``make
+measure``). Since release 1.4, 7,646 of them sit behind clock gates.
 
 =====  ======  ================================  ================================
-Clock  Corner  r22 range, mean, skew (ns)        r22r range, mean, skew (ns)
+Clock  Corner  r28 range, mean, skew (ns)        r28r range, mean, skew (ns)
 =====  ======  ================================  ================================
-clk    slow    2.788 to 3.280, 2.908, 0.492      2.778 to 3.302, 2.906, 0.524
-clk    fast    1.133 to 1.336, 1.182, 0.203      1.143 to 1.405, 1.203, 0.262
-pclk   slow    0.523 to 0.531, 0.526, 0.007      0.566 to 0.573, 0.569, 0.007
-pclk   fast    0.225 to 0.230, 0.228, 0.006      0.252 to 0.254, 0.253, 0.003
+clk    slow    2.623 to 3.137, 2.868, 0.513      2.878 to 3.369, 3.099, 0.490
+clk    fast    1.143 to 1.421, 1.286, 0.278      1.323 to 1.552, 1.409, 0.229
+pclk   slow    0.447 to 0.461, 0.452, 0.013      0.693 to 0.703, 0.697, 0.009
+pclk   fast    0.202 to 0.210, 0.205, 0.008      0.311 to 0.317, 0.313, 0.006
 =====  ======  ================================  ================================
+
+In release 1.1 (r22, r22r) ``clk`` ran from 2.788 to 3.280 ns at slow
+(skew 0.492 ns) and from 2.778 to 3.302 ns (0.524 ns). The registers behind
+gates arrive 0.054 ns before the ungated ones on average at slow and
+0.022 ns at fast in r28, and 0.017 ns after and 0.003 ns before in r28r.
+Each gate's clock pin leads its registers' mean by 0.179 to 0.801 ns (r28)
+and 0.197 to 0.867 ns (r28r) at slow, and every enable meets the gate's
+setup with at least 2.048 ns to spare. The tree's buffers and gates draw
+15.6 mW of the base outline's 40.3 mW (sign-off's clock figure), 13.99 mW in
+2,280 tree buffers and 1.61 mW in the 897 gates, most of it in the leaves
+(run record of release 1.4).
 
 Insertion over all registers was not measured at typical. For the 625 port
 registers on ``clk`` and the 85 on ``pclk``, sign-off's clocks check gives
-the mean arrival and the largest distance from it (release run).
+the mean arrival and the largest distance from it (release run; 603 port
+registers on ``clk`` in release 1.4).
 
 =====  ======  ====================  =====================
-Clock  Corner  r22 mean, skew (ns)   r22r mean, skew (ns)
+Clock  Corner  r28 mean, skew (ns)   r28r mean, skew (ns)
 =====  ======  ====================  =====================
-clk    slow    2.907, 0.101          2.906, 0.172
-clk    typ     1.769, 0.064          1.789, 0.113
-clk    fast    1.141, 0.042          1.174, 0.078
-pclk   slow    0.534, 0.005          0.569, 0.003
-pclk   typ     0.339, 0.009          0.366, 0.003
-pclk   fast    0.229, 0.012          0.254, 0.003
+clk    slow    2.827, 0.204          3.073, 0.196
+clk    typ     1.765, 0.142          1.922, 0.113
+clk    fast    1.176, 0.099          1.278, 0.061
+pclk   slow    0.435, 0.008          0.682, 0.006
+pclk   typ     0.279, 0.006          0.431, 0.005
+pclk   fast    0.192, 0.005          0.290, 0.004
 =====  ======  ====================  =====================
+
+In release 1.1 the ``clk`` port registers' mean and skew at slow were
+2.907 and 0.101 ns (r22) and 2.906 and 0.172 ns (r22r).
 
 The specification's limits on this skew are 0.5 ns on ``clk`` and 0.6 ns on
 ``pclk`` in ``func`` and 1.2 ns in ``shift``. The chip's clock tree should
 reach the registers that exchange data with the block at the clock pin of
 the block plus this mean. The 14 clock pins of the 13 SRAMs are reached
-ahead of the register mean by 1.587 to 1.807 ns at slow and 0.505 to
-0.723 ns at fast in r22, and by 1.598 to 1.834 ns and 0.520 to 0.759 ns in
-r22r (``make measure``). This early arrival lies inside the block and is
+ahead of the register mean by 1.327 to 1.734 ns at slow and 0.399 to
+0.785 ns at fast in r28, and by 1.690 to 1.967 ns and 0.639 to 0.900 ns in
+r28r (``make measure``). This early arrival lies inside the block and is
 covered by its sign-off. The largest clock pin slew at typical over the
-registers is 54.2 ps in r22 and 85.2 ps in r22r (sign-off), against the
-specification's 150 ps. Over every clock pin, macros included, it is
-65.3 ps in r22, at ``u_fb6.u_sram/A_CLK``, and in r22r the registers' 85.2 ps
-stays the largest (``make measure`` reads 84.1 ps at most over every pin).
+registers is 65.4 ps in r28 and 75.3 ps in r28r (sign-off), against the
+specification's 150 ps. Over every clock pin, gates and macros included, it
+is 89.8 ps in r28, at ``clockgate$_131/CLK``, and 95.2 ps in r28r, at
+``clockgate$_406/CLK`` (``make measure``).
 
 Port budgets
 ------------
@@ -255,8 +285,9 @@ Scan
 ----
 
 Every flip-flop is a scan flip-flop, and the 10,881 of them form eight chains
-from ``scan_in[n]`` to ``scan_out[n]``. The figures are those of r22, whose
-chain order r22r keeps. The 107 spare flip-flops are in no chain.
+from ``scan_in[n]`` to ``scan_out[n]``. The figures are those of r28, whose
+chain order r28r keeps (r22's were the same). The 171 spare flip-flops are
+in no chain.
 
 =======  =====  ==============  ========================================
 Chain    Flops  Lockup latches  Clocks
@@ -267,7 +298,9 @@ Chain    Flops  Lockup latches  Clocks
 =======  =====  ==============  ========================================
 
 ``scan_en`` high selects shift and opens the clock gates through their test
-enable. It is 0 in functional operation. It drives 10,895 pins through five
+enable: the test enables of all 897 gates are on its tree, 12 to 14 buffers
+from the port (``flow/check_gate_enables.py``, r28). It is 0 in functional
+operation. It drives 10,895 pins through five
 levels of ``sg13g2_buf_4`` with a fan-out of 8 (r18). Sign-off holds
 ``scan_en`` constant in each mode, and a transition on it is not timed.
 
@@ -281,7 +314,8 @@ so the chip drives both from one test clock during shift. In ``func`` the
 latch paths are bounded by 9.43 ns with no hold check.
 
 The scan simulation (``make scan-sim``) shifted a pattern through each chain
-of r22 and of r22r with ``clk`` and ``pclk`` on one 40 ns waveform and passed. The
+of r28 and of r28r (as of r22 and r22r) with ``clk`` and ``pclk`` on one
+40 ns waveform and passed. The
 equivalence check compared the netlist with the RTL at ``scan_en`` = 0 only.
 No test patterns have been generated, and sign-off reported its fault check
 as not applicable (release run).
@@ -289,34 +323,40 @@ as not applicable (release run).
 Spare cells
 -----------
 
-Both outlines carry the same 107 spare groups under the same names, for a
-fix that is made in metal after the base layers are taped out. The groups
+Both outlines carry the same 171 spare groups under the same names, for a
+fix that is made in metal after the base layers are taped out. 107 groups
 stand on a grid of 200 um in the base outline and 187.8 um in the reduced
-outline, clear of the macros' halos and of the channel regions
-(specification, section Spare cells). The 125 MHz grade carries the base
+outline, clear of the macros' halos and of the channel regions, and since
+release 1.4 64 more (``spare_107`` to ``spare_170``) stand in the west
+band, inside the channels' strips as members of their regions and beside
+the macros, at places that each outline finds for itself, so that every
+standard cell lies within 200 um of a group (specification, section Spare
+cells). The 125 MHz grade carries the base
 outline's groups at the same places and, since release 1.3, 61 more
 (``spare_107`` to ``spare_167``) in the west band, inside the channels'
 strips and beside the macros, so that every standard cell of the grade lies
 within 200 um of a group (specification, The 125 MHz grade, Spare reach).
 ``make views`` writes the list of each layout (``scdma_fec.spares.tsv``:
 instance, cell, lower left corner in um, orientation, status), and the
-hand-off folder holds all three lists. In the 106 MHz outlines the grid
-leaves the west band and the frame-buffer bank's channels without a group,
-so a fix there needs a long detour; the specification (The 125 MHz grade,
-Setup reserve) gives the cost of a one-gate fix by distance.
+hand-off folder holds all three lists. In release 1.1 the 106 MHz grid left
+the west band and the frame-buffer bank's channels without a group; in
+release 1.4 the farthest standard cell lies 198.3 um (r28) and 194.6 um
+(r28r) from a group, and a one-gate fix from 200 um costs at most 0.685 ns
+(XOR2), inside the 0.80 ns of setup kept; the specification (The 125 MHz
+grade, Setup reserve) gives the cost by distance.
 
 =====================  ========================  =====  ==========================
 Function               Cell                      Count  Inputs
 =====================  ========================  =====  ==========================
-Inverter               ``sg13g2_inv_2``          107    tied low
-Buffer                 ``sg13g2_buf_2``          107    tied low
-Two-input NAND         ``sg13g2_nand2_2``        107    tied low
-Two-input NOR          ``sg13g2_nor2_2``         107    tied low
-Two-input multiplexer  ``sg13g2_mux2_1``         107    tied low
-Two-input XOR          ``sg13g2_xor2_1``         107    tied low
-Scan flip-flop         ``sg13g2_sdfrbpq_1``      107    tied low, held in reset;
+Inverter               ``sg13g2_inv_2``          171    tied low
+Buffer                 ``sg13g2_buf_2``          171    tied low
+Two-input NAND         ``sg13g2_nand2_2``        171    tied low
+Two-input NOR          ``sg13g2_nor2_2``         171    tied low
+Two-input multiplexer  ``sg13g2_mux2_1``         171    tied low
+Two-input XOR          ``sg13g2_xor2_1``         171    tied low
+Scan flip-flop         ``sg13g2_sdfrbpq_1``      171    tied low, held in reset;
                                                         clock on ``clk``
-Tie low                ``sg13g2_tielo``          214    eight pins at most each
+Tie low                ``sg13g2_tielo``          342    eight pins at most each
 =====================  ========================  =====  ==========================
 
 Instances are named ``spare_NNN_KIND`` (KIND is ``inv``, ``buf``,
@@ -352,9 +392,10 @@ A metal-only change on the routed database of an outline takes these steps:
 
 The grade ``scdma_fec_125`` is the base outline laid out again for a core
 clock of 8.0 ns (125 MHz). It drops in where the base outline stands: the
-same die, pins, pin layers, macro places, supply straps and spare groups
-(107, on the same 200 um grid under the same names, and since release 1.3
-61 more of its own), the same RTL and register behaviour, and every cycle
+same die, pins, pin layers, macro places, supply straps and the grid's 107
+spare groups on the same 200 um grid under the same names (since release
+1.3 with 61 more of its own, as the base outline has 64 of its own since
+release 1.4), the same RTL and register behaviour, and every cycle
 figure of the specification. It has its own netlist, synthesized at 8.0 ns
 with clock gates since release 1.3, and its own constraints
 (``constraints/scdma_fec_125.sdc``), and it was signed off as its own level
@@ -457,7 +498,7 @@ Known items
 -----------
 
 ``signoff/pending`` is empty: no item that sign-off checks is open on either
-outline (release run of 1370170) or on the 125 MHz grade (release run of
+outline (release run of 6e07d6d) or on the 125 MHz grade (release run of
 0a40bb3). Since release 1.3 every standard cell of the grade lies within
 200 um of a spare group, and its setup reserve of 0.40 ns covers a one-gate
 metal fix with an inverter, buffer or NAND2 anywhere in the block, but not a
@@ -520,14 +561,20 @@ What sign-off did not check, or checked in part:
   netlist, with the SRAMs as black boxes checked at their edges.
 * The rtl check's proof of the final netlist against the RTL rests on
   20,000 random cycles for 1 of its 36,442 compare points
-  (``u_seq.s_lk[7]``), and equivalence was checked with ``scan_en`` at 0
-  only.
+  (``u_seq.s_lk[7]``, bit 7 of an 8 by 6 bit product) on both outlines of
+  release 1.4, and equivalence was checked with ``scan_en`` at 0 only.
+* 655 registers with an enable keep their multiplexer without a reason that
+  synthesis reports, 448 of them ``u_ingress.chan[*].pages`` (specification,
+  Clock gating).
+* The 171 spare flip-flops of each outline run on the clock, 1.47 mW of the
+  base outline's 40.3 mW with their share of the tree (r28).
 * The IR drop holds for the feeds listed under Power; the division of the
   2% between block and chip is the block's assumption.
 * No test patterns have been generated.
 * A spare flip-flop that a fix puts to use is not in a scan chain.
 
-Release 1.1 leaves room for a late change or the chip's own clock entry. The
-worst setup slack is +1.122 ns at slow (reduced outline), hold +0.120 ns at
-fast (base outline) and the worst clock pin slew 85.2 ps at typical (reduced
-outline), against the specification's 0 ns, 0 ns and 150 ps.
+Release 1.4 leaves room for a late change or the chip's own clock entry.
+The worst setup slack is +1.487 ns (base outline) at slow, hold +0.122 ns (base outline) at fast
+and the worst clock pin slew over the registers 75.3 ps (reduced outline; 95.2 ps over every clock pin, gates included) at typical,
+against the specification's 0 ns, 0 ns and 150 ps. In release 1.1 they were
++1.122 ns, +0.120 ns and 85.2 ps.

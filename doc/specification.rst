@@ -678,14 +678,24 @@ Metal5 straps across each SRAM's Metal4 supply pins and the block's supply
 pins on TopMetal1. TopMetal2 is left to the chip.
 
 The reduced outline keeps the netlist, constraints and clocks and narrows the
-core to W x U / 55%, where U is the base utilization. For the 4,295,625 um2
-of cells and macros of the routed base layout r18 that is a strip of 863
-sites (414.24 um), a core of 3,330.24 x 2,343.60 um and a die of
-3,370.56 x 2,386.44 um. Every pin keeps its place but the east ones, which
-move west with the edge, and every scan chain keeps its order. The codeword
-buffer moves with the east edge, and the profile table and context store
-move 78 um west, since the context store no longer fits east of the table.
-The floorplan note gives the figures of both outlines.
+core by a strip along the east edge, sized so that its own final layout
+fills about 55.25% of the narrower core, within the configuration's 55.0 to
+55.5%. The area comes from a trial of the reduced outline itself, with the
+new netlist, its spares, hold buffers and tree: A = standard cells + spares
++ macros of its final layout, core width = A / (0.5525 x 2,343.60 um),
+strip = (3,744.48 um - core width) / 0.48 um, rounded to whole sites. Release
+1.1 took A from a base layout without spares or hold buffers and aimed at
+exactly 55%; the final layouts then lifted it to 55.23%, but taken from a
+final layout the same rule lands near 54.9%, and so it is no longer used.
+In release 1.4 the trial with 1.1's strip (r27b) left 4,280,406 um2, which
+asks for 914.0 sites: the strip is 914 sites (438.72 um), the core
+3,305.76 x 2,343.60 um and the die 3,346.08 x 2,386.44 um, and the final
+layout fills 55.14% (run r28r). Every pin keeps its place but the east ones,
+which move west with the edge in their order and spacing, and every scan
+chain keeps its order. The codeword buffer moves with the east edge, and the
+profile table and context store move 102.72 and 102.24 um west, since the
+context store no longer fits east of the table. The floorplan note gives the
+figures of both outlines.
 
 Spare cells
 ~~~~~~~~~~~
@@ -756,6 +766,29 @@ needs a long detour or new base layers. The reduced outline places the
 same 107 groups under the same names on its own grid, whose pitch is the one
 nearest 200 um that gives 107 points (187.8 um), so the frozen check finds
 the same logic in both.
+
+Since release 1.4 both 106 MHz outlines also carry 64 groups for reach,
+numbered 107 to 170, by the grade's rule (The 125 MHz grade, Spare reach):
+after the first legal placement each outline searches places for them, in
+the west band, inside the channels' strips as members of their regions and
+beside the macros, until every standard cell and every sampled point of
+free row area lies within 200 um of a group. Since the reduced outline's
+frozen check holds its logic to the base outline's, both carry the same
+number under the same names: 64, the number that the base outline's search
+needed (trial r27a). An outline that would need more stops, and one that
+needs fewer puts the rest at the free places farthest from any group. A
+cell that the tree's or the ECO's repair puts beyond the reach later is
+moved within it by the ECO (trial r27d). In release 1.4 every standard cell lies within
+200 um of a group: the farthest 198.3 um in the base outline (r28) and
+194.6 um in the reduced (r28r), where release 1.1's base layout left 9,642
+of 78,704 farther. A one-gate fix from 200 um costs at most 0.685 ns (an
+XOR2; 0.326 ns for an inverter), inside the 0.80 ns of setup kept at
+106 MHz, and on the five worst paths of r28 at most 0.604 ns from
+169.7 um (``flow/spare_fix_cost.py``). The spare flip-flops
+stay on ``clk``, since a tied clock pin is an unclocked register to
+sign-off: in r28 the 171 spare flip-flops and their share of the tree draw
+1.47 mW of 40.3 mW (``flow/power_breakdown.py``; 0.68 mW for 107 in
+release 1.1).
 
 SRAMs
 -----
@@ -966,23 +999,24 @@ Clock gating
 Nearly all of the grade's power went into clock edges at registers whose
 value did not change: in release 1.2, 49.3 of 79.1 mW lay in flip-flops and
 21.8 mW in the clock tree, and only the registers behind the rtl's 14 clock
-gates saw a gated clock. The grade's synthesis therefore turns the
-registers' enables into clock gates; the 106 MHz outlines keep the netlist
-of release 1.1, which has none beyond the rtl's.
+gates saw a gated clock; release 1.1's base outline drew 67.7 mW, 42.0 of
+it in registers and 19.2 in the clock tree. The grade's synthesis (release
+1.3) and that of the 106 MHz outlines (release 1.4) therefore turn the
+registers' enables into clock gates. Both 106 MHz outlines are built from one
+such netlist, synthesized at 9.43 ns.
 
 Gate cell
     ``sg13g2_slgcp_1``, the kit's integrated clock gate with a test enable,
     the cell that the rtl's gates use. The kit's flow lists it as not to be
-    used, so the grade's synthesis and layout settings allow it by name, and
-    the 106 MHz levels keep the kit's list. A gate without a test enable is
-    never used.
+    used, so the synthesis and layout settings of every level allow it by
+    name and no other gate. A gate without a test enable is never used.
 Test enable
     Synthesis ties the test enable of the gates that it inserts. The scan
     step connects every gate's test enable (``SCE``) to the scan enable
     tree, so that every gate is open in ``shift`` and every register shifts.
     ``flow/check_gate_enables.py`` traces each test enable of the final
-    netlist through buffers to ``scan_en``, and ``make scan-sim-125`` shifts
-    every chain through.
+    netlist through buffers to ``scan_en``, and ``make scan-sim`` (both
+    106 MHz outlines) and ``make scan-sim-125`` shift every chain through.
 Grouping
     Registers that share an enable share a gate, at most eight to a gate,
     the Liberty fanout limit, so that a gate drives its registers without a
@@ -1004,19 +1038,34 @@ Fewest bits, and busy registers
     ``flags3``, ``inv2``, ``omg2``, ``data2``, ``flags2``, ``pair2``,
     ``pair3``, ``root2`` and ``root3``, and the solver's ``step``, all at a
     duty of 0.999 to 1.0 (trials r25a and r25e).
+
+    At 106 MHz symbols arrive in about 39% of the clocks against 33% at
+    125 MHz. On sign-off's workload at typical in trial r27d (base outline)
+    a register on the full clock drew 4.08 uW and a gate 1.78 uW, so one bit
+    pays up to a duty of 0.56, two bits 0.78, four 0.89 and eight 0.95, and
+    the fewest bits stay two. The gates' duty had a median of 0.0002 and
+    81.2% of them opened in at most one clock in ten; the busiest opened in
+    0.907 of the clocks with five bits, whose bound is 0.913. A trial with
+    no busy list (r27e) gated the busy registers too: its 13 gates above
+    their bound were exactly those of the list above, each at a duty of
+    0.999 or 1.000, so the 106 MHz synthesis keeps the same list.
 Lead of a gate's clock pin
     The tree balances each gate's registers against the ungated ones, so a
     gate's clock pin leads its registers by its own delay and whatever it
     drives. Synthesis reads the grade's constraints with a clock latency of
     2.5 ns (``constraints/scdma_fec_125_synth.sdc``, which nothing else
     reads) and a tree of 0.73 ns behind each gate, the largest lead measured
-    in trial r25c (0.196 to 0.727 ns at slow). An enable that would arrive
-    inside that lead keeps its multiplexer; none did.
+    in trial r25c (0.196 to 0.727 ns at slow). The 106 MHz synthesis reads
+    ``constraints/scdma_fec_synth.sdc``, a latency of 3.0 ns (the layouts'
+    insertion is 2.75 to 3.35 ns at slow), and a tree of 0.82 ns behind
+    each gate, the largest lead measured on the 106 MHz trees (0.175 to
+    0.829 ns at slow, trials r27a and r27d). An enable that would arrive
+    inside that lead keeps its multiplexer; none did at either clock.
 Hold in shift
     The flow times ``func``, where no scan input is selected. Scan links
     from ungated into gated registers are bare wires, so the grade repairs
     hold a second time with ``scan_en`` held at 1, after the tree, on the
-    global routes and in the ECO.
+    global routes and in the ECO; the 106 MHz flows do the same.
 
 In release 1.3 (run r26) synthesis built 883 gates for 6,622 register bits
 beside the rtl's 14 (the rtl's ``u_poly_gate`` clocks 33 of them), so 7,646
@@ -1031,6 +1080,24 @@ that run's workload: the busiest opens in 0.907 of the clocks with five
 bits, whose bound is 0.912. ``make gating-report`` lists the gates, the
 registers behind them and the ungated ones by class
 (``tools/gating_report.py``).
+
+In release 1.4 (run r28) the 106 MHz synthesis built the same: 883 gates
+for 6,622 bits beside the rtl's 14, 7,646 registers behind a gate, and of
+the 3,235 ungated registers 2,396 without an enable, 96 busy, 88 in sets of
+one bit, none late, and 655 kept with their multiplexer, 448 of them
+``u_ingress.chan[*].pages`` and 81 named by the crossing exceptions. Its cell
+count fell from release 1.1's 65,105 to 51,325 in synthesis' log
+(51,312 by sign-off's count). The page registers stay
+ungated in both netlists, and their cause was not found. Synthesis gives no
+message for them: its note on clock gates counts none of the 655 as late or
+untimed, the constraints' exceptions name none of them, and 577 other
+registers with the same synchronous clear (the core reset synchronizer's
+``rst``) and an enable are gated. Each channel's ``pages`` holds eight
+7-bit slots, and each slot loads ``alloc_page``, the pool's free-page
+search, when the channel opens a frame (slot 0) or steps to a new page
+(the slot of ``ch_slot``), so a gate would take seven bits that load
+only at a frame's opening or a page step. No setting of the 106 MHz synthesis that gates them was
+found in the trials of release 1.4; they stay an open item for all levels.
 
 Spare reach
 ~~~~~~~~~~~

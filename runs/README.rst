@@ -343,6 +343,34 @@ the fix.
        by 8 tracks, 6 of them in the south channel, all with free tracks
      - SIGNOFF PASS, 29 checks: drc 0 violations, lvs 0 faults, router 0; 48.074 mW
      - 4,415,058 (spares included)
+   * - r27a to r27h, trials of the 106 MHz outlines' power recovery: clock
+       gates in the 106 MHz synthesis (r27a); 1.1's strip (r27b); 914 sites
+       (r27c); pushed registers back as region members (r27d); the busy list
+       at 106 MHz (r27e); the base pins from the pin-order file (r27f); the
+       gaps between the channel regions kept for the tree (r27g); delay
+       chains beside their foot (r27h)
+     - worktree of d0fe229 to 4508dd7
+     - ECO database of both outlines; sign-off's slack, clocks, electrical
+       and power on r27d, power alone on r27e
+     - r27d +1.277 and +1.324 (sign-off); r27h +1.759 and +1.883 (flow)
+     - 0
+     - r27d +0.124 and +0.128 (sign-off, fast corner)
+     - not taken
+     - r27d 41.220 and 40.078 mW; register skew r27c 0.700, r27f 1.224,
+       r27h 0.513 and 0.490 ns
+     - r27h 4,277,182 and 4,272,123 (spares included)
+   * - r28, r28r release run of 1.4: both 106 MHz outlines with clock gates
+       and spare reach
+     - 6e07d6d (layouts of 4508dd7)
+     - complete sign-off with ``--record``, then ``--release``, on each
+     - +1.487 and +1.676 ns (sign-off)
+     - 0
+     - +0.122 and +0.126 (sign-off, fast corner, both modes)
+     - 6 gcell edges above adjusted capacity by 6 tracks (base), none in the
+       channels; 2 edges by 2 tracks (reduced)
+     - SIGNOFF PASS on both, drc 0 violations, lvs 0 faults; 40.274 and
+       39.430 mW
+     - 4,277,182 and 4,272,123 (spares included)
 
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change), ``release_1_1.rst`` (r21a to r21f and the release run of 1.1), ``grade_125.rst`` (r23a to r23e, the trials of the 125 MHz grade), ``release_1_2.rst`` (r24, the release run of 1.2), ``power_125.rst`` (r25a to r25i, the trials of the grade's power recovery), ``release_1_3.rst`` (r26a and r26, the release runs of 1.3).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change), ``release_1_1.rst`` (r21a to r21f and the release run of 1.1), ``grade_125.rst`` (r23a to r23e, the trials of the 125 MHz grade), ``release_1_2.rst`` (r24, the release run of 1.2), ``power_125.rst`` (r25a to r25i, the trials of the grade's power recovery), ``release_1_3.rst`` (r26a and r26, the release runs of 1.3), ``power_106.rst`` (r27a to r27h, the trials of the 106 MHz outlines' power recovery and spare reach), ``release_1_4.rst`` (r28 and r28r, the release run of 1.4).
