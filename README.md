@@ -11,12 +11,37 @@ APB4 slave loads the burst profiles and the channel settings.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed base outline of release 1.1 (the 125 MHz grade's
+The picture is the routed base outline of release 1.4 (the 125 MHz grade's
 is `runs/layout_125.png`): the frame-buffer
 bank in the west half with the registers of its three channels, the profile
 table and context store on the north edge and the codeword buffer in the
 south-east corner. The wiring over the bank is on Metal5, above the macros'
 Metal1 to Metal4.
+
+**Release 1.4.** Release 1.4 brings clock gating and spare reach to both
+106 MHz outlines, built and signed off as a pair from one new netlist from
+commit 6e07d6d (runs r28 and r28r, run record `runs/release_1_4.rst`; the
+trials are in `runs/power_106.rst`). Synthesis at 9.43 ns turns the
+registers' enables into 883 clock gates with a test enable beside the rtl's
+14, so that 7,646 of the 10,881 registers see a gated clock (specification,
+Clock gating), and both outlines carry 64 more spare groups, so that every
+standard cell lies within 200 um of a group. Sign-off's workload power at
+typical fell from 67.7 to **40.3 mW** on the base outline (the target was
+47.4 mW or less) and from 66.3 to **39.4 mW** on the reduced outline
+(46.4 mW or less), with every margin of 1.1 kept. The base outline keeps
+its die and all 208 pins; the reduced outline's strip is now 914 sites
+(438.72 um), sized from its own final layout, for a die of 3,346.08 x
+2,386.44 um. From a clean clone with an empty `build/`, `make signoff` and
+`make signoff-reduced` with `--record` ended in **SIGNOFF PASS** on both
+(29 and 30 checks, drc and lvs included, the reduced outline's frozen
+check among them), and sign-off's `--release` run then passed on both
+(30 and 31 checks, the lock and the recorded figures compared on both). The grade's routed DEF, rebuilt by the same
+clone, equals release 1.3's byte for byte, and releases 1.1 and 1.3 rebuild
+their routed DEFs byte for byte from their own commits. `make handoff`
+wrote the hand-off folder of all three layouts (`runs/handoff_manifest.tsv`),
+whose 12 files of the grade equal release 1.3's. CI (`.ci/run`, empty `HOME`)
+passed 8 steps of 8 on 4508dd7, whose layouts the release built. What stays
+open is listed under Open items.
 
 **Release 1.3.** Release 1.3 recovers the 125 MHz grade's power with clock
 gating, built and signed off from commit 0a40bb3 (run r26, run record
@@ -90,40 +115,40 @@ a die of 3,784.80 x 2,386.44 um (specification, section Floorplan).
 
 ## Targets
 
-Figures of the 106 MHz outlines are from the release run of 1.1, commit
-1370170 (layouts r22 and r22r), and those of the 125 MHz grade from the
-release run of 1.3, commit 0a40bb3 (layout r26, `runs/README.rst`), with
-release 1.2's (r24) after them where they changed, unless the row says
-otherwise. Where the grade's specification differs, it is given after a
+Figures of the 106 MHz outlines are from the release run of 1.4, commit
+6e07d6d (layouts r28 and r28r), with release 1.1's (r22, r22r) after them
+where they changed, and those of the 125 MHz grade from the release run of
+1.3, commit 0a40bb3 (layout r26, `runs/README.rst`), with release 1.2's
+(r24) after them where they changed, unless the row says otherwise. Where the grade's specification differs, it is given after a
 semicolon.
 
 | Target | Specification | Base outline, 106 MHz | Reduced outline, 106 MHz | 125 MHz grade |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 28 checks; `make signoff` 3,181 s from an empty `build/`, peak 20.9 GB | SIGNOFF PASS, 30 checks (frozen among them); `make signoff-reduced` 3,002 s, peak 21.0 GB | SIGNOFF PASS, 29 checks, and `--release` passed with 30; `make signoff-125` 2,281 s after the flows, peak 20.9 GB |
-| Core clock, setup | 9.43 ns at slow, 5% OCV, 0.3 ns uncertainty; at least +0.80 ns kept. Grade: 8.0 ns, at least +0.40 ns kept | +1.254 ns | +1.122 ns | +0.515 ns (`u_seq.dq_rd_ptr[1]` into `u_seq.desc_ready`); r24 +0.648 ns |
-| Hold | met at slow and fast in both modes; at least +0.10 ns kept | +0.120 ns at fast, +0.385 ns at slow | +0.127 ns at fast, +0.412 ns at slow | +0.120 ns at fast, +0.289 ns at slow, both modes; r24 +0.123 and +0.350 ns |
-| Clock pin slew, worst over every clock pin, macros included | 150 ps at typical (135 ps kept) | 65.3 ps at `u_fb6.u_sram/A_CLK` (`make measure` on r22); sign-off's register pins 54.2 ps | 85.2 ps at a register (sign-off's clocks check, r22r; `make measure` on r22r gives 84.1 ps at most over every pin) | 97.5 ps at the rtl gate `u_rs.u_solver.u_window_gate.u_cell/CLK`, gates included (`make measure-125`); sign-off's register pins 65.3 ps; r24 75.6 and 62.3 ps |
-| Power on the workload at typical (sign-off) | grade: at most 55.3 mW, 30% below release 1.2 | 67.7 mW | 66.3 mW | 48.1 mW: flip-flops 21.4, clock network 18.8 (gates 1.9), combinational 3.9, SRAMs 4.0, leakage 0.03; r24 79.1 mW (49.3, 21.8, 4.0, 4.0, 0.03) |
-| Clock gates | grade: synthesis gates with a test enable on `scan_en`, every register shifting | the rtl's 14 | the rtl's 14 | 897 (883 of synthesis, 2 to 8 bits, and the rtl's 14) before 7,646 registers; every test enable on the scan enable tree (`flow/check_gate_enables.py`); r24 the rtl's 14 |
-| Port register skew | within 0.5 ns of the mean arrival on `clk` | 0.101 ns at slow | 0.172 ns at slow | 0.167 ns at slow; r24 0.079 ns |
-| Clock insertion, `clk` at slow (`make measure`) | no limit; given for the chip's clock tree | 2.788 to 3.280 ns, register skew 0.492 ns | 2.778 to 3.302 ns, register skew 0.524 ns | 2.325 to 3.040 ns, register skew 0.716 ns; gated registers' mean 0.051 ns before the ungated (0.026 ns at fast); r24 2.340 to 2.836 ns, 0.495 ns |
+| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 29 checks, drc and lvs included; `make signoff` 2,980 s from an empty `build/` and 75 s more for its last step after a fix of `flow/spare_fix_cost.py` (r28); r22 28 checks | SIGNOFF PASS, 30 checks, frozen among them; `make signoff-reduced` 2,805 s after the base outline (r28r); r22r 30 checks | SIGNOFF PASS, 29 checks, and `--release` passed with 30; `make signoff-125` 2,281 s after the flows, peak 20.9 GB |
+| Core clock, setup | 9.43 ns at slow, 5% OCV, 0.3 ns uncertainty; at least +0.80 ns kept. Grade: 8.0 ns, at least +0.40 ns kept | +1.487 ns (`desc_valid` into `u_seq.desc_ready`); r22 +1.254 ns | +1.676 ns (`sym_code[0]` into `u_ingress.in_code[0]`); r22r +1.122 ns | +0.515 ns (`u_seq.dq_rd_ptr[1]` into `u_seq.desc_ready`); r24 +0.648 ns |
+| Hold | met at slow and fast in both modes; at least +0.10 ns kept | +0.122 ns at fast, +0.255 ns at slow, both modes; r22 +0.120 and +0.385 ns | +0.126 ns at fast, +0.287 ns at slow, both modes; r22r +0.127 and +0.412 ns | +0.120 ns at fast, +0.289 ns at slow, both modes; r24 +0.123 and +0.350 ns |
+| Clock pin slew, worst over every clock pin, macros included | 150 ps at typical (135 ps kept) | 89.8 ps at the gate `clockgate$_131/CLK` (`make measure`); sign-off's register pins 65.4 ps; r22 65.3 and 54.2 ps | 95.2 ps at the gate `clockgate$_406/CLK` (`make measure`); sign-off's register pins 75.3 ps; r22r 84.1 and 85.2 ps | 97.5 ps at the rtl gate `u_rs.u_solver.u_window_gate.u_cell/CLK`, gates included (`make measure-125`); sign-off's register pins 65.3 ps; r24 75.6 and 62.3 ps |
+| Power on the workload at typical (sign-off) | at most 47.4 mW (base) and 46.4 mW (reduced), 30% below release 1.1; grade: at most 55.3 mW, 30% below release 1.2 | 40.3 mW (at most 47.4 mW): sequential 18.3, clock network 15.6 (gates 1.6), combinational 2.9, SRAMs 3.4, leakage 0.03; r22 67.7 mW (41.9, 19.2, 3.1, 3.4, 0.03) | 39.4 mW (at most 46.4 mW): sequential 18.3, clock network 14.9 (gates 1.6), combinational 2.8, SRAMs 3.4, leakage 0.03; r22r 66.3 mW (41.9, 17.9, 3.1, 3.4, 0.02) | 48.1 mW: flip-flops 21.4, clock network 18.8 (gates 1.9), combinational 3.9, SRAMs 4.0, leakage 0.03; r24 79.1 mW (49.3, 21.8, 4.0, 4.0, 0.03) |
+| Clock gates | synthesis gates with a test enable on `scan_en`, every register shifting | 897 (883 of synthesis, 2 to 8 bits, and the rtl's 14) before 7,646 registers; every test enable on the scan enable tree (`flow/check_gate_enables.py`); r22 the rtl's 14 | the same netlist: 897 before 7,646 registers, every test enable on the scan enable tree | 897 (883 of synthesis, 2 to 8 bits, and the rtl's 14) before 7,646 registers; every test enable on the scan enable tree (`flow/check_gate_enables.py`); r24 the rtl's 14 |
+| Port register skew | within 0.5 ns of the mean arrival on `clk` | 0.204 ns at slow; r22 0.101 ns | 0.196 ns at slow; r22r 0.172 ns | 0.167 ns at slow; r24 0.079 ns |
+| Clock insertion, `clk` at slow (`make measure`) | no limit; given for the chip's clock tree | 2.623 to 3.137 ns, register skew 0.513 ns; gated registers' mean 0.054 ns before the ungated (0.022 ns at fast); r22 2.788 to 3.280 ns, 0.492 ns | 2.878 to 3.369 ns, register skew 0.490 ns; gated registers' mean 0.017 ns after the ungated (0.003 ns before at fast); r22r 2.778 to 3.302 ns, 0.524 ns | 2.325 to 3.040 ns, register skew 0.716 ns; gated registers' mean 0.051 ns before the ungated (0.026 ns at fast); r24 2.340 to 2.836 ns, 0.495 ns |
 | Transition, load and fanout | Liberty limits, a buffer at every port. Grade: 0.64 ns on every net | pass | pass | pass (19 of 19 items) |
-| Size | about 33,000 cells, 13 SRAMs | 65,105 cells synthesized (10,881 registers), 13 SRAMs | the same netlist | 51,177 cells synthesized at 8.0 ns with clock gates, 48,687 without buffers and ties (size check, at most 99,000); 80,423 placed with the spares apart; r24 65,106, 60,825 and 91,848 |
-| Spare cells (`make measure`) | about 1% of the cells, for metal-only changes | 107 groups, 749 gates and flip-flops and 214 ties (15,920 um2), 200 um grid | the same 107 groups, 187.8 um grid | the base outline's 107 groups at the same places and 61 of its own (168 groups, 1,512 cells, 24,995 um2) |
-| Setup reserve for a metal fix (`flow/spare_fix_cost.py`) | 0.40 ns covers a one-gate fix from the nearest spare group | | | every standard cell within 200 um of a group (farthest 199.9 um; r24 12,495 of 91,848 cells beyond 200 um); an inverter, buffer or NAND2 anywhere (at most 0.399 ns); not a NOR2, MUX2 or XOR2 at the farthest cells (0.442 to 0.685 ns); the five worst paths' cells at most 183.0 um from a group (0.298 to 0.639 ns) |
+| Size | about 33,000 cells, 13 SRAMs | 51,312 cells synthesized at 9.43 ns with clock gates (sign-off's count; 10,881 registers), 48,376 without buffers and ties; 66,434 placed with the spares apart; r22 65,105 synthesized, 78,705 placed | the same netlist; 66,101 placed with the spares apart; r22r 77,479 | 51,177 cells synthesized at 8.0 ns with clock gates, 48,687 without buffers and ties (size check, at most 99,000); 80,423 placed with the spares apart; r24 65,106, 60,825 and 91,848 |
+| Spare cells (`make measure`) | about 1% of the cells, for metal-only changes | 171 groups: the grid's 107 on its 200 um grid and 64 for reach (1,197 gates and flip-flops and 342 ties, 25,442 um2); r22 107 groups | the same 171 groups under the same names: the grid's 107 on a 187.8 um grid and 64 for reach, each outline's own places | the base outline's 107 groups at the same places and 61 of its own (168 groups, 1,512 cells, 24,995 um2) |
+| Setup reserve for a metal fix (`flow/spare_fix_cost.py`) | a one-gate fix from the nearest spare group within the reserve: 0.80 ns kept at 106 MHz, 0.40 ns in the grade | 0.80 ns kept: every standard cell within 200 um of a group (farthest 198.3 um; r22 9,642 of 78,704 beyond, the farthest 1,865 um); the five worst paths' cells at most 169.7 um from a group, a fix 0.278 to 0.604 ns | 0.80 ns kept: every standard cell within 200 um of a group (farthest 194.6 um); the five worst paths' cells at most 161.7 um from a group, a fix 0.265 to 0.582 ns
 | Macro area | at least 2,990,000 um2 | 2,990,703 um2 | 2,990,703 um2 | 2,990,703 um2 |
-| Die area | at most 9,040,000 um2 | 9,032,198 um2 | 8,043,639 um2 | 9,032,198 um2, the base die |
-| Utilization, outline | 49% and 1.6 to 1, fixed at RTL freeze (base); 55% (reduced). Grade: reported | 49.24% with the spares, 1.598 to 1, core 3,744.48 x 2,343.60 um | 55.23% with the spares, 1.421 to 1, core 3,330.24 x 2,343.60 um | 50.31% with the spares, the base core; r24 50.68% |
-| Pins | the base outline's (reduced: east pins move with the edge) | | 21 east pins moved by 414.24 um, 187 others in place (`flow/compare_outlines.py`) | 0 of 208 pins moved (`flow/compare_outlines.py --same-die`); LEF held to the base die and pins (`make views-125`) |
+| Die area | at most 9,040,000 um2 | 9,032,198 um2 | 7,985,219 um2 (3,346.08 x 2,386.44 um); r22r 8,043,639 um2 | 9,032,198 um2, the base die |
+| Utilization, outline | 49% and 1.6 to 1, fixed at RTL freeze (base); 55% (reduced). Grade: reported | 48.74% with the spares, 1.598 to 1, core 3,744.48 x 2,343.60 um; r22 49.24% | 55.14% with the spares, 1.411 to 1, core 3,305.76 x 2,343.60 um; r22r 55.23% | 50.31% with the spares, the base core; r24 50.68% |
+| Pins | the base outline's (reduced: east pins move with the edge) | 0 of 208 pins moved against release 1.1's base DEF (`flow/compare_outlines.py --same-die`) | 21 east pins moved by 438.72 um, 187 others in place (`flow/compare_outlines.py`); r22r 414.24 um
 | Frame drain | under 4,400 cycles for 4,096 symbols | 4,190 cycles (workload) | 4,190 | 4,190 (workload at 8.0 ns) |
 | Reed-Solomon latency | at most 150 cycles | 145 | 145 | 145 |
 | Burst boundary | at most 8 idle cycles | 3 at most in every run (testbench at 408b0fa) | the same netlist | the same RTL |
 | Scan | full scan, 8 chains within 10% | 7 chains of 1,360 and one of 1,361, shifted through (`make scan-sim`) | the base outline's chains, shifted through | 7 chains of 1,360 and one of 1,361 of its own, shifted through (`make scan-sim-125`) |
-| Channel congestion (review R8) | no overflow in the frame-buffer channels | no edge over its capacity; 5 tracks over the router's adjusted capacity in the north channel (`make congestion`) | no edge over its capacity; 3 tracks over the adjusted capacity in the north channel, 0 in the others | 7 gcell edges over the adjusted capacity by 8 tracks, 6 of the tracks in the south channel, all with free tracks; no edge over its capacity (`make congestion-125`); r24 5 edges, 0 in the channels |
+| Channel congestion (review R8) | no overflow in the frame-buffer channels | no edge over its capacity; 6 gcell edges over the router's adjusted capacity by 6 tracks, none in the channels (`make congestion`); r22 5 tracks in the north channel | no edge over its capacity; 2 gcell edges over the adjusted capacity by 2 tracks, none in the channels; r22r 3 tracks in the north channel | 7 gcell edges over the adjusted capacity by 8 tracks, 6 of the tracks in the south channel, all with free tracks; no edge over its capacity (`make congestion-125`); r24 5 edges, 0 in the channels |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations; 0 nets with Metal1 within 0.22 um of a macro | the same | the same |
-| IR drop | 2% per rail | 0.5195% on VDD, 0.505% on VSS at 67.7 mW | 0.4937% on VDD, 0.4873% on VSS at 66.3 mW | 0.4441% on VDD, 0.3937% on VSS at 48.1 mW; r24 0.6459% and 0.6017% at 79.1 mW |
-| DRC | no violation | PASS, 0 violations (590 rules, SRAMs as black boxes), 2,701 s | PASS, 0 violations, 2,586 s | PASS, 0 violations, 2,135 s |
-| LVS | no violation | PASS, 414,758 instances, 80,630 nets, 210 ports, 2,572 s | PASS, 346,529 instances, 79,408 nets, 210 ports, 2,512 s | PASS, 407,024 instances, 82,903 nets, 210 ports, 2,030 s |
+| IR drop | 2% per rail | 0.3009% on VDD, 0.2456% on VSS at 40.3 mW; r22 0.5195% and 0.505% at 67.7 mW | 0.3256% on VDD, 0.2688% on VSS at 39.4 mW; r22r 0.4937% and 0.4873% at 66.3 mW | 0.4441% on VDD, 0.3937% on VSS at 48.1 mW; r24 0.6459% and 0.6017% at 79.1 mW |
+| DRC | no violation | PASS, 0 violations (590 rules, SRAMs as black boxes), 2,501 s | PASS, 0 violations, 2,481 s | PASS, 0 violations, 2,135 s |
+| LVS | no violation | PASS, 396,761 instances, 68,941 nets, 210 ports, 2,594 s | PASS, 325,298 instances, 68,604 nets, 210 ports, 2,503 s | PASS, 407,024 instances, 82,903 nets, 210 ports, 2,030 s |
 
 The cell count is 1.97 times the estimate of 33,000 and under the
 specification's limit of 66,000; the solver stays at its smallest element
@@ -145,34 +170,61 @@ than a full check, and stay with the chip team or a later release:
 - The decks ran without the kit's extra rules (sign-off's choice for a design
   of over 10,000 cells) and without density; the block carries no metal density fill, which the
   chip adds if it needs it.
-- On the 106 MHz outlines the rtl check's proof rests on 20,000 random
-  cycles for 1 of its 36,442 compare points (`u_seq.s_lk[7]`); on the grade
-  it proved the next state of all 10,881 registers (r24). Equivalence is
-  proved with `scan_en` at 0 only, and no test patterns have been generated.
+- The rtl check's proof rests on 20,000 random cycles for 1 of its 36,442
+  compare points, `u_seq.s_lk[7]`, on both 106 MHz outlines of release 1.4
+  (r28 and r28r, as in 1.1) and on release 1.3's grade (r26); on release
+  1.2's grade (r24) it proved the next state of all 10,881 registers. The
+  register holds bit 7 of the sequencer's product of a burst's length and
+  the frame's k (an 8 by 6 bit multiply), whose middle bits the check's
+  satisfiability search leaves undecided within its conflict limit; its 64
+  random runs of 20,000 cycles found no difference, and the equivalence
+  check against the synthesized netlist proved all 10,881 registers.
+  Equivalence is proved with `scan_en` at 0 only, and no test patterns have
+  been generated.
 - The IR-drop figures hold for a chip grid that feeds both ends of every
   TopMetal1 strap; the split of the 2% between block and chip is the block's
   assumption (integration notes, section Power).
-- The base outline's record run compared no lock: a link on the build
+- Release 1.1's base record run compared no lock: a link on the build
   machine that points sign-off to the specification's locked limits was
-  broken during that run, and it reported lock as not applicable. The
-  reduced outline's record run and both `--release` runs compared it and
-  passed (run record of release 1.1).
+  broken during that run (run record of release 1.1). The record and
+  `--release` runs of release 1.4 compared it on both outlines and passed.
 - A spare flip-flop used by a metal fix is not in a scan chain.
-- The 106 MHz outlines' spare grid has no group in the west band or the
-  frame-buffer bank's channels: in release 1.1's base layout 9,642 of 78,704
-  standard cells lie farther than 200 um from a group, the farthest
-  1,865 um. The grade adds groups there since release 1.3, so that all of
-  its cells lie within 200 um; its 0.40 ns reserve covers an inverter,
+- Since release 1.4 every standard cell of both 106 MHz outlines lies
+  within 200 um of a spare group (release 1.1's base layout left 9,642 of
+  78,704 farther, the farthest 1,865 um), and a one-gate fix of any kind
+  from 200 um costs at most 0.685 ns (XOR2) against the 0.80 ns kept; the
+  five worst paths' cells lie at most 169.7 um from a group (0.604 ns). The
+  171 spare flip-flops of each outline run on the clock, 1.47 mW of the base
+  outline's 40.3 mW with their share of the tree (r28). The farthest point of
+  cell area, 525.5 um from a group, lies in the strip between the core's
+  south edge and the bank, inside the macros' halo, where no cell stands.
+  The grade adds groups since release 1.3, so that all of its cells lie
+  within 200 um; its 0.40 ns reserve covers an inverter,
   buffer or NAND2 fix anywhere but not a NOR2, MUX2 or XOR2 at the farthest
   cells (0.442 to 0.685 ns at 199.9 um; specification, section The 125 MHz
   grade). The grade's 168 spare flip-flops run on the clock, 1.87 mW of its
   48.1 mW with their share of the tree (r26).
-- The grade's clock gating was chosen on the one workload that sign-off
-  runs: the rule for the fewest bits and the list of busy registers kept
-  ungated come from its activity in the trials (specification, Clock
-  gating). 655 registers with an enable keep their multiplexer without a
-  reason that synthesis reports, 448 of them the channels' page registers
-  `u_ingress.chan[*].pages`; gating them is left to a later release.
+- The clock gating of every level was chosen on the one workload that
+  sign-off runs: the rule for the fewest bits and the list of busy
+  registers kept ungated come from its activity, at 125 MHz for the grade
+  and again at 106 MHz for the outlines (trial r27e; specification, Clock
+  gating). In every netlist 655 registers with an enable keep their
+  multiplexer without a reason that synthesis reports, 448 of them the
+  channels' page registers `u_ingress.chan[*].pages`; their cause was not
+  found, no setting of the 106 MHz synthesis gated them, and gating them is
+  left to a later release.
+- The 106 MHz synthesis was told a gate's clock lead of 0.82 ns, the largest
+  of the trials when it was set; the final layouts' gates lead their
+  registers by up to 0.801 ns (base) and 0.867 ns (reduced) at slow. Every
+  gate's enable meets the gate's setup with at least 2.0 ns to spare at
+  slow, so no enable lies in the difference, and the netlist was not
+  synthesized again.
+- A leaf that the flow splits off for far registers takes every far
+  register of its parent leaf, however far apart they lie; in trial r27c
+  two registers 1,190 um apart shared one (209 ps of clock pin slew). The
+  registers that caused it now return to their placed site, but the split
+  itself is unchanged, and a later layout could meet the case again; `make
+  measure` reports the slew over every clock pin.
 - In the grade (r26) the register skew at slow is 0.716 ns (the latest are
   the middle channel's `u_pool.buffer[6]` registers, at 3.040 ns), against
   0.495 ns in release 1.2; sign-off's port register skew is 0.167 ns, within
@@ -185,8 +237,9 @@ than a full check, and stay with the chip team or a later release:
 - The grade's flow sets the cut layers' resistance to the technology LEF's
   values, keeps tie nets out of the placer's buffering and picks the port
   budgets' reference register at the fast corner (`tools/README.rst`). The
-  106 MHz outlines were built without these, as released in 1.1; their
-  sign-off, which extracts with the LEF's values, passed.
+  106 MHz flows take the first and the last since release 1.4 and keep their
+  ties as released, since the 106 MHz constraints set no transition limit
+  and the grade's 10,877 added ties would take the base outline over 49.5%.
 
 ## 125 MHz grade
 
@@ -215,19 +268,24 @@ class and unit (`flow/power_breakdown.py`) and the gating report
 
 ## Reduced outline
 
-The reduced outline gives the east strip of 414.24 um (863 sites) to the
-MAC's burst assembler and lays the same netlist out again in a core of
-3,330.24 x 2,343.60 um, at 55.23% with the spares. Its west, north and south pins
-keep their coordinates and its east pins move west by the strip, as the
-committed pin-order file (`flow/pin_order.tsv`) gives them;
-`flow/compare_outlines.py` shows that only the east pins moved, each by the
-strip's width. Its scan chains keep the base outline's order, so sign-off's
-frozen check finds its ports, logic and pin order equal to the base
-layout's, the spare groups included, which carry the same names on a grid of
-their own. The codeword buffer moves with the east edge, and the profile
-table and context store move 78 um west. The floorplan note (`doc/`) gives
-the macro moves with the timing and IR figures of both outlines, and the
-run records of r18r and of the releases (`runs/`) the runs.
+The reduced outline gives the east strip of 438.72 um (914 sites since
+release 1.4; 414.24 um and 863 sites in 1.1) to the MAC's burst assembler and
+lays the same netlist out again in a core of 3,305.76 x 2,343.60 um, at
+55.14% with the spares. The strip is sized from a trial of the reduced
+outline's own final layout, aimed at 55.25% (specification, Floorplan). Both
+outlines take their pins from the committed pin-order file
+(`flow/pin_order.tsv`, written from release 1.1's base layout): the base
+outline keeps all 208 where RTL freeze fixed them, and the reduced outline's
+west, north and south pins keep their coordinates while its east pins move
+west by the strip; `flow/compare_outlines.py` shows that only the east pins
+moved, each by the strip's width. Its scan chains keep the base outline's
+order, so sign-off's frozen check finds its ports, logic and pin order equal
+to the base layout's, the 171 spare groups included, which carry the same
+names at places of its own. The codeword buffer moves with the east edge,
+and the profile table and context store move 102.72 and 102.24 um west. The
+floorplan note (`doc/`) gives the macro moves with the timing and IR figures
+of both outlines, and the run records of r18r, of the releases and of the
+trials r27a to r27h (`runs/`) the runs.
 
 ## Checks
 
@@ -237,7 +295,9 @@ it does not measure: `make scan-sim` shifts a pattern through every scan chain
 of the final netlist, `make xcheck` and `make xcheck-netlist` run the RTL and
 the final netlist in four states from reset and fail on any unknown control
 output, `make measure` holds the final layout to the frozen outline, 49%
-utilization and 1.6 to 1 (the grade to the outline and aspect, its
+utilization and 1.6 to 1 (55% for the reduced outline), names the earliest
+and latest registers and reports gated against ungated arrivals, the gates'
+lead and the five worst paths with their clocks (the grade to the outline and aspect, its
 utilization reported), counts the spare cells apart from the function's and
 gives each SRAM's clock lead and worst read and write paths, `make congestion` counts the first global route's
 edges over capacity in each frame-buffer channel and draws them, and
@@ -249,9 +309,11 @@ grade's LEF to their die and pin order (`flow/check_views.py`), and
 `flow/compare_outlines.py --same-die` holds the grade's pins to the base
 layout's. `flow/spare_fix_cost.py` works out the cost of a one-gate metal
 fix from the nearest spare group, and stops on a layout without spares;
-`--reach` counts the cells beyond a distance from every group. For the
-grade, `flow/check_gate_enables.py` traces every clock gate's test enable to
-`scan_en`, `flow/power_breakdown.py` splits sign-off's power by class and
+`--reach` counts the cells beyond a distance from every group and fails if
+there is one (`make spare-reach` runs both on each 106 MHz outline, against
+200 um and the 0.80 ns kept). For the grade and, since release 1.4, both
+106 MHz outlines, `flow/check_gate_enables.py` traces every clock gate's
+test enable to `scan_en`, `flow/power_breakdown.py` splits sign-off's power by class and
 unit, and `tools/gating_report.py` lists the gates and the ungated registers
 by class, each failing on input it cannot read. The routing stage keeps Metal1 0.22 um from every
 macro edge, the kit's spacing beside a wide line, which the router does not
@@ -265,7 +327,8 @@ checks, and for the base outline and the grade each the flow through
 placement, the equivalence proof of the placed netlist (scan stitched, held
 off) against the RTL and the early sign-off of the placed layout. CI passed
 8 steps of 8 in 456 s on commit 1eb7d5e and in 427 s on cb15bc3, and in
-489 s on 71ed044 and 430 s on 0a40bb3, each beside a release run.
+489 s on 71ed044 and 430 s on 0a40bb3, and in 623 s on 4508dd7, each
+beside a release run.
 
 ## Layout of the repository
 
