@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 66000                  # twice the planned 33,000 cells
+cells = 33000                  # the planned cell count
 
 [limits]
 ir_drop_pct = 2.0              # static drop on each supply net
