@@ -158,7 +158,7 @@ $(VIEWS_DIR)/$(DESIGN).spares.tsv: $(LAYOUT_DIR)/6_final.def flow/spare_list.py 
 
 # views of the reduced outline, its abstract held to the reduced die and pin order
 # the reduced flow reads the base outline's scan order, so the base is scanned first
-REDUCED_STRIP_SITES := $(shell sed -n '/^if {$$::variant eq "reduced"}/,/^}/s/^ *set ::east_strip_sites \([0-9]*\)$$/\1/p' flow/settings.tcl)
+REDUCED_STRIP_SITES := $(shell sed -n 's/^set ::reduced_strip_sites \([0-9]*\)$$/\1/p' flow/settings.tcl)
 
 views-reduced: $(BASE_DIR)/2_scan.odb flow/check_views.py
 	$(MAKE) FLOW_VARIANT=reduced LAYOUT_DIR=$(REDUCED_DIR) views
@@ -268,7 +268,7 @@ ci-model:
 	python3 model/selftest.py
 
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out build/signoff/function
 
 # scan shift through every chain of the final netlist, lengths as stitched
 FINAL_NETLIST ?= $(LAYOUT_DIR)/6_final.v

@@ -336,8 +336,8 @@ def main():
         if x is not None and x + size_of(master, placed, sizes)[0] > middle:
             failures.append("%s reaches past the west half" % name)
 
-    # pins on their sides, north and south ones west of the strip
-    strip_line = core[2] - float(settings["east_strip"])
+    # pins on their sides, north and south ones west of the reduced outline's strip
+    strip_line = core[2] - int(settings["reduced_strip_sites"]) * rows[0][3]
     for name, position in sorted(pins.items()):
         if name in ("VDD", "VSS"):
             continue

@@ -174,8 +174,8 @@ foreach group {0 1 2} row {0 2 4} {
 }
 
 # pins
-# north and south pins stay west of the strip kept free on the east side
-set strip_x [expr {$core_width - $::east_strip}]
+# north and south pins stay west of the strip that the reduced outline gives away
+set strip_x [expr {$core_width - $::reduced_strip_sites * $site_width}]
 set sym_middle [expr {[lindex $row_y 2] + $fb_height + $::channel / 2.0}]
 set sym_from [expr {$sym_middle - $::west_pin_span / 2.0}]
 set sym_to [expr {$sym_middle + $::west_pin_span / 2.0}]

@@ -51,7 +51,6 @@ set ::column_gap 20.16
 set ::back_gap 10.08
 set ::logic_gap 60.0
 set ::macro_snap 10.0
-set ::east_strip 370.0
 # every outline takes its pins from the pin-order file, written from release
 # 1.1's base layout, so that the base outline keeps the pins fixed at RTL
 # freeze whatever its netlist (the new netlist of release 1.4 moved 191 of
@@ -62,13 +61,14 @@ set ::east_strip_sites 0
 set ::scan_order ""
 
 # reduced outline: a strip along the east edge goes to the MAC's burst
-# assembler, 914 sites wide, so that the reduced outline's own final layout
+# assembler, so that the reduced outline's own final layout
 # (spares, hold and tree buffers included) and macros fill about 55.25% of
 # the rest, inside the 55.0 to 55.5% asked; every pin keeps the base outline's place, the east ones moved with the
 # edge, and every scan chain the base outline's order
+set ::reduced_strip_sites 914
 set ::variant [flow_env FLOW_VARIANT base]
 if {$::variant eq "reduced"} {
-    set ::east_strip_sites 914
+    set ::east_strip_sites $::reduced_strip_sites
     set ::core_sites [expr {$::core_sites - $::east_strip_sites}]
     set ::utilization 0.55
     set ::aspect ""
