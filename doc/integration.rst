@@ -252,15 +252,15 @@ synchronizer (``u_rst_core``, ``u_rst_apb``) turns it into a synchronous
 reset. The clock must therefore run while the reset is low, and the release
 needs no timing from the chip.
 
-A core reset alone clears every register of the ``clk`` domain: channel
-settings, frame states, free pages, queues, context valid flags, counters,
-interrupt status and enables. The SRAM contents are kept but never read as
-valid, and the profile table is not reset. ``sym_ready``, ``desc_ready``,
-``desc_req_valid`` and ``out_valid`` are low from the third rising edge of
-``clk`` after ``rst_n`` falls until the first cycle after the reset ends.
-An APB access to a core register or the profile table during the reset ends
-with PSLVERR and has no effect, while ``ID`` still answers. ``irq`` stays
-low until ``IRQ_ENABLE`` is written.
+A core reset alone clears every register of the ``clk`` domain except the
+staged ``PROFILE_LO`` half: channel settings, frame states, free pages,
+queues, context valid flags, counters, interrupt status and enables. The SRAM
+contents are kept but never read as valid, and the profile table is not reset.
+``sym_ready``, ``desc_ready``, ``desc_req_valid`` and ``out_valid`` are low
+from the third rising edge of ``clk`` after ``rst_n`` falls until the first
+cycle after the reset ends. An APB access to a core register or the profile
+table during the reset ends with PSLVERR and has no effect, while ``ID`` still
+answers. ``irq`` stays low until ``IRQ_ENABLE`` is written.
 
 An APB reset alone leaves decoding running with its configuration. It
 clears the ``pclk`` half of the bridge and holds ``irq`` low, and ``irq``

@@ -221,7 +221,9 @@ Kinds 2 and 3 are reserved. A descriptor with a reserved kind, another
 channel or frame number than the frame being drained, a start mini-slot
 below the current position or of 128 / Cm or more, or L = 0 is
 discarded and counted in ``CNT_DESC_DISCARD``, and sets
-``IRQ_STATUS.desc_discard``. The descriptor queue holds 16 entries, and
+``IRQ_STATUS.desc_discard``. The current position is the mini-slot after the
+last burst accepted in the frame, or after the continuation of an earlier
+burst, and 0 at the frame's start. The descriptor queue holds 16 entries, and
 ``desc_ready`` is high while it has room.
 
 East bytes
@@ -239,9 +241,10 @@ APB4 slave
 ----------
 
 Every access takes at least two wait states. An access to an address that is
-not listed, a write with ``apb_pstrb`` other than 4'b1111, and any access to
-a core register or the profile table while the core is in reset, completes
-with ``apb_pslverr`` high and has no effect. A read then returns 0.
+not listed, a write with ``apb_pstrb`` other than 4'b1111 at any address
+(``ID`` and ``STATUS`` included), and any access to a core register or the
+profile table while the core is in reset, completes with ``apb_pslverr``
+high and has no effect. A read then returns 0.
 
 Every register except ``ID`` lives in the ``clk`` domain and is reached
 through the bridge, in about 12 ``pclk`` cycles. An APB reset in the middle
@@ -353,11 +356,13 @@ Registers
      - bits 63:32 of profile entry i
 
 ``irq`` is high while any bit is set in both ``IRQ_STATUS`` and
-``IRQ_ENABLE``, a few ``pclk`` cycles after the bit is set. It is low during
-either reset.
+``IRQ_ENABLE``. It follows a set or a clear of a bit of either register
+within five ``pclk`` cycles, and is low during either reset.
 
 A frame's drain counts from the cycle in which the sequencer takes it from the
-completion queue to the cycle in which its pages return. An idle cycle at a
+completion queue to the cycle in which its pages return. The sequencer takes
+a frame once the previous drain has ended and the frame's request has been
+taken, so the drain includes the wait for its descriptors. An idle cycle at a
 burst boundary is a cycle in which the reader sends no symbol between the last
 symbol of one burst and the first of the next burst of the same frame.
 
@@ -368,6 +373,7 @@ A write to ``PROFILE_LO`` is staged in the core. A write to ``PROFILE_HI``
 writes the whole entry, the staged low half with the new high half, in one
 SRAM access. A read of either half reads the whole entry and returns that
 half. The table is not reset, and its contents are undefined until written.
+A core reset leaves the staged half as it is.
 
 .. list-table::
    :header-rows: 1

@@ -192,6 +192,9 @@ The sequencer takes descriptors only for the frame it drains. One whose kind
 is reserved, whose channel or frame number differs from the frame's, or whose
 start mini-slot lies below the sequencer's position in the frame or is 128 / Cm
 or more, or whose length is 0, is discarded and counted in ``CNT_DESC_DISCARD``.
+The position is the mini-slot after the last burst the sequencer accepted in
+the frame, or after the continuation of an earlier burst, and 0 at the
+frame's start.
 Mini-slots that belong to no burst are skipped without being read.
 
 Burst profiles
@@ -545,13 +548,14 @@ Each domain has its own active-low reset port, ``rst_n`` for ``clk`` and
 ``presetn`` for ``pclk``. Each is synchronized in its own domain by two
 flip-flops and then used as a synchronous reset.
 
-A core reset clears every register of the ``clk`` domain: channel settings,
-frame states, page tables, the free set (all pages free), the completion
-queue, the descriptor queue, the context valid flags, counters, interrupt
-status and enables, and every pipeline. The SRAM contents are kept but never
-read as valid. While the core is in reset, ``sym_ready``, ``desc_ready``,
-``desc_req_valid`` and ``out_valid`` are low. An APB access to a core register
-or table completes with PSLVERR and has no effect.
+A core reset clears every register of the ``clk`` domain except the staged
+``PROFILE_LO`` half: channel settings, frame states, page tables, the free set
+(all pages free), the completion queue, the descriptor queue, the context
+valid flags, counters, interrupt status and enables, and every pipeline. The
+SRAM contents are kept but never read as valid. While the core is in reset,
+``sym_ready``, ``desc_ready``, ``desc_req_valid`` and ``out_valid`` are low.
+An APB access to a core register or table completes with PSLVERR and has no
+effect.
 
 An APB reset alone leaves decoding running with the configuration it has. It
 clears the pclk half of the register bridge and ``irq``.
