@@ -108,11 +108,17 @@ class BurstChain:
         self.sizes = codeword_sizes(profile, record.total_bytes)
         self.minislots_left = record.length
         self.saved_frame = None
+        self.frame_lost = False
         self.byte = 0
         self.byte_bits = 0
         self.framed = 0
         self.codeword = []
         self.codeword_index = 0
+
+    # a codeword is unfinished or still to come
+    @property
+    def codeword_pending(self):
+        return self.codeword_index < len(self.sizes)
 
     def symbol(self, value):
         for bits in self.viterbi.symbol(*value):
@@ -168,10 +174,20 @@ class Block:
     def count(self, name):
         self.counters[name] = min(0xFFFF, self.counters[name] + 1)
 
+    # a frame period of the channel is lost, so a saved burst cannot go on
+    def frame_lost(self, chan):
+        if self.context[chan] is not None:
+            self.context[chan].frame_lost = True
+
     def apb_write(self, address, data, landing=False):
         if CHAN_CFG <= address < CHAN_CFG + 32 and address % 4 == 0:
-            if self.ingress.channels[(address - CHAN_CFG) // 4].configure(data, landing):
+            chan = (address - CHAN_CFG) // 4
+            channel = self.ingress.channels[chan]
+            enabled = channel.enable
+            if channel.configure(data, landing):
                 self.count("frame_drop")
+            if enabled and not channel.enable:
+                self.frame_lost(chan)
         elif PROFILE <= address < PROFILE + 512 * 8:
             index = (address - PROFILE) // 8
             if address % 8 == 0:
@@ -188,6 +204,8 @@ class Block:
         events, frame = self.ingress.symbol(chan, code, si, value)
         for event in events:
             self.count(event)
+        if "frame_drop" in events:
+            self.frame_lost(chan)
         if frame is not None:
             frame.completed_at = self.symbol_index
             frame.outputs_before = len(self.output)
@@ -211,14 +229,17 @@ class Block:
         saved = self.context[chan]
         if saved is not None:
             self.context[chan] = None
-            if frame.number == (saved.saved_frame + 1) & 0xF:
+            if frame.number == (saved.saved_frame + 1) & 0xF and not saved.frame_lost:
                 if (saved.cm, saved.k) != (frame.cm, frame.k):
                     raise ModelError(f"channel {chan}: K or Cm changed under a spanning burst")
                 position = self.run_burst(saved, frame, 0)
-            else:
+            elif saved.codeword_pending:
                 saved.record.lost = True
                 self.output.append(Output(chan, 0, True, True, True, 0))
                 self.events.append(("ctx_drop", chan, frame.number))
+            else:
+                # every codeword has left, so only padding was lost
+                saved.record.finished = True
 
         words = self.answer(chan, frame.number)
         for index, word in enumerate(words):
