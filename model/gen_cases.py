@@ -1150,6 +1150,169 @@ def collision():
     return case
 
 
+# a burst context saved at a frame end and the frames after it
+class ContextCase(Case):
+    def __init__(self, name, seed, sigma):
+        super().__init__(name, seed, sigma)
+        self.delays = {}
+        self.context_drops = []
+
+    def timed(self, items, phase):
+        items = super().timed(items, phase)
+        for (chan, period), delay in self.delays.items():
+            if items and items[0].chan == chan:
+                for item in items[self.images[(chan, period)].first_item:]:
+                    item.time += delay
+        return items
+
+    def check(self, block, entries):
+        problems = super().check(block, entries)
+        planned = [(chan, self.images[(chan, period)].number) for chan, period in self.context_drops]
+        got = [(chan, number) for kind, chan, number in block.events if kind == "ctx_drop"]
+        if got != planned:
+            problems.append(f"lost-burst bytes for {got}, planned {planned}")
+        return problems
+
+
+def sixteen():
+    case = ContextCase("sixteen", 1212, 2.0)
+    case.profile(0x000, profile_entry(5, 0, 20, seed=0x15A3))
+    case.channel(0, 2, 2, 9, preamble=6)
+    for period in range(1, 19):
+        case.image(0, period).interval = FULL_RATE_INTERVAL
+
+    # sixteen frames lose a symbol each, so the next whole frame's number is
+    # the saved one plus 1 modulo 16
+    case.burst(0, 1, 30, 4, 0x000, expect="lost")
+    for period in range(2, 18):
+        case.image(0, period).mutation = ("lose", 0)
+    case.burst(0, 18, 4, 6, 0x000)
+    case.group_order = [(0, 1), (0, 18)]
+    case.context_drops = [(0, 18)]
+    return case
+
+
+class QueuedCase(ContextCase):
+    def check(self, block, entries):
+        problems = super().check(block, entries)
+        # the solver's 96 cycles a codeword at T = 16 must outlast channel 0's
+        # frames after the first, which arrive at one symbol a cycle
+        opened = self.entry_index(entries, 0, 2, 0)
+        closed = self.entry_index(entries, 0, 18, 2 * CODES - 1)
+        slow = [r for r in block.bursts if r.chan == 1]
+        if sum(len(r.codewords) for r in slow) * 96 < closed - opened + 2000:
+            problems.append("channel 1's drain is too short to hold frame 1 of channel 0 in the queue")
+        return problems
+
+
+def queued():
+    case = QueuedCase("queued", 1313, 2.0)
+    case.profile(0x000, profile_entry(5, 0, 20, seed=0x2B4C))
+    case.profile(0x001, profile_entry(5, 16, 1, seed=0x4D21))
+    case.channel(1, 32, 5, 2, preamble=8)
+    case.channel(0, 2, 2, 13, preamble=6)
+    case.image(1, 1).interval = 1.0
+    for period in range(1, 19):
+        case.image(0, period).interval = 1.0
+    # channel 0's first frame opens just after channel 1's frame completes
+    case.phase = {1: 0.0, 0: (8 - 6) * CHANNEL_INTERVAL + 32 * CODES + 40.0}
+
+    # channel 1's frame drains slowly through 33-byte codewords at T = 16,
+    # and channel 0's frame 1 waits behind it while channel 0 loses its next
+    # sixteen frames, so every loss comes before the context is saved
+    case.burst(1, 1, 0, 4, 0x001)
+    case.burst(0, 1, 30, 4, 0x000, expect="lost")
+    for period in range(2, 18):
+        case.image(0, period).mutation = ("lose", 0)
+    case.burst(0, 18, 4, 6, 0x000)
+    case.group_order = [(1, 1), (0, 1), (0, 18)]
+    case.completion_order = [1, 0, 0]
+    case.context_drops = [(0, 18)]
+    return case
+
+
+class DisableCase(ContextCase):
+    def finish(self, entries):
+        super().finish(entries)
+        chan = self.disabled
+        k, cm_log2, _ = self.settings[chan]
+        off = self.entry_index(entries, chan, 2, 0)
+        on = self.entry_index(entries, chan, 18, 0)
+        self.midwrites = [(off, 0x100 + 4 * chan, chan_cfg(False, k, cm_log2, self.images[(chan, 1)].number)),
+                          (on, 0x100 + 4 * chan, chan_cfg(True, k, cm_log2, self.images[(chan, 17)].number))]
+
+    def check(self, block, entries):
+        problems = super().check(block, entries)
+        if block.counters["frame_drop"]:
+            problems.append("a frame was rejected, so the disable alone does not end the burst")
+        return problems
+
+
+def disable():
+    case = DisableCase("disable", 1414, 2.0)
+    case.profile(0x000, profile_entry(5, 0, 20, seed=0x3C5D))
+    case.profile(0x001, profile_entry(2, 2, 10, seed=0x0F1E))
+    case.channel(3, 2, 2, 12, preamble=6)
+    for period in range(1, 19):
+        case.image(3, period).interval = FULL_RATE_INTERVAL if period in (1, 18) else 2.0
+
+    # the channel is disabled after frame 1 ends inside a burst, its symbols
+    # are dropped for sixteen frame periods, and it is enabled again with the
+    # number of the period under way, so the next frame's number is the
+    # saved one plus 1 modulo 16; the gaps let each write land between frames
+    case.disabled = 3
+    case.delays = {(3, 2): 600.0, (3, 18): 1200.0}
+    case.burst(3, 1, 10, 3, 0x001)
+    case.burst(3, 1, 30, 4, 0x000, expect="lost")
+    case.interrupted = {(3, period) for period in range(2, 18)}
+    case.burst(3, 18, 0, 2, 0x000)
+    case.burst(3, 18, 8, 5, 0x001)
+    case.group_order = [(3, 1), (3, 18)]
+    case.context_drops = [(3, 18)]
+    return case
+
+
+def ended():
+    case = ContextCase("ended", 1515, 2.0)
+    case.profile(0x000, profile_entry(5, 0, 100, shorten=False, seed=0x5E6F))
+    case.profile(0x001, profile_entry(0, 8, 20, seed=0x6A7B))
+    case.profile(0x002, profile_entry(1, 2, 12, seed=0x7B0C))
+    case.channel(4, 8, 3, 5, preamble=6)
+    case.channel(5, 2, 5, 11, preamble=6)
+    case.phase = {4: 0.0, 5: 3.0}
+    for period in (1, 2, 3):
+        case.image(4, period).interval = 4.0
+        case.image(5, period).interval = 16.0
+
+    # one whole codeword and 92 bytes of padding, the codeword complete
+    # within frame 1, then a lost frame and a frame without bursts
+    case.burst(4, 1, 13, 4, 0x000)
+    case.image(4, 2).mutation = ("lose", 0)
+    case.image(4, 3)
+
+    # 16 bytes at T = 8, too short for any codeword, then a lost frame
+    case.burst(5, 1, 3, 2, 0x001)
+    case.image(5, 2).mutation = ("lose", 0)
+    case.burst(5, 3, 0, 1, 0x002)
+    case.group_order = [(4, 1), (5, 1), (4, 3), (5, 3)]
+    return case
+
+
+def boundary():
+    case = Case("boundary", 1616, 2.0)
+    case.profile(0x000, profile_entry(2, 1, 4, seed=0x1C2D))
+    case.channel(6, 2, 1, 7, preamble=6)
+    case.image(6, 1).interval = FULL_RATE_INTERVAL
+
+    # bursts of one to three mini-slots, a short codeword or none each
+    starts = [0, 3, 4, 8, 11, 14, 17, 21, 24, 26, 29, 30, 34, 36, 40, 42, 45, 49, 52, 54, 58, 62]
+    lengths = [3, 1, 3, 3, 3, 3, 1, 3, 2, 3, 1, 2, 1, 3, 1, 1, 2, 2, 1, 1, 3, 1]
+    for start, length in zip(starts, lengths):
+        case.burst(6, 1, start, length, 0x000)
+    case.group_order = [(6, 1)]
+    return case
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "latency": latency,
@@ -1162,6 +1325,11 @@ CASE_BUILDERS = {
     "crowd": crowd,
     "silent": silent,
     "collision": collision,
+    "sixteen": sixteen,
+    "queued": queued,
+    "disable": disable,
+    "ended": ended,
+    "boundary": boundary,
 }
 
 
