@@ -50,7 +50,13 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=sixteen",
+      "+test=queued",
+      "+test=disable",
+      "+test=ended",
+      "+test=boundary",
+      "+test=boundary_stall"
     ]
   },
   "spec": "doc/specification.rst",

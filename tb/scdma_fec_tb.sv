@@ -1096,6 +1096,23 @@ module scdma_fec_tb;
     run_data(1'b1, 1'b0, 1'b0);
   endtask
 
+  // the decoder's pace and east stalls decide the idle cycles at these
+  // burst boundaries, so PERF_BOUNDARY_MAX has no limit here
+  task automatic run_boundary();
+    logic [31:0] latency;
+    if (!case_given)
+      case_name = "boundary";
+    backpressure = test == "boundary_stall";
+    load_case(case_name);
+    start_case();
+    feed_symbols();
+    wait_traffic_done();
+    reg_rd(A_PERF_RS_LATENCY_MAX, latency);
+    if (!backpressure && latency > RS_LATENCY_LIMIT)
+      fail($sformatf("PERF_RS_LATENCY_MAX %0d, limit %0d", latency, RS_LATENCY_LIMIT));
+    final_checks(1'b0, 1'b0, 1'b0);
+  endtask
+
   // bench-driven runs
   task automatic wait_bytes(input int n);
     while (got_total < n && bytes_left())
@@ -1569,8 +1586,10 @@ module scdma_fec_tb;
       run_registers();
     else if (test == "backpressure")
       run_backpressure();
+    else if (test == "boundary" || test == "boundary_stall")
+      run_boundary();
     else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners",
-                          "collision"}) begin
+                          "collision", "sixteen", "queued", "disable", "ended"}) begin
       run_data(1'b1, test == "workload" || test == "park", test == "workload");
       run_second_case();
     end else
