@@ -314,6 +314,13 @@ def inflight_errors(prng, t):
     return pattern
 
 
+def random_errors(prng, count):
+    def pattern(codeword):
+        positions = prng.shuffle(list(range(len(codeword))))[:count]
+        return [(position, prng.between(1, 255)) for position in positions]
+    return pattern
+
+
 def merge(streams):
     entries = [item for stream in streams for item in stream]
     entries.sort(key=lambda item: (item.time, item.chan))
@@ -545,7 +552,7 @@ def hex_file(path, width_bits, entries):
 def symbol_word(item, gap, flags):
     return ((gap << 56) | (int(flags.get("apb_reset", False)) << 55)
             | (int(flags.get("core_reset", False)) << 54) | (int(flags.get("wait_mark", False)) << 53)
-            | (int(flags.get("landing", False)) << 52)
+            | (int(flags.get("landing", False)) << 52) | (int(flags.get("on_schedule", False)) << 51)
             | (item.chan << 40) | (item.code << 32) | (item.si << 24)
             | ((item.value[0] & 0xFF) << 8) | (item.value[1] & 0xFF))
 
@@ -1150,6 +1157,104 @@ def collision():
     return case
 
 
+# five full frames of one channel drained back to back, each one burst over
+# every mini-slot, whose codewords all arrive slower than the solver's 2T x 3
+# cycles, so the decoder must keep pace with the reader
+def pace_case(name, seed, t, k):
+    case = Case(name, seed, 2.0)
+    case.profile(0x060, profile_entry(5, t, k, seed=0x2F61 + t))
+    case.channel(0, 32, 2, 9, preamble=8)
+    for period in range(1, 6):
+        image = case.image(0, period)
+        image.interval = 1.0
+        # corrected codewords back to back, and the shortened last one
+        errors = {index: random_errors(case.prng, t) for index in (2, 3, 4, 40 + period, -1)}
+        case.burst(0, period, 0, image.minislots, 0x060, errors=errors)
+    case.group_order = sorted(case.images, key=lambda key: (key[1], key[0]))
+    case.min_corrected = 25
+    return case
+
+
+def pace():
+    return pace_case("pace", 1414, 2, 32)
+
+
+def pace_t1():
+    return pace_case("pace_t1", 1415, 1, 16)
+
+
+def pace_t4():
+    return pace_case("pace_t4", 1416, 4, 32)
+
+
+class IngressCase(Case):
+    stagger = 331
+    interval_cycles = 2650
+    periods = 3
+
+    def code_order(self):
+        codes = list(range(CODES))
+        kind = self.prng.below(3)
+        if kind == 1:
+            codes.reverse()
+        elif kind == 2:
+            self.prng.shuffle(codes)
+        return codes
+
+    # a despreader that finishes every code of an interval together: the
+    # preamble interval and then each interval's codes in one run
+    def serialize(self, chan):
+        k = self.settings[chan][0]
+        items = [Item(chan, code, k - 1, self.idle()) for code in self.code_order()]
+        for period in range(1, self.periods + 1):
+            image = self.image(chan, period)
+            image.first_item = len(items)
+            for si in range(image.k):
+                items += [Item(chan, code, si, image.symbols[si][code]) for code in self.code_order()]
+        return items
+
+    def timed(self, items, phase):
+        for index, item in enumerate(items):
+            item.time = 1 + item.chan * self.stagger + (index // CODES) * self.interval_cycles + index % CODES
+        return items
+
+    def finish(self, entries):
+        super().finish(entries)
+        for entry in entries:
+            entry[2]["on_schedule"] = True
+
+
+def ingress():
+    case = IngressCase("ingress", 1515, 2.0)
+    indices = [0x070 + const for const in range(6)]
+    for const, index in enumerate(indices):
+        t = case.prng.between(0, 16)
+        k = case.prng.between(96 - 2 * t, 255 - 2 * t)
+        case.profile(index, profile_entry(const, t, k, seed=case.prng.between(1, 0x7FFF)))
+    intervals = 32
+    cm_log2 = 2
+    for chan in range(8):
+        case.channel(chan, intervals, cm_log2, case.prng.below(16), preamble=CODES)
+
+    # bursts of 1 to 40 mini-slots with gaps of 0 or 1, spanning frames
+    minislots = CODES >> cm_log2
+    total = case.periods * minislots
+    for chan in range(8):
+        position = 0
+        while position < total:
+            length = min(total - position, case.prng.between(1, 40))
+            index = case.prng.choice(indices)
+            profile = Profile(index, case.profiles[index])
+            symbols = length * (1 << cm_log2) * intervals
+            sizes = codeword_sizes(profile, symbols * profile.const.bits // 8)
+            errors = {0: random_errors(case.prng, profile.t)} if sizes and profile.t else None
+            case.burst(chan, 1 + position // minislots, position % minislots, length, index, errors=errors)
+            position += length + case.prng.below(2)
+    case.group_order = sorted(case.images, key=lambda key: (key[1], key[0]))
+    case.min_corrected = 20
+    return case
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "latency": latency,
@@ -1162,6 +1267,10 @@ CASE_BUILDERS = {
     "crowd": crowd,
     "silent": silent,
     "collision": collision,
+    "pace": pace,
+    "pace_t1": pace_t1,
+    "pace_t4": pace_t4,
+    "ingress": ingress,
 }
 
 
