@@ -50,7 +50,10 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=registers",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=pace",
+      "+test=ingress",
+      "+test=reset_access"
     ]
   },
   "spec": "doc/specification.rst",

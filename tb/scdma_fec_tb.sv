@@ -31,6 +31,7 @@ module scdma_fec_tb;
   localparam int EMPTY_DRAIN_LIMIT = 48;
   localparam int RS_LATENCY_LIMIT = 150;
   localparam int BOUNDARY_LIMIT = 8;
+  localparam int QUEUED_BOUNDARY_LIMIT = 4;
   localparam int PROGRESS_LIMIT = 20000;
   localparam int OPS = 1024;
 
@@ -195,6 +196,8 @@ module scdma_fec_tb;
   bit grp_used [GRP_MAX];
   int n_grp = 0;
   bit auto_answer = 1'b0;
+  bit answers_held = 1'b0;
+  int answer_wait = 0;
 
   // expected bytes, chained per channel
   int exp_next [EXP_MAX];
@@ -213,6 +216,7 @@ module scdma_fec_tb;
   bit feed_abort = 1'b0;
   bit feed_busy = 1'b0;
   int sym_sent = 0;
+  int behind = 0;
   bit core_ack_pending = 1'b1;
 
   // CHAN_CFG write landing on a tag wrap
@@ -502,7 +506,7 @@ module scdma_fec_tb;
       if (!answering && req_rd != req_wr) begin
         start_answer(req_fifo[req_rd % 16]);
         req_rd++;
-        ans_delay = backpressure ? int'(rnd() % 64) : 0;
+        ans_delay = backpressure ? int'(rnd() % 64) : answer_wait > 0 ? int'(rnd() % answer_wait) : 0;
       end
     end
   end
@@ -531,7 +535,7 @@ module scdma_fec_tb;
 
   always @(negedge clk) begin
     desc_req_ready = backpressure ? rnd() % 2 == 0 : 1'b1;
-    if (rst_n && answering && ans_delay == 0) begin
+    if (rst_n && answering && ans_delay == 0 && !answers_held) begin
       desc_valid = 1'b1;
       desc_data = ans_buf[ans_pos];
     end else begin
@@ -799,8 +803,10 @@ module scdma_fec_tb;
     sym_code = code;
     sym_i = i;
     sym_q = q;
-    while (sym_ready !== 1'b1)
+    while (sym_ready !== 1'b1) begin
       @(negedge clk);
+      behind++;
+    end
     @(negedge clk);
     sym_valid = 1'b0;
     sym_sent++;
@@ -926,6 +932,14 @@ module scdma_fec_tb;
                        "mid-test write"));
         mid_pos++;
       end
+      // a symbol on schedule takes back the cycles that sym_ready held the stream
+      if (e[51]) begin
+        int skip = gap < behind ? gap : behind;
+        gap -= skip;
+        behind -= skip;
+      end else begin
+        behind = 0;
+      end
       if (backpressure && rnd() % 8 == 0)
         gap += int'(rnd() % 4);
       repeat (gap) begin
@@ -953,6 +967,7 @@ module scdma_fec_tb;
     mid_pos = 0;
     feed_abort = 1'b0;
     sym_sent = 0;
+    behind = 0;
     requests = 0;
     landing_armed = 1'b0;
     write_config(1'b0);
@@ -1534,6 +1549,187 @@ module scdma_fec_tb;
     apb_sync();
   endtask
 
+  // decoder pace: the MAP processor answers no request until every frame
+  // of the case has completed, so the frames drain back to back
+  task automatic run_pace_case();
+    logic [31:0] drain;
+    logic [31:0] status;
+    logic [6:0] free;
+    load_case(case_name);
+    start_case();
+    answers_held = 1'b1;
+    feed_symbols();
+    repeat (16) @(negedge clk);
+    reg_rd(A_STATUS, status);
+    free = status[6:0];
+    answers_held = 1'b0;
+
+    // the first frame's drain includes the wait for the answers, so its
+    // figure is cleared once its pages have returned
+    do
+      reg_rd(A_STATUS, status);
+    while (status[6:0] <= free);
+    reg_wr(A_PERF_DRAIN_MAX, 32'h0);
+    wait_traffic_done();
+    reg_rd(A_PERF_DRAIN_MAX, drain);
+    $display("case %s: drain %0d cycles", case_name, drain);
+    if (drain > DRAIN_LIMIT)
+      fail($sformatf("case %s: PERF_DRAIN_MAX %0d, limit %0d", case_name, drain, DRAIN_LIMIT));
+    final_checks(1'b1, 1'b0, 1'b0);
+  endtask
+
+  task automatic run_pace();
+    string cases [3] = '{"pace", "pace_t1", "pace_t4"};
+    if (case_given) begin
+      run_pace_case();
+      return;
+    end
+    foreach (cases[k]) begin
+      if (k > 0)
+        case_core_reset();
+      case_name = cases[k];
+      run_pace_case();
+    end
+  endtask
+
+  // ingress at the rated load, each spreading interval's codes in one run;
+  // the MAP processor answers within 20 cycles, so every next descriptor is
+  // queued at a boundary
+  task automatic run_ingress();
+    logic [31:0] boundary;
+    answer_wait = 20;
+    load_case(case_name);
+    start_case();
+    feed_symbols();
+    wait_traffic_done();
+    reg_rd(A_PERF_BOUNDARY_MAX, boundary);
+    if (boundary > QUEUED_BOUNDARY_LIMIT)
+      fail($sformatf("PERF_BOUNDARY_MAX %0d, limit %0d with the next descriptor queued", boundary, QUEUED_BOUNDARY_LIMIT));
+    final_checks(1'b1, 1'b1, 1'b0);
+  endtask
+
+  // APB writes around core resets
+  function automatic string reset_access_result(input bit err, input logic [31:0] value, input bit late_err);
+    string result = $sformatf("PSLVERR %b, IRQ_ENABLE then reads %h", err, value);
+    if (late_err)
+      result = {result, " and a read 40 or 100 pclk cycles after the reset ended with PSLVERR"};
+    return result;
+  endfunction
+
+  // 40 and 100 pclk cycles after the reset, so that a write performed late shows too
+  task automatic read_after_reset(input longint rise, output logic [31:0] value, output bit err);
+    logic [31:0] later;
+    bit later_err;
+    bit abandoned;
+    while (pcycle < rise + 40)
+      @(negedge pclk);
+    apb_access(1'b0, A_IRQ_ENABLE, 0, 4'h0, value, err, abandoned);
+    while (pcycle < rise + 100)
+      @(negedge pclk);
+    apb_access(1'b0, A_IRQ_ENABLE, 0, 4'h0, later, later_err, abandoned);
+    value |= later;
+    err |= later_err;
+  endtask
+
+  // the setup phase starts the given number of pclk cycles before a core
+  // reset of 60 pclk cycles ends, which rises on the first or second clk edge after
+  task automatic write_before_reset_end(input int early, input int lag);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit err;
+    bit late_err;
+    bit abandoned;
+    longint rise;
+    realtime start_ns;
+    realtime rise_ns;
+    string what;
+    hold_apb();
+    @(negedge pclk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    fork
+      begin
+        repeat (60) @(negedge pclk);
+        repeat (lag + 1) @(negedge clk);
+        rst_n = 1'b1;
+        rise = pcycle;
+        rise_ns = $realtime;
+      end
+      begin
+        repeat (60 - early) @(negedge pclk);
+        start_ns = $realtime;
+        apb_access(1'b1, A_IRQ_ENABLE, 32'h1F, 4'hF, rdata, err, abandoned);
+      end
+    join
+    read_after_reset(rise, value, late_err);
+    release_apb();
+    what = $sformatf("write of IRQ_ENABLE from %0.2f ns before a core reset of 60 pclk cycles ends", rise_ns - start_ns);
+    $display("%s: %s", what, reset_access_result(err, value, late_err));
+    if (abandoned || !err || value !== 0 || late_err)
+      fail({what, ": ", reset_access_result(err, value, late_err), ", expected PSLVERR 1 and 0"});
+  endtask
+
+  // a 2-cycle core reset meets a write that starts just after a 6-cycle one,
+  // the given number of clk cycles into it; a write refused for the first
+  // reset may end before the second
+  task automatic write_between_resets(input int start, input int offset);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit err;
+    bit late_err;
+    bit abandoned;
+    bit met;
+    longint rise;
+    realtime first_ns;
+    realtime start_ns;
+    realtime second_ns;
+    string what;
+    hold_apb();
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (6) @(negedge clk);
+    rst_n = 1'b1;
+    first_ns = $realtime;
+    repeat (start) @(negedge clk);
+    @(negedge pclk);
+    start_ns = $realtime;
+    fork
+      apb_access(1'b1, A_IRQ_ENABLE, 32'h1F, 4'hF, rdata, err, abandoned);
+      begin
+        repeat (offset) @(negedge clk);
+        met = apb_psel;
+        rst_n = 1'b0;
+        second_ns = $realtime;
+        repeat (2) @(negedge clk);
+        rst_n = 1'b1;
+        rise = pcycle;
+      end
+    join
+    read_after_reset(rise, value, late_err);
+    release_apb();
+    what = $sformatf("write of IRQ_ENABLE from %0.2f ns after a 6-cycle core reset, a 2-cycle one %0.2f ns into it",
+                     start_ns - first_ns, second_ns - start_ns);
+    if (met)
+      $display("%s: %s", what, reset_access_result(err, value, late_err));
+    else
+      $display("%s: %s, ended before it", what, reset_access_result(err, value, late_err));
+    if (!met && !err)
+      fail({what, ": the write ended without PSLVERR before the second reset, which no longer meets it"});
+    else if (abandoned || !err || value !== 0 || late_err)
+      fail({what, ": ", reset_access_result(err, value, late_err), ", expected PSLVERR 1 and 0"});
+  endtask
+
+  task automatic run_reset_access();
+    for (int early = 1; early <= 10; early++)
+      for (int lag = 0; lag < 2; lag++)
+        write_before_reset_end(early, lag);
+    for (int start = 0; start <= 4; start++)
+      for (int offset = 4; offset <= 15; offset++)
+        write_between_resets(start, offset);
+    reg_wr(A_IRQ_ENABLE, 32'h15);
+    reg_expect(A_IRQ_ENABLE, 32'h15, "IRQ_ENABLE written after the resets");
+  endtask
+
   // main
   initial begin
     void'($value$plusargs("test=%s", test));
@@ -1569,6 +1765,12 @@ module scdma_fec_tb;
       run_registers();
     else if (test == "backpressure")
       run_backpressure();
+    else if (test == "pace")
+      run_pace();
+    else if (test == "reset_access")
+      run_reset_access();
+    else if (test == "ingress")
+      run_ingress();
     else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners",
                           "collision"}) begin
       run_data(1'b1, test == "workload" || test == "park", test == "workload");
