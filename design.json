@@ -56,7 +56,10 @@
       "+test=disable",
       "+test=ended",
       "+test=boundary",
-      "+test=boundary_stall"
+      "+test=boundary_stall",
+      "+test=pace",
+      "+test=ingress",
+      "+test=reset_access"
     ]
   },
   "spec": "doc/specification.rst",
