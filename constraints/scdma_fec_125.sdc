@@ -127,7 +127,7 @@ set_false_path -hold -from [get_ports presetn]
 
 # apb bridge
 set core_first_stages [get_pins {u_bridge.u_sync_req.meta*/D u_bridge.u_sync_flag_ack.meta*/D}]
-set apb_first_stages [get_pins {u_apb.u_sync_ack.meta*/D u_apb.u_sync_flag.meta*/D u_apb.u_sync_core_rst.meta*/D u_apb.u_sync_irq.meta*/D}]
+set apb_first_stages [get_pins {u_apb.u_sync_ack.meta*/D u_apb.u_sync_flag.meta*/D u_apb.u_sync_phase.meta*/D u_apb.u_sync_core_rst.meta*/D u_apb.u_sync_irq.meta*/D}]
 set apb_held [get_cells {u_apb.br_write* u_apb.br_addr* u_apb.br_wdata*}]
 set core_held [get_cells {u_csr.rdata* u_csr.err*}]
 
@@ -136,7 +136,7 @@ set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks pclk] -to 
 # metastability is resolved by the second stage, so no hold check applies here
 set_false_path -hold -from [get_clocks pclk] -to $core_first_stages
 
-# acknowledge, reset flag, core reset and interrupt level enter pclk through two-flop synchronizers
+# acknowledge, reset flag and its phase, core reset and interrupt level enter pclk through two-flop synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $apb_first_stages
 # metastability is resolved by the second stage, so no hold check applies here
 set_false_path -hold -from [get_clocks clk] -to $apb_first_stages

@@ -11,6 +11,7 @@ module apb_bridge_core (
     output     [31:0] br_rdata,
     output            br_err,
     output reg        br_flag,
+    output reg        br_flag_phase,
 
     output reg        csr_req,
     output reg        csr_write,
@@ -43,20 +44,15 @@ module apb_bridge_core (
     );
 
     // reset flag
-    // the flag is held for sixteen cycles after the reset before an
-    // acknowledge may clear it, so that an acknowledge left high from an
-    // earlier reset has fallen by then and a short reset is never missed.
-    reg [3:0] hold;
-
+    // a reset sets the phase opposite to the acknowledge, and only the pclk
+    // half returning that phase clears the flag, so an acknowledge given
+    // before the flag rose never clears it, however short the reset.
     always @(posedge clk) begin
         if (rst) begin
             br_flag <= 1'b1;
-            hold <= 4'd0;
-        end else if (br_flag) begin
-            if (hold != 4'hf)
-                hold <= hold + 4'd1;
-            else if (flag_ack_sync)
-                br_flag <= 1'b0;
+            br_flag_phase <= ~flag_ack_sync;
+        end else if (flag_ack_sync == br_flag_phase) begin
+            br_flag <= 1'b0;
         end
     end
 

@@ -22,6 +22,7 @@ module apb_slave (
     input      [31:0] br_rdata,
     input             br_err,
     input             br_flag,
+    input             br_flag_phase,
     input             core_rst,
     input             irq_level
 );
@@ -29,8 +30,7 @@ module apb_slave (
     localparam ID = 32'h5cdf_0100;
 
     // a request waits four cycles before it goes out, so that the flag of a
-    // core reset that ended just before the access has crossed by then and
-    // the core-reset level has caught up with a reset that is over.
+    // core reset that began before the access has crossed by then.
     localparam ISSUE_WAIT = 3'd4;
 
     localparam IDLE  = 3'd0;
@@ -43,6 +43,7 @@ module apb_slave (
     // synchronizers
     wire ack_sync;
     wire flag_sync;
+    wire phase_sync;
     wire core_rst_sync;
     wire irq_sync;
 
@@ -58,6 +59,12 @@ module apb_slave (
         .q   (flag_sync)
     );
 
+    sync_bit u_sync_phase (
+        .clk (pclk),
+        .d   (br_flag_phase),
+        .q   (phase_sync)
+    );
+
     sync_bit u_sync_core_rst (
         .clk (pclk),
         .d   (core_rst),
@@ -70,13 +77,13 @@ module apb_slave (
         .q   (irq_sync)
     );
 
-    wire issue_ok = ~flag_sync & ~br_flag_ack & ~ack_sync;
+    wire in_reset = flag_sync | core_rst_sync;
 
     // access sequence
-        reg [2:0] state;
+    reg [2:0] state;
     reg [2:0] count;
     reg       local_err;
-    reg       flag_at_take;
+    reg       reset_seen;
 
         wire strobe_bad = apb_pwrite & (apb_pstrb != 4'hf);
     wire access = apb_psel & apb_penable;
@@ -86,7 +93,7 @@ module apb_slave (
             state <= IDLE;
             count <= 3'd0;
                         local_err <= 1'b0;
-            flag_at_take <= 1'b0;
+            reset_seen <= 1'b0;
             br_req <= 1'b0;
             apb_pready <= 1'b0;
             apb_pslverr <= 1'b0;
@@ -96,7 +103,7 @@ module apb_slave (
                                 IDLE: begin
                     count <= 3'd0;
                     local_err <= strobe_bad;
-                    flag_at_take <= flag_sync;
+                    reset_seen <= in_reset;
                                         // a transfer is taken in its access phase, so that one
                     // whose setup cycle fell in an APB reset is still answered
                     if (access) begin
@@ -118,16 +125,17 @@ module apb_slave (
                     end
                 end
 
+                // an access taken with the reset flag up, or that sees it
+                // at any time before its request goes out, ends unperformed
                 ISSUE: begin
-                                        // a reset flag that rose after the take means a core reset
-                    // met this access, which then ends unperformed
+                    reset_seen <= reset_seen | in_reset;
                     if (count != ISSUE_WAIT) begin
                         count <= count + 3'd1;
-                    end else if (core_rst_sync | (flag_sync & ~flag_at_take)) begin
+                    end else if (reset_seen | in_reset) begin
                         apb_pready <= 1'b1;
                         apb_pslverr <= 1'b1;
                         state <= DONE;
-                    end else if (issue_ok) begin
+                    end else if (~ack_sync) begin
                         br_req <= 1'b1;
                         state <= WAIT;
                     end
@@ -178,12 +186,15 @@ module apb_slave (
         end
     end
 
-    // reset flag acknowledge, raised only with no request out
+    // reset flag acknowledge
+    // the phase of a raised flag is returned only with no request out and
+    // after the core reset, since the core picks a new phase in each reset
+    // cycle that finds it returned.
     always @(posedge pclk) begin
-        if (prst | ~flag_sync)
+        if (prst)
             br_flag_ack <= 1'b0;
-        else if (~br_req)
-            br_flag_ack <= 1'b1;
+        else if (flag_sync & ~core_rst_sync & ~br_req)
+            br_flag_ack <= phase_sync;
     end
 
     always @(posedge pclk) begin

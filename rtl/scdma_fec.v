@@ -77,32 +77,34 @@ module scdma_fec (
     wire [31:0]  br_rdata;
     wire         br_err;
     wire         br_flag;
+    wire         br_flag_phase;
     wire         irq_level;
 
     apb_slave u_apb (
-        .pclk        (pclk),
-        .prst        (prst),
-        .apb_psel    (apb_psel),
-        .apb_penable (apb_penable),
-        .apb_pwrite  (apb_pwrite),
-        .apb_paddr   (apb_paddr),
-        .apb_pwdata  (apb_pwdata),
-        .apb_pstrb   (apb_pstrb),
-        .apb_prdata  (apb_prdata),
-        .apb_pready  (apb_pready),
-        .apb_pslverr (apb_pslverr),
-        .irq         (irq),
-        .br_req      (br_req),
-        .br_write    (br_write),
-        .br_addr     (br_addr),
-        .br_wdata    (br_wdata),
-        .br_flag_ack (br_flag_ack),
-        .br_ack      (br_ack),
-        .br_rdata    (br_rdata),
-        .br_err      (br_err),
-        .br_flag     (br_flag),
-        .core_rst    (rst),
-        .irq_level   (irq_level)
+        .pclk          (pclk),
+        .prst          (prst),
+        .apb_psel      (apb_psel),
+        .apb_penable   (apb_penable),
+        .apb_pwrite    (apb_pwrite),
+        .apb_paddr     (apb_paddr),
+        .apb_pwdata    (apb_pwdata),
+        .apb_pstrb     (apb_pstrb),
+        .apb_prdata    (apb_prdata),
+        .apb_pready    (apb_pready),
+        .apb_pslverr   (apb_pslverr),
+        .irq           (irq),
+        .br_req        (br_req),
+        .br_write      (br_write),
+        .br_addr       (br_addr),
+        .br_wdata      (br_wdata),
+        .br_flag_ack   (br_flag_ack),
+        .br_ack        (br_ack),
+        .br_rdata      (br_rdata),
+        .br_err        (br_err),
+        .br_flag       (br_flag),
+        .br_flag_phase (br_flag_phase),
+        .core_rst      (rst),
+        .irq_level     (irq_level)
     );
 
     wire         csr_req;
@@ -114,24 +116,25 @@ module scdma_fec (
     wire         csr_err;
 
     apb_bridge_core u_bridge (
-        .clk         (clk),
-        .rst         (rst),
-        .br_req      (br_req),
-        .br_write    (br_write),
-        .br_addr     (br_addr),
-        .br_wdata    (br_wdata),
-        .br_flag_ack (br_flag_ack),
-        .br_ack      (br_ack),
-        .br_rdata    (br_rdata),
-        .br_err      (br_err),
-        .br_flag     (br_flag),
-        .csr_req     (csr_req),
-        .csr_write   (csr_write),
-        .csr_addr    (csr_addr),
-        .csr_wdata   (csr_wdata),
-        .csr_ack     (csr_ack),
-        .csr_rdata   (csr_rdata),
-        .csr_err     (csr_err)
+        .clk           (clk),
+        .rst           (rst),
+        .br_req        (br_req),
+        .br_write      (br_write),
+        .br_addr       (br_addr),
+        .br_wdata      (br_wdata),
+        .br_flag_ack   (br_flag_ack),
+        .br_ack        (br_ack),
+        .br_rdata      (br_rdata),
+        .br_err        (br_err),
+        .br_flag       (br_flag),
+        .br_flag_phase (br_flag_phase),
+        .csr_req       (csr_req),
+        .csr_write     (csr_write),
+        .csr_addr      (csr_addr),
+        .csr_wdata     (csr_wdata),
+        .csr_ack       (csr_ack),
+        .csr_rdata     (csr_rdata),
+        .csr_err       (csr_err)
     );
 
     wire [7:0]   cfg_en;

@@ -48,12 +48,12 @@ reason = "outside pins, each synchronized by two flops in its own domain"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.br_req", "u_apb.br_flag_ack"]
-reason = "request and reset flag acknowledge of the four-phase bridge, into clk"
+reason = "request of the four-phase bridge and the reset flag phase it acknowledges, into clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.br_ack", "u_bridge.br_flag", "u_rst_core.rst", "u_csr.irq_level"]
-reason = "acknowledge, reset flag, core reset level and interrupt level, into pclk"
+from = ["u_bridge.br_ack", "u_bridge.br_flag", "u_bridge.br_flag_phase", "u_rst_core.rst", "u_csr.irq_level"]
+reason = "acknowledge, reset flag and its phase, core reset level and interrupt level, into pclk"
 
 [[crossing]]
 scheme = "qualified"
