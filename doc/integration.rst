@@ -274,12 +274,13 @@ pulse of at least two periods of the clock of its domain, 18.86 ns on
 two sampling edges. The testbench applied core resets of one and three
 ``clk`` cycles and APB resets of four ``pclk`` cycles.
 
-After a core reset the first APB access may end with PSLVERR and no effect
-while the bridge clears its reset flag, and software repeats it. Before
-traffic resumes, software writes each channel's ``CHAN_CFG``, which also
-loads the number of the frame period under way, and the profile entries it
-uses. A context saved before the reset is dropped without a lost-burst byte.
-After an APB reset, ``ID`` answers from the first ``pclk`` cycle.
+After a core reset an APB access may end with PSLVERR and no effect while the
+bridge clears its reset flag, for as long as the interface description gives
+under APB4 slave, and software repeats it. Before traffic resumes, software
+writes each channel's ``CHAN_CFG``, which also loads the number of the frame
+period under way, and the profile entries it uses. A context saved before the
+reset is dropped without a lost-burst byte. After an APB reset, ``ID``
+answers from the first ``pclk`` cycle.
 
 Scan
 ----

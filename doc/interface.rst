@@ -245,15 +245,18 @@ with ``apb_pslverr`` high and has no effect. A read then returns 0.
 
 Every register except ``ID`` lives in the ``clk`` domain and is reached
 through the bridge, in about 12 ``pclk`` cycles. An APB reset in the middle
-of an access abandons it. The core half then either performs the access
-once or not at all, and never performs it after a later core reset. An access
-that meets a core reset ends with PSLVERR. It may have been performed once
-before the reset, for example a profile write whose acknowledge was still on
-its way, but it is never performed after the reset, and the first access
-after a core reset may itself end with PSLVERR while the bridge clears its
-reset flag. A write to a read-only register completes without error and has
-no effect. An address that is not a multiple of 4 counts as unlisted. Bits
-that no field names read as 0.
+of an access abandons it. The core half then either performs the access once
+or not at all, and never performs it after a later core reset. An access that
+meets a core reset ends with PSLVERR. It may have been performed once before
+the reset, for example a profile write whose acknowledge was still on its
+way, but it is never performed after the reset. While the bridge then clears
+its reset flag, an access whose setup phase begins less than 12 ``pclk``
+cycles after ``rst_n`` rises may also end with PSLVERR and no effect, and one
+that begins later is performed. The bound allows one extra cycle at every
+synchronizer and a request that was waiting for its answer when a reset of
+one or two ``clk`` cycles began. A write to a read-only register completes
+without error and has no effect. An address that is not a multiple of 4
+counts as unlisted. Bits that no field names read as 0.
 
 Registers
 ~~~~~~~~~

@@ -560,14 +560,18 @@ APB crossing
 ~~~~~~~~~~~~
 
 Requests cross into the core by a four-phase handshake with held data. The
-core half holds a reset flag that its reset sets and that is cleared only
-when the pclk half acknowledges it through a synchronizer. The pclk half
-watches the synchronized flag in every cycle of an access, ends the access
-with PSLVERR when the flag is set, and then acknowledges the flag. The core
-half accepts no request until its flag is clear and it has seen the request
-low, so a request present at the reset is never performed, however short the
-reset, and never performed twice. A 64-bit profile entry is staged on the
-core side and written in one SRAM access, so no reader sees half of it.
+core half holds a reset flag that its reset sets, with a phase bit that each
+reset cycle sets opposite to the acknowledge of the pclk half. The flag is
+cleared only when the acknowledge, through a synchronizer, returns that
+phase, so an acknowledge given before the flag rose never clears it. The pclk
+half watches the synchronized flag in every cycle of an access and ends the
+access with PSLVERR when the flag is set, also when it was already set as the
+access began. With no request out and the core reset over, it returns the
+phase of the set flag. The core half accepts no request until its flag is
+clear and it has seen the request low, so a request present at the reset is
+never performed, however short the reset, and never performed twice. A 64-bit
+profile entry is staged on the core side and written in one SRAM access, so
+no reader sees half of it.
 
 Clocks and modes
 ----------------
