@@ -250,9 +250,10 @@ Every register except ``ID`` lives in the ``clk`` domain and is reached
 through the bridge, in about 12 ``pclk`` cycles. An APB reset in the middle
 of an access abandons it. The core half then either performs the access once
 or not at all, and never performs it after a later core reset. An access that
-meets a core reset ends with PSLVERR. It may have been performed once before
-the reset, for example a profile write whose acknowledge was still on its
-way, but it is never performed after the reset. While the bridge then clears
+meets a core reset ends with PSLVERR, or with its answer where the core gave
+that before the reset began. It may have been performed once before the
+reset, for example a profile write whose acknowledge was still on its way,
+but it is never performed during or after the reset. While the bridge then clears
 its reset flag, an access whose setup phase begins less than 12 ``pclk``
 cycles after ``rst_n`` rises may also end with PSLVERR and no effect, and one
 that begins later is performed. The bound allows one extra cycle at every

@@ -62,7 +62,7 @@ module csr_block (
 
     // a PROFILE_LO write only fills the staging register; every other
     // profile access goes to the table through the sequencer.
-    wire prof_stage = access & prof_sel & write & ~prof_hi;
+    wire prof_stage = ~rst & access & prof_sel & write & ~prof_hi;
     wire prof_start = access & prof_sel & ~(write & ~prof_hi);
 
     // counters and maxima
