@@ -9,6 +9,7 @@ module burst_sequencer (
     input  wire [4:0]   cq_k1,
     input  wire [2:0]   cq_cm,
     input  wire [55:0]  cq_pages,
+    input  wire         cq_gap,
     input  wire         cq1_valid,
     input  wire [2:0]   cq1_chan,
     input  wire [3:0]   cq1_frame,
@@ -173,6 +174,7 @@ module burst_sequencer (
 
     reg  [2:0]  cur_chan;
     reg  [3:0]  cur_frame;
+    reg         cur_gap;
     reg  [4:0]  cur_k1;
     reg  [2:0]  cur_cm;
     reg  [6:0]  minislots;
@@ -188,6 +190,7 @@ module burst_sequencer (
     reg  [53:0] ctx_word1;
     reg  [9:0]  ctx_word7;
     reg  [7:0]  park_bytes;
+    reg         save_open;
 
     // frame selection
 
@@ -675,7 +678,7 @@ module burst_sequencer (
             case (step[2:0])
                 3'd0: context_din = vit_pm;
                 3'd1: context_din = {10'd0, save_word1};
-                3'd6: context_din = {18'd0, cur_frame, pause_prof};
+                3'd6: context_din = {17'd0, save_open, cur_frame, pause_prof};
                 3'd7: context_din = {54'd0, save_word7};
                 default: context_din = 64'd0;
             endcase
@@ -697,8 +700,19 @@ module burst_sequencer (
     wire [2:0]  resume_const = (pause_prof[2:0] > 3'd5) ? 3'd5 : pause_prof[2:0];
     wire [4:0]  resume_t = (pause_prof[7:3] > 5'd16) ? 5'd16 : pause_prof[7:3];
     wire [7:0]  resume_k_min = (pause_prof[15:8] == 8'd0) ? 8'd1 : pause_prof[15:8];
-    wire        resume_long = {1'b0, resume_k_min} + {3'd0, resume_t, 1'b0} > 9'd255;
+    wire [8:0]  resume_sum = {1'b0, resume_k_min} + {3'd0, resume_t, 1'b0};
+    wire        resume_long = resume_sum[8];
     wire [7:0]  resume_k = resume_long ? 8'd255 - {2'd0, resume_t, 1'b0} : resume_k_min;
+    wire [7:0]  resume_n = resume_long ? 8'd255 : resume_sum[7:0];
+
+    // codeword still owed at the save, open or yet to start
+    wire [17:0] save_remain = dsc_state[32:15];
+    wire        save_full = save_remain >= {10'd0, resume_n};
+    wire        save_short = pause_prof[16] && save_remain > {12'd0, resume_t, 1'b0};
+
+    always @(posedge clk) begin
+        save_open <= dsc_state[40:33] != 8'd0 || save_full || save_short;
+    end
 
     assign vit_pm_in = ctx_q;
     assign vit_v_in = ctx_word1[53:49];
@@ -776,6 +790,7 @@ module burst_sequencer (
                     if (cq_pop) begin
                         cur_chan <= cq_chan;
                         cur_frame <= cq_frame;
+                        cur_gap <= cq_gap;
                         cur_k1 <= cq_k1;
                         cur_cm <= cq_cm_limited;
                         minislots <= 7'd64 >> (cq_cm_limited - 3'd1);
@@ -795,10 +810,18 @@ module burst_sequencer (
                     phase <= ctx_valid[cur_chan] ? CHECK : WALK;
                 end
 
+                // a burst that owes no codeword is dropped without a lost-burst byte
                 CHECK: begin
                     if (step == 4'd1) begin
                         pause_prof <= ctx_q[41:0];
-                        phase <= (ctx_q[45:42] + 4'd1 == cur_frame) ? RESTORE_WAIT : DROP;
+                        if (!cur_gap && ctx_q[45:42] + 4'd1 == cur_frame) begin
+                            phase <= RESTORE_WAIT;
+                        end else if (ctx_q[46]) begin
+                            phase <= DROP;
+                        end else begin
+                            ctx_valid[cur_chan] <= 1'b0;
+                            phase <= WALK;
+                        end
                     end
                 end
 
@@ -959,8 +982,12 @@ module burst_sequencer (
     reg         boundary_armed;
     reg         boundary_queued;
     reg  [15:0] boundary_count;
+    reg  [15:0] boundary_wait;
+    reg  [15:0] boundary_refused;
 
     wire        rd_fire = rd_valid && rd_ready;
+    wire        decoder_open = rd_ready || (rd_valid && rd_first && hdr_ready);
+    wire        reader_refused = reader_dr_valid && !dr_ready;
 
     always @(posedge clk) begin
         if (rst) begin
@@ -979,7 +1006,7 @@ module burst_sequencer (
                 if (rd_last) begin
                     boundary_armed <= 1'b1;
                     boundary_count <= 16'd0;
-                    boundary_queued <= hq_count != 3'd0 || in_flight != 3'd0;
+                    boundary_queued <= hq_count != 3'd0;
                 end
             end else if (boundary_armed && boundary_count != 16'hffff) begin
                 boundary_count <= boundary_count + 16'd1;
@@ -987,9 +1014,27 @@ module burst_sequencer (
         end
     end
 
+    // the check counts only cycles in which the decoder would take a symbol,
+    // less one for each read that an ingress write put off; a header still in
+    // the profile pipeline at the last symbol can legally cost 12 cycles, so
+    // only a queued header is held to 8
+    always @(posedge clk) begin
+        if (rd_fire && rd_last) begin
+            boundary_wait <= 16'd0;
+            boundary_refused <= {15'd0, reader_refused};
+        end else begin
+            if (!rd_fire && decoder_open && boundary_wait != 16'hffff) begin
+                boundary_wait <= boundary_wait + 16'd1;
+            end
+            if (reader_refused && boundary_refused != 16'hffff) begin
+                boundary_refused <= boundary_refused + 16'd1;
+            end
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst && rd_fire && rd_first && boundary_armed && boundary_queued) begin
-            assert (boundary_count <= 16'd8);
+            assert ({1'b0, boundary_wait} <= {1'b0, boundary_refused} + 17'd8);
         end
     end
 

@@ -18,6 +18,7 @@ module frame_pool (
     input      [4:0]   done_k1,
     input      [2:0]   done_cm,
     input      [55:0]  done_pages,
+    input              done_gap,
     output             done_ready,
 
     input              rej_valid,
@@ -33,6 +34,7 @@ module frame_pool (
     output     [4:0]   cq_k1,
     output     [2:0]   cq_cm,
     output     [55:0]  cq_pages,
+    output             cq_gap,
     output             cq1_valid,
     output     [2:0]   cq1_chan,
     output     [3:0]   cq1_frame,
@@ -125,7 +127,7 @@ module frame_pool (
     end
 
     // completion queue
-    reg [70:0] cq_mem [0:15];
+    reg [71:0] cq_mem [0:15];
     reg [3:0]  cq_wp;
     reg [3:0]  cq_rp;
 
@@ -134,7 +136,7 @@ module frame_pool (
 
     always @(posedge clk) begin
         if (cq_push)
-            cq_mem[cq_wp] <= {done_chan, done_frame, done_k1, done_cm, done_pages};
+            cq_mem[cq_wp] <= {done_gap, done_chan, done_frame, done_k1, done_cm, done_pages};
     end
 
     always @(posedge clk) begin
@@ -151,7 +153,7 @@ module frame_pool (
         end
     end
 
-    wire [70:0] cq_head = cq_mem[cq_rp];
+    wire [71:0] cq_head = cq_mem[cq_rp];
     wire [3:0]  cq_rp_next = cq_rp + 4'd1;
     wire [6:0]  cq_next = cq_mem[cq_rp_next][70:64];
 
@@ -162,6 +164,7 @@ module frame_pool (
     assign cq_k1 = cq_head[63:59];
     assign cq_cm = cq_head[58:56];
     assign cq_pages = cq_head[55:0];
+    assign cq_gap = cq_head[71];
     assign cq1_valid = queued > 5'd1;
     assign cq1_chan = cq_next[6:4];
     assign cq1_frame = cq_next[3:0];

@@ -220,6 +220,7 @@ module scdma_fec (
     wire [4:0]   done_k1;
     wire [2:0]   done_cm;
     wire [55:0]  done_pages;
+    wire         done_gap;
     wire         done_ready;
     wire         rej_valid;
     wire [55:0]  rej_pages;
@@ -249,6 +250,7 @@ module scdma_fec (
         .done_k1       (done_k1),
         .done_cm       (done_cm),
         .done_pages    (done_pages),
+        .done_gap      (done_gap),
         .done_ready    (done_ready),
         .rej_valid     (rej_valid),
         .rej_pages     (rej_pages),
@@ -272,6 +274,7 @@ module scdma_fec (
     wire [4:0]   cq_k1;
     wire [2:0]   cq_cm;
     wire [55:0]  cq_pages;
+    wire         cq_gap;
     wire         cq1_valid;
     wire [2:0]   cq1_chan;
     wire [3:0]   cq1_frame;
@@ -309,6 +312,7 @@ module scdma_fec (
         .done_k1     (done_k1),
         .done_cm     (done_cm),
         .done_pages  (done_pages),
+        .done_gap    (done_gap),
         .done_ready  (done_ready),
         .rej_valid   (rej_valid),
         .rej_pages   (rej_pages),
@@ -322,6 +326,7 @@ module scdma_fec (
         .cq_k1       (cq_k1),
         .cq_cm       (cq_cm),
         .cq_pages    (cq_pages),
+        .cq_gap      (cq_gap),
         .cq1_valid   (cq1_valid),
         .cq1_chan    (cq1_chan),
         .cq1_frame   (cq1_frame),
@@ -574,6 +579,7 @@ module scdma_fec (
         .cq_k1               (cq_k1),
         .cq_cm               (cq_cm),
         .cq_pages            (cq_pages),
+        .cq_gap              (cq_gap),
         .cq1_valid           (cq1_valid),
         .cq1_chan            (cq1_chan),
         .cq1_frame           (cq1_frame),

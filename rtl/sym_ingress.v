@@ -26,6 +26,7 @@ module sym_ingress (
     output     [4:0]  done_k1,
     output     [2:0]  done_cm,
     output     [55:0] done_pages,
+    output            done_gap,
     input             done_ready,
 
     output reg        rej_valid,
@@ -144,6 +145,7 @@ module sym_ingress (
     wire [39:0]  k1_all;
     wire [23:0]  cm_all;
     wire [31:0]  frame_all;
+    wire [7:0]   gap_all;
 
     // decision inputs through the one-hot select
     reg       ch_en;
@@ -203,6 +205,7 @@ module sym_ingress (
     assign done_k1 = ch_k1;
     assign done_cm = cm_all[head_chan*3 +: 3];
     assign done_pages = ch_pages;
+    assign done_gap = gap_all[head_chan];
 
     // rejections
     // a rejecting symbol never waits, so its rejection does not depend on the
@@ -253,6 +256,7 @@ module sym_ingress (
             reg [2:0]  cm;
             reg [3:0]  frame;
                         reg [3:0]  fn;
+            reg        gap;
             integer    slot;
 
 
@@ -311,6 +315,17 @@ module sym_ingress (
                     fn <= ch_fn_next;
             end
 
+            // frame lost since the last completion, which the frame number
+            // alone cannot tell, since it repeats every 16 frames
+            always @(posedge clk) begin
+                if (rst)
+                    gap <= 1'b1;
+                else if (mine & completing)
+                    gap <= 1'b0;
+                else if (~cfg_en[c] | (mine & rejecting))
+                    gap <= 1'b1;
+            end
+
             assign fill_all[c] = fill;
             assign last_nz_all[c] = last_nz;
             assign page_start_all[c] = page_start;
@@ -321,6 +336,7 @@ module sym_ingress (
             assign cm_all[c*3 +: 3] = cm;
             assign frame_all[c*4 +: 4] = frame;
             assign fn_count[c*4 +: 4] = fn;
+            assign gap_all[c] = gap;
         end
     endgenerate
 
