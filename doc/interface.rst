@@ -232,7 +232,9 @@ burst's codewords leave in order, and a channel's bursts leave in the order of
 their start. ``out_corrected``, ``out_uncorrectable`` and ``out_burst_end``
 are valid only with ``out_last``, and are 0 on other bytes. A codeword that
 is uncorrectable sets ``IRQ_STATUS.uncorrectable``. A burst that loses its
-channel's next frame ends with one byte of value 0 with ``out_last``, ``out_burst_end`` and ``out_uncorrectable`` set. That byte is
+channel's next frame, or its channel's enable, while a codeword of it is
+unfinished or still to come ends with one byte of value 0 with ``out_last``,
+``out_burst_end`` and ``out_uncorrectable`` set. That byte is
 not a codeword, and sets only ``IRQ_STATUS.ctx_drop``.
 
 APB4 slave

@@ -118,8 +118,9 @@ sym_ingress
 * Page allocation: ``alloc_avail``, ``alloc_page[6:0]`` in; ``alloc_take``
   out. A take in one cycle may be followed by another in the next.
 * Completion: ``done_valid``, ``done_chan[2:0]``, ``done_frame[3:0]``,
-  ``done_k1[4:0]``, ``done_cm[2:0]``, ``done_pages[55:0]`` out,
-  ``done_ready`` in.
+  ``done_k1[4:0]``, ``done_cm[2:0]``, ``done_pages[55:0]``, ``done_gap`` out,
+  ``done_ready`` in. ``done_gap`` is set when the channel rejected a frame or
+  had its enable cleared since its last completed frame.
 * Rejection: ``rej_valid``, ``rej_pages[55:0]``, ``rej_count[3:0]`` out,
   one cycle after the rejection. The filling frames' page tables live here.
 * Settings and events as under ``csr_block``.
@@ -130,7 +131,7 @@ frame_pool
 * Ingress write and allocation as above; ``rej_*`` and the sequencer's
   ``ret_valid``, ``ret_pages[55:0]``, ``ret_count[3:0]`` return pages.
 * Completion queue, 16 entries: head ``cq_valid``, ``cq_chan``,
-  ``cq_frame``, ``cq_k1``, ``cq_cm``, ``cq_pages`` and second entry
+  ``cq_frame``, ``cq_k1``, ``cq_cm``, ``cq_pages``, ``cq_gap`` and second entry
   ``cq1_valid``, ``cq1_chan``, ``cq1_frame``; ``cq_pop`` in.
 * Drain-side port: ``dr_valid``, ``dr_ready``, ``dr_we``, ``dr_page[6:0]``,
   ``dr_word[6:0]``, ``dr_wdata[63:0]`` in; read data returns in request

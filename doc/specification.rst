@@ -70,6 +70,14 @@ Data path
      - 1 byte per cycle
      - skid buffer
 
+The boundary figures of step 4 count the cycles in which the sequencer alone
+keeps the reader waiting. Cycles in which the decoder or the east port holds
+the reader back, or in which an ingress write takes the buffer of a read, do
+not count, so ``PERF_BOUNDARY_MAX``, which counts every idle cycle, can exceed
+them. The 4-cycle figure needs the next burst's descriptor at the head of the
+descriptor queue at least 9 cycles before the current burst's last symbol
+leaves the reader, and the 8-cycle figure at least 5 cycles before.
+
 Frames and mini-slots
 ---------------------
 
@@ -484,6 +492,10 @@ frames had been drained back to back.
    * -
      - 45..42
      - frame number of the frame that saved the context
+   * -
+     - 46
+     - set when a codeword of the burst was unfinished or still to come at
+       the save
    * - 7
      - 6..0, 9..7
      - the byte packer's residue bits and their count
@@ -499,18 +511,26 @@ Because the burst's profile travels in word 6, a rewrite of the profile table
 never reaches a burst under way.
 
 A per-channel valid flag, cleared by a core reset, says whether the context
-holds a burst. It is set by a save and cleared by a restore. A frame that
-starts while its channel's flag is set restores the context only if its frame
-number is the saved one plus 1 (mod 16). Otherwise the old burst has lost a
-frame: its parked bytes are discarded, one byte of value 0 is sent for it
-with ``out_last``, ``out_burst_end`` and ``out_uncorrectable`` set and
-``out_corrected`` = 0, ``IRQ_STATUS.ctx_drop`` is set, and the frame is
-drained from its own descriptors. The lost-burst byte is not a codeword: it
-leaves after every byte of earlier frames and before any byte of its own
-frame, and it counts in neither ``CNT_CODEWORDS`` nor ``CNT_UNCORRECTABLE``.
-A core reset clears the flags, so a context saved before it is dropped
-without a lost-burst byte. When two frames of one channel drain back
-to back, the restore waits until the save is written.
+holds a burst. It is set by a save and cleared when the channel's next frame
+starts. That frame restores the context only if its frame number is the
+saved one plus 1 (mod 16) and the channel lost no frame in between, since the
+number alone repeats every 16 frames. A rejected frame counts as lost, and so
+does clearing the channel's enable.
+Clearing the enable under a burst that runs into the next frame therefore
+ends that burst when the channel's next frame drains.
+
+A burst that is not restored is dropped. Its parked bytes are discarded, and
+the frame is drained from its own descriptors. If a codeword of the burst is
+unfinished or still to come, one byte of value 0 is sent for it with
+``out_last``, ``out_burst_end`` and ``out_uncorrectable`` set and
+``out_corrected`` = 0, and ``IRQ_STATUS.ctx_drop`` is set. A burst whose last
+codeword has already left, or which is too short for any codeword, is dropped
+without a byte. The lost-burst byte is not a codeword. It leaves after every
+byte of earlier frames and before any byte of its own frame, and it counts in
+neither ``CNT_CODEWORDS`` nor ``CNT_UNCORRECTABLE``. A core reset clears the
+flags, so a context saved before it is dropped without a lost-burst byte.
+When two frames of one channel drain back to back, the restore waits until
+the save is written.
 
 Rates and latencies
 -------------------
@@ -530,7 +550,7 @@ cost nothing, because each read serves two to four symbols of a mini-slot.
 The survivor and park moves are different, since they move one word for each
 access of u_fb9: ingress filling pages 72 to 76 at full rate leaves them only
 its gaps, which delays the park but loses nothing.
-A frame that must first end a lost burst waits until the decoder is empty.
+A frame that must first send a lost-burst byte waits until the decoder is empty.
 
 The solver at F = 3 takes 96 cycles at T = 16 and leaves about 50 cycles of
 the 150 for the syndrome tail, the shortening preload of the Chien
