@@ -8,11 +8,9 @@ module rs_chien_forney (
     input      [5:0]   length,
     input      [4:0]   t,
     input      [7:0]   n,
-    input      [7:0]   shorten,
     input      [2:0]   chan,
     input              burst_end,
-    input              om_valid,
-    input      [7:0]   om_data,
+    input      [127:0] omega,
     input              rd_valid,
     input      [7:0]   rd_data,
     output             rd_take,
@@ -307,12 +305,10 @@ module rs_chien_forney (
         end
     endfunction
 
-    localparam [1:0] IDLE    = 2'd0;
-    localparam [1:0] PRELOAD = 2'd1;
-    localparam [1:0] SEARCH  = 2'd2;
+    localparam IDLE   = 1'b0;
+    localparam SEARCH = 1'b1;
 
-    reg [1:0]   state;
-    reg [4:0]   step;
+    reg         state;
     reg [7:0]   pos;
     reg         fresh;
 
@@ -320,7 +316,6 @@ module rs_chien_forney (
     reg [5:0]   cw_len;
     reg [4:0]   cw_t;
     reg [7:0]   cw_n;
-    reg [7:0]   cw_shorten;
     reg [2:0]   cw_chan;
     reg         cw_burst_end;
 
@@ -332,7 +327,6 @@ module rs_chien_forney (
 
     reg [135:0] lam;
     reg [127:0] omg;
-    reg [7:0]   power;
 
     // pipeline
     reg         v1;
@@ -373,33 +367,24 @@ module rs_chien_forney (
 
     assign rd_take = issue && pos_info;
     assign free = state == IDLE;
-    // cycles until the search is free, parity positions going two a cycle
-    assign left = state == SEARCH && pos_info ? {1'b0, pos} - {1'b0, parity} + {4'd0, cw_t} + 9'd1
+    // Cycles until the search is free, parity positions going two a cycle.
+    // A codeword's first position waits up to two cycles for the pipeline
+    // to empty, and the cycle of a start already counts the whole codeword.
+    wire [8:0] info_left = {1'b0, pos} - {1'b0, parity} + {4'd0, cw_t} + 9'd1;
+
+    assign left = state == SEARCH && pos_info ? info_left + {7'd0, fresh, 1'b0}
                 : state == SEARCH ? {2'b00, pos[7:1]} + 9'd1
-                : state == PRELOAD ? {1'b0, cw_n} - {4'd0, cw_t} + 9'd1
+                : start ? {1'b0, n} - {4'd0, t} + 9'd3
                 : 9'd0;
 
     // control
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             state <= IDLE;
-        end else begin
-            case (state)
-                IDLE: begin
-                    if (start)
-                        state <= PRELOAD;
-                end
-                PRELOAD: begin
-                    if (om_valid && step == 5'd16)
-                        state <= SEARCH;
-                end
-                SEARCH: begin
-                    if (issue && pos_final)
-                        state <= IDLE;
-                end
-                default: state <= IDLE;
-            endcase
-        end
+        else if (start)
+            state <= SEARCH;
+        else if (issue && pos_final)
+            state <= IDLE;
     end
 
     always @(posedge clk) begin
@@ -407,48 +392,20 @@ module rs_chien_forney (
             cw_len <= length;
             cw_t <= t;
             cw_n <= n;
-            cw_shorten <= shorten;
             cw_chan <= chan;
             cw_burst_end <= burst_end;
         end
     end
 
     always @(posedge clk) begin
-        if (state == IDLE)
-            step <= 5'd0;
-        else if (om_valid)
-            step <= step + 5'd1;
-        if (state == PRELOAD) begin
-            pos <= cw_n - 8'd1;
+        if (start) begin
+            pos <= n - 8'd1;
             fresh <= 1'b1;
         end else if (issue) begin
             pos <= pos - (pos_info ? 8'd1 : 8'd2);
             fresh <= 1'b0;
         end
     end
-
-    // preload: scale coefficient j by alpha^-(j(n-1)) as it passes position 0
-    wire [7:0] lam_scaled;
-    wire [7:0] omg_scaled;
-    wire [7:0] power_next;
-
-    gf_mul u_lam_scale (
-        .a (lam[7:0]),
-        .b (power),
-        .p (lam_scaled)
-    );
-
-    gf_mul u_omg_scale (
-        .a (om_data),
-        .b (power),
-        .p (omg_scaled)
-    );
-
-    gf_mul u_power (
-        .a (power),
-        .b (cw_shorten),
-        .p (power_next)
-    );
 
     // search step: coefficient j times alpha^j, twice over parity positions
     wire [135:0] lam_step;
@@ -483,18 +440,12 @@ module rs_chien_forney (
         end
     endgenerate
 
+    // The load selects on the state alone, since a start comes only in
+    // IDLE, to keep the hand-over off the select of every coefficient bit.
     always @(posedge clk) begin
-        if (start) begin
-            lam <= locator;
-            power <= 8'h01;
-        end else if (state == PRELOAD && om_valid) begin
-            lam <= {lam_scaled, lam[135:8]};
-            power <= power_next;
-            if (step != 5'd16)
-                omg <= {omg_scaled, omg[127:8]};
-        end else if (issue) begin
-            lam <= pos_info ? lam_step : lam_pair;
-            omg <= omg_step;
+        if (start || issue) begin
+            lam <= state == IDLE ? locator : pos_info ? lam_step : lam_pair;
+            omg <= state == IDLE ? omega : omg_step;
         end
     end
 
@@ -551,7 +502,7 @@ module rs_chien_forney (
         if (advance) begin
             flags2 <= flags1[3:0];
             data2 <= data1;
-            root2 <= lam_sum == 8'h00;
+            root2 <= lam_sum == 8'h00 && cw_t != 5'd0;
             pair2 <= flags1[4] && pair_sum == 8'h00;
             inv2 <= gf_inv(odd_sum);
             omg2 <= omg_sum;

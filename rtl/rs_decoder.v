@@ -55,9 +55,9 @@ module rs_decoder #(
 
     // A codeword's last byte enters the syndrome unit only while the search
     // ahead needs at most this many cycles, so that its first byte leaves
-    // within 150 cycles. Each omega step past ELEMENTS costs a cycle, and a
-    // single information byte also waits for the parity positions.
-    localparam [8:0] LEFT_LIMIT = 9'd122;
+    // within 150 cycles. A single information byte also waits for the parity
+    // positions.
+    localparam [8:0] LEFT_LIMIT = 9'd143;
     localparam       LATENCY_MAX = 150;
 
     localparam [1:0] NORMAL = 2'd0;
@@ -256,19 +256,12 @@ module rs_decoder #(
     reg         load_q;
     reg         search_near;
     wire        solver_idle;
+    wire        solved;
+    wire        search_free;
+    wire        handoff = solved && search_free;
     wire [8:0]  search_left;
-    wire [4:0]  omega_extra = syn_t > ELEMENTS ? syn_t - ELEMENTS : 5'd0;
     wire [4:0]  parity_wait = syn_n == {2'b00, syn_t, 1'b0} + 8'd1 ? syn_t : 5'd0;
-    wire        admit_ok = solver_idle && !load_q && search_near;
-
-    // The search only counts down once started, and the solver is busy
-    // whenever a new search begins, so a one-cycle-old comparison is safe.
-    always @(posedge clk) begin
-        if (rst)
-            search_near <= 1'b0;
-        else
-            search_near <= search_left + {4'd0, omega_extra} + {4'd0, parity_wait} <= LEFT_LIMIT;
-    end
+    wire        admit_ok = (solver_idle || handoff) && !load_q && search_near;
 
     wire        syn_has  = hq_syn != hq_tail;
     wire        syn_last = syn_cnt == syn_n - 8'd1;
@@ -620,7 +613,6 @@ module rs_decoder #(
     reg  [4:0]  s_t;
     reg  [2:0]  s_chan;
     reg         s_burst_end;
-    reg  [7:0]  s_shorten;
     reg  [15:0] s_stamp;
     reg         s_stall;
     reg  [15:0] now;
@@ -632,6 +624,20 @@ module rs_decoder #(
             load_q <= admit;
     end
 
+    // A codeword in the solver, from its load to its hand-over, adds its own
+    // search to the one under way. The search counts down once started and
+    // counts its whole codeword in the cycle in which it starts, so a
+    // one-cycle-old comparison is safe.
+    wire        solver_held = (!solver_idle || load_q) && !handoff;
+    wire [8:0]  solver_left = solver_held ? {1'b0, s_n} - {4'd0, s_t} + 9'd3 : 9'd0;
+
+    always @(posedge clk) begin
+        if (rst)
+            search_near <= 1'b0;
+        else
+            search_near <= search_left + solver_left + {4'd0, parity_wait} <= LEFT_LIMIT;
+    end
+
     always @(posedge clk) begin
         if (admit) begin
             s_n <= syn_n;
@@ -639,17 +645,11 @@ module rs_decoder #(
             s_chan <= hq_chan[3*hq_syn[2:0] +: 3];
             s_burst_end <= hq_burst_end[hq_syn[2:0]];
         end
-        if (load_q)
-            s_shorten <= shorten;
     end
 
     // solver
-    wire         solved;
-    wire         search_free;
-    wire         handoff = solved && search_free;
-    wire         om_valid;
-    wire [7:0]   om_data;
     wire [135:0] locator;
+    wire [127:0] omega;
     wire [5:0]   length;
 
     rs_solver #(
@@ -660,13 +660,13 @@ module rs_decoder #(
         .scan_en   (scan_en),
         .load      (load_q),
         .syndromes (syndromes),
+        .shorten   (shorten),
         .t         (s_t),
         .idle      (solver_idle),
         .solved    (solved),
         .start     (handoff),
-        .om_valid  (om_valid),
-        .om_data   (om_data),
         .locator   (locator),
+        .omega     (omega),
         .length    (length)
     );
 
@@ -684,11 +684,9 @@ module rs_decoder #(
         .length           (length),
         .t                (s_t),
         .n                (s_n),
-        .shorten          (s_shorten),
         .chan             (s_chan),
         .burst_end        (s_burst_end),
-        .om_valid         (om_valid),
-        .om_data          (om_data),
+        .omega            (omega),
         .rd_valid         (rq_cnt != 2'd0),
         .rd_data          (rd_byte),
         .rd_take          (rd_take),

@@ -6,104 +6,128 @@ module rs_solver #(
     input              scan_en,
     input              load,
     input      [255:0] syndromes,
+    input      [7:0]   shorten,
     input      [4:0]   t,
     output             idle,
     output             solved,
     input              start,
-    output reg         om_valid,
-    output reg [7:0]   om_data,
     output     [135:0] locator,
+    output     [127:0] omega,
     output     [5:0]   length
 );
 
-    localparam       GROUPS      = (17 + ELEMENTS - 1) / ELEMENTS;
-    localparam [1:0] LAST_PHASE  = GROUPS[1:0];
-    localparam [5:0] GROUP_WIDTH = ELEMENTS;
+    localparam       PHASES     = (33 + ELEMENTS - 1) / ELEMENTS;
+    localparam [1:0] LAST_PHASE = PHASES - 1;
 
-    localparam [2:0] IDLE  = 3'd0;
-    localparam [2:0] ITER  = 3'd1;
-    localparam [2:0] ALIGN = 3'd2;
-    localparam [2:0] WAIT  = 3'd3;
-    localparam [2:0] OMEGA = 3'd4;
+    // The first phase of the first iteration changes nothing while it holds
+    // only locator coefficients above x^1, so a load then starts at phase 1
+    // with the window turned once.
+    localparam [1:0] FIRST_PHASE = ELEMENTS <= 15 ? 2'd1 : 2'd0;
 
-    reg [2:0]   state;
+    localparam [1:0] IDLE = 2'd0;
+    localparam [1:0] ITER = 2'd1;
+    localparam [1:0] WAIT = 2'd2;
+
+    localparam STAGE = 8 * ELEMENTS;
+
+    reg [1:0]   state;
     reg [4:0]   t_q;
     reg [5:0]   iter;
     reg [1:0]   phase;
-    reg [4:0]   align_left;
-    reg [4:0]   step;
-    reg [1:0]   omega_group;
+    reg         first_iter;
 
-    reg [135:0] lam;
-    reg [127:0] aux;
+    reg [STAGE*PHASES-1:0] coef;
+    reg [STAGE*PHASES-1:0] aux;
     reg [255:0] window;
     reg [7:0]   gamma;
     reg [7:0]   delta;
     reg [7:0]   acc;
     reg [5:0]   len;
+    reg [7:0]   shorten_q;
+    reg [7:0]   power;
 
-    // iteration schedule: high group first, products one cycle behind
-    wire       last_phase   = phase == LAST_PHASE;
-    wire       update_cycle = state == ITER && !last_phase;
-    wire [1:0] update_group = LAST_PHASE - 2'd1 - phase;
-    wire [1:0] iter_group   = LAST_PHASE - phase;
-    wire [1:0] prod_group   = state == OMEGA ? omega_group : iter_group;
-    wire       swap         = delta != 8'h00 && {len, 1'b0} <= {1'b0, iter};
-    wire       last_iter    = iter == {t_q, 1'b0} - 6'd1;
+    wire fresh      = state == IDLE && load;
+    wire last_phase = phase == LAST_PHASE;
+    wire last_iter  = iter == {t_q, 1'b0} - 6'd1;
+    wire swap       = delta != 8'h00 && {len, 1'b0} <= {1'b0, iter};
 
-    // omega steps past T send zeros
-    wire [5:0] omega_end    = ({4'd0, omega_group} + 6'd1) * GROUP_WIDTH;
-    wire       omega_live   = step < t_q;
-    wire       omega_close  = !omega_live || {1'b0, step} < omega_end;
-
-    // elements
-    wire [8*ELEMENTS-1:0] upd_lam;
-    wire [8*ELEMENTS-1:0] upd_aux;
-    wire [8*ELEMENTS-1:0] prods;
+    // Slot s of an iteration is element s mod ELEMENTS in phase s / ELEMENTS.
+    // Slots 0 to 16 update the locator from its top coefficient down and
+    // slots 17 to 32 the evaluator, which follows the same recursion from
+    // other starting values, each with its auxiliary polynomial. An element
+    // keeps its slots in a ring of PHASES stages that turns every phase, so
+    // it takes stage 0 and writes the last stage. The auxiliary coefficient
+    // one below is stage 0 of the next element, or stage 1 of element 0 for
+    // the last element.
+    wire [STAGE-1:0] upd_coef;
+    wire [STAGE-1:0] upd_aux;
+    wire [STAGE-1:0] prods;
 
     genvar e;
     generate
         for (e = 0; e < ELEMENTS; e = e + 1) begin : gen_element
-            reg [7:0] lam_u;
-            reg [7:0] aux_prev;
+            wire [7:0] own  = coef[8*e +: 8];
+            wire [7:0] last = coef[STAGE*(PHASES-1) + 8*e +: 8];
+            wire [7:0] below;
+
+            if (e + 1 < ELEMENTS) begin : gen_inner
+                assign below = aux[8*(e+1) +: 8];
+            end else begin : gen_wrap
+                assign below = aux[STAGE +: 8];
+            end
+
+            reg [7:0] coef_in;
+            reg [7:0] aux_in;
             reg [7:0] lam_p;
             reg [7:0] win_p;
-            reg       live;
-            integer   g;
-            integer   j;
+            integer   p;
+            integer   s;
+            integer   q;
+            integer   r;
 
+            // The first iteration takes the starting polynomials as
+            // constants in place of a load: locator and auxiliary 1,
+            // evaluator 0 and its auxiliary x^-1.
             always @* begin
-                lam_u = 8'h00;
-                aux_prev = 8'h00;
-                lam_p = 8'h00;
-                win_p = 8'h00;
-                live = 1'b0;
-                for (g = 0; g < GROUPS; g = g + 1) begin
-                    j = g * ELEMENTS + e;
-                    if (update_group == g[1:0] && j <= 16)
-                        lam_u = lam[8*(j > 16 ? 16 : j) +: 8];
-                    if (update_group == g[1:0] && j >= 1 && j <= 16)
-                        aux_prev = aux[8*(j < 1 ? 0 : j > 16 ? 15 : j - 1) +: 8];
-                    if (prod_group == g[1:0] && j <= 16) begin
-                        lam_p = lam[8*(j > 16 ? 16 : j) +: 8];
-                        win_p = window[8*(j > 16 ? 16 : j) +: 8];
-                        live = state != OMEGA || j <= step;
+                coef_in = first_iter ? 8'h00 : own;
+                aux_in = first_iter ? 8'h00 : below;
+                for (p = 0; p < PHASES; p = p + 1) begin
+                    s = p * ELEMENTS + e;
+                    if (phase == p && s == 15 && first_iter)
+                        aux_in = 8'h01;
+                    if (phase == p && s == 16) begin
+                        coef_in = first_iter ? 8'h01 : own;
+                        aux_in = 8'h00;
                     end
+                    if (phase == p && s == 32)
+                        aux_in = {7'd0, first_iter};
+                end
+            end
+
+            // products of the locator slot updated in the phase before
+            always @* begin
+                lam_p = last;
+                win_p = window[8*(e > 16 ? 0 : 16 - e) +: 8];
+                for (q = 1; q < PHASES; q = q + 1) begin
+                    r = (q - 1) * ELEMENTS + e;
+                    if (phase == q && r <= 16)
+                        win_p = window[8*(r > 16 ? 0 : 16 - r) +: 8];
+                    if (phase == q && r > 16)
+                        lam_p = 8'h00;
                 end
             end
 
             wire [7:0] keep_term;
             wire [7:0] aux_term;
-            wire [7:0] prod;
 
             gf_mul u_keep (
-                .a (lam_u),
+                .a (coef_in),
                 .b (gamma),
                 .p (keep_term)
             );
 
             gf_mul u_aux (
-                .a (aux_prev),
+                .a (aux_in),
                 .b (delta),
                 .p (aux_term)
             );
@@ -111,32 +135,29 @@ module rs_solver #(
             gf_mul u_prod (
                 .a (lam_p),
                 .b (win_p),
-                .p (prod)
+                .p (prods[8*e +: 8])
             );
 
-            assign upd_lam[8*e +: 8] = keep_term ^ aux_term;
-            assign upd_aux[8*e +: 8] = swap ? lam_u : aux_prev;
-            assign prods[8*e +: 8] = live ? prod : 8'h00;
+            assign upd_coef[8*e +: 8] = keep_term ^ aux_term;
+            assign upd_aux[8*e +: 8] = swap ? coef_in : aux_in;
         end
     endgenerate
 
     // discrepancy sum over all elements
     reg [7:0] prod_sum;
-    integer   s;
+    integer   i;
 
     always @* begin
         prod_sum = 8'h00;
-        for (s = 0; s < ELEMENTS; s = s + 1)
-            prod_sum = prod_sum ^ prods[8*s +: 8];
+        for (i = 0; i < ELEMENTS; i = i + 1)
+            prod_sum = prod_sum ^ prods[8*i +: 8];
     end
 
     // control
     always @(posedge clk) begin
         if (rst) begin
             state <= IDLE;
-            om_valid <= 1'b0;
         end else begin
-            om_valid <= 1'b0;
             case (state)
                 IDLE: begin
                     if (load)
@@ -144,22 +165,11 @@ module rs_solver #(
                 end
                 ITER: begin
                     if (last_phase && last_iter)
-                        state <= align_left == 5'd0 ? WAIT : ALIGN;
-                end
-                ALIGN: begin
-                    if (align_left == 5'd1)
                         state <= WAIT;
                 end
                 WAIT: begin
                     if (start)
-                        state <= OMEGA;
-                end
-                OMEGA: begin
-                    if (omega_close) begin
-                        om_valid <= 1'b1;
-                        if (step == 5'd16)
-                            state <= IDLE;
-                    end
+                        state <= IDLE;
                 end
                 default: state <= IDLE;
             endcase
@@ -168,43 +178,40 @@ module rs_solver #(
 
     // counters
     always @(posedge clk) begin
-        case (state)
-            IDLE: begin
-                t_q <= t;
-                iter <= 6'd0;
-                phase <= 2'd0;
-                align_left <= 5'd0 - {t[3:0], 1'b0};
+        if (fresh)
+            phase <= FIRST_PHASE;
+        else if (state == ITER)
+            phase <= last_phase ? 2'd0 : phase + 2'd1;
+        else
+            phase <= 2'd0;
+        if (state == ITER) begin
+            if (last_phase) begin
+                iter <= iter + 6'd1;
+                first_iter <= 1'b0;
             end
-            ITER: begin
-                phase <= last_phase ? 2'd0 : phase + 2'd1;
-                if (last_phase)
-                    iter <= iter + 6'd1;
-            end
-            ALIGN: begin
-                align_left <= align_left - 5'd1;
-            end
-            default: ;
-        endcase
-        if (state != OMEGA) begin
-            step <= 5'd0;
-            omega_group <= 2'd0;
-        end else if (omega_close) begin
-            step <= step + 5'd1;
-            omega_group <= 2'd0;
         end else begin
-            omega_group <= omega_group + 2'd1;
+            t_q <= t;
+            iter <= 6'd0;
+            first_iter <= 1'b1;
         end
     end
 
-    // The syndrome window rotates once per iteration and once per omega
-    // step. Below T = 16 it turns 32 - 2T more times before omega, so that
-    // position j again holds S(-j mod 32).
-    wire fresh  = state == IDLE && load;
-    wire rotate = (state == ITER && phase == 2'd0)
-               || state == ALIGN
-               || (state == OMEGA && omega_live && omega_close);
-    wire window_clk;
-    integer w;
+    // The window turns as iteration r starts, so that position j then holds
+    // S(r + 1 - j). Each syndrome S(i) is scaled by shorten^i as it comes
+    // round to position 0, which gives the locator and evaluator of a search
+    // that starts at the first received byte.
+    wire       rotate = state == ITER && phase == 2'd0;
+    wire [7:0] scale_in = fresh ? syndromes[15:8] : phase == 2'd0 ? window[255:248] : shorten_q;
+    wire [7:0] scale_by = fresh ? shorten : power;
+    wire [7:0] scaled;
+    wire       window_clk;
+    integer    w;
+
+    gf_mul u_scale (
+        .a (scale_in),
+        .b (scale_by),
+        .p (scaled)
+    );
 
     clock_gate u_window_gate (
         .clk         (clk),
@@ -215,38 +222,40 @@ module rs_solver #(
 
     always @(posedge window_clk) begin
         if (fresh) begin
-            window[7:0] <= syndromes[7:0];
-            for (w = 1; w < 32; w = w + 1)
-                window[8*w +: 8] <= syndromes[8*(32-w) +: 8];
+            for (w = 0; w < 32; w = w + 1)
+                window[8*w +: 8] <= syndromes[8*((32 - w + FIRST_PHASE) % 32) +: 8];
+            if (FIRST_PHASE != 2'd0)
+                window[7:0] <= scaled;
         end else begin
-            window <= {window[247:0], window[255:248]};
+            window <= {window[247:0], scaled};
         end
     end
 
-    // The locator keeps degree 16 and the auxiliary polynomial degree 15.
-    // A coefficient lost to this would need L > 16, which fails anyway.
+    always @(posedge clk) begin
+        if (fresh) begin
+            shorten_q <= shorten;
+            power <= shorten;
+        end else if (state == ITER && phase == 2'd1) begin
+            power <= scaled;
+        end
+    end
+
+    // The locator keeps degree 16, the evaluator degree 15 and their
+    // auxiliary polynomials one less. A coefficient lost to this would need
+    // L > 16, which fails anyway. A load counts as the first phase when it
+    // starts at phase 1.
     wire poly_clk;
-    integer k;
 
     clock_gate u_poly_gate (
         .clk         (clk),
-        .enable      (fresh || update_cycle),
+        .enable      ((fresh && FIRST_PHASE != 2'd0) || state == ITER),
         .test_enable (scan_en),
         .gclk        (poly_clk)
     );
 
     always @(posedge poly_clk) begin
-        if (fresh) begin
-            lam <= 136'd1;
-            aux <= 128'd1;
-        end else begin
-            for (k = 0; k <= 16; k = k + 1) begin
-                if ({30'd0, update_group} == k / ELEMENTS)
-                    lam[8*k +: 8] <= upd_lam[8*(k % ELEMENTS) +: 8];
-                if (k <= 15 && {30'd0, update_group} == k / ELEMENTS)
-                    aux[8*(k > 15 ? 15 : k) +: 8] <= upd_aux[8*(k % ELEMENTS) +: 8];
-            end
-        end
+        coef <= {upd_coef, coef[STAGE*PHASES-1:STAGE]};
+        aux <= {upd_aux, aux[STAGE*PHASES-1:STAGE]};
     end
 
     // discrepancy, scale and length
@@ -267,19 +276,23 @@ module rs_solver #(
             end else begin
                 acc <= acc ^ prod_sum;
             end
-        end else if (state == OMEGA && omega_live) begin
-            acc <= omega_close ? 8'h00 : acc ^ prod_sum;
         end
     end
 
-    always @(posedge clk) begin
-        if (state == OMEGA && omega_close)
-            om_data <= omega_live ? acc ^ prod_sum : 8'h00;
-    end
+    // results in the ring as the last phase left it; at T = 0 they are
+    // stale and the search finds no root
+    genvar j;
+    generate
+        for (j = 0; j <= 16; j = j + 1) begin : gen_locator
+            assign locator[8*j +: 8] = coef[STAGE*((16 - j) / ELEMENTS) + 8*((16 - j) % ELEMENTS) +: 8];
+        end
+        for (j = 0; j < 16; j = j + 1) begin : gen_omega
+            assign omega[8*j +: 8] = coef[STAGE*((32 - j) / ELEMENTS) + 8*((32 - j) % ELEMENTS) +: 8];
+        end
+    endgenerate
 
     assign idle = state == IDLE;
     assign solved = state == WAIT;
-    assign locator = lam;
     assign length = len;
 
 endmodule

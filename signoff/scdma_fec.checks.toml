@@ -67,14 +67,9 @@ reason = "read data and error held from before the acknowledge rises until the r
 
 # coverage
 [[coverage.exclude]]
-module = "rs_chien_forney"
-text = ["default: state <= IDLE;"]
-reason = "the search state takes three of its four codes from reset on, so the fourth never occurs"
-
-[[coverage.exclude]]
 module = "rs_solver"
 text = ["default: state <= IDLE;"]
-reason = "the solver state takes five of its eight codes from reset on, so the others never occur"
+reason = "the solver state takes three of its four codes from reset on, so the fourth never occurs"
 
 [[coverage.exclude]]
 module = "rs_decoder"
