@@ -420,12 +420,25 @@ pass unchanged with both fields zero.
 Solver fold
 ~~~~~~~~~~~
 
-The solver works on 2T + 1 = 33 coefficient positions held in E elements,
-each a GF(256) multiply-add unit. The fold is F = ceil(33 / E) and one
-iteration of the key equation takes F cycles, so the solver takes 2T x F
+The solver works on 33 coefficient positions, the 17 of the error locator
+and the 16 of the error evaluator Omega, each with the matching coefficient
+of its auxiliary polynomial. They are held in E elements, each a GF(256)
+multiply-add unit. The evaluator follows the locator's recursion from 0,
+with x^-1 as its auxiliary polynomial, so both are complete after the last
+iteration. The fold is F = ceil(33 / E) and
+one iteration of the key equation takes F cycles, so the solver takes 2T x F
 cycles. The discrepancy is one GF(256) sum over all elements in a cycle. E is
 11 (F = 3, 96 cycles at T = 16). At F = 4 the solver alone takes 128 of the
 150 cycles, so E stays between 11 and 17.
+
+The solver scales each syndrome S_i by alpha^(-i(n-1)) as it enters the
+iterations, which gives the locator and evaluator of a search that starts at
+the first received byte. The search therefore takes them as they are. A
+codeword holds the solver for 2T x F + 1 cycles. Its load is the first cycle
+of the iterations, and one more cycle hands the result to the search. At
+T = 0 no iteration runs, and a codeword holds the solver for 2 cycles. The
+next codeword's last byte can enter the syndrome unit in the cycle of the
+hand-over.
 
 Latency rule
 ~~~~~~~~~~~~
@@ -532,11 +545,16 @@ access of u_fb9: ingress filling pages 72 to 76 at full rate leaves them only
 its gaps, which delays the park but loses nothing.
 A frame that must first end a lost burst waits until the decoder is empty.
 
-The solver at F = 3 takes 96 cycles at T = 16 and leaves about 50 cycles of
-the 150 for the syndrome tail, the shortening preload of the Chien
-registers, Forney and the buffer read. At 128-QAM the descrambler delivers
-0.75 bytes a cycle, so codewords of 96 bytes or more arrive no faster than
-the solver finishes them. Shorter codewords at T = 16 hold back the drain.
+A codeword holds the solver for 2T x 3 + 1 cycles and the search for
+n - T + 3 cycles, and each takes the next codeword as soon as it is free. At
+128-QAM the descrambler delivers 0.75 bytes a cycle, so the n bytes of a
+codeword arrive in 4n/3 cycles. A codeword holds back the drain only where
+its bytes arrive in fewer cycles than the solver or the search needs for it.
+At T = 16 these are the codewords shorter than 73 bytes, and at T = 0 those
+shorter than 9 bytes. At T = 16 the first corrected byte of a codeword leaves
+103 cycles after its last byte when the search is free, 96 of them in the
+solver, which leaves 47 of the 150 cycles for the search of the codewords
+ahead.
 
 Resets
 ------
