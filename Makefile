@@ -32,8 +32,7 @@ all: signoff views signoff-reduced signoff-125 views-125
 # gating); the grade passes its own
 BUSY := u_ingress.head* u_rs.u_chien_forney.err3* u_rs.u_chien_forney.data3* u_rs.u_chien_forney.flags3* \
 	u_rs.u_chien_forney.inv2* u_rs.u_chien_forney.omg2* u_rs.u_chien_forney.data2* u_rs.u_chien_forney.flags2* \
-	u_rs.u_chien_forney.pair2* u_rs.u_chien_forney.pair3* u_rs.u_chien_forney.root2* u_rs.u_chien_forney.root3* \
-	u_rs.u_solver.step*
+	u_rs.u_chien_forney.pair2* u_rs.u_chien_forney.pair3* u_rs.u_chien_forney.root2* u_rs.u_chien_forney.root3*
 CLOCK_GATE := sg13g2_slgcp_1
 CLOCK_GATE_BITS := 2:8
 CLOCK_GATE_EXCEPT := $(BUSY)
@@ -304,8 +303,7 @@ GRADE_DESIGN := designs/$(DESIGN)_125.json
 # multiplexer (specification, The 125 MHz grade)
 GRADE_BUSY := u_ingress.head* u_rs.u_chien_forney.err3* u_rs.u_chien_forney.data3* u_rs.u_chien_forney.flags3* \
 	u_rs.u_chien_forney.inv2* u_rs.u_chien_forney.omg2* u_rs.u_chien_forney.data2* u_rs.u_chien_forney.flags2* \
-	u_rs.u_chien_forney.pair2* u_rs.u_chien_forney.pair3* u_rs.u_chien_forney.root2* u_rs.u_chien_forney.root3* \
-	u_rs.u_solver.step*
+	u_rs.u_chien_forney.pair2* u_rs.u_chien_forney.pair3* u_rs.u_chien_forney.root2* u_rs.u_chien_forney.root3*
 GRADE_GATING := CLOCK_GATE=sg13g2_slgcp_1 CLOCK_GATE_BITS=2:8 CLOCK_GATE_EXCEPT='$(GRADE_BUSY)' CLOCK_GATE_LEAD=730 \
 	SYNTH_EXTRA_SDC=constraints/$(DESIGN)_125_synth.sdc
 GRADE_VARS := FLOW_VARIANT=g125 SDC=$(GRADE_SDC) SYNTH_DIR=build/synth_125 LAYOUT_DIR=build/layout_125 SIGNOFF_NAME=$(DESIGN)_125 $(GRADE_GATING)
