@@ -50,16 +50,7 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=registers",
-      "+test=backpressure",
-      "+test=sixteen",
-      "+test=queued",
-      "+test=disable",
-      "+test=ended",
-      "+test=boundary",
-      "+test=boundary_stall",
-      "+test=pace",
-      "+test=ingress",
-      "+test=reset_access"
+      "+test=backpressure"
     ]
   },
   "spec": "doc/specification.rst",

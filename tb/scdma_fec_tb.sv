@@ -146,6 +146,7 @@ module scdma_fec_tb;
   longint last_progress = 0;
   bit traffic_armed = 1'b0;
   bit backpressure = 1'b0;
+  realtime run_start_ns = 0.0;
   bit [31:0] rnd_state = 32'h1234_5679;
 
   function automatic void finish_run();
@@ -160,7 +161,7 @@ module scdma_fec_tb;
 
   function automatic void fail(input string msg);
     errors++;
-    $display("error: %0.2f ns test=%s: %s", $realtime, test, msg);
+    $display("error: %0.2f ns test=%s case=%s: %s", $realtime, test, case_name, msg);
     if (errors >= 20)
       finish_run();
   endfunction
@@ -1089,35 +1090,10 @@ module scdma_fec_tb;
     final_checks(perf_limits, drain_limit, figures);
   endtask
 
-  // the park case follows, since stalls there leave the syndrome unit
-  // behind the codeword buffer when a frame parks
-  task automatic run_backpressure();
-    run_data(1'b0, 1'b0, 1'b0);
-    if (case_given)
-      return;
-    case_core_reset();
-    case_name = "park";
-    run_data(1'b0, 1'b0, 1'b0);
-  endtask
-
-  // park, corners and misframe go on with a second case after a core reset,
-  // without the drain limit, since the crowd case holds its first drain back on purpose
-  task automatic run_second_case();
-    string next = test == "park" ? "crowd" : test == "corners" ? "silent" : test == "misframe" ? "collision" : "";
-    if (case_given || next == "")
-      return;
-    case_core_reset();
-    case_name = next;
-    run_data(1'b1, 1'b0, 1'b0);
-  endtask
-
   // the decoder's pace and east stalls decide the idle cycles at these
   // burst boundaries, so PERF_BOUNDARY_MAX has no limit here
   task automatic run_boundary();
     logic [31:0] latency;
-    if (!case_given)
-      case_name = "boundary";
-    backpressure = test == "boundary_stall";
     load_case(case_name);
     start_case();
     feed_symbols();
@@ -1595,20 +1571,6 @@ module scdma_fec_tb;
     final_checks(1'b1, 1'b0, 1'b0);
   endtask
 
-  task automatic run_pace();
-    string cases [3] = '{"pace", "pace_t1", "pace_t4"};
-    if (case_given) begin
-      run_pace_case();
-      return;
-    end
-    foreach (cases[k]) begin
-      if (k > 0)
-        case_core_reset();
-      case_name = cases[k];
-      run_pace_case();
-    end
-  endtask
-
   // ingress at the rated load, each spreading interval's codes in one run;
   // the MAP processor answers within 20 cycles, so every next descriptor is
   // queued at a boundary
@@ -1736,7 +1698,11 @@ module scdma_fec_tb;
       fail({what, ": ", reset_access_result(err, value, late_err), ", expected PSLVERR 1 and 0"});
   endtask
 
+  // the sweep's points in ns follow the phase of clk to pclk, so after
+  // other cases it waits for the phase at which a run of its own starts
   task automatic run_reset_access();
+    while (longint'(($realtime - run_start_ns) * 1000.0) % 20000 != 0)
+      @(negedge clk);
     for (int early = 1; early <= 10; early++)
       for (int lag = 0; lag < 2; lag++)
         write_before_reset_end(early, lag);
@@ -1747,8 +1713,52 @@ module scdma_fec_tb;
     reg_expect(A_IRQ_ENABLE, 32'h15, "IRQ_ENABLE written after the resets");
   endtask
 
+  // the test's own case, or the case given, under the test's checks
+  task automatic run_own();
+    if (test == "reset_core")
+      run_reset_core();
+    else if (test == "reset_apb")
+      run_reset_apb();
+    else if (test == "registers")
+      run_registers();
+    else if (test == "backpressure")
+      run_data(1'b0, 1'b0, 1'b0);
+    else if (test == "boundary" || test == "boundary_stall")
+      run_boundary();
+    else if (test == "pace")
+      run_pace_case();
+    else if (test == "reset_access")
+      run_reset_access();
+    else if (test == "ingress")
+      run_ingress();
+    else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners",
+                          "collision", "sixteen", "queued", "disable", "ended"})
+      run_data(1'b1, test == "workload" || test == "park", test == "workload");
+    else
+      fail($sformatf("unknown test %s", test));
+  endtask
+
+  // a case that follows the test's own keeps its checks when run alone;
+  // data cases go without the drain limit, since crowd holds its first
+  // drain back on purpose
+  task automatic run_added();
+    if (case_name == "reset_access")
+      run_reset_access();
+    else if (case_name inside {"pace", "pace_t1", "pace_t4"})
+      run_pace_case();
+    else if (case_name == "ingress")
+      run_ingress();
+    else if (case_name == "boundary")
+      run_boundary();
+    else
+      run_data(!backpressure, 1'b0, 1'b0);
+  endtask
+
   // main
   initial begin
+    string added [$];
+    bit alone = 1'b0;
+
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("cases=%s", case_root));
     begin
@@ -1761,9 +1771,28 @@ module scdma_fec_tb;
     end
     case_given = $value$plusargs("case=%s", case_name);
     if (!case_given)
-      case_name = test == "reset_core" || test == "reset_apb" || test == "backpressure" ? "order" : test;
-    backpressure = test == "backpressure";
+      case_name = test inside {"reset_core", "reset_apb", "backpressure"} ? "order" :
+                  test == "boundary_stall" ? "boundary" : test;
+    backpressure = test == "backpressure" || test == "boundary_stall";
     $display("test %s, case %s, clk %0.3f ns", test, case_name, period_ns);
+
+    // cases that follow the test's own, each after a core reset; park
+    // follows under stalls, since they leave the syndrome unit behind the
+    // codeword buffer when a frame parks
+    case (test)
+      "park": added = '{"crowd"};
+      "latency": added = '{"pace", "pace_t1", "pace_t4"};
+      "order": added = '{"boundary"};
+      "misframe": added = '{"collision", "sixteen", "queued", "disable", "ended"};
+      "corners": added = '{"silent", "ingress"};
+      "reset_core": added = '{"reset_access"};
+      "backpressure": added = '{"park", "boundary"};
+      "pace": added = '{"pace_t1", "pace_t4"};
+      default: added = '{};
+    endcase
+    foreach (added[k])
+      if (case_given && added[k] == case_name)
+        alone = 1'b1;
 
     // reset
     rst_n = 1'b0;
@@ -1773,29 +1802,19 @@ module scdma_fec_tb;
     repeat (5) @(negedge clk);
     rst_n = 1'b1;
     repeat (10) @(negedge clk);
+    run_start_ns = $realtime;
 
-    if (test == "reset_core")
-      run_reset_core();
-    else if (test == "reset_apb")
-      run_reset_apb();
-    else if (test == "registers")
-      run_registers();
-    else if (test == "backpressure")
-      run_backpressure();
-    else if (test == "boundary" || test == "boundary_stall")
-      run_boundary();
-    else if (test == "pace")
-      run_pace();
-    else if (test == "reset_access")
-      run_reset_access();
-    else if (test == "ingress")
-      run_ingress();
-    else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners",
-                          "collision", "sixteen", "queued", "disable", "ended"}) begin
-      run_data(1'b1, test == "workload" || test == "park", test == "workload");
-      run_second_case();
-    end else
-      fail($sformatf("unknown test %s", test));
+    if (alone) begin
+      run_added();
+    end else begin
+      run_own();
+      if (!case_given)
+        foreach (added[k]) begin
+          case_core_reset();
+          case_name = added[k];
+          run_added();
+        end
+    end
     apb_sync();
     finish_run();
   end
