@@ -7,6 +7,7 @@ module frame_pool (
     input      [6:0]   wr_word,
     input      [1:0]   wr_lane,
     input      [15:0]  wr_data,
+    output reg         wr_stall,
 
     output             alloc_avail,
     output     [6:0]   alloc_page,
@@ -40,6 +41,7 @@ module frame_pool (
 
     input              dr_valid,
     output             dr_ready,
+    input              dr_urgent,
     input              dr_we,
     input      [6:0]   dr_page,
     input      [6:0]   dr_word,
@@ -166,29 +168,77 @@ module frame_pool (
     assign cq1_chan = cq_next[6:4];
     assign cq1_frame = cq_next[3:0];
 
-    // buffer ports, the ingress write first
-    wire [3:0]  wr_buf = wr_page[6:3];
+    // held ingress write
+    reg         held_valid;
+    reg  [31:0] held;
+    reg         write_waited;
+
+    wire [31:0] write_entry = {wr_page, wr_word, wr_lane, wr_data};
+    wire [31:0] write_next = held_valid ? held : write_entry;
+    wire        write_valid = held_valid | wr_valid;
+
+    // buffer ports, the ingress write first unless the reader runs short
+    // an urgent read takes the buffer, but never twice in a row against the
+    // same write, so a write is held at most one cycle, far fewer than a
+    // completed frame takes to reach the reader; the urgency is the
+    // reader's alone, so the sequencer's moves still wait for a write
+    wire [6:0]  write_page = write_next[31:25];
+    wire [3:0]  write_buf = write_page[6:3];
     wire [3:0]  dr_buf = dr_page[6:3];
-    wire [9:0]  wr_addr = {wr_page[2:0], wr_word};
+    wire [9:0]  write_addr = {write_page[2:0], write_next[24:18]};
     wire [9:0]  dr_addr = {dr_page[2:0], dr_word};
-    wire [3:0]  wr_lanes;
+    wire [1:0]  write_lane = write_next[17:16];
+    wire [15:0] write_data = write_next[15:0];
+    wire [3:0]  write_lanes;
 
-    assign wr_lanes[0] = wr_lane == 2'd0;
-    assign wr_lanes[1] = wr_lane == 2'd1;
-    assign wr_lanes[2] = wr_lane == 2'd2;
-    assign wr_lanes[3] = wr_lane == 2'd3;
+    assign write_lanes[0] = write_lane == 2'd0;
+    assign write_lanes[1] = write_lane == 2'd1;
+    assign write_lanes[2] = write_lane == 2'd2;
+    assign write_lanes[3] = write_lane == 2'd3;
 
-    assign dr_ready = ~(wr_valid & (wr_buf == dr_buf));
+    wire reader_first = dr_urgent & ~dr_we & ~write_waited;
+    wire meet = write_valid & (write_buf == dr_buf);
+    wire refused = meet & dr_valid & reader_first;
+
+    assign dr_ready = ~meet | reader_first;
 
     wire dr_go = dr_valid & dr_ready;
+
+    // holding register and ingress stall
+    // the stall is registered, so a write can still arrive in the cycle after
+    // it rises; that write always finds the held one leaving, since a write
+    // that lost its buffer takes it in the next cycle, so one entry is enough
+    wire hold = wr_valid & (held_valid | refused);
+    wire held_valid_next = hold | (held_valid & refused);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            held_valid <= 1'b0;
+            write_waited <= 1'b0;
+            wr_stall <= 1'b0;
+        end else begin
+            held_valid <= held_valid_next;
+            write_waited <= refused;
+            wr_stall <= held_valid_next & ~wr_stall;
+        end
+    end
+
+    // every arriving write is copied, which keeps the arbitration off the
+    // register's enable; held_valid says whether the copy is still owed
+    always @(posedge clk) begin
+        if (wr_valid)
+            held <= write_entry;
+    end
 
     wire [639:0] capture_all;
 
     genvar b;
     generate
         for (b = 0; b < 10; b = b + 1) begin : buffer
-            wire wsel = wr_valid & (wr_buf == b);
-            wire dsel = dr_go & (dr_buf == b);
+            wire write_here = write_valid & (write_buf == b);
+            wire read_here = dr_valid & (dr_buf == b);
+            wire wsel = write_here & ~(read_here & reader_first);
+            wire dsel = read_here & (~write_here | reader_first);
 
             // macro inputs, registered at the macro
             // the ingress and the reader sit on opposite sides of the bank, so
@@ -205,7 +255,7 @@ module frame_pool (
                     wen <= 1'b0;
                     ren <= 1'b0;
                 end else begin
-                    men <= wsel | dsel;
+                    men <= write_here | read_here;
                     ren <= dsel & ~dr_we;
                     if (b == 9)
                         wen <= wsel | (dsel & dr_we);
@@ -215,7 +265,7 @@ module frame_pool (
             end
 
             always @(posedge clk) begin
-                addr <= wsel ? wr_addr : dr_addr;
+                addr <= wsel ? write_addr : dr_addr;
             end
 
             assign fb_men[b] = men;
@@ -225,14 +275,16 @@ module frame_pool (
 
 
             // drain-side writes reach only the last buffer, which holds pages
-            // 77 to 79; the other buffers take one symbol from ingress alone
+            // 77 to 79; the other buffers take one symbol from ingress alone,
+            // and the last takes the ingress data whenever a write is here,
+            // since a drain-side write never goes before one
                         if (b == 9) begin : shared
                 reg [63:0] word;
                 reg [3:0]  lanes;
 
                 always @(posedge clk) begin
-                    word <= wsel ? {4{wr_data}} : dr_wdata;
-                    lanes <= wsel ? wr_lanes : 4'hf;
+                    word <= write_here ? {4{write_data}} : dr_wdata;
+                    lanes <= write_here ? write_lanes : 4'hf;
                 end
 
                 assign fb_din[b*64 +: 64] = word;
@@ -242,8 +294,8 @@ module frame_pool (
                 reg [3:0]  lanes;
 
                 always @(posedge clk) begin
-                    symbol <= wr_data;
-                    lanes <= wr_lanes;
+                    symbol <= write_data;
+                    lanes <= write_lanes;
                 end
 
                 assign fb_din[b*64 +: 64] = {4{symbol}};

@@ -15,6 +15,7 @@ module frame_reader (
 
     output reg        dr_valid,
     input             dr_ready,
+    output reg        dr_urgent,
     output reg [6:0]  dr_page,
     output reg [6:0]  dr_word,
     input      [63:0] dr_rdata,
@@ -201,6 +202,21 @@ module frame_reader (
             queue_count <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
             credits <= credits + {2'd0, advance} - {2'd0, queue_pop};
         end
+    end
+
+    // urgent request
+    // a request is urgent once the words ahead of it hold no more symbols
+    // than the eight cycles of a read, a cycle lost to a waiting write and
+    // the cycle by which this flag lags the credits; the pool then serves it
+    // before an ingress write
+    wire       request_next = req_free ? advance : dr_valid;
+    wire [2:0] urgent_limit = pair ? 3'd6 : 3'd4;
+
+    always @(posedge clk) begin
+        if (rst)
+            dr_urgent <= 1'b0;
+        else
+            dr_urgent <= request_next & (credits <= urgent_limit);
     end
 
     // word being emitted, one lane a cycle

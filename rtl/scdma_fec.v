@@ -211,6 +211,7 @@ module scdma_fec (
     wire [6:0]   wr_word;
     wire [1:0]   wr_lane;
     wire [15:0]  wr_data;
+    wire         wr_stall;
     wire         alloc_avail;
     wire [6:0]   alloc_page;
     wire         alloc_take;
@@ -240,6 +241,7 @@ module scdma_fec (
         .wr_word       (wr_word),
         .wr_lane       (wr_lane),
         .wr_data       (wr_data),
+        .wr_stall      (wr_stall),
         .alloc_avail   (alloc_avail),
         .alloc_page    (alloc_page),
         .alloc_take    (alloc_take),
@@ -278,6 +280,7 @@ module scdma_fec (
     wire         cq_pop;
     wire         dr_valid;
     wire         dr_ready;
+    wire         dr_urgent;
     wire         dr_we;
     wire [6:0]   dr_page;
     wire [6:0]   dr_word;
@@ -300,6 +303,7 @@ module scdma_fec (
         .wr_word     (wr_word),
         .wr_lane     (wr_lane),
         .wr_data     (wr_data),
+        .wr_stall    (wr_stall),
         .alloc_avail (alloc_avail),
         .alloc_page  (alloc_page),
         .alloc_take  (alloc_take),
@@ -328,6 +332,7 @@ module scdma_fec (
         .cq_pop      (cq_pop),
         .dr_valid    (dr_valid),
         .dr_ready    (dr_ready),
+        .dr_urgent   (dr_urgent),
         .dr_we       (dr_we),
         .dr_page     (dr_page),
         .dr_word     (dr_word),
@@ -494,6 +499,7 @@ module scdma_fec (
         .ms_last   (ms_last),
         .dr_valid  (reader_dr_valid),
         .dr_ready  (reader_dr_ready),
+        .dr_urgent (dr_urgent),
         .dr_page   (reader_dr_page),
         .dr_word   (reader_dr_word),
         .dr_rdata  (dr_rdata),

@@ -15,6 +15,7 @@ module sym_ingress (
     output reg [6:0]  wr_word,
     output reg [1:0]  wr_lane,
     output reg [15:0] wr_data,
+    input             wr_stall,
 
     input             alloc_avail,
     input      [6:0]  alloc_page,
@@ -186,7 +187,7 @@ module sym_ingress (
     wire rejecting = ch_fill & ~in_step;
     wire needs_page = opening | (in_step & ch_page_start);
     wire completing = in_step & ch_frame_end;
-    wire blocked = (needs_page & ~alloc_avail) | (completing & ~done_ready);
+    wire blocked = (needs_page & ~alloc_avail) | (completing & ~done_ready) | wr_stall;
 
     assign pop = head_valid & ~blocked;
     assign alloc_take = pop & needs_page;
@@ -197,7 +198,7 @@ module sym_ingress (
     wire [3:0]  ch_fn_next = ch_fn + 4'd1;
 
     // completion
-    assign done_valid = head_valid & completing;
+    assign done_valid = head_valid & completing & ~wr_stall;
     assign done_chan = head_chan;
     assign done_frame = frame_all[head_chan*4 +: 4];
     assign done_k1 = ch_k1;
@@ -205,9 +206,10 @@ module sym_ingress (
     assign done_pages = ch_pages;
 
     // rejections
-    // a rejecting symbol never waits, so its rejection does not depend on the
-    // page or queue state; in a cycle without one, the lowest filling channel
-    // whose enable was cleared is rejected
+    // a rejecting symbol waits only for the registered write stall, so its
+    // rejection does not depend on the page or queue state; in a cycle
+    // without one, the lowest filling channel whose enable was cleared is
+    // rejected
     wire [7:0] stale = fill_all & ~cfg_en;
     reg  [2:0] stale_chan;
     integer s;
@@ -219,7 +221,7 @@ module sym_ingress (
                 stale_chan = s[2:0];
     end
 
-    wire        sym_reject = head_valid & rejecting;
+    wire        sym_reject = head_valid & rejecting & ~wr_stall;
     wire        stale_reject = (stale != 8'd0) & ~sym_reject;
     wire        rejected = sym_reject | stale_reject;
     wire [2:0]  rej_chan = sym_reject ? head_chan : stale_chan;
