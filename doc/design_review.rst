@@ -27,7 +27,7 @@ First review
      - serious
      - The pool is 80 pages of 128 words, taken four spreading intervals at
        a time and returned at the end of the drain. An ingress write goes
-       first on a shared buffer and the read-ahead queue covers the lost
+       first on a shared buffer while the read-ahead queue covers the lost
        read.
      - ``aligned``
    * - R2

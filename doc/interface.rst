@@ -182,8 +182,11 @@ West symbols
 
 One symbol a cycle is taken while space lasts. ``sym_ready`` falls when the
 skid buffer is full, which happens only when the symbol at its head waits for
-a free page or a completion-queue entry. Symbols that the framing rules of the
-specification drop are still taken, and counted in ``CNT_SYM_DROP``.
+a free page or a completion-queue entry, or for one cycle after an ingress
+write lost its frame buffer to the reader. Such cycles never follow each
+other, so ingress keeps at least half of its rate. Symbols that the framing
+rules of the specification drop are still taken, and counted in
+``CNT_SYM_DROP``.
 
 North descriptors
 ~~~~~~~~~~~~~~~~~
@@ -406,8 +409,10 @@ Shared resources
        gets the new one.
    * - An ingress write and a drain-side access to the same frame buffer
      - The write goes first and the drain-side access repeats in the next
-       cycle. No symbol or read is lost, and the drain figure includes the
-       lost cycle.
+       cycle, unless the access is a frame read and the reader's read-ahead
+       has run low. That read goes first, and the write follows in the next
+       cycle. No symbol or read is lost, and the reader's output never waits
+       for a write.
    * - A context save and a context restore of the same channel
      - The restore waits until the save is written.
    * - A context save of one channel and a restore of another

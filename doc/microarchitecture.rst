@@ -114,7 +114,10 @@ sym_ingress
 
 * West port pins, registered at the input.
 * Pool write: ``wr_valid``, ``wr_page[6:0]``, ``wr_word[6:0]``,
-  ``wr_lane[1:0]``, ``wr_data[15:0]`` (``sym_i`` in 15:8). Never refused.
+  ``wr_lane[1:0]``, ``wr_data[15:0]`` (``sym_i`` in 15:8), and
+  ``wr_stall`` in. A write that loses its buffer is held in the pool, which
+  raises ``wr_stall`` for the next cycle, and the head symbol waits in that
+  cycle.
 * Page allocation: ``alloc_avail``, ``alloc_page[6:0]`` in; ``alloc_take``
   out. A take in one cycle may be followed by another in the next.
 * Completion: ``done_valid``, ``done_chan[2:0]``, ``done_frame[3:0]``,
@@ -132,11 +135,13 @@ frame_pool
 * Completion queue, 16 entries: head ``cq_valid``, ``cq_chan``,
   ``cq_frame``, ``cq_k1``, ``cq_cm``, ``cq_pages`` and second entry
   ``cq1_valid``, ``cq1_chan``, ``cq1_frame``; ``cq_pop`` in.
-* Drain-side port: ``dr_valid``, ``dr_ready``, ``dr_we``, ``dr_page[6:0]``,
-  ``dr_word[6:0]``, ``dr_wdata[63:0]`` in; read data returns in request
-  order, exactly 6 cycles after the accepted request, as ``dr_rvalid`` and
-  ``dr_rdata[63:0]``, the whole word. ``dr_ready`` is low in a cycle in which
-  the ingress write goes to the same buffer.
+* Drain-side port: ``dr_valid``, ``dr_ready``, ``dr_urgent``, ``dr_we``,
+  ``dr_page[6:0]``, ``dr_word[6:0]``, ``dr_wdata[63:0]`` in; read data
+  returns in request order, exactly 6 cycles after the accepted request, as
+  ``dr_rvalid`` and ``dr_rdata[63:0]``, the whole word. ``dr_ready`` is low
+  in a cycle in which the ingress write goes to the same buffer. The write
+  goes first unless ``dr_urgent`` is high on a read and the write was not
+  already held back in the previous cycle.
 * Buffer pins: ``fb_men[9:0]``, ``fb_wen[9:0]``, ``fb_ren[9:0]``,
   ``fb_addr[99:0]``, ``fb_din[639:0]``, ``fb_bm[639:0]``, ``fb_dout[639:0]``.
 * Read capture: each buffer's ``dout`` is registered at the buffer. The
@@ -158,7 +163,10 @@ frame_reader
 * Mini-slot commands: ``ms_valid``, ``ms_ready``, ``ms_index[5:0]``,
   ``ms_first`` (the mini-slot's first symbol starts a burst), ``ms_last``
   (its last symbol ends the burst).
-* Drain-side port to ``frame_pool`` (reads only).
+* Drain-side port to ``frame_pool`` (reads only). ``dr_urgent`` is high
+  with a request when at most four words held a credit in the cycle before
+  (six in a 2-code mini-slot), so that the words ahead cover the eight
+  cycles of a read and a cycle lost to a held write.
 * Symbol stream: ``rd_valid``, ``rd_ready``, ``rd_i[7:0]``, ``rd_q[7:0]``,
   ``rd_first``, ``rd_last``.
 * ``idle``: no command or read in flight.

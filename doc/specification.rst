@@ -167,9 +167,12 @@ symbol is lost.
 
 Each buffer is single-ported. An ingress write and a drain-side access to the
 same buffer in one cycle are resolved in favour of the write, and the
-drain-side access is repeated in the next cycle. Drain-side accesses are the
-reader's reads, and the sequencer's survivor and codeword moves to and from
-pages 77 to 79.
+drain-side access is repeated in the next cycle. The exception is a read of
+the reader whose read-ahead has run low. That read goes first, and the write
+is held in the pool and goes in the next cycle, before any read. Ingress
+moves no symbol in the cycle after a write is held. Drain-side accesses are
+the reader's reads, and the sequencer's survivor and codeword moves to and
+from pages 77 to 79.
 
 Burst descriptors
 -----------------
@@ -526,7 +529,13 @@ restore and save take 8 cycles each of the 64x64 store. A frame that parks
 or unparks an unfinished codeword also moves 12 survivor words and up to 32
 codeword words, and the codeword buffer takes 4 bytes a cycle, which costs
 about 70 cycles each way. Ingress writes that meet the reader on a buffer
-cost nothing, because each read serves two to four symbols of a mini-slot.
+cost nothing, because a read whose read-ahead has run low goes before the
+write. The drain and boundary figures therefore hold at any ingress load up
+to one symbol a cycle, with the codes of each spreading interval in any order
+and the channels interleaved in any way. Each read serves two to four symbols
+of a mini-slot, and the reader never takes a buffer twice in a row against
+the same write. Ingress thus keeps at least half of its peak while it writes
+into the buffer being read, against the 39% that eight channels need.
 The survivor and park moves are different, since they move one word for each
 access of u_fb9: ingress filling pages 72 to 76 at full rate leaves them only
 its gaps, which delays the park but loses nothing.
