@@ -116,8 +116,8 @@ sym_ingress
 * Pool write: ``wr_valid``, ``wr_page[6:0]``, ``wr_word[6:0]``,
   ``wr_lane[1:0]``, ``wr_data[15:0]`` (``sym_i`` in 15:8), and
   ``wr_stall`` in. A write that loses its buffer is held in the pool, which
-  raises ``wr_stall`` for the next cycle, and the head symbol waits in that
-  cycle.
+  raises ``wr_stall`` for the next cycle, never for two in a row, and the
+  head symbol waits while it is high.
 * Page allocation: ``alloc_avail``, ``alloc_page[6:0]`` in; ``alloc_take``
   out. A take in one cycle may be followed by another in the next.
 * Completion: ``done_valid``, ``done_chan[2:0]``, ``done_frame[3:0]``,

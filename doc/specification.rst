@@ -178,9 +178,9 @@ same buffer in one cycle are resolved in favour of the write, and the
 drain-side access is repeated in the next cycle. The exception is a read of
 the reader whose read-ahead has run low. That read goes first, and the write
 is held in the pool and goes in the next cycle, before any read. Ingress
-moves no symbol in the cycle after a write is held. Drain-side accesses are
-the reader's reads, and the sequencer's survivor and codeword moves to and
-from pages 77 to 79.
+waits for one cycle after a write is held, but never for two cycles in a
+row. Drain-side accesses are the reader's reads, and the sequencer's
+survivor and codeword moves to and from pages 77 to 79.
 
 Burst descriptors
 -----------------

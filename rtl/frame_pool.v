@@ -173,22 +173,20 @@ module frame_pool (
 
     // held ingress write
     reg         held_valid;
-    reg  [31:0] held;
+    reg  [27:0] held;
+    reg  [9:0]  held_here;
     reg         write_waited;
 
-    wire [31:0] write_entry = {wr_page, wr_word, wr_lane, wr_data};
-    wire [31:0] write_next = held_valid ? held : write_entry;
-    wire        write_valid = held_valid | wr_valid;
+    wire [27:0] write_entry = {wr_page[2:0], wr_word, wr_lane, wr_data};
+    wire [27:0] write_next = held_valid ? held : write_entry;
 
     // buffer ports, the ingress write first unless the reader runs short
     // an urgent read takes the buffer, but never twice in a row against the
     // same write, so a write is held at most one cycle, far fewer than a
     // completed frame takes to reach the reader; the urgency is the
     // reader's alone, so the sequencer's moves still wait for a write
-    wire [6:0]  write_page = write_next[31:25];
-    wire [3:0]  write_buf = write_page[6:3];
     wire [3:0]  dr_buf = dr_page[6:3];
-    wire [9:0]  write_addr = {write_page[2:0], write_next[24:18]};
+    wire [9:0]  write_addr = write_next[27:18];
     wire [9:0]  dr_addr = {dr_page[2:0], dr_word};
     wire [1:0]  write_lane = write_next[17:16];
     wire [15:0] write_data = write_next[15:0];
@@ -199,8 +197,15 @@ module frame_pool (
     assign write_lanes[2] = write_lane == 2'd2;
     assign write_lanes[3] = write_lane == 2'd3;
 
+    // the buffers decoded on each side, the held write's when it is loaded,
+    // so that the hold adds one gate ahead of the wires across the bank
+    wire [9:0]  entry_here;
+    wire [9:0]  dr_here;
+    wire [9:0]  read_here;
+    wire [9:0]  write_here = held_valid ? held_here : entry_here;
+
     wire reader_first = dr_urgent & ~dr_we & ~write_waited;
-    wire meet = write_valid & (write_buf == dr_buf);
+    wire meet = (write_here & dr_here) != 10'd0;
     wire refused = meet & dr_valid & reader_first;
 
     assign dr_ready = ~meet | reader_first;
@@ -229,8 +234,10 @@ module frame_pool (
     // every arriving write is copied, which keeps the arbitration off the
     // register's enable; held_valid says whether the copy is still owed
     always @(posedge clk) begin
-        if (wr_valid)
+        if (wr_valid) begin
             held <= write_entry;
+            held_here <= entry_here;
+        end
     end
 
     wire [639:0] capture_all;
@@ -238,10 +245,13 @@ module frame_pool (
     genvar b;
     generate
         for (b = 0; b < 10; b = b + 1) begin : buffer
-            wire write_here = write_valid & (write_buf == b);
-            wire read_here = dr_valid & (dr_buf == b);
-            wire wsel = write_here & ~(read_here & reader_first);
-            wire dsel = read_here & (~write_here | reader_first);
+            assign entry_here[b] = wr_valid & (wr_page[6:3] == b);
+            assign dr_here[b] = dr_buf == b;
+            assign read_here[b] = dr_valid & dr_here[b];
+
+            wire reader_takes = read_here[b] & reader_first;
+            wire wsel = write_here[b] & ~reader_takes;
+            wire dsel = read_here[b] & (~write_here[b] | reader_first);
 
             // macro inputs, registered at the macro
             // the ingress and the reader sit on opposite sides of the bank, so
@@ -258,7 +268,7 @@ module frame_pool (
                     wen <= 1'b0;
                     ren <= 1'b0;
                 end else begin
-                    men <= write_here | read_here;
+                    men <= write_here[b] | read_here[b];
                     ren <= dsel & ~dr_we;
                     if (b == 9)
                         wen <= wsel | (dsel & dr_we);
@@ -286,8 +296,8 @@ module frame_pool (
                 reg [3:0]  lanes;
 
                 always @(posedge clk) begin
-                    word <= write_here ? {4{write_data}} : dr_wdata;
-                    lanes <= write_here ? write_lanes : 4'hf;
+                    word <= write_here[b] ? {4{write_data}} : dr_wdata;
+                    lanes <= write_here[b] ? write_lanes : 4'hf;
                 end
 
                 assign fb_din[b*64 +: 64] = word;
