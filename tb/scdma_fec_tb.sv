@@ -1199,6 +1199,108 @@ module scdma_fec_tb;
   // reset length and its offset into the access, in pclk cycles
   logic [7:0] pending_cases [$] = '{8'h12, 8'h35, 8'h16, 8'h31, 8'h13, 8'h14, 8'h33, 8'h34};
 
+  // a write met by a core reset from the given falling clk edge after its
+  // setup phase begins; it returns once the bridge's 12 pclk cycles after
+  // the reset have passed
+  task automatic write_met_by_reset(input int reset_cycles, input int offset, input logic [12:0] addr,
+                                    input logic [31:0] data, output bit err, output bit met);
+    logic [31:0] rdata;
+    bit abandoned;
+    bit began = 1'b0;
+    realtime rise_ns;
+    @(negedge pclk);
+    fork
+      begin
+        apb_access(1'b1, addr, data, 4'hF, rdata, err, abandoned);
+        met = began;
+      end
+      begin
+        repeat (offset) @(negedge clk);
+        rst_n = 1'b0;
+        began = 1'b1;
+        repeat (reset_cycles) @(negedge clk);
+        rst_n = 1'b1;
+        rise_ns = $realtime;
+      end
+    join
+    if (abandoned)
+      fail($sformatf("write of %h met by a core reset %0d clk cycles into it did not complete", addr, offset));
+    while ($realtime - rise_ns < 240.0)
+      @(negedge pclk);
+  endtask
+
+  // PROFILE_LO writes met by resets of 1 and 2 clk cycles at every offset
+  // until the write ends before the reset. Each point is run first with a
+  // CHAN_CFG write and then with the PROFILE_LO write, both at the phase of
+  // clk to pclk at which the run started, so that both writes reach the
+  // core in the same cycle and every offset moves the reset by one cycle.
+  // The core answers a register write in the cycle in which it performs
+  // it, so the staged half must change exactly where one of the two writes
+  // ended without PSLVERR.
+  task automatic staged_write_reset(input int entry);
+    logic [12:0] lo = A_PROFILE + 13'(8 * entry);
+    logic [12:0] hi = lo + 13'd4;
+    logic [31:0] staged = 32'h0F0F_0F0F;
+    logic [31:0] value;
+    logic [31:0] high;
+    logic [31:0] rdata;
+    logic [31:0] got;
+    logic [31:0] got_high;
+    bit reference_err;
+    bit err;
+    bit later_err;
+    bit read_err;
+    bit met;
+    bit abandoned;
+    int point = 0;
+    string what;
+
+    reg_wr(lo, staged);
+    reg_wr(hi, 32'h7E57_FFFF);
+    apb_sync();
+    hold_apb();
+    for (int reset_cycles = 1; reset_cycles <= 2; reset_cycles++) begin
+      met = 1'b1;
+      for (int offset = 1; met; offset++) begin
+        value = 32'hC0DE_0000 + 32'(point);
+        high = 32'h7E57_0000 + 32'(point);
+        what = $sformatf("PROFILE_LO write met by a %0d-cycle core reset %0d clk cycles into it", reset_cycles, offset);
+        point++;
+
+        // reference
+        while (longint'(($realtime - run_start_ns) * 1000.0) % 20000 != 0)
+          @(negedge clk);
+        write_met_by_reset(reset_cycles, offset, A_CHAN_CFG + 13'd8, 32'h0000_20C3, reference_err, met);
+
+        // the same point with PROFILE_LO
+        while (longint'(($realtime - run_start_ns) * 1000.0) % 20000 != 0)
+          @(negedge clk);
+        write_met_by_reset(reset_cycles, offset, lo, value, err, met);
+        apb_access(1'b1, hi, high, 4'hF, rdata, later_err, abandoned);
+        apb_access(1'b0, lo, 0, 4'h0, got, read_err, abandoned);
+        later_err |= read_err;
+        apb_access(1'b0, hi, 0, 4'h0, got_high, read_err, abandoned);
+        later_err |= read_err;
+        $display("%s: PSLVERR %b, staged half %s, CHAN_CFG write at the same point PSLVERR %b", what, err,
+                 got === value ? "written" : "kept", reference_err);
+        if (later_err)
+          fail({what, ": an access to the entry 12 pclk cycles after the reset ended with PSLVERR"});
+        else if (got_high !== high)
+          fail($sformatf("%s: PROFILE_HI reads %h after it was written with %h", what, got_high, high));
+        else if (got !== value && got !== staged)
+          fail($sformatf("%s: PROFILE_LO reads %h, neither the staged %h nor the written %h", what, got, staged, value));
+        else if (got === value && err && reference_err)
+          fail($sformatf("%s: ended with PSLVERR, as did the CHAN_CFG write at the same point, %s %h to %h",
+                         what, "but the staged half changed from", staged, value));
+        else if (got !== value && (!err || !reference_err))
+          fail($sformatf("%s: PSLVERR %b and the CHAN_CFG write at the same point PSLVERR %b, but the staged half kept %h",
+                         what, err, reference_err, staged));
+        staged = got;
+      end
+    end
+    release_apb();
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] rdata;
     logic [31:0] value;
@@ -1235,6 +1337,7 @@ module scdma_fec_tb;
 
     for (int k = 0; k < pending_cases.size(); k++)
       pending_write_reset(pending_cases[k][7:4], pending_cases[k][3:0], k < 2, entry);
+    staged_write_reset(entry);
 
     start_case();
     feed_symbols();
