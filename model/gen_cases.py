@@ -1418,6 +1418,121 @@ def ingress():
     return case
 
 
+# a channel whose K falls from 32 to 12 keeps a page of its large frame in
+# slot 6 of its page list while another channel's frame holds that page
+class ShrinkCase(Case):
+    def image(self, chan, period):
+        key = (chan, period)
+        if chan == self.shrunk and period >= 2 and key not in self.images:
+            _, cm_log2, first = self.settings[chan]
+            symbols = [[self.idle() for _ in range(CODES)] for _ in range(self.small_k)]
+            self.images[key] = Image(chan, period, (first + period) & 0xF, self.small_k, cm_log2, symbols,
+                                     [None] * (CODES >> cm_log2))
+        return super().image(chan, period)
+
+    def timed(self, items, phase):
+        items = super().timed(items, phase)
+        if items and items[0].chan == self.shrunk:
+            for item in items[self.images[(self.shrunk, 2)].first_item:]:
+                item.time += self.delay
+        return items
+
+    def finish(self, entries):
+        super().finish(entries)
+        chan = self.shrunk
+        cm_log2 = self.settings[chan][1]
+        firsts = [self.streams[holder][0] for holder in self.holders]
+        self.opened_at = min(i for i, entry in enumerate(entries) if entry[0] in firsts)
+        self.wait_marks = {self.opened_at}
+        self.midwrites = [(self.opened_at, 0x100 + 4 * chan,
+                           chan_cfg(True, self.small_k, cm_log2, self.images[(chan, 1)].number))]
+
+    # pages taken lowest first in symbol order until the small frame
+    # completes, with the large frame's pages back before the holders open
+    def page_lists(self, entries):
+        place = {}
+        for (chan, period), image in self.images.items():
+            items = self.streams[chan][image.first_item:image.first_item + image.k * CODES]
+            for offset, item in enumerate(items):
+                place[id(item)] = (chan, period, offset)
+        free = set(range(PAGES))
+        lists = {key: [] for key in self.images}
+        steps = []
+        done = None
+        cycle = 0
+        for item, gap, _ in entries:
+            cycle += gap + 1
+            chan, period, offset = place.get(id(item), (None, None, None))
+            if chan is None:
+                continue
+            key = (chan, period)
+            if offset % 512 == 0:
+                page = min(free)
+                free.remove(page)
+                lists[key].append(page)
+                steps.append((cycle, key, page))
+            if offset == self.images[key].k * CODES - 1:
+                if key == (self.shrunk, 1):
+                    free |= set(lists[key])
+                if key == (self.shrunk, 2):
+                    done = (cycle, set(free))
+        return lists, steps, done
+
+    def check(self, block, entries):
+        problems = super().check(block, entries)
+        sizes = {chan: [f.k for f in block.frames if f.chan == chan] for chan in (self.shrunk,) + self.holders}
+        planned = {self.shrunk: [32, self.small_k]} | {holder: [32] for holder in self.holders}
+        if sizes != planned:
+            problems.append(f"frame sizes {sizes}, planned {planned}")
+        if self.opened_at <= self.entry_index(entries, self.shrunk, 1, 32 * CODES - 1):
+            problems.append("a holder opens its frame before the large frame completes")
+
+        # slot 6 of the small frame names a holder's page with no lower page
+        # free and the small frame's own pages above it, and a holder takes a
+        # page after the small frame has drained. A return that freed slot 6
+        # as well would hand that page to a second frame.
+        lists, steps, (done, free) = self.page_lists(entries)
+        stale = lists[(self.shrunk, 1)][6]
+        small = lists[(self.shrunk, 2)]
+        held = [page for (chan, _), pages in lists.items() if chan in self.holders for page in pages]
+        if stale not in held or min(free) < stale or min(small) < stale:
+            problems.append(f"slot 6 names page {stale}, the small frame holds {small}, and {min(free)} is free")
+        if not any(cycle > done + self.drain_margin and key[0] in self.holders for cycle, key, _ in steps):
+            problems.append("no holder takes a page after the small frame has drained")
+        return problems
+
+
+def shrink():
+    case = ShrinkCase("shrink", 1717, 2.0)
+    case.profile(0x0F0, profile_entry(3, 4, 60, seed=0x6C3E))
+    case.profile(0x0F1, profile_entry(1, 2, 24, seed=0x1D4F))
+    case.profile(0x0F2, profile_entry(4, 8, 120, seed=0x2E50))
+    case.shrunk = 2
+    case.holders = (0, 1)
+    case.small_k = 12
+    case.drain_margin = 1500
+    case.channel(2, 32, 2, 4, preamble=6)
+    case.channel(0, 32, 2, 10, preamble=6)
+    case.channel(1, 32, 3, 7, preamble=6)
+
+    # channel 2 fills a frame of eight pages alone and drains it before
+    # channels 0 and 1 open theirs, which hold pages 0 to 7 from their
+    # fourth page on. Channel 2 then fills a frame of three pages at K = 12,
+    # which completes and drains while both still fill.
+    case.image(2, 1).interval = 1.0
+    case.burst(2, 1, 4, 3, 0x0F1)
+    case.image(2, 2).interval = 2.0
+    case.burst(2, 2, 8, 6, 0x0F0)
+    case.phase = {2: 0.0, 0: 4400.0, 1: 4402.0}
+    case.delay = 7100.0
+    for chan in case.holders:
+        case.image(chan, 1).interval = 4.0
+        case.fill(chan, 1, [0x0F0, 0x0F1, 0x0F2], longest=8)
+    case.group_order = [(2, 1), (2, 2), (0, 1), (1, 1)]
+    case.completion_order = [2, 2, 0, 1]
+    return case
+
+
 CASE_BUILDERS = {
     "workload": workload,
     "latency": latency,
@@ -1439,6 +1554,7 @@ CASE_BUILDERS = {
     "pace_t1": pace_t1,
     "pace_t4": pace_t4,
     "ingress": ingress,
+    "shrink": shrink,
 }
 
 
