@@ -1783,6 +1783,7 @@ module scdma_fec_tb;
       "park": added = '{"crowd"};
       "latency": added = '{"pace", "pace_t1", "pace_t4"};
       "order": added = '{"boundary"};
+      "profile": added = '{"shrink"};
       "misframe": added = '{"collision", "sixteen", "queued", "disable", "ended"};
       "corners": added = '{"silent", "ingress"};
       "reset_core": added = '{"reset_access"};
