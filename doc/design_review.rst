@@ -28,7 +28,7 @@ First review
      - The pool is 80 pages of 128 words, taken four spreading intervals at
        a time and returned at the end of the drain. An ingress write goes
        first on a shared buffer while the read-ahead queue covers the lost
-       read.
+       read, and a read whose read-ahead has run low goes first (p4).
      - ``aligned``
    * - R2
      - Seven channels park unfinished 255-byte codewords in the codeword
@@ -460,3 +460,85 @@ stays release 1.3's byte for byte.
      - moderate
      - They stay on ``clk``; the power breakdown gives their share.
      - r28 and r28r: SIGNOFF PASS; the spares' share 1.47 mW of 40.3 mW (base)
+
+Release 1.5 and the RTL repairs
+-------------------------------
+
+The findings below were raised on release 1.4 by running cases at the ports
+against the requirements and the documents. Each is mended in the RTL, and
+each has a case of its own that failed before the mend. All three levels are
+laid out again from the new netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - p1
+     - A burst saved at a frame end is restored by a frame whose number is
+       the saved one plus 1 modulo 16. Sixteen rejected frames later, or a
+       disable of sixteen frame periods, the next whole frame takes the
+       saved burst's end as its own mini-slots, and its last codeword leaves
+       as good data.
+     - serious
+     - Ingress keeps a loss flag for each channel, set by a rejected frame
+       or a cleared enable and carried with each completed frame. A saved
+       burst is restored only when the flag is clear, and is otherwise
+       dropped with the lost-burst byte.
+     - ``misframe``, cases ``sixteen``, ``queued`` and ``disable``
+   * - p2
+     - A burst whose one codeword left within its first frame, followed by a
+       rejected frame, gets a second ``out_burst_end`` (the lost-burst byte)
+       and ``ctx_drop``. A burst too short for any codeword gets one too.
+     - moderate
+     - The context store records at the save whether a codeword of the burst
+       is unfinished or still to come, and only such a burst gets the
+       lost-burst byte.
+     - ``misframe``, case ``ended``
+   * - p3
+     - The solver aligned its window and computed the evaluator in 49 cycles
+       after its 2T x 3, for every codeword, so frames of short codewords
+       drained in 5,160 to 9,576 cycles.
+     - serious
+     - The evaluator comes out of the same recursion as the locator, and
+       the syndromes enter scaled, so a codeword holds the solver for
+       2T x 3 + 1 cycles and the search takes both polynomials at once.
+     - ``latency``, cases ``pace``, ``pace_t1`` and ``pace_t4``
+   * - p4
+     - An interval's 128 codes sent in 128 consecutive cycles by each
+       channel, at 41 Msym/s in all, stopped the reader behind ingress
+       writes into the buffer it read: drains of 4,466 to 4,966 cycles.
+     - serious
+     - A read whose read-ahead has run low goes before the write, which is
+       held for one cycle while ``sym_ready`` falls for one cycle, never two
+       in a row.
+     - ``corners``, case ``ingress``
+   * - p5
+     - The sequencer's boundary assertion counted cycles in which the decoder
+       or the east port held the reader, and stopped the simulation on a
+       frame of 22 short bursts.
+     - moderate
+     - The assertion counts only the cycles that the sequencer causes, and
+       only where the next header was queued at the burst's last symbol.
+     - ``order`` and ``backpressure``, case ``boundary``
+   * - p6
+     - An APB write taken while the core-reset flag was already up, or met
+       by a second short reset while the first one's acknowledge was still
+       high, was performed after the reset and ended with OKAY.
+     - serious
+     - The core half sets a phase bit opposite to the acknowledge in each
+       reset cycle and clears the flag only when that phase returns. The
+       pclk half refuses every access that sees the flag or the core-reset
+       level before its request goes out.
+     - ``reset_core``, sweeps of ``reset_access``
+   * - p7
+     - A ``PROFILE_LO`` write reaching the core in the first cycle of a core
+       reset loaded the staged half, and its access ended with PSLVERR.
+     - minor
+     - The staging register waits for the reset to end, as every other
+       register's write does.
+     - ``reset_core``
