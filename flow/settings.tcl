@@ -272,9 +272,14 @@ set ::clock_trunk_limit 6
 # timing repair after the tree
 # hold into the srams needs the wider margin; sign-off takes the slow corner's
 # wires 12% above the flow's extraction, hence the electrical margin in percent
-set ::setup_margin 0.05
 set ::hold_margin 0.1
 set ::electrical_margin 15
+# the 106 MHz levels keep 0.80 ns of setup slack at sign-off for a metal fix;
+# with repair aimed at 0.05 ns the netlist of release 1.5 read -0.03 ns at
+# sign-off (r29a), 0.38 ns less than the flow's extraction on that path, so
+# repair on the tree and the routes and the eco at extracted parasitics aim
+# at 1.2 ns
+set ::setup_margin 1.2
 # the grade keeps 0.40 ns of setup slack at sign-off for a metal fix; its
 # trials ranged from +0.34 to +0.80 ns at sign-off with repair aimed at
 # 0.05 ns, and sign-off read 0.11 ns less than the flow's extraction on the
@@ -286,7 +291,7 @@ if {$::variant eq "g125"} {
 
 # eco on the routed layout, at extracted parasitics
 set ::eco_hold_margin 0.12
-set ::eco_setup_margin 0.0
+set ::eco_setup_margin 1.2
 if {$::variant eq "g125"} {
     set ::eco_setup_margin 0.5
 }
