@@ -23,20 +23,20 @@ sized from r18 without spares or hold buffers.
      - Core (um)
      - Die (um)
      - Die area (um2)
-     - Utilization, 1.1 (r22, r22r)
-     - Utilization, 1.4 (r28)
+     - Utilization, 1.4 (r28, r28r)
+     - Utilization, 1.5 (r30, r30r)
    * - Base
      - 3,744.48 x 2,343.60
      - 3,784.80 x 2,386.44
      - 9,032,198
-     - 49.24%
      - 48.74%
+     - 49.09%
    * - Reduced
      - 3,305.76 x 2,343.60 (1.1: 3,330.24)
      - 3,346.08 x 2,386.44 (1.1: 3,370.56)
      - 7,985,219 (1.1: 8,043,639)
-     - 55.23%
      - 55.14%
+     - 55.45%
 
 Both outlines take their pins from the pin-order file
 (``flow/pin_order.tsv``), written from release 1.1's base layout, which
@@ -44,9 +44,9 @@ lists every signal pin's edge, place along the edge, layer, centre and
 shape; the reduced outline moves the east ones with the edge, and takes the
 base outline's scan order. ``flow/compare_outlines.py`` compares the routed
 DEFs: against release 1.1's base DEF the base outline of 1.4 has 0 of 208
-pins moved (``--same-die``), and against the base of 1.4 the reduced outline
-has the 187 west, north and south pins in place and each of the 21 east
-pins moved west by 438.72 um. Sign-off's frozen check holds the reduced
+pins moved (``--same-die``), and against the base of 1.5 the reduced outline
+of 1.5 has the 187 west, north and south pins in place and each of the 21
+east pins moved west by 438.72 um. Sign-off's frozen check holds the reduced
 layout's ports, logic and pin order to the base layout's; sizes, buffers and
 placement differ. Both carry the same 171 spare groups: the grid's 107, each
 outline on its own pitch (200 um and 187.8 um), and 64 groups for reach that
@@ -63,7 +63,7 @@ west; each keeps its orientation.
 
    * - Macro
      - Base (um)
-     - Reduced, 1.4 (um)
+     - Reduced, 1.4 and 1.5 (um)
      - Move (1.1's move)
    * - ``u_cwbuf``, south-east corner
      - 3,068.24, 32.68
@@ -98,59 +98,60 @@ the west band (trials r27c to r27h in ``runs/power_106.rst``).
 Timing and IR drop
 ------------------
 
-Sign-off figures of the release run of release 1.4 (commit 6e07d6d, r28
-and r28r), at slow for setup and at fast and slow for hold, with 5% OCV,
-and those of release 1.1 (commit 1370170, r22 and r22r):
+Sign-off figures of the release run of release 1.5 (commit 67aed76, r30
+and r30r), at slow for setup and at fast and slow for hold, with 5% OCV,
+and those of release 1.4 (commit 6e07d6d, r28 and r28r):
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
+     - Base (r30)
+     - Reduced (r30r)
      - Base (r28)
      - Reduced (r28r)
-     - Base (r22)
-     - Reduced (r22r)
    * - Setup slack
+     - +0.845 ns
+     - +1.231 ns
      - +1.487 ns
      - +1.676 ns
-     - +1.254 ns
-     - +1.122 ns
    * - Hold slack, fast and slow, both modes
+     - +0.118 and +0.338 ns
+     - +0.122 and +0.369 ns
      - +0.122 and +0.255 ns
      - +0.126 and +0.287 ns
-     - +0.120 and +0.385 ns
-     - +0.127 and +0.412 ns
    * - Clock pin slew at typical, every pin (``make measure``)
+     - 108.2 ps
+     - 81.0 ps
      - 89.8 ps
      - 95.2 ps
-     - 65.3 ps
-     - 84.1 ps
    * - Register skew at slow (``make measure``)
+     - 0.715 ns
+     - 0.676 ns
      - 0.513 ns
      - 0.490 ns
-     - 0.492 ns
-     - 0.524 ns
    * - Skew of the port registers
+     - 0.155 ns
+     - 0.210 ns
      - 0.204 ns
      - 0.196 ns
-     - 0.101 ns
-     - 0.172 ns
    * - First global route over the adjusted capacity
+     - 12 gcell edges, 13 tracks, 8 in the north channel
+     - 5 gcell edges, 5 tracks, 3 in the north channel
      - 6 gcell edges, 6 tracks, none in the channels
      - 2 gcell edges, 2 tracks, none in the channels
-     - 5 gcell edges, 5 tracks
-     - 12 gcell edges, 12 tracks
    * - Static IR drop, VDD and VSS
+     - 0.3451% and 0.3234% at 41.2 mW
+     - 0.3292% and 0.2603% at 40.1 mW
      - 0.3009% and 0.2456% at 40.3 mW
      - 0.3256% and 0.2688% at 39.4 mW
-     - 0.520% and 0.505% at 67.7 mW
-     - 0.494% and 0.487% at 66.3 mW
 
 No gcell edge of either first global route exceeds its real capacity, and
 both route with no violation; sign-off's drc and lvs pass on both. Both grids
 are fed at both ends of every TopMetal1 strap; the reduced one has 88 feeds
-on each rail against 98 and 100, over a core 12% smaller. The drop follows
-the power, which clock gating took down by about 40%.
+on each rail against 98 and 100, over a core 12% smaller. Every drop stays
+under 0.35%, against the block's share of 1% (scdma_fec integration,
+section IR-drop budget).
 
 125 MHz grade
 -------------

@@ -2,8 +2,8 @@ scdma_fec integration
 =====================
 
 ``scdma_fec`` is delivered as a flat hard block in IHP SG13G2, timed at
-106 MHz on ``clk`` and 50 MHz on ``pclk``. Since release 1.4 it holds
-51,312 cells and 13 SRAMs (synthesis with clock gates at 9.43 ns, sign-off's
+106 MHz on ``clk`` and 50 MHz on ``pclk``. Since release 1.5 it holds
+51,397 cells and 13 SRAMs (synthesis with clock gates at 9.43 ns, sign-off's
 count) and comes in two outlines laid out from that one netlist, the base
 outline and the reduced outline. Both are signed off:
 sign-off ended in SIGNOFF PASS on each in the release run of release 1.1, of
@@ -16,17 +16,21 @@ of its own, signed off from commit 0a40bb3 (layout r26, run record of
 release 1.3); the 106 MHz outlines stay as released in 1.1. Release 1.4
 rebuilds both 106 MHz outlines with clock gates and spare groups for reach,
 signed off from commit 6e07d6d (layouts r28 and r28r, run record of release
-1.4), with a narrower reduced outline. The reduced
-outline runs at 106 MHz only (section 125 MHz grade). Each 106 MHz outline carries 171 groups of spare cells for metal-only
-changes. Its ports, registers and transfer rules are given in the
-scdma_fec interface description and its function in the scdma_fec
-specification. What sign-off leaves out is listed under Known items.
+1.4), with a narrower reduced outline. Release 1.5 repairs seven faults of
+the RTL (design review, section Release 1.5 and the RTL repairs) and lays
+both 106 MHz outlines out again from the new netlist, signed off from commit
+67aed76 (layouts r30 and r30r, run record of release 1.5).
+The reduced outline runs at 106 MHz only (section 125 MHz grade). Each
+106 MHz outline carries 171 groups of spare cells for metal-only changes.
+The block's ports, registers and transfer rules are given in the scdma_fec
+interface description and its function in the scdma_fec specification.
+What sign-off leaves out is listed under Known items.
 
-Figures marked r28 and r28r are from the release run of 1.4, figures marked
-r22 and r22r from that of 1.1, figures marked r24 from that of 1.2 and
-figures marked r26 from that of 1.3. A figure
-marked r18 comes from an earlier layout of the same netlist and was not
-measured again.
+Figures marked r30 and r30r are from the release run of 1.5, figures marked
+r28 and r28r from that of 1.4, figures marked r22 and r22r from that of 1.1,
+figures marked r24 from that of 1.2 and figures marked r26 from that of 1.3.
+A figure marked r18 comes from an earlier layout of an earlier netlist and
+was not measured again.
 
 Sign-off timed the block in two modes, ``func`` and ``shift``, at three
 corners, slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
@@ -43,10 +47,10 @@ cells included.
 ========  =====  ====================  ====================  ===========
 Outline   Run    Core (um)             Die (um)              Utilization
 ========  =====  ====================  ====================  ===========
+Base      r30    3,744.48 x 2,343.60   3,784.80 x 2,386.44   49.09%
+Reduced   r30r   3,305.76 x 2,343.60   3,346.08 x 2,386.44   55.45%
 Base      r28    3,744.48 x 2,343.60   3,784.80 x 2,386.44   48.74%
 Reduced   r28r   3,305.76 x 2,343.60   3,346.08 x 2,386.44   55.14%
-Base      r22    3,744.48 x 2,343.60   3,784.80 x 2,386.44   49.24%
-Reduced   r22r   3,330.24 x 2,343.60   3,370.56 x 2,386.44   55.23%
 ========  =====  ====================  ====================  ===========
 
 The 208 signal pins lie on Metal2 (0.20 x 0.72 um) on the north and south
@@ -77,11 +81,11 @@ The reduced outline gives a strip of 914 sites (438.72 um) on the east side
 to the MAC's burst assembler (863 sites, 414.24 um, in release 1.1). Netlist, constraints, clocks, scan order and
 pin order are those of the base outline, and sign-off's frozen check found
 no change of ports, logic or pin order against the base layout, the spare
-groups included (run record of release 1.1).
+groups included (run record of release 1.5).
 These items move:
 
 * The 21 east pins move west by 438.72 um, to x = 3,345.72 um.
-  ``flow/compare_outlines.py`` on the routed DEFs of r28 and r28r found the
+  ``flow/compare_outlines.py`` on the routed DEFs of r30 and r30r found the
   187 west, north and south pins in place and each east pin moved by the
   strip. It compares signal pins only.
 * ``u_cwbuf`` moves 438.72 um west with the east edge, ``u_context``
@@ -104,10 +108,10 @@ chip.
 =====  ====  ======  ======================  =====
 Run    Net   Straps  Strap centres, x (um)   Feeds
 =====  ====  ======  ======================  =====
-r28    VDD   49      71.56 to 3,700.36       98
-r28    VSS   50      33.76 to 3,738.16       100
-r28r   VDD   44      71.56 to 3,322.36       88
-r28r   VSS   44      33.76 to 3,284.56       88
+r30    VDD   49      71.56 to 3,700.36       98
+r30    VSS   50      33.76 to 3,738.16       100
+r30r   VDD   44      71.56 to 3,322.36       88
+r30r   VSS   44      33.76 to 3,284.56       88
 =====  ====  ======  ======================  =====
 
 Sign-off's drop analysis fed each net at both ends of every full-height strap, at
@@ -117,7 +121,7 @@ configuration of each outline and are written from the routed DEF by
 therefore hold for a chip grid that keeps both ends of each strap at the
 supply. A connection to fewer straps, or along one edge only, was not
 analysed. The straps and feeds are those of release 1.1 (r22, r22r). The
-routed layout of r28r also has one short TopMetal1 strap on VSS near its
+routed layout of r30r also has one short TopMetal1 strap on VSS near its
 north-east corner (x = 3,318.45 um, from about y = 2,275 to 2,367 um; r22r
 had one on each net there). It belongs to the supply pins but was not fed in
 the analysis.
@@ -136,18 +140,18 @@ from the supply pads to the block's feeds.
 =====  ========  ====  =================  ===========  =================
 Run    Power     Net   Measured drop      Block share  Left for the chip
 =====  ========  ====  =================  ===========  =================
+r30    41.2 mW   VDD   0.3451% (4.14 mV)  1%           1% (12 mV)
+r30    41.2 mW   VSS   0.3234% (3.88 mV)  1%           1% (12 mV)
+r30r   40.1 mW   VDD   0.3292% (3.95 mV)  1%           1% (12 mV)
+r30r   40.1 mW   VSS   0.2603% (3.12 mV)  1%           1% (12 mV)
 r28    40.3 mW   VDD   0.3009% (3.61 mV)  1%           1% (12 mV)
 r28    40.3 mW   VSS   0.2456% (2.95 mV)  1%           1% (12 mV)
 r28r   39.4 mW   VDD   0.3256% (3.91 mV)  1%           1% (12 mV)
 r28r   39.4 mW   VSS   0.2688% (3.23 mV)  1%           1% (12 mV)
-r22    67.7 mW   VDD   0.5195% (6.23 mV)  1%           1% (12 mV)
-r22    67.7 mW   VSS   0.505% (6.06 mV)   1%           1% (12 mV)
-r22r   66.3 mW   VDD   0.4937% (5.92 mV)  1%           1% (12 mV)
-r22r   66.3 mW   VSS   0.4873% (5.85 mV)  1%           1% (12 mV)
 =====  ========  ====  =================  ===========  =================
 
 The drops are those of sign-off's IR check in the release runs (run records
-of releases 1.4 and 1.1). Power is taken on the workload's activity at typical and
+of releases 1.5 and 1.4). Power is taken on the workload's activity at typical and
 stands in the sign-off figures (``runs/signoff.csv``), which hold no drop.
 
 Clocks
@@ -159,62 +163,56 @@ slave and the ``pclk`` half of the register bridge. The two clocks are
 asynchronous, and their crossings are given in the scdma_fec specification,
 section Clocks and modes. In scan shift both run at 40 ns (25 MHz).
 
-Insertion delay runs from the clock pin to the 10,951 registers on ``clk``
-(the 171 spare flip-flops among them, 10,887 with 107 in release 1.1) and
-the 101 on ``pclk``, and skew is the spread of that delay (``make
-measure``). Since release 1.4, 7,646 of them sit behind clock gates.
+Insertion delay runs from the clock pin to the 11,237 registers on ``clk``
+(the 171 spare flip-flops among them) and the 103 on ``pclk``, and skew is
+the spread of that delay (``make measure``). 7,930 of them sit behind the
+864 clock gates, 850 of synthesis and the rtl's 14 (``make gating-report``).
 
 =====  ======  ================================  ================================
-Clock  Corner  r28 range, mean, skew (ns)        r28r range, mean, skew (ns)
+Clock  Corner  r30 range, mean, skew (ns)        r30r range, mean, skew (ns)
 =====  ======  ================================  ================================
-clk    slow    2.623 to 3.137, 2.868, 0.513      2.878 to 3.369, 3.099, 0.490
-clk    fast    1.143 to 1.421, 1.286, 0.278      1.323 to 1.552, 1.409, 0.229
-pclk   slow    0.447 to 0.461, 0.452, 0.013      0.693 to 0.703, 0.697, 0.009
-pclk   fast    0.202 to 0.210, 0.205, 0.008      0.311 to 0.317, 0.313, 0.006
+clk    slow    2.847 to 3.562, 3.138, 0.715      2.871 to 3.548, 3.119, 0.676
+clk    fast    1.334 to 1.694, 1.480, 0.359      1.408 to 1.835, 1.564, 0.428
+pclk   slow    0.489 to 0.499, 0.492, 0.010      0.572 to 0.581, 0.576, 0.009
+pclk   fast    0.217 to 0.225, 0.220, 0.008      0.251 to 0.259, 0.256, 0.008
 =====  ======  ================================  ================================
 
-In release 1.1 (r22, r22r) ``clk`` ran from 2.788 to 3.280 ns at slow
-(skew 0.492 ns) and from 2.778 to 3.302 ns (0.524 ns). The registers behind
-gates arrive 0.054 ns before the ungated ones on average at slow and
-0.022 ns at fast in r28, and 0.017 ns after and 0.003 ns before in r28r.
-Each gate's clock pin leads its registers' mean by 0.179 to 0.801 ns (r28)
-and 0.197 to 0.867 ns (r28r) at slow, and every enable meets the gate's
-setup with at least 2.048 ns to spare. The tree's buffers and gates draw
-15.6 mW of the base outline's 40.3 mW (sign-off's clock figure), 13.99 mW in
-2,280 tree buffers and 1.61 mW in the 897 gates, most of it in the leaves
-(run record of release 1.4).
+The registers behind gates arrive 0.113 ns before the ungated ones on
+average at slow and 0.060 ns at fast in r30, and 0.055 ns and 0.024 ns
+before in r30r. Each gate's clock pin leads its registers' mean by 0.201 to
+0.878 ns (r30) and 0.216 to 0.854 ns (r30r) at slow, and every enable meets
+the gate's setup with at least 1.797 ns to spare. The tree's buffers and
+gates draw 16.6 mW of the base outline's 41.2 mW (sign-off's clock figure),
+14.98 mW in 2,410 tree buffers and 1.59 mW in the 864 gates, most of it in
+the leaves (``make power-breakdown``, r30).
 
-Insertion over all registers was not measured at typical. For the 625 port
+Insertion over all registers was not measured at typical. For the 606 port
 registers on ``clk`` and the 85 on ``pclk``, sign-off's clocks check gives
-the mean arrival and the largest distance from it (release run; 603 port
-registers on ``clk`` in release 1.4).
+the mean arrival and the largest distance from it (release run).
 
 =====  ======  ====================  =====================
-Clock  Corner  r28 mean, skew (ns)   r28r mean, skew (ns)
+Clock  Corner  r30 mean, skew (ns)   r30r mean, skew (ns)
 =====  ======  ====================  =====================
-clk    slow    2.827, 0.204          3.073, 0.196
-clk    typ     1.765, 0.142          1.922, 0.113
-clk    fast    1.176, 0.099          1.278, 0.061
-pclk   slow    0.435, 0.008          0.682, 0.006
-pclk   typ     0.279, 0.006          0.431, 0.005
-pclk   fast    0.192, 0.005          0.290, 0.004
+clk    slow    3.094, 0.155          3.093, 0.210
+clk    typ     1.966, 0.110          2.016, 0.161
+clk    fast    1.338, 0.077          1.404, 0.115
+pclk   slow    0.480, 0.007          0.569, 0.005
+pclk   typ     0.302, 0.006          0.356, 0.004
+pclk   fast    0.203, 0.005          0.234, 0.004
 =====  ======  ====================  =====================
-
-In release 1.1 the ``clk`` port registers' mean and skew at slow were
-2.907 and 0.101 ns (r22) and 2.906 and 0.172 ns (r22r).
 
 The specification's limits on this skew are 0.5 ns on ``clk`` and 0.6 ns on
 ``pclk`` in ``func`` and 1.2 ns in ``shift``. The chip's clock tree should
 reach the registers that exchange data with the block at the clock pin of
 the block plus this mean. The 14 clock pins of the 13 SRAMs are reached
-ahead of the register mean by 1.327 to 1.734 ns at slow and 0.399 to
-0.785 ns at fast in r28, and by 1.690 to 1.967 ns and 0.639 to 0.900 ns in
-r28r (``make measure``). This early arrival lies inside the block and is
+ahead of the register mean by 1.667 to 1.990 ns at slow and 0.669 to
+0.982 ns at fast in r30, and by 1.568 to 1.887 ns and 0.649 to 0.937 ns in
+r30r (``make measure``). This early arrival lies inside the block and is
 covered by its sign-off. The largest clock pin slew at typical over the
-registers is 65.4 ps in r28 and 75.3 ps in r28r (sign-off), against the
+registers is 66.1 ps in r30 and 76.9 ps in r30r (sign-off), against the
 specification's 150 ps. Over every clock pin, gates and macros included, it
-is 89.8 ps in r28, at ``clockgate$_131/CLK``, and 95.2 ps in r28r, at
-``clockgate$_406/CLK`` (``make measure``).
+is 108.2 ps in r30, at ``clockgate$_361/CLK``, and 81.0 ps in r30r, at
+``clockgate$_248/CLK`` (``make measure``).
 
 Port budgets
 ------------
@@ -271,7 +269,7 @@ at all.
 The specification gives no minimum pulse width. The block assumes a low
 pulse of at least two periods of the clock of its domain, 18.86 ns on
 ``rst_n`` and 40 ns on ``presetn``, since a shorter pulse may fall between
-two sampling edges. The testbench applied core resets of one and three
+two sampling edges. The testbench applied core resets of one, two and three
 ``clk`` cycles and APB resets of four ``pclk`` cycles.
 
 After a core reset an APB access may end with PSLVERR and no effect while the
@@ -285,22 +283,21 @@ answers from the first ``pclk`` cycle.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, and the 10,881 of them form eight chains
-from ``scan_in[n]`` to ``scan_out[n]``. The figures are those of r28, whose
-chain order r28r keeps (r22's were the same). The 171 spare flip-flops are
-in no chain.
+Every flip-flop is a scan flip-flop, and the 11,169 of them form eight chains
+from ``scan_in[n]`` to ``scan_out[n]``. The figures are those of r30, whose
+chain order r30r keeps. The 171 spare flip-flops are in no chain.
 
 =======  =====  ==============  ========================================
 Chain    Flops  Lockup latches  Clocks
 =======  =====  ==============  ========================================
-0        1,361  0               ``clk``
-1 to 6   1,360  0               ``clk``
-7        1,360  2               ``clk``, with a segment of 101 on ``pclk``
+0        1,397  0               ``clk``
+1 to 6   1,396  0               ``clk``
+7        1,396  2               ``clk``, with a segment of 103 on ``pclk``
 =======  =====  ==============  ========================================
 
 ``scan_en`` high selects shift and opens the clock gates through their test
-enable: the test enables of all 897 gates are on its tree, 12 to 14 buffers
-from the port (``flow/check_gate_enables.py``, r28). It is 0 in functional
+enable: the test enables of all 864 gates are on its tree, 10 to 13 buffers
+from the port (``flow/check_gate_enables.py``, r30). It is 0 in functional
 operation. It drives 10,895 pins through five
 levels of ``sg13g2_buf_4`` with a fan-out of 8 (r18). Sign-off holds
 ``scan_en`` constant in each mode, and a transition on it is not timed.
@@ -315,8 +312,8 @@ so the chip drives both from one test clock during shift. In ``func`` the
 latch paths are bounded by 9.43 ns with no hold check.
 
 The scan simulation (``make scan-sim``) shifted a pattern through each chain
-of r28 and of r28r (as of r22 and r22r) with ``clk`` and ``pclk`` on one
-40 ns waveform and passed. The
+of r30 and of r30r with ``clk`` and ``pclk`` on one 40 ns waveform and
+passed. The
 equivalence check compared the netlist with the RTL at ``scan_en`` = 0 only.
 No test patterns have been generated, and sign-off reported its fault check
 as not applicable (release run).
@@ -340,11 +337,13 @@ within 200 um of a group (specification, The 125 MHz grade, Spare reach).
 ``make views`` writes the list of each layout (``scdma_fec.spares.tsv``:
 instance, cell, lower left corner in um, orientation, status), and the
 hand-off folder holds all three lists. In release 1.1 the 106 MHz grid left
-the west band and the frame-buffer bank's channels without a group; in
-release 1.4 the farthest standard cell lies 198.3 um (r28) and 194.6 um
-(r28r) from a group, and a one-gate fix from 200 um costs at most 0.685 ns
-(XOR2), inside the 0.80 ns of setup kept; the specification (The 125 MHz
-grade, Setup reserve) gives the cost by distance.
+the west band and the frame-buffer bank's channels without a group. In
+release 1.5 the farthest standard cell lies 198.3 um (r30) and 196.2 um
+(r30r) from a group, and a one-gate fix from 200 um costs at most 0.685 ns
+(XOR2), inside the 0.80 ns of setup kept. The specification (The 125 MHz
+grade, Setup reserve) gives the cost by distance. Setup repair in the
+106 MHz layouts aims at 1.2 ns so that sign-off keeps these 0.80 ns
+(+0.845 ns in r30 and +1.231 ns in r30r).
 
 =====================  ========================  =====  ==========================
 Function               Cell                      Count  Inputs
@@ -499,7 +498,7 @@ Known items
 -----------
 
 ``signoff/pending`` is empty: no item that sign-off checks is open on either
-outline (release run of 6e07d6d) or on the 125 MHz grade (release run of
+outline (release run of 67aed76) or on the 125 MHz grade (release run of
 0a40bb3). Since release 1.3 every standard cell of the grade lies within
 200 um of a spare group, and its setup reserve of 0.40 ns covers a one-gate
 metal fix with an inverter, buffer or NAND2 anywhere in the block, but not a
@@ -561,21 +560,22 @@ What sign-off did not check, or checked in part:
 * lvs extracted the standard cells and the wiring and compared them with the
   netlist, with the SRAMs as black boxes checked at their edges.
 * The rtl check's proof of the final netlist against the RTL rests on
-  20,000 random cycles for 1 of its 36,442 compare points
-  (``u_seq.s_lk[7]``, bit 7 of an 8 by 6 bit product) on both outlines of
-  release 1.4, and equivalence was checked with ``scan_en`` at 0 only.
-* 655 registers with an enable keep their multiplexer without a reason that
+  20,000 random cycles for 16 of its 37,306 compare points, among them the
+  solver's accumulator ``u_rs.u_solver.acc``, on both outlines of release
+  1.5, and equivalence was checked with ``scan_en`` at 0 only.
+* 663 registers with an enable keep their multiplexer without a reason that
   synthesis reports, 448 of them ``u_ingress.chan[*].pages`` (specification,
-  Clock gating).
-* The 171 spare flip-flops of each outline run on the clock, 1.47 mW of the
-  base outline's 40.3 mW with their share of the tree (r28).
+  Clock gating; ``make gating-report``, r30).
+* The 171 spare flip-flops of each outline run on the clock, 1.60 mW of the
+  base outline's 41.2 mW with their share of the tree (r30).
 * The IR drop holds for the feeds listed under Power; the division of the
   2% between block and chip is the block's assumption.
 * No test patterns have been generated.
 * A spare flip-flop that a fix puts to use is not in a scan chain.
 
-Release 1.4 leaves room for a late change or the chip's own clock entry.
-The worst setup slack is +1.487 ns (base outline) at slow, hold +0.122 ns (base outline) at fast
-and the worst clock pin slew over the registers 75.3 ps (reduced outline; 95.2 ps over every clock pin, gates included) at typical,
-against the specification's 0 ns, 0 ns and 150 ps. In release 1.1 they were
-+1.122 ns, +0.120 ns and 85.2 ps.
+Release 1.5 leaves room for a late change or the chip's own clock entry.
+The worst setup slack is +0.845 ns (base outline) at slow, hold +0.118 ns
+(base outline) at fast and the worst clock pin slew over the registers
+76.9 ps (reduced outline) at typical, against the specification's 0 ns,
+0 ns and 150 ps. Over every clock pin, gates included, the worst slew is
+108.2 ps (base outline).
