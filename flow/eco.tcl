@@ -101,6 +101,14 @@ foreach inst [$block getInsts] {
     }
 }
 detailed_placement -max_displacement $::max_displacement
+
+# slew once more where the legalizer carried a new cell far from where repair
+# put it, since no row was free nearer
+if {$::eco_slew_again} {
+    estimate_parasitics -placement
+    repair_design -slew_margin $::electrical_margin -cap_margin $::electrical_margin
+    detailed_placement -max_displacement $::max_displacement
+}
 check_reach
 foreach inst [$block getInsts] {
     set name [$inst getName]

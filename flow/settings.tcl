@@ -288,6 +288,16 @@ set ::setup_margin 1.2
 if {$::variant eq "g125"} {
     set ::setup_margin 0.55
 }
+# the grade keeps a quarter of its 0.64 ns transition limit in hand and
+# repairs slew again after the eco's legalization: in r30g a net that the
+# flow's extraction held under the limit read 0.657 ns at sign-off, whose
+# slow corner wires are 12% heavier, and with 25% kept (trial r30h) the
+# legalizer found no free row near a new buffer and moved it 244.6 um, so
+# that its input net read 0.686 ns
+if {$::variant eq "g125"} {
+    set ::electrical_margin 25
+}
+set ::eco_slew_again [expr {$::variant eq "g125"}]
 
 # eco on the routed layout, at extracted parasitics
 set ::eco_hold_margin 0.12
