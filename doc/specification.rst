@@ -877,8 +877,8 @@ The 125 MHz grade
 -----------------
 
 The 125 MHz grade is the base outline laid out again for chips whose core
-clock runs at 125 MHz. It keeps the frozen RTL, and with it every cycle
-figure of this specification, and the base outline's die, macro places, pins
+clock runs at 125 MHz. It keeps the RTL of the 106 MHz outlines, and with
+it every cycle figure of this specification, and the base outline's die, macro places, pins
 and spare groups, to which it adds groups of its own (Spare reach below). It
 has its own netlist, synthesized at 8.0 ns with clock gates (Clock gating
 below), its own
@@ -1091,8 +1091,10 @@ Fewest bits, and busy registers
     their bound keep their multiplexer: ``u_ingress.head`` and
     ``head_sel``, the Chien-Forney stage registers ``err3``, ``data3``,
     ``flags3``, ``inv2``, ``omg2``, ``data2``, ``flags2``, ``pair2``,
-    ``pair3``, ``root2`` and ``root3``, and the solver's ``step``, all at a
-    duty of 0.999 to 1.0 (trials r25a and r25e).
+    ``pair3``, ``root2`` and ``root3``, all at a duty of 0.999 to 1.0
+    (trials r25a and r25e). The solver's ``step`` register stood in the list
+    until release 1.4. The solver of release 1.5 has no such register, and
+    holds a codeword for only 2T x 3 + 1 cycles.
 
     At 106 MHz symbols arrive in about 39% of the clocks against 33% at
     125 MHz. On sign-off's workload at typical in trial r27d (base outline)
@@ -1101,9 +1103,10 @@ Fewest bits, and busy registers
     the fewest bits stay two. The gates' duty had a median of 0.0002 and
     81.2% of them opened in at most one clock in ten; the busiest opened in
     0.907 of the clocks with five bits, whose bound is 0.913. A trial with
-    no busy list (r27e) gated the busy registers too: its 13 gates above
-    their bound were exactly those of the list above, each at a duty of
-    0.999 or 1.000, so the 106 MHz synthesis keeps the same list.
+    no busy list (r27e, release 1.4's netlist) gated the busy registers too:
+    its 13 gates above their bound were exactly those of the list above with
+    the solver's ``step``, each at a duty of 0.999 or 1.000, so the 106 MHz
+    synthesis keeps the same list.
 Lead of a gate's clock pin
     The tree balances each gate's registers against the ungated ones, so a
     gate's clock pin leads its registers by its own delay and whatever it
@@ -1153,6 +1156,17 @@ search, when the channel opens a frame (slot 0) or steps to a new page
 (the slot of ``ch_slot``), so a gate would take seven bits that load
 only at a frame's opening or a page step. No setting of the 106 MHz synthesis that gates them was
 found in the trials of release 1.4; they stay an open item for all levels.
+
+In release 1.5 (run r30) the 106 MHz synthesis of the repaired RTL built 850
+gates for 6,386 bits beside the rtl's 14, whose registers number 1,544, so
+7,930 of the 11,169 registers see a gated clock. Of the 3,239 ungated
+registers 2,403 have no enable, 91 are busy, 82 lie in sets below the
+fewest bits, none has a late enable, and 663 keep their multiplexer, 448 of
+them ``u_ingress.chan[*].pages`` and 81 named by the crossing exceptions.
+Two gates run above their bound on the workload, both on the solver's
+control registers: ``iter`` and ``first_iter`` (seven bits, duty 0.961) and
+``t_q`` (five bits, 0.941). The busy list was not measured again for the
+new solver, so they stay gated.
 
 Spare reach
 ~~~~~~~~~~~

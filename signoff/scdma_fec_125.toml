@@ -1,6 +1,6 @@
 include = ["signoff/scdma_fec_125.limits.toml", "signoff/scdma_fec.checks.toml"]
 
-# the 125 MHz grade of the base outline: the frozen RTL and bench, its own
+# the 125 MHz grade of the base outline: the outlines' RTL and bench, its own
 # netlist synthesized at 8.0 ns, its own constraints, the base die and pins
 design = "designs/scdma_fec_125.json"
 
