@@ -162,76 +162,83 @@ macro at its base place and orientation, every pin at its base coordinates
 pins moved) and the 107 spare groups on the same 200 um grid, at the same
 places. No path called for a macro move. The one change to the floorplan is a
 placement region of 30 um by 600 um against the west edge over the west
-pins' span, which holds the 33 west pin registers and the ``sym_ready``
-flip-flop (x 20 to 33 um, y 1,119 to 1,274 um, 26 to 92 um from their pins).
-Scan runs in eight chains of 1,360 and 1,361 flip-flops, stitched for the
-grade's own netlist.
+pins' span, which holds the 32 west input registers and the ``sym_ready``
+flip-flop (in r30j at x 20 to 33 um and y 1,096 to 1,248 um, 29 to 105 um
+from their pins). Scan runs in eight chains of 1,397 and 1,396 flip-flops
+(r30j), stitched for the grade's own netlist.
 
 Since release 1.3 the grade also places its clock gates and spare groups of
-its own (run r26, whose routed DEF equals trial r25i's):
+its own (run r30j, whose routed DEF equals trial r30i's):
 
-* Clock gates. The 897 ``sg13g2_slgcp_1`` gates (883 of synthesis, 14 of
+* Clock gates. The 864 ``sg13g2_slgcp_1`` gates (850 of synthesis, 14 of
   the rtl) stand beside their registers, where the placer pulls them: a
   gate's distance to the centre of the registers that it clocks averages
-  16.7 um, and the worst is 377.2 um, ``clockgate$_115``, whose eight
-  registers (``u_rs.c_stamp`` bits and ``u_rs.u_chien_forney.cw_shorten``)
-  lie in two groups far apart and hang on a small tree of its own
-  (``make measure-125``). No gate stands in a channel region, since no
-  register there loads through an enable. The rtl's ``u_poly_gate`` clocks
-  33 gates of synthesis rather than registers.
-* Spare groups. The grid's 107 groups stay at their places, and 61 more
+  18.5 um, and the worst is 249.7 um, ``clockgate$_363``, whose eight
+  registers (``u_pool.held`` bits 16 to 23) lie in two groups far apart and
+  hang on a small tree of its own (``make measure-125``). No gate stands in
+  a channel region. Of the registers there, only ``u_pool.held_here[4]``
+  and ``[6]`` in the middle channel load through a gate
+  (``clockgate$_365``, at the channel's mouth east of the bank). No gate
+  of synthesis stands behind a gate of the rtl.
+* Spare groups. The grid's 107 groups stay at their places, and 60 more
   stand where the grid reached no cell or free row area within 200 um: 12
-  in the west band, 22 inside the channels' strips as members of their
-  regions (six in the south channel's west half, three in its east half,
-  five and four in the middle channel's, one and three in the north
+  in the west band, 21 inside the channels' strips as members of their
+  regions (five in the south channel's west half, four in its east half,
+  four and four in the middle channel's, two and two in the north
   channel's), and 27 beside the macros and along the core's edges. Every
-  one of the 80,423 standard cells lies within 200 um of a group, the
-  farthest 199.9 um (``flow/spare_fix_cost.py --reach 200``).
+  one of the 79,959 standard cells lies within 200 um of a group, the
+  farthest 200.0 um (``flow/spare_fix_cost.py --reach 200``).
 
-Sign-off figures of the grade's release runs r24 (release 1.2, commit
-a1bd670) and r26 (release 1.3, commit 0a40bb3), at slow for setup and at
-fast for hold, with 5% OCV:
+Sign-off figures of the grade's release runs r26 (release 1.3, commit
+0a40bb3) and r30j (release 1.5, commit 43e2797), at slow for setup and at
+fast and slow for hold, with 5% OCV. The base outline's are in the table
+under Timing and IR drop.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Base at 106 MHz (r22)
-     - Grade at 125 MHz (r24)
      - Grade at 125 MHz (r26)
+     - Grade at 125 MHz (r30j)
    * - Setup slack
-     - +1.254 ns
-     - +0.648 ns
      - +0.515 ns
-   * - Hold slack, fast and slow
-     - +0.120 and +0.385 ns
-     - +0.123 and +0.350 ns
+     - +0.740 ns
+   * - Hold slack, fast and slow, both modes
      - +0.120 and +0.289 ns
+     - +0.114 and +0.305 ns
    * - Clock pin slew at typical, registers
-     - 54.2 ps
-     - 62.3 ps
      - 65.3 ps
+     - 68.9 ps
+   * - Clock pin slew at typical, every pin (``make measure-125``)
+     - 97.5 ps
+     - 98.7 ps
+   * - Register skew at slow (``make measure-125``)
+     - 0.716 ns
+     - 0.610 ns
    * - Skew of the port registers
-     - 0.101 ns
-     - 0.079 ns
      - 0.167 ns
+     - 0.352 ns
    * - First global route over the adjusted capacity
-     - 5 gcell edges, 5 tracks
-     - 5 gcell edges, 5 tracks, none in the channels
      - 7 gcell edges, 8 tracks, 6 in the south channel, all with free
        tracks
+     - none
    * - Static IR drop, VDD and VSS
-     - 0.520% and 0.505% at 67.7 mW
-     - 0.646% and 0.602% at 79.1 mW
      - 0.444% and 0.394% at 48.1 mW
+     - 0.426% and 0.389% at 48.5 mW
    * - Utilization with the spares
-     - 49.24%
-     - 50.68%
      - 50.31%
+     - 50.65%
+
+The grade routes with no violation, and sign-off's drc and lvs pass on it
+(r30j). Its repair keeps a quarter of the 0.64 ns transition limit in hand,
+since sign-off's wires at slow are 12% heavier than the flow's extraction,
+and the ECO repairs slew once more after its legalization, which can carry
+a new buffer far from the place that repair chose. The worst transition at
+slow is 0.529 ns at sign-off (r30j).
 
 Each SRAM's clock leads the registers' mean arrival, and its worst read and
-write paths at slow, by ``make measure`` in r26 (the flow's extraction; r24's
-figures are in release 1.2's copy of this note):
+write paths at slow, by ``make measure-125`` in r30j (the flow's extraction;
+r26's figures are in release 1.3's copy of this note):
 
 .. list-table::
    :header-rows: 1
@@ -242,75 +249,76 @@ figures are in release 1.2's copy of this note):
      - Read paths (ns)
      - Write paths (ns)
    * - ``u_fb0``
-     - 1.562
-     - 0.659
-     - +0.987
-     - +4.797
+     - 1.541
+     - 0.606
+     - +0.961
+     - +4.885
    * - ``u_fb1``
-     - 1.624
-     - 0.714
-     - +1.062
-     - +4.830
+     - 1.607
+     - 0.664
+     - +1.077
+     - +4.678
    * - ``u_fb2``
-     - 1.565
-     - 0.661
-     - +0.993
-     - +4.868
-   * - ``u_fb3``
-     - 1.637
-     - 0.728
-     - +1.075
-     - +4.740
-   * - ``u_fb4``
-     - 1.538
-     - 0.639
-     - +1.076
-     - +4.605
-   * - ``u_fb5``
-     - 1.625
-     - 0.714
-     - +1.075
-     - +4.728
-   * - ``u_fb6``
-     - 1.368
-     - 0.492
-     - +0.912
-     - +4.570
-   * - ``u_fb7``
-     - 1.393
-     - 0.514
-     - +0.834
-     - +4.837
-   * - ``u_fb8``
-     - 1.473
-     - 0.573
-     - +0.927
-     - +5.016
-   * - ``u_fb9``
-     - 1.556
-     - 0.644
+     - 1.539
+     - 0.607
      - +0.968
-     - +5.041
+     - +4.860
+   * - ``u_fb3``
+     - 1.613
+     - 0.672
+     - +1.084
+     - +4.677
+   * - ``u_fb4``
+     - 1.536
+     - 0.599
+     - +0.957
+     - +4.652
+   * - ``u_fb5``
+     - 1.600
+     - 0.658
+     - +1.022
+     - +4.763
+   * - ``u_fb6``
+     - 1.340
+     - 0.431
+     - +0.735
+     - +4.716
+   * - ``u_fb7``
+     - 1.374
+     - 0.459
+     - +0.779
+     - +4.792
+   * - ``u_fb8``
+     - 1.464
+     - 0.527
+     - +0.836
+     - +5.045
+   * - ``u_fb9``
+     - 1.545
+     - 0.596
+     - +0.898
+     - +4.939
    * - ``u_profile``
-     - 1.522
-     - 0.613
-     - +1.619
-     - +3.580
+     - 1.510
+     - 0.564
+     - +1.533
+     - +3.802
    * - ``u_context``
-     - 1.491
-     - 0.587
-     - +2.769
-     - +1.947
+     - 1.478
+     - 0.538
+     - +2.783
+     - +2.236
    * - ``u_cwbuf (A_CLK and B_CLK)``
-     - 1.476
-     - 0.576
-     - +1.313
-     - +2.689
+     - 1.461
+     - 0.527
+     - +1.429
+     - +2.244
 
 The frame buffers' reads are the tightest of the SRAM paths, since the
-1024x64 gives its data about 7.3 ns after its clock at slow; in r26 the
-tightest is ``u_fb7`` at +0.834 ns in the flow's extraction. The grade's
-worst path at sign-off is the descriptor queue's read pointer into
-``u_seq.desc_ready`` at +0.515 ns (r26; in r24 the Viterbi decoder's
-``br_first`` into its survivor store at +0.648 ns). The drop follows the
-power: 0.444% at 48.1 mW against 0.646% at 79.1 mW in r24.
+1024x64 gives its data about 7.3 ns after its clock at slow. In r30j the
+tightest is ``u_fb6`` at +0.735 ns in the flow's extraction, and the same
+read is the grade's worst path at sign-off, ``u_fb6``'s data into
+``u_pool.buffer[6].capture[53]`` at +0.740 ns (in r26 the descriptor
+queue's read pointer into ``u_seq.desc_ready`` at +0.515 ns). Both drops
+stay under 0.43%, against the block's share of 1% (scdma_fec integration,
+section IR-drop budget).

@@ -18,17 +18,19 @@ rebuilds both 106 MHz outlines with clock gates and spare groups for reach,
 signed off from commit 6e07d6d (layouts r28 and r28r, run record of release
 1.4), with a narrower reduced outline. Release 1.5 repairs seven faults of
 the RTL (design review, section Release 1.5 and the RTL repairs) and lays
-both 106 MHz outlines out again from the new netlist, signed off from commit
-67aed76 (layouts r30 and r30r, run record of release 1.5).
+all three levels out again from the new RTL. Both 106 MHz outlines are
+signed off from commit 67aed76 (layouts r30 and r30r) and the grade from
+commit 43e2797 (layout r30j), both in the run record of release 1.5.
 The reduced outline runs at 106 MHz only (section 125 MHz grade). Each
 106 MHz outline carries 171 groups of spare cells for metal-only changes.
 The block's ports, registers and transfer rules are given in the scdma_fec
 interface description and its function in the scdma_fec specification.
 What sign-off leaves out is listed under Known items.
 
-Figures marked r30 and r30r are from the release run of 1.5, figures marked
-r28 and r28r from that of 1.4, figures marked r22 and r22r from that of 1.1,
-figures marked r24 from that of 1.2 and figures marked r26 from that of 1.3.
+Figures marked r30, r30r and r30j are from the release runs of 1.5, figures
+marked r28 and r28r from that of 1.4, figures marked r22 and r22r from that
+of 1.1, figures marked r24 from that of 1.2 and figures marked r26 from that
+of 1.3.
 A figure marked r18 comes from an earlier layout of an earlier netlist and
 was not measured again.
 
@@ -329,21 +331,25 @@ release 1.4 64 more (``spare_107`` to ``spare_170``) stand in the west
 band, inside the channels' strips as members of their regions and beside
 the macros, at places that each outline finds for itself, so that every
 standard cell lies within 200 um of a group (specification, section Spare
-cells). The 125 MHz grade carries the base
-outline's groups at the same places and, since release 1.3, 61 more
-(``spare_107`` to ``spare_167``) in the west band, inside the channels'
-strips and beside the macros, so that every standard cell of the grade lies
-within 200 um of a group (specification, The 125 MHz grade, Spare reach).
+cells). The 125 MHz grade carries the grid's 107 groups at the base
+outline's places and, since release 1.3, groups of its own in the west
+band, inside the channels' strips and beside the macros, 60 in release 1.5
+(``spare_107`` to ``spare_166``, r30j), so that every standard cell of the
+grade lies within 200 um of a group (specification, The 125 MHz grade,
+Spare reach).
 ``make views`` writes the list of each layout (``scdma_fec.spares.tsv``:
 instance, cell, lower left corner in um, orientation, status), and the
 hand-off folder holds all three lists. In release 1.1 the 106 MHz grid left
 the west band and the frame-buffer bank's channels without a group. In
-release 1.5 the farthest standard cell lies 198.3 um (r30) and 196.2 um
-(r30r) from a group, and a one-gate fix from 200 um costs at most 0.685 ns
-(XOR2), inside the 0.80 ns of setup kept. The specification (The 125 MHz
-grade, Setup reserve) gives the cost by distance. Setup repair in the
-106 MHz layouts aims at 1.2 ns so that sign-off keeps these 0.80 ns
-(+0.845 ns in r30 and +1.231 ns in r30r).
+release 1.5 the farthest standard cell lies 198.3 um (r30), 196.2 um
+(r30r) and 200.0 um (r30j) from a group, and a one-gate fix from 200 um
+costs at most 0.685 ns (XOR2), inside the 0.80 ns of setup kept on the
+106 MHz outlines. The specification (The 125 MHz grade, Setup reserve)
+gives the cost by distance. Setup repair in the 106 MHz layouts aims at
+1.2 ns so that sign-off keeps these 0.80 ns (+0.845 ns in r30 and +1.231 ns
+in r30r). The grade keeps 0.40 ns, with repair aimed at 0.55 ns (0.5 ns in
+the ECO), and its setup slack of +0.740 ns in r30j also covers the
+0.685 ns.
 
 =====================  ========================  =====  ==========================
 Function               Cell                      Count  Inputs
@@ -393,22 +399,22 @@ A metal-only change on the routed database of an outline takes these steps:
 The grade ``scdma_fec_125`` is the base outline laid out again for a core
 clock of 8.0 ns (125 MHz). It drops in where the base outline stands: the
 same die, pins, pin layers, macro places, supply straps and the grid's 107
-spare groups on the same 200 um grid under the same names (since release
-1.3 with 61 more of its own, as the base outline has 64 of its own since
-release 1.4), the same RTL and register behaviour, and every cycle
-figure of the specification. It has its own netlist, synthesized at 8.0 ns
-with clock gates since release 1.3, and its own constraints
-(``constraints/scdma_fec_125.sdc``), and it was signed off as its own level
-(run record of release 1.3, run r26; release 1.2 was r24). The reduced
-outline has no 125 MHz grade. It is timed and released at 106 MHz only.
+spare groups on the same 200 um grid under the same names (with 60 more of
+its own in release 1.5, as the base outline has 64 of its own), the same RTL
+and register behaviour, and every cycle figure of the specification. It has
+its own netlist, synthesized from that RTL at 8.0 ns with clock gates, and
+its own constraints (``constraints/scdma_fec_125.sdc``), and it was signed
+off as its own level (run record of release 1.5, run r30j; release 1.3 was
+r26 and release 1.2 r24). The reduced outline has no 125 MHz grade. It is
+timed and released at 106 MHz only.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Base outline (r22)
-     - 125 MHz grade, release 1.2 (r24)
+     - Base outline (r30)
      - 125 MHz grade, release 1.3 (r26)
+     - 125 MHz grade, release 1.5 (r30j)
    * - ``clk`` in ``func``
      - 9.43 ns
      - 8.0 ns
@@ -419,32 +425,33 @@ outline has no 125 MHz grade. It is timed and released at 106 MHz only.
      - 8.0 ns
    * - Transition limit
      - Liberty's, 2.507 ns
-     - 0.64 ns on every net
-     - 0.64 ns on every net
+     - 0.64 ns on every net, repair aimed 15% under it
+     - 0.64 ns on every net, repair aimed 25% under it and run again after
+       the ECO's legalization
    * - West pin registers
-     - placed by timing, 696 to 1,534 um from their pins
-     - in a region against the west edge, 26 to 92 um from their pins
+     - placed by timing
+     - in a region against the west edge
      - the same region
    * - Clock gates
-     - the rtl's 14
-     - the rtl's 14
+     - 864: 850 of synthesis and the rtl's 14, before 7,930 registers
      - 897: 883 of synthesis and the rtl's 14, before 7,646 registers
+     - 864: 850 of synthesis and the rtl's 14, before 7,930 registers
    * - Cells synthesized (sign-off's count)
-     - 65,105
-     - 65,106
+     - 51,397
      - 51,177
+     - 51,165
    * - Standard cells placed, spares apart (``make measure``)
-     - 78,705
-     - 91,848
+     - 68,945
      - 80,423
+     - 79,959
    * - Spare groups
-     - 107
-     - 107
+     - 171: the grid's 107 and 64 for reach
      - 168: the grid's 107 and 61 for reach
+     - 167: the grid's 107 and 60 for reach
    * - Utilization with the spares
-     - 49.24%
-     - 50.68%
+     - 49.09%
      - 50.31%
+     - 50.65%
    * - Clock port
      - the tree's root buffer
      - an ``sg13g2_buf_16`` beside the pin, then the root buffer
@@ -468,45 +475,52 @@ South   ``scan_*``      clk    50% (4.00 ns)  4.00 ns               0
 In ``shift`` every group has 50% of 40 ns. ``rst_n`` and ``presetn`` are
 held to 8.0 ns from the pin to their synchronizers.
 
-Figures of release 1.3 (run r26; ``make measure-125`` unless sign-off is
-named). Insertion delay on ``clk`` runs from 2.325 to 3.040 ns at slow
-(mean 2.521 ns, register skew 0.716 ns; the latest are registers of the
-middle channel's west half, ``u_pool.buffer[6]``, at 3.040 ns) and from 1.118
-to 1.466 ns at fast (mean 1.192 ns), and on ``pclk`` from 0.528 to 0.532 ns
-at slow. The 7,646 registers behind clock gates arrive at 2.367 to 2.653 ns
-at slow, mean 2.505 ns, and the 3,302 ungated ones at 2.325 to 3.040 ns,
-mean 2.556 ns: the gated registers' mean is 0.051 ns before the ungated at
-slow and 0.026 ns before at fast. Each gate's clock pin leads its registers
-by 0.195 to 0.793 ns at slow (mean 0.389 ns), and every enable meets the
-gate's setup with at least 1.121 ns to spare. For the 605 port registers on
-``clk``, sign-off's clocks check gives a mean of 2.481 ns and a skew of
-0.167 ns at slow, 1.588 and 0.109 ns at typical and 1.089 and 0.082 ns at
-fast. The 14 SRAM clock pins lead the registers' mean by 1.368 to 1.637 ns
-at slow and 0.492 to 0.728 ns at fast. The worst clock pin slew at typical
-is 65.3 ps at a register (sign-off) and 97.5 ps over every clock pin, gates
-included, at the rtl gate ``u_rs.u_solver.u_window_gate.u_cell/CLK``. In
-release 1.2 (r24) insertion ran from 2.340 to 2.836 ns at slow (register
-skew 0.495 ns) and port skew was 0.079 ns.
+Figures of release 1.5 (run r30j; ``make measure-125`` unless sign-off is
+named). Insertion delay on ``clk`` runs from 2.327 to 2.936 ns at slow (mean
+2.507 ns, register skew 0.610 ns; the latest is ``u_pool.buffer[4].ren`` at
+2.936 ns) and from 1.065 to 1.369 ns at fast (mean 1.139 ns), and on
+``pclk`` from 0.532 to 0.544 ns at slow. The 7,930 registers behind clock
+gates arrive at 2.370 to 2.865 ns at slow, mean 2.501 ns, and the 3,303
+ungated ones at 2.327 to 2.936 ns, mean 2.522 ns. The gated registers' mean
+is thus 0.021 ns before the ungated at slow, and 0.027 ns before at fast.
+Each gate's clock pin leads its registers' mean by 0.311 to 0.895 ns at slow
+(mean 0.405 ns). Synthesis assumes a tree of 0.73 ns behind each of the
+grade's gates (specification, Clock gating), less than the largest of these
+leads, and every enable still meets its gate's setup with at least 1.503 ns
+to spare. For the 603 port registers on ``clk``, sign-off's clocks check
+gives a mean of 2.446 ns and a skew of 0.352 ns at slow, 1.556 and 0.209 ns
+at typical and 1.048 and 0.131 ns at fast. The skew at slow stays within the
+specification's 0.5 ns. The 14 SRAM clock pins lead the registers' mean by
+1.340 to 1.613 ns at slow and 0.431 to 0.672 ns at fast. The worst clock pin
+slew at typical is 68.9 ps at a register (sign-off) and 98.7 ps over every
+clock pin, gates included, at ``clockgate$_307/CLK``. In release 1.3 (r26)
+insertion ran from 2.325 to 3.040 ns at slow (register skew 0.716 ns), the
+gates led by 0.195 to 0.793 ns with at least 1.121 ns of enable setup to
+spare, and port register skew was 0.167 ns.
 
-The grade draws 48.1 mW on the workload at typical (r26), against
-79.1 mW in release 1.2 and 67.7 mW for the base outline at 106 MHz.
-Sign-off's split: 21.4 mW in flip-flops, 18.8 mW in the clock network (1.9 mW of it in the 897 gates), 3.9 mW in combinational cells, 4.0 mW in the SRAMs and under 0.03 mW of leakage; in release 1.2 49.3, 21.8, 4.0, 4.0 and 0.03 mW. Its grid and feeds are the base outline's.
-Sign-off's drop is 0.4441% (5.33 mV) on VDD and 0.3937% (4.72 mV) on VSS (0.6459% and 0.6017% in release 1.2), so the block's share of 1% per net in the
-budget above holds at 125 MHz too.
+The grade draws 48.5 mW on the workload at typical (r30j), against 48.1 mW
+in release 1.3 (r26) and 41.2 mW for the base outline at 106 MHz (r30).
+Sign-off puts 21.6 mW in flip-flops, 18.9 mW in the clock network (1.9 mW
+of it in the 864 gates, ``make power-breakdown``), 4.0 mW in combinational
+cells, 4.0 mW in the SRAMs and under 0.03 mW in leakage. In release 1.3 the
+split was 21.4, 18.8, 3.9, 4.0 and 0.03 mW. The grade's grid and feeds are
+the base outline's. Sign-off's drop is 0.4258% (5.11 mV) on VDD and 0.3889%
+(4.67 mV) on VSS (0.4441% and 0.3937% in release 1.3), so the block's share
+of 1% per net in the budget above holds at 125 MHz too.
 
 Known items
 -----------
 
 ``signoff/pending`` is empty: no item that sign-off checks is open on either
 outline (release run of 67aed76) or on the 125 MHz grade (release run of
-0a40bb3). Since release 1.3 every standard cell of the grade lies within
+43e2797). Since release 1.3 every standard cell of the grade lies within
 200 um of a spare group, and its setup reserve of 0.40 ns covers a one-gate
 metal fix with an inverter, buffer or NAND2 anywhere in the block, but not a
 NOR2, MUX2 or XOR2 at the farthest cells (specification, The 125 MHz grade,
-Setup reserve). The grade's 168 spare flip-flops run on the clock, 1.87 mW
-with their share of the tree. A release run of 1.0, of 937e9a8, had
-found one fault that earlier runs had not shown: on the reduced outline a
-Metal1 wire ran 0.18 um under the bottom edge of ``u_profile``, where the
+Setup reserve). The grade's 167 spare flip-flops run on the clock, 2.05 mW
+of its 48.5 mW with their share of the tree (r30j). A release run of 1.0,
+of 937e9a8, had found one fault that earlier runs had not shown: on the
+reduced outline a Metal1 wire ran 0.18 um under the bottom edge of ``u_profile``, where the
 kit's rule M1.e asks 0.22 um beside the SRAM's wide Metal1. The router holds
 Metal1 to a macro's obstruction at the minimum spacing only. The routing
 stage now lays strips of Metal1 blockage along every macro edge during
@@ -560,12 +574,14 @@ What sign-off did not check, or checked in part:
 * lvs extracted the standard cells and the wiring and compared them with the
   netlist, with the SRAMs as black boxes checked at their edges.
 * The rtl check's proof of the final netlist against the RTL rests on
-  20,000 random cycles for 16 of its 37,306 compare points, among them the
-  solver's accumulator ``u_rs.u_solver.acc``, on both outlines of release
-  1.5, and equivalence was checked with ``scan_en`` at 0 only.
+  20,000 random cycles for 16 of its 37,306 compare points on both outlines
+  of release 1.5 and for 15 on the grade (r30j), among them the solver's
+  accumulator ``u_rs.u_solver.acc``, and equivalence was checked with
+  ``scan_en`` at 0 only.
 * 663 registers with an enable keep their multiplexer without a reason that
-  synthesis reports, 448 of them ``u_ingress.chan[*].pages`` (specification,
-  Clock gating; ``make gating-report``, r30).
+  synthesis reports, 448 of them ``u_ingress.chan[*].pages``, in the
+  106 MHz netlist and in the grade's alike (specification, Clock gating;
+  ``make gating-report``, r30 and r30j).
 * The 171 spare flip-flops of each outline run on the clock, 1.60 mW of the
   base outline's 41.2 mW with their share of the tree (r30).
 * The IR drop holds for the feeds listed under Power; the division of the
@@ -578,4 +594,6 @@ The worst setup slack is +0.845 ns (base outline) at slow, hold +0.118 ns
 (base outline) at fast and the worst clock pin slew over the registers
 76.9 ps (reduced outline) at typical, against the specification's 0 ns,
 0 ns and 150 ps. Over every clock pin, gates included, the worst slew is
-108.2 ps (base outline).
+108.2 ps (base outline). In the 125 MHz grade they are +0.740 ns of
+setup, +0.114 ns of hold and 68.9 ps over the registers, and 98.7 ps over
+every clock pin (r30j).
