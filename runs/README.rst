@@ -371,6 +371,63 @@ the fix.
      - SIGNOFF PASS on both, drc 0 violations, lvs 0 faults; 40.274 and
        39.430 mW
      - 4,277,182 and 4,272,123 (spares included)
+   * - r29a to r29e, trials of release 1.5's netlist (the RTL repairs):
+       the base outline at the flow's margins of 1.4 (r29a), repair aimed
+       at 1.2 ns (r29b), the reduced outline at 1.2 ns (r29c), hold repair
+       given the same setup margin (r29d), the grade (r29e)
+     - worktree of 0e142ad to 67aed76
+     - r29a complete sign-off; r29b, r29c and r29e sign-off's slack alone
+       on the routed layouts; r29d to its routed DEF
+     - r29a -0.028 (sign-off, ``u_viterbi.pm[16]`` into
+       ``u_seq.mv_entry[2][17]``); r29b +0.845, r29c +1.231, r29e +0.712
+     - r29a -0.055
+     - r29a +0.118, r29b +0.118, r29c +0.122, r29e +0.118 (sign-off, fast)
+     - not taken
+     - r29a SIGNOFF FAIL on slack and record, 28 passed, drc 0, lvs 0,
+       41.198 mW; r29d's routed DEF equal to r29b's byte for byte
+     - r29b 49.09%, r29c 55.45% (utilization)
+   * - r30, r30r release run of 1.5: both 106 MHz outlines from the
+       repaired RTL
+     - 67aed76
+     - complete sign-off with ``--record``, then ``--release`` (30 and 31 passed)
+     - +0.845 and +1.231 ns (sign-off)
+     - 0
+     - +0.118 and +0.122 (sign-off, fast corner, both modes)
+     - 12 gcell edges above adjusted capacity by 13 tracks, 8 in the north
+       channel (base); 5 edges by 5 tracks, 3 in the north channel (reduced)
+     - SIGNOFF PASS on both, drc 0 violations, lvs 0 faults; 41.198 and
+       40.125 mW
+     - 4,307,540 and 4,295,906 (cells, spares and macros)
+   * - r30g, the grade's first release run of 1.5
+     - 67aed76
+     - complete sign-off with ``--record``
+     - +0.712 (sign-off)
+     - 0
+     - +0.118 (sign-off, fast corner)
+     - not taken
+     - SIGNOFF FAIL on electrical: 2 pins at 0.641 and 0.657 ns against
+       0.64 ns
+     - not taken
+   * - r30h, r30i, trials of the grade's slew: a quarter of the limit kept
+       (r30h), and slew repaired again after the eco's legalization (r30i)
+     - worktree of 67aed76 to 43e2797
+     - sign-off's electrical and slack on the routed layouts
+     - r30h +0.740, r30i +0.740 (sign-off)
+     - 0
+     - r30h +0.114, r30i +0.114
+     - not taken
+     - r30h electrical failed (3 pins, 0.686 ns, a buffer moved 244.6 um by
+       the eco's legalizer); r30i 19 of 19
+     - not taken
+   * - r30j, the grade's release run of 1.5
+     - 43e2797
+     - complete sign-off with ``--record``, then ``--release`` (30 passed)
+     - +0.740 (sign-off)
+     - 0
+     - +0.114 (sign-off, fast corner, both modes), +0.305 at slow
+     - none above adjusted capacity at the first global route
+     - SIGNOFF PASS, 29 checks: drc 0 violations, lvs 0 faults, router 0; 48.490 mW
+     - 4,444,462 (cells, spares and macros)
 
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change), ``release_1_1.rst`` (r21a to r21f and the release run of 1.1), ``grade_125.rst`` (r23a to r23e, the trials of the 125 MHz grade), ``release_1_2.rst`` (r24, the release run of 1.2), ``power_125.rst`` (r25a to r25i, the trials of the grade's power recovery), ``release_1_3.rst`` (r26a and r26, the release runs of 1.3), ``power_106.rst`` (r27a to r27h, the trials of the 106 MHz outlines' power recovery and spare reach), ``release_1_4.rst`` (r28 and r28r, the release run of 1.4).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change), ``release_1_1.rst`` (r21a to r21f and the release run of 1.1), ``grade_125.rst`` (r23a to r23e, the trials of the 125 MHz grade), ``release_1_2.rst`` (r24, the release run of 1.2), ``power_125.rst`` (r25a to r25i, the trials of the grade's power recovery), ``release_1_3.rst`` (r26a and r26, the release runs of 1.3), ``power_106.rst`` (r27a to r27h, the trials of the 106 MHz outlines' power recovery and spare reach), ``release_1_4.rst`` (r28 and r28r, the release run of 1.4), ``release_1_5.rst`` (r29a to r29e, r30 and r30r, and r30g to r30j, the RTL repairs and the release runs of 1.5).
