@@ -1028,14 +1028,14 @@ grid, and any of the six kinds within 80 um of a group (0.389 ns for the
 MUX2 there). It does not cover a NOR2, MUX2 or XOR2 at the grid's farthest
 points. The grid has no group in the west band or in the bank's channels,
 where the macros' halos and the channel regions leave no place for one; the
-grade adds groups there (Spare reach below). In release 1.3 (run r26) the
-cells of the grade's five worst setup paths lie at most 183.0 um from a
-group, where a fix costs 0.298 ns (inverter), 0.353 ns (buffer), 0.369 ns
-(NAND2), 0.410 ns (NOR2), 0.559 ns (MUX2) and 0.639 ns (XOR2), and the
-farthest standard cell lies 199.9 um from one, where the costs are 0.326 to
+grade adds groups there (Spare reach below). In release 1.5 (run r30j)
+the cells of the grade's five worst setup paths lie at most 195.1 um from a
+group, where a fix costs 0.318 ns (inverter), 0.371 ns (buffer), 0.390 ns
+(NAND2), 0.433 ns (NOR2), 0.579 ns (MUX2) and 0.672 ns (XOR2), and the
+farthest standard cell lies 200.0 um from one, where the costs are 0.326 to
 0.685 ns (the table's 200 um column). So 0.40 ns covers an inverter, buffer
 or NAND2 fix anywhere in the block, and the worst path's own slack of
-+0.515 ns covers every kind there but a MUX2 or XOR2.
++0.740 ns covers every kind there.
 
 1024x64 reads at 8.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1180,11 +1180,11 @@ Starting from the farthest such cell or point, each new group takes the
 legal place within 185 um of it that brings the most of them within 185 um:
 in the west band, inside a channel's strip as a member of that strip's
 region while the region keeps four times a group's area free, and beside
-the macros. The cells are then legalized again around the new groups. In release 1.3
-(run r26) 61 groups were added to the grid's 107: 12 in the west band, 22
+the macros. The cells are then legalized again around the new groups. In release 1.5
+(run r30j) 60 groups were added to the grid's 107: 12 in the west band, 21
 inside the channels' strips and 27 beside the macros and along the core's
-edges (floorplan note). All of the 80,423 standard cells then lie within
-200 um of a group, the farthest 199.9 um (``flow/spare_fix_cost.py --reach
-200``). The tool's farthest point of cell area, 553.1 um from a group, lies
-in the 10 um strip between the core's south edge and the bank, inside the
-macros' halo, where no cell stands.
+edges (floorplan note). All of the 79,959 standard cells then lie within
+200 um of a group, the farthest 200.0 um (``flow/spare_fix_cost.py --reach
+200``, run on r30j's routed DEF after its release run). The tool's farthest
+point of cell area, at (1220.2, 1592.7) um, lies 526.4 um from a group, and
+no standard cell stands within 326 um of it.

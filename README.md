@@ -11,12 +11,37 @@ APB4 slave loads the burst profiles and the channel settings.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed base outline of release 1.4 (the 125 MHz grade's
+The picture is the routed base outline of release 1.5 (the 125 MHz grade's
 is `runs/layout_125.png`): the frame-buffer
 bank in the west half with the registers of its three channels, the profile
 table and context store on the north edge and the codeword buffer in the
 south-east corner. The wiring over the bank is on Metal5, above the macros'
 Metal1 to Metal4.
+
+**Release 1.5.** Release 1.5 repairs seven faults of the RTL that cases at
+the ports showed against the requirements and the documents: a burst saved
+across frames was restored sixteen lost frames later and delivered as good
+data, a burst that had ended got a second end, the Reed-Solomon solver took
+about 52 + 4T cycles for every codeword, ingress writes starved the frame
+reader at the rated 41 Msym/s, the sequencer's boundary assertion fired on
+legal traffic, APB accesses around a core reset were performed after it, and
+a `PROFILE_LO` write in a reset cycle loaded the staged half (design review,
+rows p1 to p7). Each has a case in the bench that failed before its repair.
+All three levels were laid out again from the new netlist and signed off
+from a clean clone (run record `runs/release_1_5.rst`): at commit 67aed76
+`make signoff` and `make signoff-reduced` with `--record` ended in
+**SIGNOFF PASS** with 29 and 30 checks (runs r30 and r30r). The grade's first
+run there (r30g) failed sign-off's transition limit on two pins, so the
+grade's eco now repairs slew a second time after its legalization, and at
+43e2797 `make signoff-125` with `--record` ended in **SIGNOFF PASS** with
+29 checks (r30j). Sign-off's `--release` run then passed on all three
+(30, 31 and 30 checks, the lock and the recorded figures compared on each). The 106 MHz flows now aim setup repair at
+1.2 ns, since the new netlist's longest paths read 0.38 ns slower at
+sign-off than in the flow's extraction. The reduced outline keeps its 914
+sites, at 55.45%. `make handoff` wrote the hand-off folder of all three
+layouts (`runs/handoff_manifest.tsv`). CI (`.ci/run`, empty `HOME`) passed 8
+steps of 8 in 386 s on 67aed76 and in 382 s on a040395. What
+stays open is listed under Open items.
 
 **Release 1.4.** Release 1.4 brings clock gating and spare reach to both
 106 MHz outlines, built and signed off as a pair from one new netlist from
@@ -109,58 +134,63 @@ signed off from commit 1296112 (run record `runs/release.rst`). It stays
 buildable from its own commit: a clone of 9027523 rebuilt the base
 outline's routed DEF byte for byte (SHA-256 equal to the release run's).
 
-**RTL freeze.** The RTL is frozen at commit 408b0fa; `rtl/` has not changed
-since. The outline was fixed at the freeze: a core of 3,744.48 x 2,343.60 um in
-a die of 3,784.80 x 2,386.44 um (specification, section Floorplan).
+**RTL freeze.** The RTL was frozen at commit 408b0fa, and the outline was
+fixed at the freeze: a core of 3,744.48 x 2,343.60 um in a die of
+3,784.80 x 2,386.44 um (specification, section Floorplan). Release 1.5
+changes the RTL for seven faults found at the ports (design review, section
+Release 1.5 and the RTL repairs), and its layouts keep the frozen outline.
 
 ## Targets
 
-Figures of the 106 MHz outlines are from the release run of 1.4, commit
-6e07d6d (layouts r28 and r28r), with release 1.1's (r22, r22r) after them
-where they changed, and those of the 125 MHz grade from the release run of
-1.3, commit 0a40bb3 (layout r26, `runs/README.rst`), with release 1.2's
-(r24) after them where they changed, unless the row says otherwise. Where the grade's specification differs, it is given after a
+Figures are from the release runs of 1.5, commit 67aed76 for the 106 MHz
+outlines (layouts r30 and r30r) and 43e2797 for the grade (r30j,
+`runs/release_1_5.rst`), with release 1.4's (r28, r28r) and, for the grade,
+release 1.3's (r26) after them where they changed, unless the row says
+otherwise. Where the grade's specification differs, it is given after a
 semicolon.
 
 | Target | Specification | Base outline, 106 MHz | Reduced outline, 106 MHz | 125 MHz grade |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 29 checks, drc and lvs included; `make signoff` 2,980 s from an empty `build/` and 75 s more for its last step after a fix of `flow/spare_fix_cost.py` (r28); r22 28 checks | SIGNOFF PASS, 30 checks, frozen among them; `make signoff-reduced` 2,805 s after the base outline (r28r); r22r 30 checks | SIGNOFF PASS, 29 checks, and `--release` passed with 30; `make signoff-125` 2,281 s after the flows, peak 20.9 GB |
-| Core clock, setup | 9.43 ns at slow, 5% OCV, 0.3 ns uncertainty; at least +0.80 ns kept. Grade: 8.0 ns, at least +0.40 ns kept | +1.487 ns (`desc_valid` into `u_seq.desc_ready`); r22 +1.254 ns | +1.676 ns (`sym_code[0]` into `u_ingress.in_code[0]`); r22r +1.122 ns | +0.515 ns (`u_seq.dq_rd_ptr[1]` into `u_seq.desc_ready`); r24 +0.648 ns |
-| Hold | met at slow and fast in both modes; at least +0.10 ns kept | +0.122 ns at fast, +0.255 ns at slow, both modes; r22 +0.120 and +0.385 ns | +0.126 ns at fast, +0.287 ns at slow, both modes; r22r +0.127 and +0.412 ns | +0.120 ns at fast, +0.289 ns at slow, both modes; r24 +0.123 and +0.350 ns |
-| Clock pin slew, worst over every clock pin, macros included | 150 ps at typical (135 ps kept) | 89.8 ps at the gate `clockgate$_131/CLK` (`make measure`); sign-off's register pins 65.4 ps; r22 65.3 and 54.2 ps | 95.2 ps at the gate `clockgate$_406/CLK` (`make measure`); sign-off's register pins 75.3 ps; r22r 84.1 and 85.2 ps | 97.5 ps at the rtl gate `u_rs.u_solver.u_window_gate.u_cell/CLK`, gates included (`make measure-125`); sign-off's register pins 65.3 ps; r24 75.6 and 62.3 ps |
-| Power on the workload at typical (sign-off) | at most 47.4 mW (base) and 46.4 mW (reduced), 30% below release 1.1; grade: at most 55.3 mW, 30% below release 1.2 | 40.3 mW (at most 47.4 mW): sequential 18.3, clock network 15.6 (gates 1.6), combinational 2.9, SRAMs 3.4, leakage 0.03; r22 67.7 mW (41.9, 19.2, 3.1, 3.4, 0.03) | 39.4 mW (at most 46.4 mW): sequential 18.3, clock network 14.9 (gates 1.6), combinational 2.8, SRAMs 3.4, leakage 0.03; r22r 66.3 mW (41.9, 17.9, 3.1, 3.4, 0.02) | 48.1 mW: flip-flops 21.4, clock network 18.8 (gates 1.9), combinational 3.9, SRAMs 4.0, leakage 0.03; r24 79.1 mW (49.3, 21.8, 4.0, 4.0, 0.03) |
-| Clock gates | synthesis gates with a test enable on `scan_en`, every register shifting | 897 (883 of synthesis, 2 to 8 bits, and the rtl's 14) before 7,646 registers; every test enable on the scan enable tree (`flow/check_gate_enables.py`); r22 the rtl's 14 | the same netlist: 897 before 7,646 registers, every test enable on the scan enable tree | 897 (883 of synthesis, 2 to 8 bits, and the rtl's 14) before 7,646 registers; every test enable on the scan enable tree (`flow/check_gate_enables.py`); r24 the rtl's 14 |
-| Port register skew | within 0.5 ns of the mean arrival on `clk` | 0.204 ns at slow; r22 0.101 ns | 0.196 ns at slow; r22r 0.172 ns | 0.167 ns at slow; r24 0.079 ns |
-| Clock insertion, `clk` at slow (`make measure`) | no limit; given for the chip's clock tree | 2.623 to 3.137 ns, register skew 0.513 ns; gated registers' mean 0.054 ns before the ungated (0.022 ns at fast); r22 2.788 to 3.280 ns, 0.492 ns | 2.878 to 3.369 ns, register skew 0.490 ns; gated registers' mean 0.017 ns after the ungated (0.003 ns before at fast); r22r 2.778 to 3.302 ns, 0.524 ns | 2.325 to 3.040 ns, register skew 0.716 ns; gated registers' mean 0.051 ns before the ungated (0.026 ns at fast); r24 2.340 to 2.836 ns, 0.495 ns |
+| Sign-off | SIGNOFF PASS in both modes at every corner | SIGNOFF PASS, 29 checks, drc and lvs included; `make signoff` 1,743 s from an empty `build/` (r30), and `--release` with 30; r28 29 checks | SIGNOFF PASS, 30 checks, frozen among them; `make signoff-reduced` 2,171 s after the base outline (r30r), and `--release` with 31; r28r 30 checks | SIGNOFF PASS, 29 checks, drc and lvs included; `make signoff-125` 1,484 s after the base outline (r30j, commit 43e2797), and `--release` with 30; r30g at 67aed76 failed electrical on 2 pins (0.657 ns against 0.64); r26 29 checks |
+| Core clock, setup | 9.43 ns at slow, 5% OCV, 0.3 ns uncertainty; at least +0.80 ns kept. Grade: 8.0 ns, at least +0.40 ns kept | +0.845 ns (`u_viterbi.pm[58]` into `u_seq.mv_entry[2][20]`); r28 +1.487 ns | +1.231 ns (`u_viterbi.pm[9]` into `u_viterbi.surv_store[11].word[2]`); r28r +1.676 ns | +0.740 ns (`u_fb6.u_sram` into `u_pool.buffer[6].capture`); r26 +0.515 ns |
+| Hold | met at slow and fast in both modes; at least +0.10 ns kept | +0.118 ns at fast, +0.338 ns at slow, both modes; r28 +0.122 and +0.255 ns | +0.122 ns at fast, +0.369 ns at slow, both modes; r28r +0.126 and +0.287 ns | +0.114 ns at fast, +0.305 ns at slow, both modes; r26 +0.120 and +0.289 ns |
+| Clock pin slew, worst over every clock pin, macros included | 150 ps at typical (135 ps kept) | 108.2 ps at the gate `clockgate$_361/CLK` (`make measure`); sign-off's register pins 66.1 ps; r28 89.8 and 65.4 ps | 81.0 ps at the gate `clockgate$_248/CLK` (`make measure`); sign-off's register pins 76.9 ps; r28r 95.2 and 75.3 ps | 98.7 ps at the gate `clockgate$_307/CLK` (`make measure-125`); sign-off's register pins 68.9 ps; r26 97.5 and 65.3 ps |
+| Power on the workload at typical (sign-off) | at most 47.4 mW (base) and 46.4 mW (reduced), 30% below release 1.1; grade: at most 55.3 mW, 30% below release 1.2 | 41.2 mW (at most 47.4 mW): sequential 18.4, clock network 16.6 (gates 1.6), combinational 2.8, SRAMs 3.4, leakage 0.03; r28 40.3 mW | 40.1 mW (at most 46.4 mW): sequential 18.4, clock network 15.4 (gates 1.6), combinational 2.9, SRAMs 3.4, leakage 0.03; r28r 39.4 mW | 48.5 mW (at most 55.3 mW): sequential 21.6, clock network 18.9 (gates 1.9), combinational 4.0, SRAMs 4.0, leakage 0.03; r26 48.1 mW |
+| Clock gates | synthesis gates with a test enable on `scan_en`, every register shifting | 864 (850 of synthesis, 3 to 8 bits, and the rtl's 14) before 7,930 registers; every test enable on the scan enable tree (`flow/check_gate_enables.py`); r28 897 before 7,646 | the same netlist: 864 before 7,930 registers, every test enable on the scan enable tree | 864 (850 of synthesis, 3 to 8 bits, and the rtl's 14) before 7,930 registers; every test enable on the scan enable tree; r26 897 before 7,646 |
+| Port register skew | within 0.5 ns of the mean arrival on `clk` | 0.155 ns at slow; r28 0.204 ns | 0.210 ns at slow; r28r 0.196 ns | 0.352 ns at slow; r26 0.167 ns |
+| Clock insertion, `clk` at slow (`make measure`) | no limit; given for the chip's clock tree | 2.847 to 3.562 ns, register skew 0.715 ns; gated registers' mean 0.113 ns before the ungated (0.060 ns at fast); r28 2.623 to 3.137 ns, 0.513 ns | 2.871 to 3.548 ns, register skew 0.676 ns; gated registers' mean 0.055 ns before the ungated; r28r 2.878 to 3.369 ns, 0.490 ns | 2.327 to 2.936 ns, register skew 0.610 ns; gated registers' mean 0.021 ns before the ungated (0.027 ns at fast); r26 2.325 to 3.040 ns, 0.716 ns |
 | Transition, load and fanout | Liberty limits, a buffer at every port. Grade: 0.64 ns on every net | pass | pass | pass (19 of 19 items) |
-| Size | about 33,000 cells, 13 SRAMs | 51,312 cells synthesized at 9.43 ns with clock gates (sign-off's count; 10,881 registers), 48,376 without buffers and ties; 66,434 placed with the spares apart; r22 65,105 synthesized, 78,705 placed | the same netlist; 66,101 placed with the spares apart; r22r 77,479 | 51,177 cells synthesized at 8.0 ns with clock gates, 48,687 without buffers and ties (size check, at most 99,000); 80,423 placed with the spares apart; r24 65,106, 60,825 and 91,848 |
-| Spare cells (`make measure`) | about 1% of the cells, for metal-only changes | 171 groups: the grid's 107 on its 200 um grid and 64 for reach (1,197 gates and flip-flops and 342 ties, 25,442 um2); r22 107 groups | the same 171 groups under the same names: the grid's 107 on a 187.8 um grid and 64 for reach, each outline's own places | the base outline's 107 groups at the same places and 61 of its own (168 groups, 1,512 cells, 24,995 um2) |
-| Setup reserve for a metal fix (`flow/spare_fix_cost.py`) | a one-gate fix from the nearest spare group within the reserve: 0.80 ns kept at 106 MHz, 0.40 ns in the grade | 0.80 ns kept: every standard cell within 200 um of a group (farthest 198.3 um; r22 9,642 of 78,704 beyond, the farthest 1,865 um); the five worst paths' cells at most 169.7 um from a group, a fix 0.278 to 0.604 ns | 0.80 ns kept: every standard cell within 200 um of a group (farthest 194.6 um); the five worst paths' cells at most 161.7 um from a group, a fix 0.265 to 0.582 ns
+| Size | about 33,000 cells, 13 SRAMs; the size check allows 1.5 times the plan of 33,000 (49,500) | 51,397 cells synthesized at 9.43 ns with clock gates (sign-off's count; 11,169 registers), 48,461 without buffers and ties (size check); 68,945 placed with the spares apart; r28 51,312, 48,376 and 66,434 | the same netlist; 67,224 placed with the spares apart; r28r 66,101 | 51,165 cells synthesized at 8.0 ns with clock gates, 48,812 without buffers and ties (size check); 79,959 placed with the spares apart; r26 51,177, 48,687 and 80,423 |
+| Spare cells (`make measure`) | about 1% of the cells, for metal-only changes | 171 groups: the grid's 107 on its 200 um grid and 64 for reach (1,197 gates and flip-flops and 342 ties, 25,442 um2) | the same 171 groups under the same names: the grid's 107 on a 187.8 um grid and 64 for reach, each outline's own places | the base outline's 107 groups at the same places and 60 of its own (167 groups, 1,503 cells, 24,846 um2); r26 168 groups |
+| Setup reserve for a metal fix (`flow/spare_fix_cost.py`) | a one-gate fix from the nearest spare group within the reserve: 0.80 ns kept at 106 MHz, 0.40 ns in the grade | 0.80 ns kept: every standard cell within 200 um of a group (farthest 198.3 um); the five worst paths' cells at most 194.6 um from a group, a fix of at most 0.671 ns (XOR2) | 0.80 ns kept: every standard cell within 200 um of a group (farthest 196.2 um); the five worst paths' cells at most 178.8 um from a group, a fix of at most 0.628 ns | 0.40 ns kept: every standard cell within 200 um of a group (farthest 200.0 um, `flow/spare_fix_cost.py --reach 200` on r30j's DEF after the run) |
 | Macro area | at least 2,990,000 um2 | 2,990,703 um2 | 2,990,703 um2 | 2,990,703 um2 |
-| Die area | at most 9,040,000 um2 | 9,032,198 um2 | 7,985,219 um2 (3,346.08 x 2,386.44 um); r22r 8,043,639 um2 | 9,032,198 um2, the base die |
-| Utilization, outline | 49% and 1.6 to 1, fixed at RTL freeze (base); 55% (reduced). Grade: reported | 48.74% with the spares, 1.598 to 1, core 3,744.48 x 2,343.60 um; r22 49.24% | 55.14% with the spares, 1.411 to 1, core 3,305.76 x 2,343.60 um; r22r 55.23% | 50.31% with the spares, the base core; r24 50.68% |
-| Pins | the base outline's (reduced: east pins move with the edge) | 0 of 208 pins moved against release 1.1's base DEF (`flow/compare_outlines.py --same-die`) | 21 east pins moved by 438.72 um, 187 others in place (`flow/compare_outlines.py`); r22r 414.24 um
-| Frame drain | under 4,400 cycles for 4,096 symbols | 4,190 cycles (workload) | 4,190 | 4,190 (workload at 8.0 ns) |
-| Reed-Solomon latency | at most 150 cycles | 145 | 145 | 145 |
-| Burst boundary | at most 8 idle cycles | 3 at most in every run (testbench at 408b0fa) | the same netlist | the same RTL |
-| Scan | full scan, 8 chains within 10% | 7 chains of 1,360 and one of 1,361, shifted through (`make scan-sim`) | the base outline's chains, shifted through | 7 chains of 1,360 and one of 1,361 of its own, shifted through (`make scan-sim-125`) |
-| Channel congestion (review R8) | no overflow in the frame-buffer channels | no edge over its capacity; 6 gcell edges over the router's adjusted capacity by 6 tracks, none in the channels (`make congestion`); r22 5 tracks in the north channel | no edge over its capacity; 2 gcell edges over the adjusted capacity by 2 tracks, none in the channels; r22r 3 tracks in the north channel | 7 gcell edges over the adjusted capacity by 8 tracks, 6 of the tracks in the south channel, all with free tracks; no edge over its capacity (`make congestion-125`); r24 5 edges, 0 in the channels |
+| Die area | at most 9,040,000 um2 | 9,032,198 um2 | 7,985,219 um2 (3,346.08 x 2,386.44 um) | 9,032,198 um2, the base die |
+| Utilization, outline | 49% and 1.6 to 1, fixed at RTL freeze (base); 55% (reduced). Grade: reported | 49.09% with the spares, 1.598 to 1, core 3,744.48 x 2,343.60 um; r28 48.74% | 55.45% with the spares, 1.411 to 1, core 3,305.76 x 2,343.60 um; r28r 55.14% | 50.65% with the spares, the base core; r26 50.31% |
+| Pins | the base outline's (reduced: east pins move with the edge) | 0 of 208 pins moved: the pins come from `flow/pin_order.tsv`, and `flow/pin_order.py` on r30's routed DEF writes the same pin lines | 21 east pins moved by 438.72 um, 187 others in place (`flow/compare_outlines.py`) | 0 of 208 pins moved against r30 (`flow/compare_outlines.py --same-die`) |
+| Frame drain | under 4,400 cycles for 4,096 symbols | 4,190 cycles (workload); at most 4,399 in the bench's cases of short codewords and of 128-code runs at 41 Msym/s | 4,190 | 4,190 (workload at 8.0 ns) |
+| Reed-Solomon latency | at most 150 cycles | 150 (workload); r28 145 | 150; r28r 145 | 150; r26 145 |
+| Burst boundary | at most 8 idle cycles that the sequencer causes, 4 with the next descriptor queued | held by the RTL's assertion in every run; `PERF_BOUNDARY_MAX`, which also counts holds by the decoder and the east port, 0 on the workload and at most 4 on the 128-code runs | the same netlist | the same RTL |
+| Scan | full scan, 8 chains within 10% | 7 chains of 1,396 and one of 1,397, shifted through (`make scan-sim`) | the base outline's chains, shifted through | 7 chains of 1,396 and one of 1,397 of its own, shifted through (`make scan-sim-125`) |
+| Channel congestion (review R8) | no overflow in the frame-buffer channels | 12 gcell edges over the router's adjusted capacity by 13 tracks at the first global route, 8 of the tracks in the north channel (`make congestion`); routing clean; r28 6 edges, none in the channels | 5 gcell edges over the adjusted capacity by 5 tracks, 3 of them in the north channel; routing clean; r28r 2 edges, none in the channels | no gcell edge over the adjusted capacity at the first global route (`make congestion-125`); r26 7 edges, 6 tracks in the south channel |
 | Routing | Metal1 to Metal5, no violation | 0 router violations, 0 opens, 0 shorts, 0 antenna violations; 0 nets with Metal1 within 0.22 um of a macro | the same | the same |
-| IR drop | 2% per rail | 0.3009% on VDD, 0.2456% on VSS at 40.3 mW; r22 0.5195% and 0.505% at 67.7 mW | 0.3256% on VDD, 0.2688% on VSS at 39.4 mW; r22r 0.4937% and 0.4873% at 66.3 mW | 0.4441% on VDD, 0.3937% on VSS at 48.1 mW; r24 0.6459% and 0.6017% at 79.1 mW |
-| DRC | no violation | PASS, 0 violations (590 rules, SRAMs as black boxes), 2,501 s | PASS, 0 violations, 2,481 s | PASS, 0 violations, 2,135 s |
-| LVS | no violation | PASS, 396,761 instances, 68,941 nets, 210 ports, 2,594 s | PASS, 325,298 instances, 68,604 nets, 210 ports, 2,503 s | PASS, 407,024 instances, 82,903 nets, 210 ports, 2,030 s |
+| IR drop | 2% per rail | 0.3451% on VDD, 0.3234% on VSS at 41.2 mW; r28 0.3009% and 0.2456% at 40.3 mW | 0.3292% on VDD, 0.2603% on VSS at 40.1 mW; r28r 0.3256% and 0.2688% at 39.4 mW | 0.4258% on VDD, 0.3889% on VSS at 48.5 mW; r26 0.4441% and 0.3937% at 48.1 mW |
+| DRC | no violation | PASS, 0 violations (590 rules, SRAMs as black boxes), 1,484 s into the run | PASS, 0 violations, 1,840 s into the run | PASS, 0 violations |
+| LVS | no violation | PASS, 397,580 instances, 71,451 nets, 210 ports | PASS, 325,124 instances, 69,726 nets, 210 ports | PASS, 404,283 instances, 82,430 nets, 210 ports |
 
-The cell count is 1.97 times the estimate of 33,000 and under the
-specification's limit of 66,000; the solver stays at its smallest element
-count, E = 11 (run record of r01). The design is flat, so its flat timing is
+The specification plans 33,000 cells, and sign-off's size check allows 1.5
+times that, 49,500 cells without buffers and ties. Release 1.5 counts 48,461
+for the check (1.47 times the plan) and 51,397 by sign-off's count (1.56
+times) at 9.43 ns, and the grade 48,812 and 51,165 at 8.0 ns; the solver stays at
+its smallest element count, E = 11 (run record of r01). The design is flat, so its flat timing is
 the level's own timing. Sign-off's clocks check counts register clock pins
 only; the worst over every clock pin comes from `make measure`, whose
 extraction is the flow's own.
 
 ## Open items
 
-Nothing that sign-off checks is open. These are left out of it, or weaker
-than a full check, and stay with the chip team or a later release:
+Nothing that sign-off checks is open. These are left out of it, weaker than
+a full check, or weaknesses seen in the work on release 1.5, and stay with
+the chip team or a later release:
 
 - The kit's SRAMs are black boxes to sign-off's drc and lvs. A flat run of
   the kit's own DRC deck over the chip will report 12,288
@@ -168,72 +198,91 @@ than a full check, and stay with the chip team or a later release:
   1,024 in each, which the kit's shipped SRAM layouts carry themselves (run
   record of r19, `runs/decks.rst`).
 - The decks ran without the kit's extra rules (sign-off's choice for a design
-  of over 10,000 cells) and without density; the block carries no metal density fill, which the
-  chip adds if it needs it.
-- The rtl check's proof rests on 20,000 random cycles for 1 of its 36,442
-  compare points, `u_seq.s_lk[7]`, on both 106 MHz outlines of release 1.4
-  (r28 and r28r, as in 1.1) and on release 1.3's grade (r26); on release
-  1.2's grade (r24) it proved the next state of all 10,881 registers. The
-  register holds bit 7 of the sequencer's product of a burst's length and
-  the frame's k (an 8 by 6 bit multiply), whose middle bits the check's
-  satisfiability search leaves undecided within its conflict limit; its 64
-  random runs of 20,000 cycles found no difference, and the equivalence
-  check against the synthesized netlist proved all 10,881 registers.
-  Equivalence is proved with `scan_en` at 0 only, and no test patterns have
-  been generated.
+  of over 10,000 cells) and without density; the block carries no metal
+  density fill, which the chip adds if it needs it.
+- The rtl check's proof rests on 20,000 random cycles for 16 of its 37,306
+  compare points, the solver's accumulator `u_rs.u_solver.acc`, on both
+  106 MHz outlines (r30 and r30r), and for 15 of them on the grade (r30j); its 64 random runs of 20,000
+  cycles found no difference, and the equivalence check against the
+  synthesized netlist proved every register. Equivalence is proved with
+  `scan_en` at 0 only, and no test patterns have been generated.
 - The IR-drop figures hold for a chip grid that feeds both ends of every
   TopMetal1 strap; the split of the 2% between block and chip is the block's
   assumption (integration notes, section Power).
-- Release 1.1's base record run compared no lock: a link on the build
-  machine that points sign-off to the specification's locked limits was
-  broken during that run (run record of release 1.1). The record and
-  `--release` runs of release 1.4 compared it on both outlines and passed.
 - A spare flip-flop used by a metal fix is not in a scan chain.
-- Since release 1.4 every standard cell of both 106 MHz outlines lies
-  within 200 um of a spare group (release 1.1's base layout left 9,642 of
-  78,704 farther, the farthest 1,865 um), and a one-gate fix of any kind
-  from 200 um costs at most 0.685 ns (XOR2) against the 0.80 ns kept; the
-  five worst paths' cells lie at most 169.7 um from a group (0.604 ns). The
-  171 spare flip-flops of each outline run on the clock, 1.47 mW of the base
-  outline's 40.3 mW with their share of the tree (r28). The farthest point of
-  cell area, 525.5 um from a group, lies in the strip between the core's
-  south edge and the bank, inside the macros' halo, where no cell stands.
-  The grade adds groups since release 1.3, so that all of its cells lie
-  within 200 um; its 0.40 ns reserve covers an inverter,
-  buffer or NAND2 fix anywhere but not a NOR2, MUX2 or XOR2 at the farthest
-  cells (0.442 to 0.685 ns at 199.9 um; specification, section The 125 MHz
-  grade). The grade's 168 spare flip-flops run on the clock, 1.87 mW of its
-  48.1 mW with their share of the tree (r26).
+- Every standard cell of all three levels lies within 200 um of a spare
+  group, and a one-gate fix of any kind from 200 um costs at most 0.685 ns
+  (XOR2, `flow/spare_fix_cost.py`) against the 0.80 ns kept at 106 MHz; the five worst paths'
+  cells lie at most 194.6 um (base) and 178.8 um (reduced) from a group
+  (0.671 and 0.628 ns). The 171 spare flip-flops of each outline run on the
+  clock, 1.60 mW of the base outline's 41.2 mW with their share of the tree
+  (r30). The farthest point of cell area, at (1115.2, 1592.7) um in the base
+  outline, lies 543.2 um from a group, with no standard cell near it. The grade's 0.40 ns reserve covers an
+  inverter, buffer or NAND2 fix anywhere but not a NOR2, MUX2 or XOR2 at the
+  farthest cells (specification, section The 125 MHz grade).
 - The clock gating of every level was chosen on the one workload that
   sign-off runs: the rule for the fewest bits and the list of busy
-  registers kept ungated come from its activity, at 125 MHz for the grade
-  and again at 106 MHz for the outlines (trial r27e; specification, Clock
-  gating). In every netlist 655 registers with an enable keep their
-  multiplexer without a reason that synthesis reports, 448 of them the
+  registers kept ungated come from its activity (specification, Clock
+  gating). In the netlist of release 1.5, 663 registers with an enable keep
+  their multiplexer without a reason that synthesis reports, 448 of them the
   channels' page registers `u_ingress.chan[*].pages`; their cause was not
-  found, no setting of the 106 MHz synthesis gated them, and gating them is
-  left to a later release.
-- The 106 MHz synthesis was told a gate's clock lead of 0.82 ns, the largest
-  of the trials when it was set; the final layouts' gates lead their
-  registers by up to 0.801 ns (base) and 0.867 ns (reduced) at slow. Every
-  gate's enable meets the gate's setup with at least 2.0 ns to spare at
-  slow, so no enable lies in the difference, and the netlist was not
+  found. Two gates of the new solver's control registers (`iter`,
+  `first_iter` and `t_q`) open in 0.961 and 0.941 of the clocks, above the
+  duty at which their gate pays; the busy list was not measured again for
+  the new solver (`make gating-report`, r30).
+- The 106 MHz synthesis is told a gate's clock lead of 0.82 ns; the gates of
+  r30 and r30r lead their registers by up to 0.878 and 0.854 ns at slow.
+  Every gate's enable meets the gate's setup with at least 1.797 ns to spare
+  at slow, so no enable lies in the difference, and the netlist was not
   synthesized again.
+- Register skew at slow rose to 0.715 ns (base) and 0.676 ns (reduced) from
+  0.513 and 0.490 ns in release 1.4; the latest registers are the middle
+  channel's pool registers. Trial r29a, with 1.4's margins, shows the same,
+  so it comes with the new netlist; its cause in the tree was not found.
+  Port register skew and hold stay within their bars.
+- The first global route of both outlines puts tracks over the router's
+  adjusted capacity in the north frame-buffer channel (8 in r30, 3 in
+  r30r), against review R8's aim of none in the channels; the routes are
+  clean.
 - A leaf that the flow splits off for far registers takes every far
-  register of its parent leaf, however far apart they lie; in trial r27c
-  two registers 1,190 um apart shared one (209 ps of clock pin slew). The
-  registers that caused it now return to their placed site, but the split
-  itself is unchanged, and a later layout could meet the case again; `make
-  measure` reports the slew over every clock pin.
-- In the grade (r26) the register skew at slow is 0.716 ns (the latest are
-  the middle channel's `u_pool.buffer[6]` registers, at 3.040 ns), against
-  0.495 ns in release 1.2; sign-off's port register skew is 0.167 ns, within
-  its 0.5 ns. The first global route has 6 tracks over the router's
-  adjusted capacity in the south channel, all with free tracks (none in
-  1.2); routing is clean.
-- The grade's repair aims at 0.55 ns of setup to keep the 0.40 ns reserve at
-  sign-off, since its trials ranged from +0.34 to +0.80 ns with repair aimed
-  at 0.05 ns; r26 has +0.515 ns.
+  register of its parent leaf, however far apart they lie (trial r27c); a
+  later layout could meet the case again; `make measure` reports the slew
+  over every clock pin.
+- The Reed-Solomon latency is 150 cycles on the workload, exactly the
+  specification's bound; the solver's and the search's schedule reach it by
+  design, so any added cycle in the decoder breaks it.
+- The solver's shortcut for its first fold phase holds for element counts up
+  to 15; counts of 16 and 17, which the requirements allow, take a path that
+  no run has exercised.
+- No symbol is lost or reordered by the held ingress write because a
+  completed frame takes more than two cycles to reach the reader; this rests
+  on simulation and on that reasoning, not on a proof.
+- The sequencer's 8-cycle boundary bound is met with no cycle to spare when
+  the next descriptor arrives 5 cycles before the burst's last symbol, and
+  rests on the fixed 14-cycle delay from taking a descriptor to its first
+  symbol.
+- A frame period whose every symbol of spreading interval 0 is lost sees no
+  tag wrap, so its frame number does not advance and nothing counts it as
+  lost; a saved burst is then restored by the frame after it. This follows
+  from the framing rules and was not changed in release 1.5.
+- The bench stops a run at 20 errors, so a failing case can hide the cases
+  after it in the same run; `+test=NAME +case=CASE` runs a case alone. The
+  `boundary` case fails only through the RTL's assertion, and the staging
+  sweep of `reset_core` runs at one phase of `clk` against `pclk`. The
+  `shrink` case checks the page return of three-page frames only.
+- The grade's port register skew is 0.352 ns at slow (r30j; 0.167 ns in
+  r26), within sign-off's 0.5 ns: the latest is the west pin register
+  `u_ingress.in_si[1]` at 2.799 ns against a mean of 2.446 ns. Its register
+  skew at slow is 0.610 ns (0.716 ns in r26).
+- The grade's synthesis is told a gate lead of 0.73 ns; the gates of r30j
+  lead their registers by up to 0.895 ns at slow, and every enable meets its
+  gate's setup with 1.503 ns to spare.
+- The grade's repair aims at 0.55 ns of setup to keep the 0.40 ns reserve
+  (r30j +0.740 ns), keeps a quarter of its 0.64 ns transition limit in hand
+  and repairs slew again after the eco's legalization, since its first
+  release run of 1.5 (r30g) left two pins at 0.641 and 0.657 ns. The grade's
+  167 spare flip-flops run on the clock, 2.05 mW of its 48.5 mW with their
+  share of the tree (r30j).
 - The grade's flow sets the cut layers' resistance to the technology LEF's
   values, keeps tie nets out of the placer's buffering and picks the port
   budgets' reference register at the fast corner (`tools/README.rst`). The
@@ -247,7 +296,7 @@ The grade `scdma_fec_125` lays the base outline out again for chips whose
 core clock runs at 125 MHz: `clk` at 8.0 ns in `func`, `pclk` at 20 ns, both
 at 40 ns in `shift`, every port group at its share of its own clock (the west
 inputs have 5.20 ns of input delay and 2.80 ns left) and every crossing
-bounded by 8.0 ns. It keeps the frozen RTL and every cycle figure, the base
+bounded by 8.0 ns. It keeps the 106 MHz outlines' RTL and every cycle figure, the base
 die, pins, macro places and spare groups, and signs off as its own level
 (`signoff/scdma_fec_125.toml`, the specification's limits in
 `signoff/scdma_fec_125.limits.toml`). Its netlist is synthesized at 8.0 ns
@@ -271,7 +320,7 @@ class and unit (`flow/power_breakdown.py`) and the gating report
 The reduced outline gives the east strip of 438.72 um (914 sites since
 release 1.4; 414.24 um and 863 sites in 1.1) to the MAC's burst assembler and
 lays the same netlist out again in a core of 3,305.76 x 2,343.60 um, at
-55.14% with the spares. The strip is sized from a trial of the reduced
+55.45% with the spares (r30r). The strip is sized from a trial of the reduced
 outline's own final layout, aimed at 55.25% (specification, Floorplan). Both
 outlines take their pins from the committed pin-order file
 (`flow/pin_order.tsv`, written from release 1.1's base layout): the base
@@ -285,7 +334,7 @@ names at places of its own. The codeword buffer moves with the east edge,
 and the profile table and context store move 102.72 and 102.24 um west. The
 floorplan note (`doc/`) gives the macro moves with the timing and IR figures
 of both outlines, and the run records of r18r, of the releases and of the
-trials r27a to r27h (`runs/`) the runs.
+trials r27a to r27h and r29a to r29e (`runs/`) the runs.
 
 ## Checks
 
@@ -323,12 +372,12 @@ database alone). Each of these checks
 was seen to fail on a bad input (`runs/checks.rst`, `tests/cases/README.rst`).
 
 The reference model's self-test runs in CI with the function
-checks, and for the base outline and the grade each the flow through
+checks (lock, design, bench, mutants and coverage), and for the base outline and the grade each the flow through
 placement, the equivalence proof of the placed netlist (scan stitched, held
 off) against the RTL and the early sign-off of the placed layout. CI passed
 8 steps of 8 in 456 s on commit 1eb7d5e and in 427 s on cb15bc3, and in
-489 s on 71ed044 and 430 s on 0a40bb3, and in 623 s on 4508dd7, each
-beside a release run.
+489 s on 71ed044 and 430 s on 0a40bb3, in 623 s on 4508dd7 and in 386 s on
+67aed76 and 382 s on a040395, each beside a release run.
 
 ## Layout of the repository
 
