@@ -350,6 +350,11 @@ r30j; its routed DEF is byte-equal to r30's. The ``--release`` runs of the
 base and reduced outlines followed their record runs, and the grade's
 followed r30j, each on the clone's own ``runs/signoff.csv``.
 
+The grade's mutants check passed its bars in r30j and in its ``--release``
+run with one survivor in control logic, ``rtl/rs_decoder.v:268: '!abandon'
+stuck at 1, in the logic of u_rs.syn_take``, which the 106 MHz levels' run
+of the same draw, at 9.43 ns, catches.
+
 What was not run
 ----------------
 

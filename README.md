@@ -265,6 +265,9 @@ the chip team or a later release:
   tag wrap, so its frame number does not advance and nothing counts it as
   lost; a saved burst is then restored by the frame after it. This follows
   from the framing rules and was not changed in release 1.5.
+- The grade's mutants check (r30j, bench at 8.0 ns) passed its bars with one
+  survivor, `'!abandon' stuck at 1` in `u_rs.syn_take`
+  (`rtl/rs_decoder.v`), which the same draw at 9.43 ns catches.
 - The bench stops a run at 20 errors, so a failing case can hide the cases
   after it in the same run; `+test=NAME +case=CASE` runs a case alone. The
   `boundary` case fails only through the RTL's assertion, and the staging
