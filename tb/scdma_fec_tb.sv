@@ -1880,8 +1880,9 @@ module scdma_fec_tb;
     $display("test %s, case %s, clk %0.3f ns", test, case_name, period_ns);
 
     // cases that follow the test's own, each after a core reset; park
-    // follows under stalls, since they leave the syndrome unit behind the
-    // codeword buffer when a frame parks
+    // follows twice under stalls, since they leave the syndrome unit behind
+    // the codeword buffer when a frame parks, but only some stall patterns
+    // leave it inside a codeword with a byte queued as the park ends
     case (test)
       "park": added = '{"crowd"};
       "latency": added = '{"pace", "pace_t1", "pace_t4"};
@@ -1890,7 +1891,7 @@ module scdma_fec_tb;
       "misframe": added = '{"collision", "sixteen", "queued", "disable", "ended"};
       "corners": added = '{"silent", "ingress"};
       "reset_core": added = '{"reset_access"};
-      "backpressure": added = '{"park", "boundary"};
+      "backpressure": added = '{"park", "park", "boundary"};
       "pace": added = '{"pace_t1", "pace_t4"};
       default: added = '{};
     endcase
