@@ -353,7 +353,16 @@ followed r30j, each on the clone's own ``runs/signoff.csv``.
 The grade's mutants check passed its bars in r30j and in its ``--release``
 run with one survivor in control logic, ``rtl/rs_decoder.v:268: '!abandon'
 stuck at 1, in the logic of u_rs.syn_take``, which the 106 MHz levels' run
-of the same draw, at 9.43 ns, catches.
+of the same draw, at 9.43 ns, caught in ``backpressure``'s ``park`` case.
+The mutant matters only when a frame parks while the syndrome unit is still
+inside an earlier codeword with a byte queued, which the random stalls reach
+at 9.43 ns but not at 8.0 ns in one pass. After the release runs
+``backpressure`` runs the ``park`` case a second time under the stalls that
+follow on from the first (``tb/scdma_fec_tb.sv``). Sign-off's lock, design,
+bench and mutants checks of the grade's configuration then caught it (channel
+5 bytes 2230 and 2452 wrong, a counter 7 against 6) with no survivor, and
+``make ci-function`` passed at 9.43 ns, coverage included, in 76 s. The
+release runs above used the bench without the second pass.
 
 What was not run
 ----------------

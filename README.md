@@ -267,7 +267,14 @@ the chip team or a later release:
   from the framing rules and was not changed in release 1.5.
 - The grade's mutants check (r30j, bench at 8.0 ns) passed its bars with one
   survivor, `'!abandon' stuck at 1` in `u_rs.syn_take`
-  (`rtl/rs_decoder.v`), which the same draw at 9.43 ns catches.
+  (`rtl/rs_decoder.v`), which the same draw at 9.43 ns caught. After the
+  release runs the `backpressure` run goes through the `park` case a second
+  time under the stalls that follow on from the first, and sign-off's
+  function checks then caught it at 8.0 ns (lock, design, bench and mutants
+  of the grade's configuration) and passed at 9.43 ns (with coverage); the
+  catch rests on the stall pattern reaching a park while the syndrome unit
+  is inside an earlier codeword, about 7 times in 8 a pass, not on a case
+  built for it.
 - The bench stops a run at 20 errors, so a failing case can hide the cases
   after it in the same run; `+test=NAME +case=CASE` runs a case alone. The
   `boundary` case fails only through the RTL's assertion, and the staging
