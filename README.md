@@ -40,7 +40,7 @@ grade's eco now repairs slew a second time after its legalization, and at
 sign-off than in the flow's extraction. The reduced outline keeps its 914
 sites, at 55.45%. `make handoff` wrote the hand-off folder of all three
 layouts (`runs/handoff_manifest.tsv`). CI (`.ci/run`, empty `HOME`) passed 8
-steps of 8 in 386 s on 67aed76 and in 382 s on a040395. What
+steps of 8 in 386 s on 67aed76, 382 s on a040395 and 228 s on 92f5979. What
 stays open is listed under Open items.
 
 **Release 1.4.** Release 1.4 brings clock gating and spare reach to both
@@ -387,7 +387,7 @@ placement, the equivalence proof of the placed netlist (scan stitched, held
 off) against the RTL and the early sign-off of the placed layout. CI passed
 8 steps of 8 in 456 s on commit 1eb7d5e and in 427 s on cb15bc3, and in
 489 s on 71ed044 and 430 s on 0a40bb3, in 623 s on 4508dd7 and in 386 s on
-67aed76 and 382 s on a040395, each beside a release run.
+67aed76, 382 s on a040395 and 228 s on 92f5979, each beside a release run.
 
 ## Layout of the repository
 
