@@ -122,8 +122,9 @@ sym_ingress
   out. A take in one cycle may be followed by another in the next.
 * Completion: ``done_valid``, ``done_chan[2:0]``, ``done_frame[3:0]``,
   ``done_k1[4:0]``, ``done_cm[2:0]``, ``done_pages[55:0]``, ``done_gap`` out,
-  ``done_ready`` in. ``done_gap`` is set when the channel rejected a frame or
-  had its enable cleared since its last completed frame.
+  ``done_ready`` in. ``done_gap`` is set when the channel rejected a frame,
+  dropped a symbol in hunt or had its enable cleared since its last completed
+  frame.
 * Rejection: ``rej_valid``, ``rej_pages[55:0]``, ``rej_count[3:0]`` out,
   one cycle after the rejection. The filling frames' page tables live here.
 * Settings and events as under ``csr_block``.

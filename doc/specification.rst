@@ -534,7 +534,8 @@ holds a burst. It is set by a save and cleared when the channel's next frame
 starts. That frame restores the context only if its frame number is the
 saved one plus 1 (mod 16) and the channel lost no frame in between, since the
 number alone repeats every 16 frames. A rejected frame counts as lost, and so
-does clearing the channel's enable.
+does clearing the channel's enable. So does a symbol of the channel dropped in
+hunt.
 Clearing the enable under a burst that runs into the next frame therefore
 ends that burst when the channel's next frame drains.
 

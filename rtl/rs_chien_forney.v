@@ -332,7 +332,7 @@ module rs_chien_forney (
     reg         v1;
     reg         v2;
     reg         v3;
-    reg [4:0]   flags1;
+    reg [5:0]   flags1;
     reg [3:0]   flags2;
     reg [3:0]   flags3;
     reg [7:0]   data1;
@@ -354,11 +354,14 @@ module rs_chien_forney (
     reg         out_full;
     reg         out_hold;
 
-    // token flags: info, last info, final position, first position, parity pair
+    // token flags: roots allowed, parity pair, last info, final position,
+    // first position, info
+    // the first is taken at issue because a hand-over replaces cw_t while an
+    // earlier codeword's positions are still held in the stages
     wire [7:0] parity    = {2'b00, cw_t, 1'b0};
     wire       pos_info  = pos >= parity;
     wire       pos_final = pos == 8'd0 || (pos == 8'd1 && !pos_info);
-    wire [4:0] pos_flags = {!pos_info, pos == cw_n - 8'd1, pos_final, pos == parity, pos_info};
+    wire [5:0] pos_flags = {cw_t != 5'd0, !pos_info, pos == cw_n - 8'd1, pos_final, pos == parity, pos_info};
 
     wire out_free   = !out_full || (ro_valid && ro_ready);
     wire advance    = !(v3 && flags3[0] && !out_free);
@@ -502,7 +505,7 @@ module rs_chien_forney (
         if (advance) begin
             flags2 <= flags1[3:0];
             data2 <= data1;
-            root2 <= lam_sum == 8'h00 && cw_t != 5'd0;
+            root2 <= lam_sum == 8'h00 && flags1[5];
             pair2 <= flags1[4] && pair_sum == 8'h00;
             inv2 <= gf_inv(odd_sum);
             omg2 <= omg_sum;

@@ -280,7 +280,7 @@ module rs_solver #(
     end
 
     // results in the ring as the last phase left it; at T = 0 they are
-    // stale and the search finds no root
+    // stale, and the search tests no position of such a codeword for a root
     genvar j;
     generate
         for (j = 0; j <= 16; j = j + 1) begin : gen_locator

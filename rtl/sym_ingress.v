@@ -318,13 +318,15 @@ module sym_ingress (
             end
 
             // frame lost since the last completion, which the frame number
-            // alone cannot tell, since it repeats every 16 frames
+            // alone cannot tell, since it repeats every 16 frames; a period
+            // that lost its first spreading interval opens no frame, and only
+            // its symbols dropped in hunt show it
             always @(posedge clk) begin
                 if (rst)
                     gap <= 1'b1;
                 else if (mine & completing)
                     gap <= 1'b0;
-                else if (~cfg_en[c] | (mine & rejecting))
+                else if (~cfg_en[c] | (mine & ~written))
                     gap <= 1'b1;
             end
 
