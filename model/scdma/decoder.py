@@ -204,7 +204,9 @@ class Block:
         events, frame = self.ingress.symbol(chan, code, si, value)
         for event in events:
             self.count(event)
-        if "frame_drop" in events:
+        # a symbol dropped in hunt loses a frame, as a rejection does. Drops of
+        # a disabled channel come after the clear that has already lost one.
+        if "sym_drop" in events:
             self.frame_lost(chan)
         if frame is not None:
             frame.completed_at = self.symbol_index
