@@ -1305,6 +1305,43 @@ def ended():
     return case
 
 
+# the frame period after the save loses its first spreading interval, so its
+# other symbols are dropped in hunt and the next frame opens one count short
+class HuntCase(ContextCase):
+    def image(self, chan, period):
+        fresh = (chan, period) not in self.images
+        image = super().image(chan, period)
+        if fresh and period > self.blank:
+            image.number = (image.number - 1) & 0xF
+        return image
+
+    def mutate(self, image, frame):
+        if image.period == self.blank:
+            frame[0].clear()
+        super().mutate(image, frame)
+
+
+def hunt():
+    case = HuntCase("hunt", 1818, 2.0)
+    case.blank = 2
+    case.profile(0x000, profile_entry(5, 0, 20, seed=0x6E1D))
+    case.channel(0, 2, 2, 5, preamble=6)
+    case.channel(1, 4, 2, 14, preamble=6)
+    case.phase = {0: 0.0, 1: 3.0}
+
+    # the frame after the blank period takes the saved number plus 1 with no
+    # frame rejected, but the burst has lost its next frame all the same
+    for chan in (0, 1):
+        for period in (1, 2, 3):
+            case.image(chan, period).interval = FULL_RATE_INTERVAL
+        case.burst(chan, 1, 30, 4, 0x000, expect="lost")
+        case.burst(chan, 3, 4, 2, 0x000)
+    case.interrupted = {(chan, case.blank) for chan in (0, 1)}
+    case.group_order = [(0, 1), (1, 1), (0, 3), (1, 3)]
+    case.context_drops = [(0, 3), (1, 3)]
+    return case
+
+
 def boundary():
     case = Case("boundary", 1616, 2.0)
     case.profile(0x000, profile_entry(2, 1, 4, seed=0x1C2D))
@@ -1549,6 +1586,7 @@ CASE_BUILDERS = {
     "queued": queued,
     "disable": disable,
     "ended": ended,
+    "hunt": hunt,
     "boundary": boundary,
     "pace": pace,
     "pace_t1": pace_t1,
