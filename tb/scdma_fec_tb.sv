@@ -1835,7 +1835,7 @@ module scdma_fec_tb;
     else if (test == "ingress")
       run_ingress();
     else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners",
-                          "collision", "sixteen", "queued", "disable", "ended"})
+                          "collision", "sixteen", "queued", "disable", "ended", "hunt"})
       run_data(1'b1, test == "workload" || test == "park", test == "workload");
     else
       fail($sformatf("unknown test %s", test));
@@ -1888,7 +1888,7 @@ module scdma_fec_tb;
       "latency": added = '{"pace", "pace_t1", "pace_t4"};
       "order": added = '{"boundary"};
       "profile": added = '{"shrink"};
-      "misframe": added = '{"collision", "sixteen", "queued", "disable", "ended"};
+      "misframe": added = '{"collision", "sixteen", "queued", "disable", "ended", "hunt"};
       "corners": added = '{"silent", "ingress"};
       "reset_core": added = '{"reset_access"};
       "backpressure": added = '{"park", "park", "boundary"};
