@@ -1357,6 +1357,27 @@ def boundary():
     return case
 
 
+def stalled():
+    case = Case("stalled", 1919, 2.0)
+    case.profile(0x000, profile_entry(5, 2, 2, seed=0x51A7))
+    case.profile(0x001, profile_entry(5, 0, 6, seed=0x0C3B))
+    case.channel(0, 2, 2, 3, preamble=6)
+
+    # one-mini-slot bursts of one 6-byte codeword each, T = 2 and T = 0 in
+    # turn, every T = 2 codeword with an error in its last byte and one in
+    # its first four
+    for period in (1, 2, 3):
+        image = case.image(0, period)
+        image.interval = 1.0
+        for start in range(0, image.minislots, 2):
+            errors = spread_errors(case.prng, [case.prng.below(4), 5])
+            case.burst(0, period, start, 1, 0x000, errors={0: errors})
+            case.burst(0, period, start + 1, 1, 0x001)
+    case.group_order = [(0, 1), (0, 2), (0, 3)]
+    case.min_corrected = 48
+    return case
+
+
 # five full frames of one channel drained back to back, each one burst over
 # every mini-slot, whose codewords all arrive slower than the solver's 2T x 3
 # cycles, so the decoder must keep pace with the reader
@@ -1588,6 +1609,7 @@ CASE_BUILDERS = {
     "ended": ended,
     "hunt": hunt,
     "boundary": boundary,
+    "stalled": stalled,
     "pace": pace,
     "pace_t1": pace_t1,
     "pace_t4": pace_t4,
