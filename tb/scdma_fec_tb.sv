@@ -146,6 +146,7 @@ module scdma_fec_tb;
   longint last_progress = 0;
   bit traffic_armed = 1'b0;
   bit backpressure = 1'b0;
+  int east_every = 0;
   realtime run_start_ns = 0.0;
   bit [31:0] rnd_state = 32'h1234_5679;
 
@@ -387,7 +388,7 @@ module scdma_fec_tb;
   end
 
   always @(negedge clk)
-    out_ready = backpressure ? (rnd() % 100) >= 40 : 1'b1;
+    out_ready = east_every > 0 ? cycle % east_every == 0 : backpressure ? (rnd() % 100) >= 40 : 1'b1;
 
   function automatic void check_byte();
     int c = int'(out_chan);
@@ -1102,6 +1103,14 @@ module scdma_fec_tb;
     if (!backpressure && latency > RS_LATENCY_LIMIT)
       fail($sformatf("PERF_RS_LATENCY_MAX %0d, limit %0d", latency, RS_LATENCY_LIMIT));
     final_checks(1'b0, 1'b0, 1'b0);
+  endtask
+
+  // out_ready high in one cycle of four, so that the decoder runs behind
+  // the reader and its search stands still in the cycles between
+  task automatic run_stalled();
+    east_every = 4;
+    run_data(1'b0, 1'b0, 1'b0);
+    east_every = 0;
   endtask
 
   // bench-driven runs
@@ -1834,6 +1843,8 @@ module scdma_fec_tb;
       run_reset_access();
     else if (test == "ingress")
       run_ingress();
+    else if (test == "stalled")
+      run_stalled();
     else if (test inside {"workload", "park", "aligned", "latency", "order", "profile", "misframe", "corners",
                           "collision", "sixteen", "queued", "disable", "ended", "hunt"})
       run_data(1'b1, test == "workload" || test == "park", test == "workload");
@@ -1853,6 +1864,8 @@ module scdma_fec_tb;
       run_ingress();
     else if (case_name == "boundary")
       run_boundary();
+    else if (case_name == "stalled")
+      run_stalled();
     else
       run_data(!backpressure, 1'b0, 1'b0);
   endtask
@@ -1891,7 +1904,7 @@ module scdma_fec_tb;
       "misframe": added = '{"collision", "sixteen", "queued", "disable", "ended", "hunt"};
       "corners": added = '{"silent", "ingress"};
       "reset_core": added = '{"reset_access"};
-      "backpressure": added = '{"park", "park", "boundary"};
+      "backpressure": added = '{"park", "park", "boundary", "stalled"};
       "pace": added = '{"pace_t1", "pace_t4"};
       default: added = '{};
     endcase
