@@ -1365,16 +1365,18 @@ def stalled():
 
     # one-mini-slot bursts of one 6-byte codeword each, T = 2 and T = 0 in
     # turn, every T = 2 codeword with an error in its last byte and one in
-    # its first four
-    for period in (1, 2, 3):
+    # its first four, or in the fourth frame one in byte 4, which the search
+    # tests in its final step together with byte 5
+    for period in (1, 2, 3, 4):
         image = case.image(0, period)
         image.interval = 1.0
         for start in range(0, image.minislots, 2):
-            errors = spread_errors(case.prng, [case.prng.below(4), 5])
+            first = 4 if period == 4 else case.prng.below(4)
+            errors = spread_errors(case.prng, [first, 5])
             case.burst(0, period, start, 1, 0x000, errors={0: errors})
             case.burst(0, period, start + 1, 1, 0x001)
-    case.group_order = [(0, 1), (0, 2), (0, 3)]
-    case.min_corrected = 48
+    case.group_order = [(0, 1), (0, 2), (0, 3), (0, 4)]
+    case.min_corrected = 64
     return case
 
 
