@@ -542,3 +542,40 @@ laid out again from the new netlist.
      - The staging register waits for the reset to end, as every other
        register's write does.
      - ``reset_core``
+
+Release 1.6 and two further RTL repairs
+---------------------------------------
+
+The findings below were raised on release 1.5 by running cases at the ports
+against the requirements and the documents. Both are mended in the RTL, each
+has a case that failed before the mend, and all three levels are laid out
+again from the new netlist.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - p8
+     - With ``out_ready`` low, the search held the last positions of one
+       codeword in its stages while the next was handed over, and tested
+       them with the new codeword's T. A T = 0 codeword, searched with the
+       stale locator of the codeword before it, then left flagged
+       uncorrectable, and a byte could take a stale error value.
+     - serious
+     - Each position carries its codeword's roots-allowed bit from its issue
+       through the stages.
+     - ``backpressure``, case ``stalled``
+   * - p9
+     - A frame period whose first spreading interval was lost opened no
+       frame, so its loss was not recorded, and the next frame, numbered one
+       on from the save, restored the saved burst and delivered its own
+       mini-slots as the burst's end.
+     - serious
+     - Every symbol of the channel that ingress drops in hunt sets the
+       channel's loss flag, as a rejected frame and a cleared enable do.
+     - ``misframe``, case ``hunt``

@@ -129,7 +129,9 @@ frame that follows a completed or rejected one opens on the next tag wrap. A
 repeated symbol makes its spreading interval 129 symbols long and a lost one
 makes it 127, and both reject the frame, with two exceptions in the last
 spreading interval. A repeated symbol there completes the frame one code
-short, and that code's lane keeps whatever the buffer held. A lost symbol
+short, and that code's lane keeps whatever the buffer held. The frame's
+true last symbol then arrives in ``hunt`` and is dropped, so a burst that
+runs on into the next frame is not restored. A lost symbol
 there is seen only when the next frame's first symbol arrives, which rejects
 the frame and is itself dropped, so the next frame is lost too. A symbol with ``sym_si`` >= K, or of
 a disabled channel, is dropped and counted and also sends a filling frame's
