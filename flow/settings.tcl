@@ -65,7 +65,7 @@ set ::scan_order ""
 # (spares, hold and tree buffers included) and macros fill about 55.25% of
 # the rest, inside the 55.0 to 55.5% asked; every pin keeps the base outline's place, the east ones moved with the
 # edge, and every scan chain the base outline's order
-set ::reduced_strip_sites 914
+set ::reduced_strip_sites 879
 set ::variant [flow_env FLOW_VARIANT base]
 if {$::variant eq "reduced"} {
     set ::east_strip_sites $::reduced_strip_sites
@@ -112,7 +112,11 @@ set ::enable_tree_centre 1
 set ::enable_tree_repair 1
 set ::enable_tree_repair_depth 2
 set ::clock_port_buffer [expr {$::variant eq "g125" ? "sg13g2_buf_16" : ""}]
-set ::clock_slew_limit [expr {$::variant eq "g125" ? 0.64 : ""}]
+# the 106 MHz outlines size the tree's drivers up to 0.30 ns of slew less the
+# margin: leaves that join their registers' regions lengthen their input
+# nets, and in a trial of the reduced outline such nets on sg13g2_buf_2 ran
+# at 0.43 ns and made one branch 0.9 ns later than the rest
+set ::clock_slew_limit [expr {$::variant eq "g125" ? 0.64 : 0.30}]
 set ::repair_cells_join_regions 1
 # a leaf that joins its registers' region leaves its other registers on a
 # long wire, 142 ps of clock pin slew at typical in a trial of the grade;
