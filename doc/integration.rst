@@ -2,8 +2,8 @@ scdma_fec integration
 =====================
 
 ``scdma_fec`` is delivered as a flat hard block in IHP SG13G2, timed at
-106 MHz on ``clk`` and 50 MHz on ``pclk``. Since release 1.5 it holds
-51,397 cells and 13 SRAMs (synthesis with clock gates at 9.43 ns, sign-off's
+106 MHz on ``clk`` and 50 MHz on ``pclk``. Since release 1.6 it holds
+51,319 cells and 13 SRAMs (synthesis with clock gates at 9.43 ns, sign-off's
 count) and comes in two outlines laid out from that one netlist, the base
 outline and the reduced outline. Both are signed off:
 sign-off ended in SIGNOFF PASS on each in the release run of release 1.1, of
@@ -21,14 +21,19 @@ the RTL (design review, section Release 1.5 and the RTL repairs) and lays
 all three levels out again from the new RTL. Both 106 MHz outlines are
 signed off from commit 67aed76 (layouts r30 and r30r) and the grade from
 commit 43e2797 (layout r30j), both in the run record of release 1.5.
+Release 1.6 repairs two faults of the RTL (design review, section Release
+1.6 and two further RTL repairs) and lays all three levels out again from
+the new RTL. All three are signed off from commit c34c079 (layouts r32,
+r32r and r32g, run record of release 1.6).
 The reduced outline runs at 106 MHz only (section 125 MHz grade). Each
 106 MHz outline carries 171 groups of spare cells for metal-only changes.
 The block's ports, registers and transfer rules are given in the scdma_fec
 interface description and its function in the scdma_fec specification.
 What sign-off leaves out is listed under Known items.
 
-Figures marked r30, r30r and r30j are from the release runs of 1.5, figures
-marked r28 and r28r from that of 1.4, figures marked r22 and r22r from that
+Figures marked r32, r32r and r32g are from the release runs of 1.6, figures
+marked r30, r30r and r30j from those of 1.5, figures marked r28 and r28r
+from that of 1.4, figures marked r22 and r22r from that
 of 1.1, figures marked r24 from that of 1.2 and figures marked r26 from that
 of 1.3.
 A figure marked r18 comes from an earlier layout of an earlier netlist and
@@ -49,10 +54,10 @@ cells included.
 ========  =====  ====================  ====================  ===========
 Outline   Run    Core (um)             Die (um)              Utilization
 ========  =====  ====================  ====================  ===========
+Base      r32    3,744.48 x 2,343.60   3,784.80 x 2,386.44   48.94%
+Reduced   r32r   3,322.56 x 2,343.60   3,362.88 x 2,386.44   55.04%
 Base      r30    3,744.48 x 2,343.60   3,784.80 x 2,386.44   49.09%
 Reduced   r30r   3,305.76 x 2,343.60   3,346.08 x 2,386.44   55.45%
-Base      r28    3,744.48 x 2,343.60   3,784.80 x 2,386.44   48.74%
-Reduced   r28r   3,305.76 x 2,343.60   3,346.08 x 2,386.44   55.14%
 ========  =====  ====================  ====================  ===========
 
 The 208 signal pins lie on Metal2 (0.20 x 0.72 um) on the north and south
@@ -79,19 +84,20 @@ between release 1.1's base DEF and r28.
 Reduced outline
 ~~~~~~~~~~~~~~~
 
-The reduced outline gives a strip of 914 sites (438.72 um) on the east side
-to the MAC's burst assembler (863 sites, 414.24 um, in release 1.1). Netlist, constraints, clocks, scan order and
-pin order are those of the base outline, and sign-off's frozen check found
+The reduced outline gives a strip of 879 sites (421.92 um) on the east side
+to the MAC's burst assembler (914 sites, 438.72 um, in releases 1.4 and 1.5,
+and 863 sites, 414.24 um, in release 1.1). Netlist, constraints, clocks,
+scan order and pin order are those of the base outline, and sign-off's frozen check found
 no change of ports, logic or pin order against the base layout, the spare
-groups included (run record of release 1.5).
+groups included (run record of release 1.6).
 These items move:
 
-* The 21 east pins move west by 438.72 um, to x = 3,345.72 um.
-  ``flow/compare_outlines.py`` on the routed DEFs of r30 and r30r found the
+* The 21 east pins move west by 421.92 um, to x = 3,362.52 um.
+  ``flow/compare_outlines.py`` on the routed DEFs of r32 and r32r found the
   187 west, north and south pins in place and each east pin moved by the
   strip. It compares signal pins only.
-* ``u_cwbuf`` moves 438.72 um west with the east edge, ``u_context``
-  102.24 um west and ``u_profile`` 102.72 um west (floorplan note, section
+* ``u_cwbuf`` moves 421.92 um west with the east edge, ``u_context``
+  85.44 um west and ``u_profile`` 85.92 um west (floorplan note, section
   Macro moves).
 * The supply straps end at the narrower edge, as given under Power.
 
@@ -110,10 +116,10 @@ chip.
 =====  ====  ======  ======================  =====
 Run    Net   Straps  Strap centres, x (um)   Feeds
 =====  ====  ======  ======================  =====
-r30    VDD   49      71.56 to 3,700.36       98
-r30    VSS   50      33.76 to 3,738.16       100
-r30r   VDD   44      71.56 to 3,322.36       88
-r30r   VSS   44      33.76 to 3,284.56       88
+r32    VDD   49      71.56 to 3,700.36       98
+r32    VSS   50      33.76 to 3,738.16       100
+r32r   VDD   44      71.56 to 3,322.36       88
+r32r   VSS   44      33.76 to 3,284.56       88
 =====  ====  ======  ======================  =====
 
 Sign-off's drop analysis fed each net at both ends of every full-height strap, at
@@ -123,10 +129,10 @@ configuration of each outline and are written from the routed DEF by
 therefore hold for a chip grid that keeps both ends of each strap at the
 supply. A connection to fewer straps, or along one edge only, was not
 analysed. The straps and feeds are those of release 1.1 (r22, r22r). The
-routed layout of r30r also has one short TopMetal1 strap on VSS near its
-north-east corner (x = 3,318.45 um, from about y = 2,275 to 2,367 um; r22r
-had one on each net there). It belongs to the supply pins but was not fed in
-the analysis.
+routed layout of r32r also has one short TopMetal1 strap on each net near
+its north-east corner (x = 3,337.10 um on VDD and 3,341.66 um on VSS, from
+about y = 2,275 to 2,367 um; r30r had one on VSS there). They belong to the
+supply pins but were not fed in the analysis.
 
 IR-drop budget
 ~~~~~~~~~~~~~~
@@ -142,18 +148,18 @@ from the supply pads to the block's feeds.
 =====  ========  ====  =================  ===========  =================
 Run    Power     Net   Measured drop      Block share  Left for the chip
 =====  ========  ====  =================  ===========  =================
+r32    41.1 mW   VDD   0.3540% (4.25 mV)  1%           1% (12 mV)
+r32    41.1 mW   VSS   0.3103% (3.72 mV)  1%           1% (12 mV)
+r32r   39.7 mW   VDD   0.3791% (4.55 mV)  1%           1% (12 mV)
+r32r   39.7 mW   VSS   0.2654% (3.19 mV)  1%           1% (12 mV)
 r30    41.2 mW   VDD   0.3451% (4.14 mV)  1%           1% (12 mV)
 r30    41.2 mW   VSS   0.3234% (3.88 mV)  1%           1% (12 mV)
 r30r   40.1 mW   VDD   0.3292% (3.95 mV)  1%           1% (12 mV)
 r30r   40.1 mW   VSS   0.2603% (3.12 mV)  1%           1% (12 mV)
-r28    40.3 mW   VDD   0.3009% (3.61 mV)  1%           1% (12 mV)
-r28    40.3 mW   VSS   0.2456% (2.95 mV)  1%           1% (12 mV)
-r28r   39.4 mW   VDD   0.3256% (3.91 mV)  1%           1% (12 mV)
-r28r   39.4 mW   VSS   0.2688% (3.23 mV)  1%           1% (12 mV)
 =====  ========  ====  =================  ===========  =================
 
 The drops are those of sign-off's IR check in the release runs (run records
-of releases 1.5 and 1.4). Power is taken on the workload's activity at typical and
+of releases 1.6 and 1.5). Power is taken on the workload's activity at typical and
 stands in the sign-off figures (``runs/signoff.csv``), which hold no drop.
 
 Clocks
@@ -165,56 +171,56 @@ slave and the ``pclk`` half of the register bridge. The two clocks are
 asynchronous, and their crossings are given in the scdma_fec specification,
 section Clocks and modes. In scan shift both run at 40 ns (25 MHz).
 
-Insertion delay runs from the clock pin to the 11,237 registers on ``clk``
+Insertion delay runs from the clock pin to the 11,238 registers on ``clk``
 (the 171 spare flip-flops among them) and the 103 on ``pclk``, and skew is
-the spread of that delay (``make measure``). 7,930 of them sit behind the
-864 clock gates, 850 of synthesis and the rtl's 14 (``make gating-report``).
+the spread of that delay (``make measure``). 7,928 of them sit behind the
+863 clock gates, 849 of synthesis and the rtl's 14 (``make gating-report``).
 
 =====  ======  ================================  ================================
-Clock  Corner  r30 range, mean, skew (ns)        r30r range, mean, skew (ns)
+Clock  Corner  r32 range, mean, skew (ns)        r32r range, mean, skew (ns)
 =====  ======  ================================  ================================
-clk    slow    2.847 to 3.562, 3.138, 0.715      2.871 to 3.548, 3.119, 0.676
-clk    fast    1.334 to 1.694, 1.480, 0.359      1.408 to 1.835, 1.564, 0.428
-pclk   slow    0.489 to 0.499, 0.492, 0.010      0.572 to 0.581, 0.576, 0.009
-pclk   fast    0.217 to 0.225, 0.220, 0.008      0.251 to 0.259, 0.256, 0.008
+clk    slow    2.855 to 3.388, 3.054, 0.533      2.564 to 2.905, 2.693, 0.341
+clk    fast    1.307 to 1.693, 1.421, 0.386      1.167 to 1.403, 1.240, 0.236
+pclk   slow    0.526 to 0.532, 0.529, 0.006      0.687 to 0.695, 0.692, 0.008
+pclk   fast    0.231 to 0.240, 0.236, 0.009      0.308 to 0.313, 0.310, 0.005
 =====  ======  ================================  ================================
 
-The registers behind gates arrive 0.113 ns before the ungated ones on
-average at slow and 0.060 ns at fast in r30, and 0.055 ns and 0.024 ns
-before in r30r. Each gate's clock pin leads its registers' mean by 0.201 to
-0.878 ns (r30) and 0.216 to 0.854 ns (r30r) at slow, and every enable meets
-the gate's setup with at least 1.797 ns to spare. The tree's buffers and
-gates draw 16.6 mW of the base outline's 41.2 mW (sign-off's clock figure),
-14.98 mW in 2,410 tree buffers and 1.59 mW in the 864 gates, most of it in
-the leaves (``make power-breakdown``, r30).
+The registers behind gates arrive 0.029 ns before the ungated ones on
+average at slow and 0.048 ns at fast in r32, and 0.046 ns and 0.029 ns
+before in r32r. Each gate's clock pin leads its registers' mean by 0.195 to
+0.834 ns (r32) and 0.197 to 0.858 ns (r32r) at slow, and every enable meets
+the gate's setup with at least 2.006 ns to spare. The tree's buffers and
+gates draw 16.4 mW of the base outline's 41.1 mW (sign-off's clock figure),
+14.83 mW in 2,344 tree buffers and 1.60 mW in the 863 gates, most of it in
+the leaves (``make power-breakdown``, r32).
 
-Insertion over all registers was not measured at typical. For the 606 port
+Insertion over all registers was not measured at typical. For the 603 port
 registers on ``clk`` and the 85 on ``pclk``, sign-off's clocks check gives
 the mean arrival and the largest distance from it (release run).
 
 =====  ======  ====================  =====================
-Clock  Corner  r30 mean, skew (ns)   r30r mean, skew (ns)
+Clock  Corner  r32 mean, skew (ns)   r32r mean, skew (ns)
 =====  ======  ====================  =====================
-clk    slow    3.094, 0.155          3.093, 0.210
-clk    typ     1.966, 0.110          2.016, 0.161
-clk    fast    1.338, 0.077          1.404, 0.115
-pclk   slow    0.480, 0.007          0.569, 0.005
-pclk   typ     0.302, 0.006          0.356, 0.004
-pclk   fast    0.203, 0.005          0.234, 0.004
+clk    slow    3.029, 0.114          2.657, 0.112
+clk    typ     1.913, 0.087          1.677, 0.073
+clk    fast    1.288, 0.066          1.126, 0.053
+pclk   slow    0.520, 0.003          0.676, 0.004
+pclk   typ     0.327, 0.004          0.425, 0.003
+pclk   fast    0.218, 0.005          0.284, 0.003
 =====  ======  ====================  =====================
 
 The specification's limits on this skew are 0.5 ns on ``clk`` and 0.6 ns on
 ``pclk`` in ``func`` and 1.2 ns in ``shift``. The chip's clock tree should
 reach the registers that exchange data with the block at the clock pin of
 the block plus this mean. The 14 clock pins of the 13 SRAMs are reached
-ahead of the register mean by 1.667 to 1.990 ns at slow and 0.669 to
-0.982 ns at fast in r30, and by 1.568 to 1.887 ns and 0.649 to 0.937 ns in
-r30r (``make measure``). This early arrival lies inside the block and is
+ahead of the register mean by 1.599 to 1.879 ns at slow and 0.626 to
+0.899 ns at fast in r32, and by 1.291 to 1.566 ns and 0.474 to 0.735 ns in
+r32r (``make measure``). This early arrival lies inside the block and is
 covered by its sign-off. The largest clock pin slew at typical over the
-registers is 66.1 ps in r30 and 76.9 ps in r30r (sign-off), against the
+registers is 73.3 ps in r32 and 62.0 ps in r32r (sign-off), against the
 specification's 150 ps. Over every clock pin, gates and macros included, it
-is 108.2 ps in r30, at ``clockgate$_361/CLK``, and 81.0 ps in r30r, at
-``clockgate$_248/CLK`` (``make measure``).
+is 80.8 ps in r32, at ``u_fb4.u_sram/A_CLK``, and 94.0 ps in r32r, at
+``clockgate$_845/CLK`` (``make measure``).
 
 Port budgets
 ------------
@@ -285,21 +291,21 @@ answers from the first ``pclk`` cycle.
 Scan
 ----
 
-Every flip-flop is a scan flip-flop, and the 11,169 of them form eight chains
-from ``scan_in[n]`` to ``scan_out[n]``. The figures are those of r30, whose
-chain order r30r keeps. The 171 spare flip-flops are in no chain.
+Every flip-flop is a scan flip-flop, and the 11,170 of them form eight chains
+from ``scan_in[n]`` to ``scan_out[n]``. The figures are those of r32, whose
+chain order r32r keeps. The 171 spare flip-flops are in no chain.
 
 =======  =====  ==============  ========================================
 Chain    Flops  Lockup latches  Clocks
 =======  =====  ==============  ========================================
-0        1,397  0               ``clk``
-1 to 6   1,396  0               ``clk``
+0 and 1  1,397  0               ``clk``
+2 to 6   1,396  0               ``clk``
 7        1,396  2               ``clk``, with a segment of 103 on ``pclk``
 =======  =====  ==============  ========================================
 
 ``scan_en`` high selects shift and opens the clock gates through their test
-enable: the test enables of all 864 gates are on its tree, 10 to 13 buffers
-from the port (``flow/check_gate_enables.py``, r30). It is 0 in functional
+enable: the test enables of all 863 gates are on its tree, 11 to 15 buffers
+from the port (``flow/check_gate_enables.py``, r32). It is 0 in functional
 operation. It drives 10,895 pins through five
 levels of ``sg13g2_buf_4`` with a fan-out of 8 (r18). Sign-off holds
 ``scan_en`` constant in each mode, and a transition on it is not timed.
@@ -314,7 +320,7 @@ so the chip drives both from one test clock during shift. In ``func`` the
 latch paths are bounded by 9.43 ns with no hold check.
 
 The scan simulation (``make scan-sim``) shifted a pattern through each chain
-of r30 and of r30r with ``clk`` and ``pclk`` on one 40 ns waveform and
+of r32 and of r32r with ``clk`` and ``pclk`` on one 40 ns waveform and
 passed. The
 equivalence check compared the netlist with the RTL at ``scan_en`` = 0 only.
 No test patterns have been generated, and sign-off reported its fault check
@@ -325,7 +331,7 @@ Spare cells
 
 Both outlines carry the same 171 spare groups under the same names, for a
 fix that is made in metal after the base layers are taped out. 107 groups
-stand on a grid of 200 um in the base outline and 187.8 um in the reduced
+stand on a grid of 200 um in the base outline and 187.1 um in the reduced
 outline, clear of the macros' halos and of the channel regions, and since
 release 1.4 64 more (``spare_107`` to ``spare_170``) stand in the west
 band, inside the channels' strips as members of their regions and beside
@@ -333,23 +339,23 @@ the macros, at places that each outline finds for itself, so that every
 standard cell lies within 200 um of a group (specification, section Spare
 cells). The 125 MHz grade carries the grid's 107 groups at the base
 outline's places and, since release 1.3, groups of its own in the west
-band, inside the channels' strips and beside the macros, 60 in release 1.5
-(``spare_107`` to ``spare_166``, r30j), so that every standard cell of the
+band, inside the channels' strips and beside the macros, 61 in release 1.6
+(``spare_107`` to ``spare_167``, r32g), so that every standard cell of the
 grade lies within 200 um of a group (specification, The 125 MHz grade,
 Spare reach).
 ``make views`` writes the list of each layout (``scdma_fec.spares.tsv``:
 instance, cell, lower left corner in um, orientation, status), and the
 hand-off folder holds all three lists. In release 1.1 the 106 MHz grid left
 the west band and the frame-buffer bank's channels without a group. In
-release 1.5 the farthest standard cell lies 198.3 um (r30), 196.2 um
-(r30r) and 200.0 um (r30j) from a group, and a one-gate fix from 200 um
-costs at most 0.685 ns (XOR2), inside the 0.80 ns of setup kept on the
-106 MHz outlines. The specification (The 125 MHz grade, Setup reserve)
-gives the cost by distance. Setup repair in the 106 MHz layouts aims at
-1.2 ns so that sign-off keeps these 0.80 ns (+0.845 ns in r30 and +1.231 ns
-in r30r). The grade keeps 0.40 ns, with repair aimed at 0.55 ns (0.5 ns in
-the ECO), and its setup slack of +0.740 ns in r30j also covers the
-0.685 ns.
+release 1.6 the farthest standard cell lies 198.3 um (r32) and 198.0 um
+(r32r) from a group, and in the grade it lay 200.0 um from one in release
+1.5 (r30j). A one-gate fix from 200 um costs at most 0.685 ns (XOR2),
+inside the 0.80 ns of setup kept on the 106 MHz outlines. The specification
+(The 125 MHz grade, Setup reserve) gives the cost by distance. Setup repair in the 106 MHz layouts aims at
+1.2 ns so that sign-off keeps these 0.80 ns (+1.356 ns in r32 and +1.216 ns
+in r32r). The grade keeps 0.40 ns, with repair aimed at 0.55 ns (0.5 ns in
+the ECO), and its setup slack of +0.659 ns in r32g covers a fix from 200 um
+of every kind but an XOR2 (0.685 ns).
 
 =====================  ========================  =====  ==========================
 Function               Cell                      Count  Inputs
@@ -399,22 +405,22 @@ A metal-only change on the routed database of an outline takes these steps:
 The grade ``scdma_fec_125`` is the base outline laid out again for a core
 clock of 8.0 ns (125 MHz). It drops in where the base outline stands: the
 same die, pins, pin layers, macro places, supply straps and the grid's 107
-spare groups on the same 200 um grid under the same names (with 60 more of
-its own in release 1.5, as the base outline has 64 of its own), the same RTL
+spare groups on the same 200 um grid under the same names (with 61 more of
+its own in release 1.6, as the base outline has 64 of its own), the same RTL
 and register behaviour, and every cycle figure of the specification. It has
 its own netlist, synthesized from that RTL at 8.0 ns with clock gates, and
 its own constraints (``constraints/scdma_fec_125.sdc``), and it was signed
-off as its own level (run record of release 1.5, run r30j; release 1.3 was
-r26 and release 1.2 r24). The reduced outline has no 125 MHz grade. It is
-timed and released at 106 MHz only.
+off as its own level (run record of release 1.6, run r32g; release 1.5 was
+r30j, release 1.3 r26 and release 1.2 r24). The reduced outline has no
+125 MHz grade. It is timed and released at 106 MHz only.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Base outline (r30)
-     - 125 MHz grade, release 1.3 (r26)
+     - Base outline (r32)
      - 125 MHz grade, release 1.5 (r30j)
+     - 125 MHz grade, release 1.6 (r32g)
    * - ``clk`` in ``func``
      - 9.43 ns
      - 8.0 ns
@@ -425,33 +431,33 @@ timed and released at 106 MHz only.
      - 8.0 ns
    * - Transition limit
      - Liberty's, 2.507 ns
-     - 0.64 ns on every net, repair aimed 15% under it
      - 0.64 ns on every net, repair aimed 25% under it and run again after
        the ECO's legalization
+     - the same
    * - West pin registers
      - placed by timing
      - in a region against the west edge
      - the same region
    * - Clock gates
+     - 863: 849 of synthesis and the rtl's 14, before 7,928 registers
      - 864: 850 of synthesis and the rtl's 14, before 7,930 registers
-     - 897: 883 of synthesis and the rtl's 14, before 7,646 registers
-     - 864: 850 of synthesis and the rtl's 14, before 7,930 registers
+     - 863: 849 of synthesis and the rtl's 14, before 7,928 registers
    * - Cells synthesized (sign-off's count)
-     - 51,397
-     - 51,177
+     - 51,319
      - 51,165
+     - 51,076
    * - Standard cells placed, spares apart (``make measure``)
-     - 68,945
-     - 80,423
+     - 66,770
      - 79,959
+     - 81,206
    * - Spare groups
      - 171: the grid's 107 and 64 for reach
-     - 168: the grid's 107 and 61 for reach
      - 167: the grid's 107 and 60 for reach
+     - 168: the grid's 107 and 61 for reach
    * - Utilization with the spares
-     - 49.09%
-     - 50.31%
+     - 48.94%
      - 50.65%
+     - 50.62%
    * - Clock port
      - the tree's root buffer
      - an ``sg13g2_buf_16`` beside the pin, then the root buffer
@@ -475,50 +481,49 @@ South   ``scan_*``      clk    50% (4.00 ns)  4.00 ns               0
 In ``shift`` every group has 50% of 40 ns. ``rst_n`` and ``presetn`` are
 held to 8.0 ns from the pin to their synchronizers.
 
-Figures of release 1.5 (run r30j; ``make measure-125`` unless sign-off is
-named). Insertion delay on ``clk`` runs from 2.327 to 2.936 ns at slow (mean
-2.507 ns, register skew 0.610 ns; the latest is ``u_pool.buffer[4].ren`` at
-2.936 ns) and from 1.065 to 1.369 ns at fast (mean 1.139 ns), and on
-``pclk`` from 0.532 to 0.544 ns at slow. The 7,930 registers behind clock
-gates arrive at 2.370 to 2.865 ns at slow, mean 2.501 ns, and the 3,303
-ungated ones at 2.327 to 2.936 ns, mean 2.522 ns. The gated registers' mean
-is thus 0.021 ns before the ungated at slow, and 0.027 ns before at fast.
-Each gate's clock pin leads its registers' mean by 0.311 to 0.895 ns at slow
-(mean 0.405 ns). Synthesis assumes a tree of 0.73 ns behind each of the
+Figures of release 1.6 (run r32g; ``make measure-125`` unless sign-off is
+named). Insertion delay on ``clk`` runs from 2.377 to 3.336 ns at slow (mean
+2.553 ns, register skew 0.960 ns; the latest is ``u_pool.pair1_west[2]`` at
+3.336 ns) and from 1.100 to 1.548 ns at fast (mean 1.179 ns), and on
+``pclk`` from 0.513 to 0.522 ns at slow. The 7,928 registers behind clock
+gates arrive at 2.406 to 2.730 ns at slow, mean 2.543 ns, and the 3,307
+ungated ones at 2.377 to 3.336 ns, mean 2.577 ns. The gated registers' mean
+is thus 0.034 ns before the ungated at slow, and 0.029 ns before at fast.
+Each gate's clock pin leads its registers' mean by 0.195 to 0.859 ns at slow
+(mean 0.392 ns). Synthesis assumes a tree of 0.73 ns behind each of the
 grade's gates (specification, Clock gating), less than the largest of these
-leads, and every enable still meets its gate's setup with at least 1.503 ns
-to spare. For the 603 port registers on ``clk``, sign-off's clocks check
-gives a mean of 2.446 ns and a skew of 0.352 ns at slow, 1.556 and 0.209 ns
-at typical and 1.048 and 0.131 ns at fast. The skew at slow stays within the
+leads, and every enable still meets its gate's setup with at least 1.421 ns
+to spare. For the 604 port registers on ``clk``, sign-off's clocks check
+gives a mean of 2.510 ns and a skew of 0.108 ns at slow, 1.591 and 0.083 ns
+at typical and 1.076 and 0.063 ns at fast. The skew at slow stays within the
 specification's 0.5 ns. The 14 SRAM clock pins lead the registers' mean by
-1.340 to 1.613 ns at slow and 0.431 to 0.672 ns at fast. The worst clock pin
-slew at typical is 68.9 ps at a register (sign-off) and 98.7 ps over every
-clock pin, gates included, at ``clockgate$_307/CLK``. In release 1.3 (r26)
-insertion ran from 2.325 to 3.040 ns at slow (register skew 0.716 ns), the
-gates led by 0.195 to 0.793 ns with at least 1.121 ns of enable setup to
-spare, and port register skew was 0.167 ns.
+1.336 to 1.646 ns at slow and 0.433 to 0.704 ns at fast. The worst clock pin
+slew at typical is 63.4 ps at a register (sign-off) and 102.9 ps over every
+clock pin, gates included, at ``clockgate$_652/CLK``. In release 1.5 (r30j)
+insertion ran from 2.327 to 2.936 ns at slow (register skew 0.610 ns), the
+gates led by 0.311 to 0.895 ns with at least 1.503 ns of enable setup to
+spare, and port register skew was 0.352 ns.
 
-The grade draws 48.5 mW on the workload at typical (r30j), against 48.1 mW
-in release 1.3 (r26) and 41.2 mW for the base outline at 106 MHz (r30).
-Sign-off puts 21.6 mW in flip-flops, 18.9 mW in the clock network (1.9 mW
-of it in the 864 gates, ``make power-breakdown``), 4.0 mW in combinational
-cells, 4.0 mW in the SRAMs and under 0.03 mW in leakage. In release 1.3 the
-split was 21.4, 18.8, 3.9, 4.0 and 0.03 mW. The grade's grid and feeds are
-the base outline's. Sign-off's drop is 0.4258% (5.11 mV) on VDD and 0.3889%
-(4.67 mV) on VSS (0.4441% and 0.3937% in release 1.3), so the block's share
+The grade draws 47.5 mW on the workload at typical (r32g), against 48.5 mW
+in release 1.5 (r30j) and 41.1 mW for the base outline at 106 MHz (r32).
+Sign-off puts 21.5 mW in flip-flops, 17.8 mW in the clock network (1.9 mW
+of it in the 863 gates, ``make power-breakdown``), 4.1 mW in combinational
+cells, 4.0 mW in the SRAMs and under 0.03 mW in leakage. In release 1.5 the
+split was 21.6, 18.9, 4.0, 4.0 and 0.03 mW. The grade's grid and feeds are
+the base outline's. Sign-off's drop is 0.4081% (4.90 mV) on VDD and 0.3628%
+(4.35 mV) on VSS (0.4258% and 0.3889% in release 1.5), so the block's share
 of 1% per net in the budget above holds at 125 MHz too.
 
 Known items
 -----------
 
 ``signoff/pending`` is empty: no item that sign-off checks is open on either
-outline (release run of 67aed76) or on the 125 MHz grade (release run of
-43e2797). Since release 1.3 every standard cell of the grade lies within
-200 um of a spare group, and its setup reserve of 0.40 ns covers a one-gate
+outline or on the 125 MHz grade (release runs of c34c079). Since release 1.3
+every standard cell of the grade lies within 200 um of a spare group, and its setup reserve of 0.40 ns covers a one-gate
 metal fix with an inverter, buffer or NAND2 anywhere in the block, but not a
 NOR2, MUX2 or XOR2 at the farthest cells (specification, The 125 MHz grade,
-Setup reserve). The grade's 167 spare flip-flops run on the clock, 2.05 mW
-of its 48.5 mW with their share of the tree (r30j). A release run of 1.0,
+Setup reserve). The grade's 168 spare flip-flops run on the clock, 1.87 mW
+of its 47.5 mW with their share of the tree (r32g). A release run of 1.0,
 of 937e9a8, had found one fault that earlier runs had not shown: on the
 reduced outline a Metal1 wire ran 0.18 um under the bottom edge of ``u_profile``, where the
 kit's rule M1.e asks 0.22 um beside the SRAM's wide Metal1. The router holds
@@ -574,26 +579,26 @@ What sign-off did not check, or checked in part:
 * lvs extracted the standard cells and the wiring and compared them with the
   netlist, with the SRAMs as black boxes checked at their edges.
 * The rtl check's proof of the final netlist against the RTL rests on
-  20,000 random cycles for 16 of its 37,306 compare points on both outlines
-  of release 1.5 and for 15 on the grade (r30j), among them the solver's
+  20,000 random cycles for 17 of its 37,309 compare points on both outlines
+  of release 1.6 and for 15 on the grade (r32g), among them the solver's
   accumulator ``u_rs.u_solver.acc``, and equivalence was checked with
   ``scan_en`` at 0 only.
 * 663 registers with an enable keep their multiplexer without a reason that
   synthesis reports, 448 of them ``u_ingress.chan[*].pages``, in the
   106 MHz netlist and in the grade's alike (specification, Clock gating;
-  ``make gating-report``, r30 and r30j).
-* The 171 spare flip-flops of each outline run on the clock, 1.60 mW of the
-  base outline's 41.2 mW with their share of the tree (r30).
+  ``make gating-report``, r32 and r32g).
+* The 171 spare flip-flops of each outline run on the clock, 1.84 mW of the
+  base outline's 41.1 mW with their share of the tree (r32).
 * The IR drop holds for the feeds listed under Power; the division of the
   2% between block and chip is the block's assumption.
 * No test patterns have been generated.
 * A spare flip-flop that a fix puts to use is not in a scan chain.
 
-Release 1.5 leaves room for a late change or the chip's own clock entry.
-The worst setup slack is +0.845 ns (base outline) at slow, hold +0.118 ns
+Release 1.6 leaves room for a late change or the chip's own clock entry.
+The worst setup slack is +1.216 ns (reduced outline) at slow, hold +0.125 ns
 (base outline) at fast and the worst clock pin slew over the registers
-76.9 ps (reduced outline) at typical, against the specification's 0 ns,
+73.3 ps (base outline) at typical, against the specification's 0 ns,
 0 ns and 150 ps. Over every clock pin, gates included, the worst slew is
-108.2 ps (base outline). In the 125 MHz grade they are +0.740 ns of
-setup, +0.114 ns of hold and 68.9 ps over the registers, and 98.7 ps over
-every clock pin (r30j).
+94.0 ps (reduced outline). In the 125 MHz grade they are +0.659 ns of
+setup, +0.110 ns of hold and 63.4 ps over the registers, and 102.9 ps over
+every clock pin (r32g).

@@ -822,7 +822,7 @@ release 1.1's base layout 9,642 of the 78,704 standard cells lie farther than
 area is 1,962 um from one (``flow/spare_fix_cost.py``). A metal fix there
 needs a long detour or new base layers. The reduced outline places the
 same 107 groups under the same names on its own grid, whose pitch is the one
-nearest 200 um that gives 107 points (187.8 um), so the frozen check finds
+nearest 200 um that gives 107 points (187.1 um), so the frozen check finds
 the same logic in both.
 
 Since release 1.4 both 106 MHz outlines also carry 64 groups for reach,
@@ -836,16 +836,16 @@ number under the same names: 64, the number that the base outline's search
 needed (trial r27a). An outline that would need more stops, and one that
 needs fewer puts the rest at the free places farthest from any group. A
 cell that the tree's or the ECO's repair puts beyond the reach later is
-moved within it by the ECO (trial r27d). In release 1.4 every standard cell lies within
-200 um of a group: the farthest 198.3 um in the base outline (r28) and
-194.6 um in the reduced (r28r), where release 1.1's base layout left 9,642
+moved within it by the ECO (trial r27d). In release 1.6 every standard cell lies within
+200 um of a group: the farthest 198.3 um in the base outline (r32) and
+198.0 um in the reduced (r32r), where release 1.1's base layout left 9,642
 of 78,704 farther. A one-gate fix from 200 um costs at most 0.685 ns (an
 XOR2; 0.326 ns for an inverter), inside the 0.80 ns of setup kept at
-106 MHz, and on the five worst paths of r28 at most 0.604 ns from
-169.7 um (``flow/spare_fix_cost.py``). The spare flip-flops
+106 MHz, and on the five worst paths of r32 at most 0.541 ns from
+146.1 um (``flow/spare_fix_cost.py``). The spare flip-flops
 stay on ``clk``, since a tied clock pin is an unclocked register to
-sign-off: in r28 the 171 spare flip-flops and their share of the tree draw
-1.47 mW of 40.3 mW (``flow/power_breakdown.py``; 0.68 mW for 107 in
+sign-off: in r32 the 171 spare flip-flops and their share of the tree draw
+1.84 mW of 41.1 mW (``flow/power_breakdown.py``; 0.68 mW for 107 in
 release 1.1).
 
 SRAMs
@@ -1160,10 +1160,10 @@ search, when the channel opens a frame (slot 0) or steps to a new page
 only at a frame's opening or a page step. No setting of the 106 MHz synthesis that gates them was
 found in the trials of release 1.4; they stay an open item for all levels.
 
-In release 1.5 (run r30) the 106 MHz synthesis of the repaired RTL built 850
-gates for 6,386 bits beside the rtl's 14, whose registers number 1,544, so
-7,930 of the 11,169 registers see a gated clock. Of the 3,239 ungated
-registers 2,403 have no enable, 91 are busy, 82 lie in sets below the
+In release 1.6 (run r32) the 106 MHz synthesis of the repaired RTL built 849
+gates for 6,384 bits beside the rtl's 14, whose registers number 1,544, so
+7,928 of the 11,170 registers see a gated clock. Of the 3,242 ungated
+registers 2,403 have no enable, 91 are busy, 85 lie in sets below the
 fewest bits, none has a late enable, and 663 keep their multiplexer, 448 of
 them ``u_ingress.chan[*].pages`` and 81 named by the crossing exceptions.
 Two gates run above their bound on the workload, both on the solver's
@@ -1183,11 +1183,11 @@ Starting from the farthest such cell or point, each new group takes the
 legal place within 185 um of it that brings the most of them within 185 um:
 in the west band, inside a channel's strip as a member of that strip's
 region while the region keeps four times a group's area free, and beside
-the macros. The cells are then legalized again around the new groups. In release 1.5
-(run r30j) 60 groups were added to the grid's 107: 12 in the west band, 21
-inside the channels' strips and 27 beside the macros and along the core's
-edges (floorplan note). All of the 79,959 standard cells then lie within
-200 um of a group, the farthest 200.0 um (``flow/spare_fix_cost.py --reach
-200``, run on r30j's routed DEF after its release run). The tool's farthest
-point of cell area, at (1220.2, 1592.7) um, lies 526.4 um from a group, and
-no standard cell stands within 326 um of it.
+the macros. The cells are then legalized again around the new groups. In release 1.6
+(run r32g) 61 groups were added to the grid's 107: 13 in the west band, 20
+inside the channels' strips and 28 beside the macros and along the core's
+edges (floorplan note). In release 1.5 (run r30j) all of the 79,959 standard
+cells lay within 200 um of a group, the farthest 200.0 um
+(``flow/spare_fix_cost.py --reach 200``, run on r30j's routed DEF after its
+release run). The tool's farthest point of cell area, at (1220.2, 1592.7) um,
+lay 526.4 um from a group, and no standard cell stood within 326 um of it.
