@@ -185,9 +185,10 @@ its own (run r32g):
   in the west band, 20 inside the channels' strips as members of their
   regions (five in the south channel's west half, four in its east half,
   five and three in the middle channel's, one and two in the north
-  channel's), and 28 beside the macros and along the core's edges. In r30j
-  every one of the 79,959 standard cells lay within 200 um of a group, the
-  farthest 200.0 um (``flow/spare_fix_cost.py --reach 200``).
+  channel's), and 28 beside the macros and along the core's edges. In r32g
+  all but one of the 81,206 standard cells lie within 200 um of a group;
+  the inverter ``_057077_`` in the west band lies 206.6 um from
+  ``spare_152`` (``flow/spare_fix_cost.py --reach 200``).
 
 Sign-off figures of the grade's release runs r30j (release 1.5, commit
 43e2797) and r32g (release 1.6, commit c34c079), at slow for setup and at

@@ -24,7 +24,9 @@ commit 43e2797 (layout r30j), both in the run record of release 1.5.
 Release 1.6 repairs two faults of the RTL (design review, section Release
 1.6 and two further RTL repairs) and lays all three levels out again from
 the new RTL. All three are signed off from commit c34c079 (layouts r32,
-r32r and r32g, run record of release 1.6).
+r32r and r32g, run record of release 1.6). The reduced outline's strip is
+now 879 sites (421.92 um), 16.8 um narrower than in releases 1.4 and 1.5,
+so the reduced die and its east pins reach 16.8 um farther east.
 The reduced outline runs at 106 MHz only (section 125 MHz grade). Each
 106 MHz outline carries 171 groups of spare cells for metal-only changes.
 The block's ports, registers and transfer rules are given in the scdma_fec
@@ -340,16 +342,18 @@ standard cell lies within 200 um of a group (specification, section Spare
 cells). The 125 MHz grade carries the grid's 107 groups at the base
 outline's places and, since release 1.3, groups of its own in the west
 band, inside the channels' strips and beside the macros, 61 in release 1.6
-(``spare_107`` to ``spare_167``, r32g), so that every standard cell of the
-grade lies within 200 um of a group (specification, The 125 MHz grade,
-Spare reach).
+(``spare_107`` to ``spare_167``, r32g), placed so that every standard cell
+of the grade lies within 200 um of a group (specification, The 125 MHz
+grade, Spare reach); one cell of r32g misses that by 6.6 um (below).
 ``make views`` writes the list of each layout (``scdma_fec.spares.tsv``:
 instance, cell, lower left corner in um, orientation, status), and the
 hand-off folder holds all three lists. In release 1.1 the 106 MHz grid left
 the west band and the frame-buffer bank's channels without a group. In
 release 1.6 the farthest standard cell lies 198.3 um (r32) and 198.0 um
-(r32r) from a group, and in the grade it lay 200.0 um from one in release
-1.5 (r30j). A one-gate fix from 200 um costs at most 0.685 ns (XOR2),
+(r32r) from a group. In the grade (r32g) every standard cell but one lies
+within 200 um of a group, and that one, the inverter ``_057077_`` in the
+west band, lies 206.6 um from ``spare_152``, where an inverter or buffer
+fix stays inside the grade's 0.40 ns and a NAND2 fix costs 0.410 ns. A one-gate fix from 200 um costs at most 0.685 ns (XOR2),
 inside the 0.80 ns of setup kept on the 106 MHz outlines. The specification
 (The 125 MHz grade, Setup reserve) gives the cost by distance. Setup repair in the 106 MHz layouts aims at
 1.2 ns so that sign-off keeps these 0.80 ns (+1.356 ns in r32 and +1.216 ns
@@ -518,10 +522,11 @@ Known items
 -----------
 
 ``signoff/pending`` is empty: no item that sign-off checks is open on either
-outline or on the 125 MHz grade (release runs of c34c079). Since release 1.3
-every standard cell of the grade lies within 200 um of a spare group, and its setup reserve of 0.40 ns covers a one-gate
-metal fix with an inverter, buffer or NAND2 anywhere in the block, but not a
-NOR2, MUX2 or XOR2 at the farthest cells (specification, The 125 MHz grade,
+outline or on the 125 MHz grade (release runs of c34c079). In r32g every
+standard cell of the grade but one lies within 200 um of a spare group, and
+its setup reserve of 0.40 ns covers a one-gate metal fix with an inverter or
+buffer anywhere in the block and a NAND2 everywhere but at that cell (0.410
+ns at 206.6 um), but not a NOR2, MUX2 or XOR2 at the farthest cells (specification, The 125 MHz grade,
 Setup reserve). The grade's 168 spare flip-flops run on the clock, 1.87 mW
 of its 47.5 mW with their share of the tree (r32g). A release run of 1.0,
 of 937e9a8, had found one fault that earlier runs had not shown: on the

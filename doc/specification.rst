@@ -748,11 +748,16 @@ final layout the same rule lands near 54.9%, and so it is no longer used.
 In release 1.4 the trial with 1.1's strip (r27b) left 4,280,406 um2, which
 asks for 914.0 sites: the strip is 914 sites (438.72 um), the core
 3,305.76 x 2,343.60 um and the die 3,346.08 x 2,386.44 um, and the final
-layout fills 55.14% (run r28r). Every pin keeps its place but the east ones,
+layout fills 55.14% (run r28r). In release 1.6 the final layout of the new
+netlist with that strip filled 55.54%, over the configuration's band, and left
+4,302,170 um2, which asks for 879.0 sites: the strip is 879 sites
+(421.92 um), the core 3,322.56 x 2,343.60 um and the die 3,362.88 x
+2,386.44 um, and the final layout fills 55.04% (run r32r). Every pin keeps
+its place but the east ones,
 which move west with the edge in their order and spacing, and every scan
 chain keeps its order. The codeword buffer moves with the east edge, and the
-profile table and context store move 102.72 and 102.24 um west, since the
-context store no longer fits east of the table. The floorplan note gives the
+profile table and context store move 85.92 and 85.44 um west (run r32r),
+since the context store no longer fits east of the table. The floorplan note gives the
 figures of both outlines.
 
 Spare cells
@@ -1031,14 +1036,15 @@ grid, and any of the six kinds within 80 um of a group (0.389 ns for the
 MUX2 there). It does not cover a NOR2, MUX2 or XOR2 at the grid's farthest
 points. The grid has no group in the west band or in the bank's channels,
 where the macros' halos and the channel regions leave no place for one; the
-grade adds groups there (Spare reach below). In release 1.5 (run r30j)
-the cells of the grade's five worst setup paths lie at most 195.1 um from a
-group, where a fix costs 0.318 ns (inverter), 0.371 ns (buffer), 0.390 ns
-(NAND2), 0.433 ns (NOR2), 0.579 ns (MUX2) and 0.672 ns (XOR2), and the
-farthest standard cell lies 200.0 um from one, where the costs are 0.326 to
-0.685 ns (the table's 200 um column). So 0.40 ns covers an inverter, buffer
-or NAND2 fix anywhere in the block, and the worst path's own slack of
-+0.740 ns covers every kind there.
+grade adds groups there (Spare reach below). In release 1.6 (run r32g)
+the cells of the grade's five worst setup paths lie at most 166.1 um from a
+group, where a fix costs 0.272 ns (inverter), 0.330 ns (buffer), 0.340 ns
+(NAND2), 0.380 ns (NOR2), 0.531 ns (MUX2) and 0.594 ns (XOR2), and the
+farthest standard cell lies 206.6 um from one, where the costs are 0.337 ns
+(inverter), 0.387 ns (buffer), 0.410 ns (NAND2) and up to 0.703 ns (XOR2).
+So 0.40 ns covers an inverter or buffer fix anywhere in the block and a
+NAND2 fix everywhere but at that cell, and the worst path's own slack of
++0.659 ns covers every kind on the five worst paths.
 
 1024x64 reads at 8.0 ns
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1186,8 +1192,9 @@ region while the region keeps four times a group's area free, and beside
 the macros. The cells are then legalized again around the new groups. In release 1.6
 (run r32g) 61 groups were added to the grid's 107: 13 in the west band, 20
 inside the channels' strips and 28 beside the macros and along the core's
-edges (floorplan note). In release 1.5 (run r30j) all of the 79,959 standard
-cells lay within 200 um of a group, the farthest 200.0 um
-(``flow/spare_fix_cost.py --reach 200``, run on r30j's routed DEF after its
-release run). The tool's farthest point of cell area, at (1220.2, 1592.7) um,
-lay 526.4 um from a group, and no standard cell stood within 326 um of it.
+edges (floorplan note). In release 1.6 all but one of the 81,206 standard
+cells lie within 200 um of a group (``flow/spare_fix_cost.py --reach 200``,
+run on r32g's routed DEF after its release run). The one left, the inverter
+``_057077_`` at (136.3, 801.4) um in the west band, lies 206.6 um from
+``spare_152``. The tool's farthest point of cell area, at (710.2, 22.7) um,
+lies 558.7 um from a group, with no standard cell near it.

@@ -135,11 +135,12 @@ build/ and not kept.
        u_pool.buffer[6].capture[1]$_DFF_P_ without launch and capture
        clocks``, exit 1 (the format was then corrected)
    * - ``flow/check_floorplan.py``, north and south pins
-     - the base outline's placed DEF (1.4's netlist) with ``scan_out[0]``
+     - the base outline's placed DEF (1.6's netlist) with ``scan_out[0]``
        moved to 400 um from the die's east edge, inside the reduced
-       outline's 438.72 um strip (``tests/cases/strip_pin_bad.py``)
+       outline's 421.92 um strip (``tests/cases/strip_pin_bad.py``)
      - ``FAIL: pin scan_out[0] at x = 3384.8 lies east of the strip line
-       3325.9``, exit 1; on the undamaged DEF ``floorplan check passed``
+       3342.7``, exit 1; on the undamaged DEF ``floorplan check passed``
+       (with 1.5's strip of 438.72 um the line stood at 3325.9)
 
 The testbench's own checks were each seen to fail on a corrupted copy of a
 case (a flipped data byte, a flipped out_last, a wrong counter, a missing

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Writes a copy of a placed DEF with one south pin moved to 400 um from the
-die's east edge, inside the 438.72 um strip that the reduced outline gives
+die's east edge, inside the 421.92 um strip that the reduced outline gives
 away, a bad input for flow/check_floorplan.py, which must report that pin.
     python3 tests/cases/strip_pin_bad.py build/layout/4_place.def build/strip_pin_bad/bad.def
 usage: strip_pin_bad.py DEF COPY
