@@ -428,6 +428,63 @@ the fix.
      - none above adjusted capacity at the first global route
      - SIGNOFF PASS, 29 checks: drc 0 violations, lvs 0 faults, router 0; 48.490 mW
      - 4,444,462 (cells, spares and macros)
+   * - r31a, the three levels from the repaired RTL of release 1.6, with
+       release 1.5's flow (worktree)
+     - 0a057cc
+     - routed layouts; sign-off's slack and electrical checks
+     - base +1.356, reduced +1.050, grade +0.659 (sign-off)
+     - 0
+     - base +0.125, reduced +0.106, grade +0.110 (sign-off, fast)
+     - not taken
+     - electrical 19 of 19 on each
+     - not taken
+   * - r31, r31r, the 106 MHz record runs of 622c89b (clean clone)
+     - 622c89b
+     - r31 complete sign-off with ``--record``; r31r stopped at
+       ``make measure``
+     - r31 +1.356 (sign-off)
+     - 0
+     - r31 +0.125 (sign-off, fast)
+     - r31 1 gcell edge over adjusted capacity by 1 track, in the north
+       channel
+     - r31 SIGNOFF PASS, 29 checks; r31r utilization 55.54%, over its
+       band of 55.0 to 55.5%
+     - 4,294,451 and 4,302,529 (cells, spares and macros)
+   * - r31b, r31c, trials of the reduced outline: tree drivers sized up to
+       0.30 ns of slew (r31b), and the strip at 879 sites (r31c)
+     - worktree of 622c89b to 7aebf4c
+     - routed layouts, ``make measure``; sign-off's slack and electrical
+       on r31c
+     - r31c +1.216 (sign-off)
+     - 0
+     - r31c +0.125 (sign-off, fast)
+     - not taken
+     - r31b utilization 55.53%, register skew 0.612 ns; r31c 55.04%,
+       0.341 ns, electrical 19 of 19
+     - 4,302,170 and 4,285,699 (cells, spares and macros)
+   * - r32, r32r, release runs of 1.6: both 106 MHz outlines
+     - c34c079
+     - complete sign-off with ``--record``, then ``--release``
+     - +1.356 and +1.216 (sign-off)
+     - 0
+     - +0.125 and +0.125 (sign-off, fast corner, both modes)
+     - 1 gcell edge by 1 track, in the north channel (base); 15 edges by 17
+       tracks, 10 in the north channel and 4 in the middle (reduced)
+     - SIGNOFF PASS on both, drc 0 violations, lvs 0 faults; 41.080 and
+       39.665 mW
+     - 4,294,451 and 4,285,699 (cells, spares and macros)
+   * - r32g, the grade's release run of 1.6
+     - c34c079
+     - complete sign-off with ``--record``, then ``--release``
+     - +0.659 (sign-off)
+     - 0
+     - +0.110 (sign-off, fast corner, both modes), +0.341 at slow
+     - 31 gcell edges above adjusted capacity by 33 tracks, 30 in the middle
+       channel
+     - SIGNOFF PASS, 29 checks: drc 0 violations, lvs 0 faults, router 0;
+       47.517 mW
+     - 4,442,000 (cells, spares and macros)
+
 
 Records: ``synthesis.rst`` (r01 and the choice of E), ``placement.rst``
-(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change), ``release_1_1.rst`` (r21a to r21f and the release run of 1.1), ``grade_125.rst`` (r23a to r23e, the trials of the 125 MHz grade), ``release_1_2.rst`` (r24, the release run of 1.2), ``power_125.rst`` (r25a to r25i, the trials of the grade's power recovery), ``release_1_3.rst`` (r26a and r26, the release runs of 1.3), ``power_106.rst`` (r27a to r27h, the trials of the 106 MHz outlines' power recovery and spare reach), ``release_1_4.rst`` (r28 and r28r, the release run of 1.4), ``release_1_5.rst`` (r29a to r29e, r30 and r30r, and r30g to r30j, the RTL repairs and the release runs of 1.5).
+(r02 to r07), ``routing.rst`` (r08 and r09), ``signoff.rst`` (r09 to r12), ``freeze.rst`` (r12e, r13a, r13 to r18 and r18's sign-off in parts with the stand-ins), ``reduced.rst`` (r18r and its sign-off in parts), ``decks.rst`` (r19, the decks' time and memory and the stream that caused them), ``release.rst`` (the release runs of 1.0, the release bars, the hand-off and the margins left for a late change), ``release_1_1.rst`` (r21a to r21f and the release run of 1.1), ``grade_125.rst`` (r23a to r23e, the trials of the 125 MHz grade), ``release_1_2.rst`` (r24, the release run of 1.2), ``power_125.rst`` (r25a to r25i, the trials of the grade's power recovery), ``release_1_3.rst`` (r26a and r26, the release runs of 1.3), ``power_106.rst`` (r27a to r27h, the trials of the 106 MHz outlines' power recovery and spare reach), ``release_1_4.rst`` (r28 and r28r, the release run of 1.4), ``release_1_5.rst`` (r29a to r29e, r30 and r30r, and r30g to r30j, the RTL repairs and the release runs of 1.5), ``release_1_6.rst`` (r31a to r32g, two further RTL repairs, the reduced outline's new strip and the release runs of 1.6).
