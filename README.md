@@ -39,7 +39,8 @@ then passed on all three (30, 31 and 30 checks, the lock and the recorded
 figures compared on each). In the grade one standard cell lies 206.6 um
 from a spare group, against the aim of 200 um. `make handoff` wrote the
 hand-off folder of all three layouts (`runs/handoff_manifest.tsv`). CI
-(`.ci/run`, empty `HOME`) passed 8 steps of 8 in 324 s on bec1855.
+(`.ci/run`, empty `HOME`) passed 8 steps of 8 in 324 s on bec1855 and
+388 s on 8ded7cb.
 What stays open is listed under Open items.
 
 **Release 1.5.** Release 1.5 repairs seven faults of the RTL that cases at
